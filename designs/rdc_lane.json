@@ -1,0 +1,72 @@
+{
+  "top": "rdc_lane",
+  "files": [
+    "rtl/rdc_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sram_1r1w_64x64.sv",
+    "rtl/sram_1rw_256x64.sv",
+    "rtl/lane_register.sv",
+    "rtl/lane_background.sv",
+    "rtl/lane_correct.sv",
+    "rtl/lane_difference.sv",
+    "rtl/lane_detect.sv",
+    "rtl/lane_packer.sv",
+    "rtl/rdc_lane.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "rdc_top_tb",
+    "files": [
+      "rtl/reset_sync.sv",
+      "rtl/rdc_ingress.sv",
+      "rtl/rdc_flow.sv",
+      "rtl/rdc_halo.sv",
+      "rtl/rdc_merge.sv",
+      "rtl/rdc_sequencer.sv",
+      "rtl/rdc_regs.sv",
+      "rtl/rdc_top.sv",
+      "tb/rdc_model.sv",
+      "tb/rdc_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.g_lane[0].u_lane",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/rdc_model.sv",
+  "macros": [
+    "fakeram_256x64",
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/rdc_lane/setup.tcl",
+    "sdc": [
+      "constraints/rdc_lane_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,244 @@
+.. ==========================================================================
+.. specification.rst : function, clocking and floorplan of the comparator
+.. ==========================================================================
+
+==============================
+Brume-RDC design specification
+==============================
+
+1. Design
+=========
+
+Brume-RDC compares the transmitted-light image of a pellicled reticle with
+rendered reference pixels. It shifts the reference by a sub-pixel offset,
+estimates the slow pellicle haze and transmission drift as a grid of gains,
+corrects the reference by that gain, scales the difference by a pattern-class
+gain and runs fixed-coefficient 3x3 detection filters against thresholds.
+Each pixel whose window fires gives a 64-bit candidate record.
+
+The block is hierarchical. The lane partition ``rdc_lane`` covers a 256-pixel
+strip of the 2,048-pixel swath at 4 pixels per cycle and is placed 8 times.
+The top ``rdc_top`` distributes pixels, carries halo data between neighbouring
+lanes, merges candidates, sequences swaths and holds the AXI4-Lite registers.
+The kit is ASAP7. Ports, registers and protocols are in the interface
+specification.
+
+2. Clocks, resets and modes
+===========================
+
+``clk_core`` runs at 0.941 ns (1.0627 GHz). This one period meets 1.06 GHz,
+an AXI clock of exactly half the rate (1.882 ns, 531 MHz) and
+32 / 0.941 = 34.0 Gpixel/s. Paths between the two clocks are synchronous and
+timed by STA. Every transfer between them passes through one boundary register
+bank in the east region: the commit handshake, the shadow load of the settings
+and the status words. A signal from ``clk_core`` to ``clk_axi`` is held for
+at least two ``clk_core`` cycles, so that an edge of ``clk_axi`` sees it.
+
+Each reset is synchronized on both edges by a two-flop synchronizer without
+an asynchronous clear (``reset_sync``), because a reset asserted directly could
+reach a register's D input inside its setup window while the other domain runs.
+The core reset then passes three register stages to the lanes. Every other
+register has a synchronous reset or none, since ASAP7 has no scan flop with an
+asynchronous reset.
+
+The minimum low time of ``rst_core_n`` is 16 ``clk_core`` cycles. It covers
+the synchronizer (2), the distribution pipeline (3), one edge for every gated
+stage (clock gates are enabled by the reset), the clearing of COMMIT in
+``clk_axi`` (2 ``clk_axi`` cycles) and a margin of 5 cycles for the input
+skid and transport registers. The minimum low time of ``rst_axi_n`` is 8
+``clk_axi`` cycles: the synchronizer (2), one edge for the gated registers, and
+the return of the slave to idle.
+
+3. Function
+===========
+
+3.1 Notation
+------------
+
+A swath has ``L = R << b`` lines of 2,048 columns, with ``R`` block rows and
+block height ``H = 2^b``. ``I(y, x)`` is the 12-bit image pixel, ``P(y, x)``
+the 10-bit reference pixel and ``C(y, x)`` its clear flag at line ``y`` and
+column ``x``. ``>>`` is a shift towards minus infinity and ``/`` in a weight
+is exact. Every intermediate value is wide enough to hold it exactly.
+
+3.2 Registration
+----------------
+
+The reference is shifted by the fractions ``fx`` and ``fy`` (6 bits, units of
+1/64) towards the next column and the line above, and is brought to the
+image's 12-bit scale so that the nominal gain is 1.0. With ``y' = max(y - 1,
+0)`` and ``x' = min(x + 1, 2047)``::
+
+    h0 = P(y, x)  * (64 - fx) + P(y, x')  * fx
+    h1 = P(y', x) * (64 - fx) + P(y', x') * fx
+    v  = h0 * (64 - fy) + h1 * fy
+    Q(y, x) = (v + 512) >> 10                        12 bits, at most 4092
+
+At line 0 the line above is the current line, and beyond column 2047 the
+column is 2047, so no value from a previous swath or an unwritten SRAM word is
+read.
+
+3.3 Background estimate
+-----------------------
+
+A block is 16 columns wide and ``H`` lines tall. Block ``(r, j)`` of a lane
+covers lines ``rH`` to ``rH + H - 1`` and strip columns ``16j`` to
+``16j + 15``. Over its clear pixels::
+
+    SI = sum of I(y, x)      SQ = sum of Q(y, x)      n = count
+
+    M  = min(65535, (SI << 14) / SQ)    integer quotient, 0 when SQ = 0
+
+The grid row of block row ``r`` is ``g(r) = R - 1 - r`` with REVERSE_ROWS set
+and ``g(r) = r`` otherwise. The seed ``S`` of block ``(r, j)`` is grid cell
+``(g(r), j)`` as the previous swath left it, or G0 when the swath seeds from
+G0. The update is::
+
+    S' = S + ((M - S) >> k)      when n >= N_MIN and SQ > 0
+    S' = S                       otherwise
+
+``M - S`` is signed and the shift is arithmetic, so ``S'`` lies between ``S``
+and ``M`` and needs no saturation. ``S'`` is written to cell ``(g(r), j)`` for
+the next swath. The loop is two cycles: difference and shift in the first,
+add and clear-area select in the second.
+
+3.4 Gain and correction
+-----------------------
+
+The swath's gain ``G(r, j)`` is the seed of section 3.3: the grid as the
+previous swath left it, or G0. Cells are centred at strip column ``16j + 7.5``
+and line ``rH + (H - 1) / 2``. The gain is interpolated first between rows and
+then between columns. For line ``y``::
+
+    t  = y - H/2       rl = t >> b       wy = t - rl * H
+    ra = clamp(rl, 0, R - 1)      rb = clamp(rl + 1, 0, R - 1)
+    w  = 2 wy + 1
+    V(j) = (G(ra, j) * (2H - w) + G(rb, j) * w + H) >> (b + 1)
+
+For strip column ``c``::
+
+    t  = c - 8         jl = t >> 4       wx = t - 16 jl
+    u  = 2 wx + 1
+    A(c) = (V(jl) * (32 - u) + V(jl + 1) * u + 16) >> 5
+
+``V(-1)`` is the west neighbour's ``V(15)`` and ``V(16)`` the east
+neighbour's ``V(0)``. Lane 0 uses its own ``V(0)`` for ``V(-1)`` and lane 7
+its own ``V(15)`` for ``V(16)``, so the gain is flat at columns 0 to 7 and
+2040 to 2047. The corrected reference is::
+
+    K(y, x) = (Q(y, x) * A(c) + 8192) >> 14          14 bits, unsigned
+
+3.5 Difference
+--------------
+
+With the class gain ``Kc`` of the pixel's 4-pixel group (unsigned 2.6)::
+
+    D = I(y, x) - K(y, x)                            signed
+    E(y, x) = sat16((D * Kc + 32) >> 6)              signed 16 bits
+
+``sat16`` limits to -32,768 and 32,767.
+
+3.6 Detection
+-------------
+
+The window of centre ``(y, x)`` is ``w(i, j) = E(y + i, x + j)`` for ``i`` and
+``j`` in -1, 0, 1. Windows exist for lines 1 to ``L - 2`` and columns 1 to
+2046. The filters are listed below, of which the first FILTERS are built.
+
+====== =========== ======================================================================
+Filter Name        Response
+====== =========== ======================================================================
+F0     box         sum of all nine ``w``
+F1     point       ``8 w(0,0)`` minus the other eight
+F2     horizontal  ``2 (w(0,-1) + w(0,0) + w(0,1))`` minus the rows above and below
+F3     vertical    ``2 (w(-1,0) + w(0,0) + w(1,0))`` minus the columns left and right
+====== =========== ======================================================================
+
+Filter ``f`` hits when ``|Ff| > THRESHOLDf``. Every response is below 2^19 in
+magnitude. A window with at least one hit gives a record (interface
+specification, section 5) whose magnitude field is the largest ``|Ff|`` over
+the built filters, shifted right by 2.
+
+4. Lane pipeline
+================
+
+4.1 Stepping
+------------
+
+The lane pipeline takes one step at each edge where ``advance`` is 1, through
+the clock gates of its units. Nothing inside a lane stalls on its own. A step
+carries a beat or an empty drain beat, and only a beat writes a line buffer,
+adds to a block sum, shifts a window or makes a record. The candidate FIFO's
+read side, the hold request and ``busy`` run on the free clock, so a full FIFO
+always drains. Every clock gate is enabled by its function's enable or by the
+reset.
+
+Lane 0 to 7 take every step together, so a value that a lane produces at a
+step is produced by its neighbours at the same step. Position counters (line
+and beat) start at ``beat_first`` and advance on each beat.
+
+4.2 Units
+---------
+
+The lane's units are listed below in data-flow order.
+
+================= ==========================================================================
+Unit              Function
+================= ==========================================================================
+lane_register     position counters, previous reference line, registration ``Q``
+lane_background   block sums, ratio ``M``, the update loop, grid SRAM and grid-row registers
+lane_correct      gain interpolation ``V`` and ``A``, corrected reference ``K``
+lane_difference   ``E``, class gain, the two difference line buffers
+lane_detect       3x3 windows, FILTERS responses and thresholds
+lane_packer       records, 32-entry candidate FIFO, hold request
+================= ==========================================================================
+
+4.3 Halo data
+-------------
+
+Registration of strip column 255 needs the east neighbour's column 0, and the
+windows of strip columns 255 and 256 need its difference columns 0 and 1. Each
+lane publishes these values at its beat 0 and holds them for the line; its
+west neighbour takes them half a line later, 30 steps after the two-cycle
+channel has settled. The gain cells flow both ways: each lane publishes ``V(0)``
+and ``V(15)`` for the next line before that line begins.
+
+5. Memories
+===========
+
+Each lane has four SRAMs, 32 in all, each behind a wrapper. Their read data is
+valid in the cycle after the read, and the design never reads and writes one
+address in the same cycle.
+
+============================ =================== ============ =====================================
+Role                         Macro               Size (um)    Word
+============================ =================== ============ =====================================
+Reference line buffer        fakeregfile_64x64   8.36 x 28.0  4 reference pixels, halo pixel
+Grid                         fakeram_256x64      16.72 x 42.0 4 cells of 16 bits; row g at 4g to 4g+3
+Difference line buffers (2)  fakeregfile_64x64   8.36 x 28.0  4 values of ``E``
+============================ =================== ============ =====================================
+
+The kit's Verilog models do not match the LEF pins, so the project has its own
+(``rtl/models``). The Liberty views are typical only and carry a 10% derate.
+For power analysis each 256x64 draws 2.0 mW and each 64x64 1.0 mW (estimates).
+
+4.4 Unit boundaries
+-------------------
+
+Every unit takes ``clk_core``, the synchronous reset ``rst_n``, ``advance``
+and ``scan_en``, and makes its own gated clocks with ``clock_gate``. The
+interface between the front (registration, background, correction) and the
+back (difference, detection, packing) of the lane is listed below. All of it
+comes from registers of ``lane_correct`` that change only at steps.
+
+==================== ================================================================
+Signal               Content
+==================== ================================================================
+corr_valid           the step's output is a beat (0 for an empty beat)
+corr_line[15:0]      line of the beat in the swath
+corr_beat[5:0]       beat in the line; strip columns ``4 corr_beat`` to ``+3``
+corr_img[47:0]       image pixels ``I``, pixel ``p`` at ``[12p +: 12]``
+corr_ref[55:0]       corrected reference ``K``, pixel ``p`` at ``[14p +: 14]``
+corr_class[1:0]      pattern class of the 4 pixels
+front_busy           a beat or a grid update is still inside the front
+==================== ================================================================
