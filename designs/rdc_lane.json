@@ -6,6 +6,7 @@
     "rtl/sram_1r1w_64x64.sv",
     "rtl/sram_1rw_256x64.sv",
     "rtl/lane_register.sv",
+    "rtl/lane_divider.sv",
     "rtl/lane_background.sv",
     "rtl/lane_correct.sv",
     "rtl/lane_difference.sv",
@@ -30,10 +31,14 @@
     "top": "rdc_top_tb",
     "files": [
       "rtl/reset_sync.sv",
+      "rtl/rdc_skid.sv",
+      "rtl/rdc_ingress_port.sv",
       "rtl/rdc_ingress.sv",
       "rtl/rdc_flow.sv",
       "rtl/rdc_halo.sv",
+      "rtl/rdc_merge_link.sv",
       "rtl/rdc_merge.sv",
+      "rtl/rdc_boundary.sv",
       "rtl/rdc_sequencer.sv",
       "rtl/rdc_regs.sv",
       "rtl/rdc_top.sv",
@@ -45,7 +50,17 @@
     "seconds": 40,
     "instance": "dut.g_lane[0].u_lane",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=backpressure +seed=3",
+      "+test=reset_core +seed=5",
+      "+test=reset_axi +seed=7",
+      "+test=reset_both +seed=11",
+      "+test=config +seed=13",
+      "+test=edges +seed=17",
+      "+test=geometry +seed=19",
+      "+test=seams +seed=23",
+      "+test=storm +seed=29",
+      "+test=axi +seed=31"
     ]
   },
   "spec": "doc/specification.rst",

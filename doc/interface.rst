@@ -28,7 +28,8 @@ clk_axi     1.882 ns       5.0 ns           AXI4-Lite slave and register file
 
 Each domain has its own active-low reset, listed in the next table. Both edges
 of each reset are synchronized to its clock by a plain two-flop synchronizer,
-so a reset takes effect two cycles after the port falls. ``scan_mode`` bypasses
+so a reset takes effect at the third edge of its clock after the port falls.
+From that edge every register of the domain holds its reset value. ``scan_mode`` bypasses
 both synchronizers. The minimum length covers the synchronizer, the reset
 pipeline to the lanes and the longest handshake.
 
@@ -229,7 +230,7 @@ Register    Reset value
 GEOMETRY    BLOCK_SHIFT 4, BLOCK_ROWS 1
 INIT_GAIN   0x4000 (gain 1.0)
 CLASS_GAIN  0x4040_4040 (every class gain 1.0)
-THRESHOLDn  0xF_FFFF
+THRESHOLDn  0xF_FFFF (n < FILTERS)
 =========== ======================================================
 
 6.1 Access rules
@@ -240,7 +241,12 @@ bits [1:0] are not 0, an address outside the map, a write to ID or STATUS, a
 write to a settings register (0x010 to 0x03C) while COMMIT reads 1, and a
 GEOMETRY write with BLOCK_SHIFT outside 4 to 10 or BLOCK_ROWS outside 1 to 64.
 A read of an unmapped address returns 0. Byte strobes apply to every writable
-register. Writing 0 to COMMIT has no effect.
+register. Writing 0 to COMMIT has no effect. THRESHOLDn for n at or above
+FILTERS (2 in this build) reads 0 and ignores writes, with ``OKAY``.
+
+A write takes effect at the second ``clk_axi`` edge after the later of its
+address and data handshakes. A read whose address handshake comes before that
+edge returns the value before the write.
 
 6.2 Requests that meet
 ----------------------
@@ -252,10 +258,12 @@ resource is listed below.
 Case                                            Outcome
 =============================================== ===================================================
 write and read of one register in one cycle     the read returns the value before the write
+read accepted one cycle after the write         the read returns the value before the write
 address and data of a write in different cycles the write takes place when both have arrived
 COMMIT written while a swath runs               the commit waits; the next swath starts when the
                                                 running one is done
 COMMIT written during a core reset              ignored, COMMIT stays 0
+COMMIT written while COMMIT reads 1             no effect, one swath starts
 settings written while COMMIT reads 1           ``SLVERR``, the staged value is kept
 settings written while a swath runs             staged for the next swath; the running swath
                                                 keeps its own copy
@@ -302,8 +310,9 @@ cleared when a swath starts.
 ``rst_core_n`` clears the ingress buffers, the lanes, the halo channels, the
 merge and the sequencer. The running swath is abandoned, its records are lost,
 and the grid becomes invalid. ``img_ready``, ``ref_ready`` and ``cand_valid``
-are 0 from the second ``clk_core`` edge after the port falls until a new swath
-starts. Both sources must restart at a swath's first beat, and the host starts
+are 0 from the third ``clk_core`` edge after the port falls until a new swath
+starts. A transfer completed at that third edge itself is lost with the
+abandoned swath, because the logic that took it is reset at the same edge. Both sources must restart at a swath's first beat, and the host starts
 that swath with a new COMMIT. The AXI slave keeps working. While the core is
 in reset COMMIT reads 0 and STATUS reads 0.
 
@@ -311,7 +320,9 @@ in reset COMMIT reads 0 and STATUS reads 0.
 ------------------------
 
 ``rst_axi_n`` returns the slave and every register to its reset value and
-clears COMMIT. No AXI channel is ready while it is low. A running swath goes
+clears COMMIT. No AXI ready or valid output is 1 from the third ``clk_axi``
+edge after the port falls until the reset has ended. An address or data
+handshake completed at that third edge gets no response. A running swath goes
 on with its shadow copy of the settings.
 
 9. Lane partition ports

@@ -242,3 +242,173 @@ corr_ref[55:0]       corrected reference ``K``, pixel ``p`` at ``[14p +: 14]``
 corr_class[1:0]      pattern class of the 4 pixels
 front_busy           a beat or a grid update is still inside the front
 ==================== ================================================================
+
+6. Partitions and floorplan
+===========================
+
+6.1 Lane
+--------
+
+Before the first synthesis a lane was estimated at 4,500 um2 of standard
+cells (26,000 cells) and 1,405 um2 of macros (three 8.36 x 28.0 um register
+files and one 16.72 x 42.0 um SRAM). At the specified 52% utilization the core
+is 5,905 / 0.52 = 11,356 um2, about 90 x 127 um. The floorplan script sizes
+the core from the synthesized area and the scan growth, so these figures are
+its starting point. Every lane is placed in the same orientation (R0), so that
+the westward halo lines up.
+
+The macros are placed from the data flow. The reference enters at the north
+edge, so the reference line buffer sits at the north-west corner, mirrored so
+that its pins face east. The grid SRAM sits on the east edge at mid-height
+with its pins facing west, and the estimator, its update loop and the
+correction multipliers are placed in front of those pins, away from the line
+buffers. The two difference line buffers sit at the south-west corner with
+their pins facing east, beside the filters and the packer. The image enters at
+the south edge and the candidates leave there. Each halo pin lies on the edge
+that faces the neighbour it serves. Free rows are left beside the SRAM pins
+for hold buffers.
+
+The lane routes signals on M1 to M6. Its power straps run on M5 and M6, and its
+supply pins are on M6.
+
+6.2 Top
+-------
+
+The lanes stand in a row along the long axis, lane 0 at the west end, with
+8 um channels (10 um at most). A north strip holds the reference pin registers
+and skid buffers, each lane's slice above its lane, with ``ref_valid``,
+``ref_ready`` and the markers at the middle of the north edge. A south strip
+holds the image stage in the same way, and the candidate transport towards
+the east. The east region holds the merge, the sequencer, the registers and
+the reset and scan pins. The sizes follow from the lane.
+
+=================== ============================================ ==========
+Item                Derivation                                   Value
+=================== ============================================ ==========
+Row of lanes        8 x 90 + 7 x 8 um                            776 um
+East region         merge, sequencer, registers                  58 um
+Die width                                                        834 um
+Strips              track count of the east-west traffic         2 x 20 um
+Die height          127 + 40 um                                  167 um
+Aspect ratio                                                     5.0 : 1
+=================== ============================================ ==========
+
+M7 runs vertically and the lanes block M1 to M6, so every east-west top
+signal runs in the strips on M2, M4 and M6. The top routes signals on M1 to
+M7, and M8 and M9 carry only power.
+
+6.3 Port windows
+----------------
+
+Budgets count from the mean clock arrival at the port registers. The window
+inside the block is the period less the external budget and the 28 ps setup
+uncertainty, as listed below.
+
+================== ======== ========= ==========
+Interface          Period   Budget    Window
+================== ======== ========= ==========
+Image              941 ps   425 ps    488 ps
+Reference          941 ps   615 ps    298 ps
+Candidates         941 ps   380 ps    533 ps
+AXI4-Lite          1882 ps  940 ps    914 ps
+Lane boundary      941 ps   250 ps    663 ps
+================== ======== ========= ==========
+
+The reference window must hold the first register behind a 320-bit bus that
+fans out over the full width. Every reference input is therefore captured by a
+register next to its pin, and ``ref_ready`` comes from a register whose input
+is computed a cycle ahead from the skid buffers' occupancy. The lane's
+boundary budget follows from the top's registered boundary: every lane input
+is driven by a top register and every lane output by a lane register, so each
+side keeps 250 ps for a clock-to-output and the wire across the channel.
+
+7. Power grid and IR drop
+=========================
+
+The static-drop budget of 3% of 0.63 V (18.9 mV) is shared between the levels,
+because their drops add. Each lane gets 1.5% (9.45 mV) from its M6 pins down to
+the cells, and the top gets 1.5% from its M9 pins down to the lanes' pins and
+its own cells. The top grid runs M7 vertical straps over the lane pins, joined
+to M8 and M9 with the via cut pitches that the ASAP7 rules need. For analysis
+each 256x64 macro draws 2.0 mW and each 64x64 macro 1.0 mW, 5 mW a lane.
+
+8. Clock structure
+==================
+
+``clk_core`` and ``clk_axi`` enter side by side at the middle of the south
+edge, between the image slices of lanes 3 and 4. A balanced ``clk_core`` tree
+drives the eight lane clock pins, the strips and the east region. The lane's
+own tree is built once in the lane, and the top's tree is balanced against the
+lane's insertion delay as its timing views give it. SRAM clock pins are taken
+off the macro tree and hung on the register tree. Clock transition is at most
+60 ps at every corner.
+
+A delay chain at the root of ``clk_axi`` cannot track a wire-dominated
+``clk_core`` path across corners, because buffers speed up about twice as
+much as wires from SS to FF. The trunk of ``clk_axi`` is therefore a twin of
+the ``clk_core`` branch that feeds the east region (same route, layer, buffer
+type and spacing), so that both arrive together at the boundary bank at every
+corner.
+
+Port registers lie within 30 ps of the mean clock arrival, on either side.
+Because the minimum input delay is 0, every captured input is given a designed
+data delay in A0 that covers 30 ps of late skew and the 10 ps hold margin of
+B0 at FF, inside its setup window. Input hold then keeps B0's margin without
+an ECO buffer.
+
+9. Scan and clock gating
+========================
+
+Every flip-flop is a scan flop (ASAP7 ``SDFH``). The project's own scripts
+swap the flops after synthesis and stitch the chains by location after global
+placement. Chains stay within one clock domain and one level and hold at most
+2,000 flops. Each lane has six chains, the top six in ``clk_core`` and two in
+``clk_axi``, and the top connects every lane chain to its own port pair.
+``SDFH`` has only an inverted output, so a chain inverts at every stage. Clock
+gates are instantiated through ``clock_gate`` on ``ICGx1`` cells with their
+test enable on ``scan_en``. They gate every pipeline stage by ``advance`` and
+every configuration register by its write, each enable ORed with the reset.
+
+10. Sizes
+=========
+
+The estimates are 26,000 cells for a lane and 14,000 for the top's own logic,
+222,000 in all. ``FILTERS`` (planned 3, accepted 2 to 4) sets the lane's size
+and is chosen after the first synthesis to bring the lane nearest 26,000
+cells. The locked cell counts (52,000 and 28,000) are twice the estimates, and
+sign-off allows 1.5 times that, so they only bound a runaway synthesis. The
+planned size is corrected when synthesis shows it far off, never padded or
+cut.
+
+The candidate FIFO holds 32 records and raises ``hold`` while fewer than 16
+entries are free. The path from ``hold`` to the lanes' clock gates has three
+registers, so at most 3 x 4 = 12 more records arrive after ``hold`` rises.
+
+11. Throughput
+==============
+
+Each lane takes 4 pixels a step, so 8 lanes take 32 pixels a cycle, or
+32 / 0.941 ns = 34.0 Gpixel/s, whatever the filter count. The figure is
+measured over each swath from its first to its last image transfer, with the
+candidate output always ready. The drain and the commit fall between swaths,
+outside the figure. The output carries one record a cycle, so sustained rate
+holds while fewer than one pixel in 32 gives a record.
+
+12. The B0 ECO
+==============
+
+A0 is built and signed off on the base figures: 5 ps hold uncertainty and a
+150 ps data transition limit. B0 is a script on the routed A0 databases that
+meets 10 ps hold uncertainty and 100 ps data transition. It changes no
+function, gives up no setup at either level, and keeps SRAMs, pins, clock tree
+and power grid. It may touch at most 4% of the standard cells of a level
+(about 1,040 in a lane and 560 in the top), and hold buffers stay under 8% of
+cell area. A lane fix is made once in the lane master and is checked in all
+eight placements by flat timing at the top.
+
+What B0 needs is built into A0. The top's long transport nets (candidate
+buses, configuration broadcast, flow control) are repeatered in A0 for 100 ps,
+because about 1,100 repeaters would be needed later against an allowance of
+about 560. Every captured input has the designed data delay of section 8, and
+free rows are kept beside SRAM pins and port registers for hold buffers. A0's
+hold repair stays at the base figures, so the hold fix of B0 is a real ECO.

@@ -1,11 +1,11 @@
 // ============================================================================
-// rdc_pkg.sv : shared constants of the comparator
+// rdc_pkg.sv : common constants of the comparator
 // ============================================================================
 
 package rdc_pkg;
 
   // Sizing
-  localparam int FILTERS     = 3;
+  localparam int FILTERS     = 2;
   localparam int LANES       = 8;
 
   // Scan chains

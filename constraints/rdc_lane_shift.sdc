@@ -1,0 +1,29 @@
+# ============================================================================
+# rdc_lane_shift.sdc : lane constraints in scan shift mode
+# ============================================================================
+
+set constraints [file dirname [info script]]
+
+# ----------------------------------------------------------------------------
+# Clock
+# ----------------------------------------------------------------------------
+
+create_clock -name clk_core -period 5000 -waveform {0 2500} [get_ports clk_core]
+
+source $constraints/rdc_common.sdc
+source $constraints/rdc_lane_macros.sdc
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# Shift mode: every flop takes its scan input and every clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Ports
+# ----------------------------------------------------------------------------
+
+set lane_budget [expr {0.40 * 5000}]
+set scan_budget [expr {0.40 * 5000}]
+source $constraints/rdc_lane_ports.sdc

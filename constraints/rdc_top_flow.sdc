@@ -1,0 +1,32 @@
+# ============================================================================
+# rdc_top_flow.sdc : top constraints for placement and repair
+# ============================================================================
+
+set constraints [file dirname [info script]]
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+# clk_axi is divided 2:1 from the source of clk_core, so both share one
+# origin and clk_axi rises with every second clk_core edge.
+create_clock -name clk_core -period 941  -waveform {0 470.5} [get_ports clk_core]
+create_clock -name clk_axi  -period 1882 -waveform {0 941}   [get_ports clk_axi]
+
+source $constraints/rdc_common.sdc
+
+# ----------------------------------------------------------------------------
+# Ports
+# ----------------------------------------------------------------------------
+
+# scan_en and scan_mode are left free here, unlike in the sign-off modes, so
+# that hold repair sees the shift paths and every clock gate passes its clock.
+set budget(img)        425
+set budget(ref)        615
+set budget(cand)       380
+set budget(axi)        940
+set budget(scan_core)  [expr {0.40 * 941}]
+set budget(scan_axi)   [expr {0.40 * 1882}]
+set budget(reset_core) 941
+set budget(reset_axi)  1882
+source $constraints/rdc_top_ports.sdc

@@ -1,0 +1,83 @@
+# ============================================================================
+# rdc_lane.toml : sign-off configuration of the lane partition
+# ============================================================================
+
+include = "signoff/rdc_lane.limits.toml"
+design  = "designs/rdc_lane.json"
+
+[files]
+synth = "build/rdc_lane/1_synth.v"
+odb   = "build/rdc_lane/6_final.odb"
+gds   = "build/rdc_lane/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/rdc_lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/rdc_lane_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# Every lane input comes from a register of the top and every output from a
+# register of the lane, so 250 ps is left outside on both sides. The scan
+# ports go straight to the top's scan ports and keep their 40%.
+[[timing.port]]
+name       = ["scan_*"]
+modes      = ["func"]
+input_pct  = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.250]
+output_ns = [0.0, 0.250]
+
+[[timing.port]]
+name       = "*"
+modes      = ["shift"]
+input_pct  = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+# The kit's models of both macros do not match their LEF pins.
+[[macro]]
+name  = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.v"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched into chains after synthesis"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+[power]
+mode = "func"
