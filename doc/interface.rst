@@ -242,7 +242,9 @@ write to a settings register (0x010 to 0x03C) while COMMIT reads 1, and a
 GEOMETRY write with BLOCK_SHIFT outside 4 to 10 or BLOCK_ROWS outside 1 to 64.
 A read of an unmapped address returns 0. Byte strobes apply to every writable
 register. Writing 0 to COMMIT has no effect. THRESHOLDn for n at or above
-FILTERS (2 in this build) reads 0 and ignores writes, with ``OKAY``.
+FILTERS (2 in this build) reads 0 and ignores writes, with ``OKAY``, except
+while COMMIT reads 1, when a write to it gets ``SLVERR`` like every settings
+register.
 
 A write takes effect at the second ``clk_axi`` edge after the later of its
 address and data handshakes. A read whose address handshake comes before that

@@ -88,16 +88,34 @@ STATUS               SWATHS_DONE never counts a swath before its last record
                      has left, and never trails a swath that another has
                      followed. RUNNING, GRID_VALID and the marker bits are
                      compared with the running or the last swath.
+Idle ports           ``img_ready`` and ``ref_ready`` are 0 once every committed
+                     swath has taken all its beats on that port.
 Resets               ``img_ready``, ``ref_ready`` and ``cand_valid`` are 0 from
-                     the second ``clk_core`` edge after ``rst_core_n`` falls
-                     until a new COMMIT. No AXI channel is ready from the
-                     second ``clk_axi`` edge after ``rst_axi_n`` falls until it
-                     rises. CONTROL and STATUS read 0 during a core reset.
+                     the third ``clk_core`` edge after ``rst_core_n`` falls
+                     until a new COMMIT. ``axi_awready``, ``axi_wready``,
+                     ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` are 0
+                     from the third ``clk_axi`` edge after ``rst_axi_n`` falls
+                     while it is low. CONTROL and STATUS read 0 during a core
+                     reset.
 ==================== ===========================================================
 
-The register model applies a write at the edge where both its address and
-its data have arrived. A read taken at that same edge expects the value
-before the write, and a read taken at any later edge expects the new value.
+The register model takes a write at the edge of its later handshake and
+makes it visible two ``clk_axi`` edges later. A read whose address handshake
+comes at the write's edge or one cycle after it expects the value before the
+write, and a read two cycles after it expects the new value. The same holds
+for COMMIT, so CONTROL reads 0 one cycle after a COMMIT and 1 two cycles after
+it, because no swath can load a COMMIT before it has taken effect. A COMMIT
+written while COMMIT reads 1 changes nothing. The thresholds of absent filters
+(``n >= FILTERS``) read 0 and take writes with ``OKAY`` and no effect.
+
+The register side keeps working at the first two ``clk_axi`` edges after
+``rst_axi_n`` falls. A response handshake at the third edge is still checked,
+but an address or data handshake taken at that edge is dropped, and any
+response to it later fails the run. In the same way the core keeps working at
+the first two ``clk_core`` edges after ``rst_core_n`` falls, and the sources
+go on offering beats up to the third edge, so a beat taken there belongs to
+the abandoned swath. The next swath is checked from its first beat, which
+shows a beat that was kept.
 The specification leaves the latency of the status words open, so the
 testbench allows them to trail the core by 12 ``clk_core`` cycles, and it
 pauses the CONTROL and STATUS checks for 24 ``clk_core`` cycles after each
@@ -107,7 +125,7 @@ reset edge.
 =======
 
 The runs are listed below with the review findings (design review table) and
-the cases they cover. Together they take about 10 s of simulation on the RTL.
+the cases they cover. Together they must stay under 40 s of simulation.
 
 ================= ====== ====================================================== ==========
 Run               Seed   Content                                                Covers
@@ -124,11 +142,13 @@ reset_core        5      core reset of 16 cycles in mid-swath, then beats,      
                          a new COMMIT; a 48-cycle reset with a COMMIT written
                          inside it; a reset 0 to 23 cycles after each COMMIT
                          request; a COMMIT in the first register cycle after
-                         the reset
+                         the reset; a beat taken at the third edge
 reset_axi         7      register reset of 8 cycles in mid-swath with responses R2
                          held back and a COMMIT pending, which must be lost;
                          the first access after it; a reset 0 to 23 cycles
-                         after each COMMIT request
+                         after each COMMIT request; a write and a read first
+                         offered at the first, second and third edge, one
+                         handshake taken at the third
 reset_both        11     both resets together at their minimum length at random R2
                          points of a swath, 0 to 23 cycles after each COMMIT
                          request, and before a final swath; every register
@@ -154,8 +174,11 @@ axi               31     reset values, every settings register with all and     
                          writes to ID and STATUS, GEOMETRY out of range, COMMIT 6.2, 7.2
                          under strobes and written as 0, one register written
                          and read in one cycle, address before data and data
-                         before address, settings refused while COMMIT reads 1,
-                         SOL_ERROR and SOS_ERROR each alone, then cleared
+                         before address, settings and CONTROL read 0, 1 and 2
+                         cycles after a write, settings refused while COMMIT
+                         reads 1, a second COMMIT while COMMIT reads 1, the
+                         absent thresholds, SOL_ERROR and SOS_ERROR each
+                         alone, then cleared
 ================= ====== ====================================================== ==========
 
 3. Readings of the contract
@@ -176,7 +199,13 @@ grid validity after a register reset alone          not relied on, because those
                                                     set GRID_RESTART
 partial-strobe GEOMETRY write                       unwritten bytes hold legal values, so the
                                                     range check gives one answer
-THRESHOLDn for ``n >= FILTERS``                     never accessed
+THRESHOLDn for ``n >= FILTERS`` written while      ``OKAY`` or ``SLVERR``, because the register
+COMMIT reads 1                                      also lies in the settings range of section
+                                                    6.1, and nothing changes either way
+end of a reset after its port rises                 outputs are checked while the port is low,
+                                                    because the release edge is not given
+settings write before a COMMIT has taken effect     avoided, because the slave takes one write
+                                                    at a time
 =================================================== ==========================================
 
 4. Not covered
@@ -187,4 +216,4 @@ seen only through the gain of the next swath, and an error of one count in a
 grid cell can stay hidden when it changes no corrected pixel. Resets are not
 placed in each cycle of the status transfer from the core to the register
 side. Swaths are at most 32 lines, so BLOCK_SHIFT above 5 and BLOCK_ROWS
-above 2 are not run. Scan shift is covered by its own simulation.
+above 2 are not run. Scan shift is not simulated yet.

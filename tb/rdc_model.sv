@@ -40,10 +40,8 @@ package rdc_model;
     s.block_rows   = 1;
     s.init_gain    = 16'h4000;
     s.class_gain   = 32'h4040_4040;
-    s.threshold[0] = 20'hF_FFFF;
-    s.threshold[1] = 20'hF_FFFF;
-    s.threshold[2] = 20'hF_FFFF;
-    s.threshold[3] = 20'hF_FFFF;
+    for (int f = 0; f < FILTERS; f++)
+      s.threshold[f] = 20'hF_FFFF;
     return s;
   endfunction
 

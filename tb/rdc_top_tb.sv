@@ -26,6 +26,12 @@ module rdc_top_tb;
   localparam int OKAY    = 0;
   localparam int SLVERR  = 2;
   localparam int ABORTED = -1;
+  localparam int EITHER  = -2;
+
+  // a write takes effect this many clk_axi edges after its later handshake,
+  // and a reset at this edge after its port falls
+  localparam int WRITE_LATENCY = 2;
+  localparam int RESET_EDGE    = 3;
 
   // A status word may trail the core by this many clk_core cycles, and the
   // dynamic register checks pause for RESET_SETTLE cycles around each reset
@@ -183,6 +189,7 @@ module rdc_top_tb;
 
   bit           core_quiet;
   int           core_edges_low;
+  int           core_third_edge_transfers;
   bit           cand_waiting;
   logic [63:0]  cand_held;
   realtime      last_core_fall;
@@ -335,7 +342,7 @@ module rdc_top_tb;
   // ==========================================================================
 
   function automatic bit core_reset_certain(realtime t);
-    realtime start = last_core_fall + (2 + STATUS_LAG) * period_ns;
+    realtime start = last_core_fall + (RESET_EDGE + STATUS_LAG) * period_ns;
     if (last_core_fall < 0)
       return 0;
     if (last_core_rise > last_core_fall)
@@ -344,7 +351,7 @@ module rdc_top_tb;
   endfunction
 
   function automatic bit reset_unsettled(realtime t);
-    if (last_core_fall >= 0 && t >= last_core_fall && t < last_core_fall + (2 + STATUS_LAG) * period_ns)
+    if (last_core_fall >= 0 && t >= last_core_fall && t < last_core_fall + (RESET_EDGE + STATUS_LAG) * period_ns)
       return 1;
     if (last_core_fall >= 0 && last_core_rise > last_core_fall &&
         t >= last_core_rise && t < last_core_rise + RESET_SETTLE * period_ns)
@@ -487,42 +494,69 @@ module rdc_top_tb;
     realtime     request_time;
     int          state;
     int          target;
+    bit          commit_visible;
     string       note;
   } read_expect_t;
 
-  read_expect_t read_expected [$];
-  int           write_expected [$];
-  bit           write_address_seen;
-  bit           write_data_seen;
-  logic [11:0]  write_address;
-  logic [31:0]  write_data;
-  logic [3:0]   write_strobe;
-  realtime      write_time;
-  logic [11:0]  last_write_address;
-  realtime      last_write_time = -1;
-  logic [31:0]  last_write_data;
-  logic [11:0]  last_read_address;
-  realtime      last_read_time;
-  bit           b_waiting;
-  logic [1:0]   b_held;
-  bit           r_waiting;
-  logic [31:0]  r_data_held;
-  logic [1:0]   r_resp_held;
-  int           axi_edges_low;
+  typedef struct {
+    logic [11:0] address;
+    logic [31:0] old_word;
+    longint      effect;
+  } pending_write_t;
+
+  read_expect_t   read_expected [$];
+  int             write_expected [$];
+  pending_write_t pending_writes [$];
+  longint         axi_cycle;
+  bit             write_address_seen;
+  bit             write_data_seen;
+  logic [11:0]    write_address;
+  logic [31:0]    write_data;
+  logic [3:0]     write_strobe;
+  logic [11:0]    last_write_address;
+  longint         last_write_cycle = -100;
+  logic [31:0]    last_write_data;
+  bit             last_write_changed;
+  logic [11:0]    last_read_address;
+  longint         last_read_cycle = -100;
+  bit             b_waiting;
+  logic [1:0]     b_held;
+  bit             r_waiting;
+  logic [31:0]    r_data_held;
+  logic [1:0]     r_resp_held;
+  int             axi_edges_low;
+  int             axi_third_edge_handshakes;
+  longint         commit_effect = -100;
+  int             register_read_ages [WRITE_LATENCY + 1];
+  int             control_read_ages  [WRITE_LATENCY + 1];
+
+  // the register side is held in reset from the third edge after the fall
+  function automatic bit axi_in_reset();
+    return !rst_axi_n && axi_edges_low >= RESET_EDGE;
+  endfunction
 
   function automatic void commit_request();
+    int now;
     if (!rst_core_n)
       return;
-    if (commit_state != COMMIT_IDLE)
-      return;
+    if (commit_state != COMMIT_IDLE) begin
+      now = control_expectation($realtime, commit_state, commit_target);
+      if (now == 1)
+        return;
+      if (now < 0) begin
+        fail("testbench: COMMIT written while COMMIT may or may not read 1");
+        return;
+      end
+    end
     if (last_core_rise > last_core_fall && $realtime < last_core_rise + RESET_SETTLE * period_ns)
       commit_state = COMMIT_UNCERTAIN;
     else
       commit_state = COMMIT_PENDING;
     commit_target = committed_count;
     committed_count++;
-    commit_time = $realtime;
-    core_quiet  = 0;
+    commit_time   = $realtime;
+    commit_effect = axi_cycle + WRITE_LATENCY;
+    core_quiet    = 0;
     if (commit_target >= feed.size())
       fail("testbench: COMMIT written with no swath queued");
     else
@@ -535,24 +569,43 @@ module rdc_top_tb;
     -> commit_event;
   endfunction
 
+  // staged holds every write at once, and a read before a write takes effect gets the old word
+  function automatic logic [31:0] visible_word(logic [11:0] address);
+    foreach (pending_writes[i])
+      if (pending_writes[i].address == address && pending_writes[i].effect > axi_cycle)
+        return pending_writes[i].old_word;
+    return staged[address];
+  endfunction
+
   function automatic int apply_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe);
     logic [31:0] merged;
     int          commit_now;
+    last_write_changed = 0;
     if (address[1:0] != 0)
       return SLVERR;
     if (address == ADDRESS_ID || address == ADDRESS_STATUS)
       return SLVERR;
     if (address == ADDRESS_CONTROL) begin
-      if (strobe[0] && data[0])
+      if (strobe[0] && data[0]) begin
+        longint previous_effect = commit_effect;
         commit_request();
+        last_write_changed = commit_effect != previous_effect;
+      end
       return OKAY;
     end
     if (absent_address(address)) begin
-      fail("testbench: register of an absent filter written");
-      return OKAY;
+      if (commit_state == COMMIT_IDLE || axi_cycle < commit_effect)
+        return OKAY;
+      // an absent THRESHOLDn is also in the settings range, so either rule may answer
+      return (control_expectation($realtime, commit_state, commit_target) == 0) ? OKAY : EITHER;
     end
     if (!settings_register(address))
       return SLVERR;
+    if (commit_state != COMMIT_IDLE && axi_cycle < commit_effect) begin
+      fail($sformatf("testbench: settings write to 0x%03h before the COMMIT written at clk_axi edge %0d takes effect",
+                     address, commit_effect - WRITE_LATENCY));
+      return EITHER;
+    end
     if (commit_state != COMMIT_IDLE) begin
       commit_now = control_expectation($realtime, commit_state, commit_target);
       if (commit_now == 1)
@@ -561,48 +614,60 @@ module rdc_top_tb;
         commit_state = COMMIT_IDLE;
       else begin
         fail($sformatf("testbench: settings write to 0x%03h while COMMIT may or may not read 1", address));
-        return OKAY;
+        return EITHER;
       end
     end
     merged = merge_strobes(staged[address], data, strobe) & field_mask(address);
     if (address == ADDRESS_GEOMETRY && (merged[3:0] < 4 || merged[3:0] > 10 || merged[14:8] < 1 || merged[14:8] > 64))
       return SLVERR;
+    if (merged != staged[address]) begin
+      pending_writes.push_back('{address: address, old_word: staged[address], effect: axi_cycle + WRITE_LATENCY});
+      last_write_changed = 1;
+    end
     staged[address] = merged;
     return OKAY;
   endfunction
 
   function automatic read_expect_t read_expectation(logic [11:0] address);
     read_expect_t e;
-    e.address      = address;
-    e.request_time = $realtime;
-    e.state        = commit_state;
-    e.target       = commit_target;
-    e.data         = 0;
-    e.response     = OKAY;
-    e.kind         = READ_EXACT;
-    e.note         = "";
-    // names a read taken in the clk_axi cycle after a write of the same register
-    if (address == last_write_address && $realtime > last_write_time &&
-        $realtime <= last_write_time + 2 * period_ns + 0.001)
-      e.note = $sformatf(" (read taken one clk_axi cycle after the write of 0x%08h took place at %0.3f ns)",
-                         last_write_data, last_write_time);
+    longint       age = axi_cycle - last_write_cycle;
+    e.address        = address;
+    e.request_time   = $realtime;
+    e.state          = commit_state;
+    e.target         = commit_target;
+    e.commit_visible = 0;
+    e.data           = 0;
+    e.response       = OKAY;
+    e.kind           = READ_EXACT;
+    e.note           = "";
+    if (address == last_write_address && last_write_changed && age >= 1 && age <= WRITE_LATENCY) begin
+      e.note = $sformatf(" (read accepted %0d clk_axi cycles after the write of 0x%08h at %0.3f ns)",
+                         age, last_write_data, $realtime - 2 * age * period_ns);
+      if (address == ADDRESS_CONTROL)
+        control_read_ages[age]++;
+      else
+        register_read_ages[age]++;
+    end
     if (address[1:0] != 0) begin
       e.kind     = READ_RESPONSE;
       e.response = SLVERR;
     end
     else if (address == ADDRESS_ID)
       e.data = ID_VALUE;
-    else if (address == ADDRESS_CONTROL)
+    else if (address == ADDRESS_CONTROL) begin
       e.kind = READ_CONTROL;
+      // a COMMIT reads 0 until it takes effect and 1 at that edge, since no swath can load it earlier
+      if (axi_cycle < commit_effect)
+        e.state = COMMIT_IDLE;
+      else if (axi_cycle == commit_effect && commit_state == COMMIT_PENDING)
+        e.commit_visible = 1;
+    end
     else if (address == ADDRESS_STATUS)
       e.kind = READ_STATUS;
-    else if (absent_address(address)) begin
-      fail("testbench: register of an absent filter read");
-      e.kind = READ_RESPONSE;
-      e.response = -1;
-    end
+    else if (absent_address(address))
+      e.data = 0;
     else if (settings_register(address))
-      e.data = staged[address];
+      e.data = visible_word(address);
     else
       e.response = SLVERR;
     return e;
@@ -622,6 +687,8 @@ module rdc_top_tb;
         if (data[31:1] != 0)
           fail($sformatf("CONTROL reads 0x%08h, bits above COMMIT set", data));
         expected = control_expectation(e.request_time, e.state, e.target);
+        if (e.commit_visible && !core_reset_certain(e.request_time) && !reset_unsettled(e.request_time))
+          expected = 1;
         if (expected >= 0 && int'(data[0]) != expected) begin
           fail($sformatf("CONTROL.COMMIT reads %0d, expected %0d%s", data[0], expected, e.note));
           return;
@@ -637,27 +704,44 @@ module rdc_top_tb;
     endcase
   endfunction
 
+  function automatic void clear_axi_state();
+    write_address_seen = 0;
+    write_data_seen    = 0;
+    read_expected.delete();
+    write_expected.delete();
+    pending_writes.delete();
+    b_waiting          = 0;
+    r_waiting          = 0;
+    last_write_changed = 0;
+    commit_effect      = -100;
+    reset_registers();
+  endfunction
+
   task automatic axi_monitor();
     read_expect_t e;
-    // the slave works normally until its reset takes effect, two edges after the fall
-    if (!rst_axi_n && axi_edges_low >= 2) begin
-      if (axi_awready || axi_wready || axi_arready)
-        fail($sformatf("an AXI channel is ready while rst_axi_n is low (awready %0d wready %0d arready %0d after edge %0d since the fall at %0.3f ns)",
-                       axi_awready, axi_wready, axi_arready, axi_edges_low, last_axi_fall));
+    axi_cycle++;
+    if (rst_axi_n)
+      axi_edges_low = 0;
+    else
       axi_edges_low++;
-      write_address_seen = 0;
-      write_data_seen    = 0;
-      read_expected.delete();
-      write_expected.delete();
-      b_waiting = 0;
-      r_waiting = 0;
-      reset_registers();
+
+    // from the edge after the third, every ready and valid output is 0
+    if (!rst_axi_n && axi_edges_low > RESET_EDGE) begin
+      if (axi_awready || axi_wready || axi_arready || axi_bvalid || axi_rvalid)
+        fail($sformatf("AXI output 1 while the register reset holds (awready %0d wready %0d arready %0d bvalid %0d rvalid %0d at edge %0d since the fall at %0.3f ns)",
+                       axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid, axi_edges_low, last_axi_fall));
+      clear_axi_state();
       return;
     end
-    if (!rst_axi_n)
-      axi_edges_low++;
-    else
-      axi_edges_low = 0;
+
+    // outputs are not judged before the power-up reset has acted
+    if (!rst_axi_n && last_axi_rise < 0) begin
+      clear_axi_state();
+      return;
+    end
+
+    while (pending_writes.size() > 0 && pending_writes[0].effect <= axi_cycle)
+      void'(pending_writes.pop_front());
 
     // handshake rules on the responses
     if (b_waiting && (!axi_bvalid || axi_bresp != b_held))
@@ -672,7 +756,7 @@ module rdc_top_tb;
     // responses
     if (axi_bvalid && axi_bready && write_expected.size() > 0) begin
       int expected = write_expected.pop_front();
-      if (int'(axi_bresp) != expected)
+      if (expected >= 0 && int'(axi_bresp) != expected)
         fail($sformatf("write response %0d, expected %0d", axi_bresp, expected));
     end
     if (axi_rvalid && axi_rready && read_expected.size() > 0) begin
@@ -685,13 +769,24 @@ module rdc_top_tb;
     r_data_held = axi_rdata;
     r_resp_held = axi_rresp;
 
+    // requests taken at the third edge get no response
+    if (!rst_axi_n && axi_edges_low == RESET_EDGE) begin
+      if ((axi_awvalid && axi_awready) || (axi_wvalid && axi_wready) || (axi_arvalid && axi_arready)) begin
+        axi_third_edge_handshakes++;
+        $display("%0.3f ns: AXI handshake at the third edge of the register reset (aw %0d w %0d ar %0d)", $realtime,
+                 axi_awvalid && axi_awready, axi_wvalid && axi_wready, axi_arvalid && axi_arready);
+      end
+      clear_axi_state();
+      return;
+    end
+
     // requests; a read taken with a write in one cycle sees the old value
     if (axi_arvalid && axi_arready) begin
       read_expected.push_back(read_expectation(axi_araddr));
       if (trace_axi)
         $display("%0.3f ns: read 0x%03h", $realtime, axi_araddr);
       last_read_address = axi_araddr;
-      last_read_time    = $realtime;
+      last_read_cycle   = axi_cycle;
     end
     if (axi_awvalid && axi_awready) begin
       if (write_address_seen)
@@ -707,12 +802,19 @@ module rdc_top_tb;
       write_strobe    = axi_wstrb;
     end
     if (write_address_seen && write_data_seen) begin
-      if (last_read_time == $realtime && last_read_address == write_address)
-        same_cycle_collisions++;
-      last_write_address = write_address;
-      last_write_time    = $realtime;
-      last_write_data    = write_data;
       write_expected.push_back(apply_write(write_address, write_data, write_strobe));
+      if (last_write_changed) begin
+        last_write_address = write_address;
+        last_write_cycle   = axi_cycle;
+        last_write_data    = write_data;
+        if (last_read_cycle == axi_cycle && last_read_address == write_address) begin
+          same_cycle_collisions++;
+          if (write_address == ADDRESS_CONTROL)
+            control_read_ages[0]++;
+          else
+            register_read_ages[0]++;
+        end
+      end
       if (trace_axi)
         $display("%0.3f ns: write 0x%03h data 0x%08h strobe %b -> expect %0d, staged 0x%08h", $realtime,
                  write_address, write_data, write_strobe, write_expected[$], staged.exists(write_address) ? staged[write_address] : 0);
@@ -763,7 +865,7 @@ module rdc_top_tb;
   int             ar_wait;
 
   task automatic axi_write_engine();
-    if (!rst_axi_n) begin
+    if (axi_in_reset() || (!rst_axi_n && last_axi_rise < 0)) begin
       axi_awvalid <= 0;
       axi_wvalid  <= 0;
       axi_bready  <= 0;
@@ -826,7 +928,7 @@ module rdc_top_tb;
   endtask
 
   task automatic axi_read_engine();
-    if (!rst_axi_n) begin
+    if (axi_in_reset() || (!rst_axi_n && last_axi_rise < 0)) begin
       axi_arvalid <= 0;
       axi_rready  <= 0;
       ar_presenting = 0;
@@ -935,14 +1037,15 @@ module rdc_top_tb;
         3:       address = ADDRESS_CONTROL;
         4:       address = traffic_random.chance(50) ? 12'h00C : 12'h028;
         5:       address = 12'(traffic_random.range(0, 4095));
+        6:       address = (FILTERS < 4) ? ADDRESS_THRESHOLD + 12'(4 * traffic_random.range(FILTERS, 3)) : ADDRESS_ID;
         default: address = settings_address(traffic_random.range(0, settings_count() - 1));
       endcase
       if (traffic_random.chance(15)) begin
-        if (address[1:0] == 0 && (settings_register(address) || address == ADDRESS_CONTROL || absent_address(address)))
+        if (address[1:0] == 0 && (settings_register(address) || address == ADDRESS_CONTROL))
           address = ADDRESS_STATUS;
         axi_write(address, traffic_random.next(), response, 4'(traffic_random.range(0, 15)));
       end
-      else if (!absent_address(address))
+      else
         axi_read(address, data, response);
       traffic_busy = 0;
       repeat (traffic_random.range(0, traffic_idle_max))
@@ -1141,20 +1244,30 @@ module rdc_top_tb;
     cand_held    = cand_data;
   endfunction
 
-  // core_edges counts the clk_core edges since rst_core_n fell, before this one
+  // core_edges_low counts the clk_core edges since rst_core_n fell, this one included
   function automatic void observe_reset();
-    if (!rst_core_n) begin
-      if (core_edges_low >= 2)
-        core_quiet = 1;
-      core_edges_low++;
-    end
-    else if (core_quiet)
+    if (!rst_core_n || core_quiet)
       core_edges_low++;
     else
       core_edges_low = 0;
+    if (!rst_core_n && core_edges_low == RESET_EDGE && ((img_valid && img_ready) || (ref_valid && ref_ready))) begin
+      core_third_edge_transfers++;
+      $display("%0.3f ns: beat taken at the third edge of the core reset (image %0d reference %0d)", $realtime,
+               img_valid && img_ready, ref_valid && ref_ready);
+    end
+    if (!rst_core_n && core_edges_low > RESET_EDGE)
+      core_quiet = 1;
     if (core_quiet && (img_ready || ref_ready || cand_valid))
-      fail($sformatf("img_ready %0d ref_ready %0d cand_valid %0d after edge %0d since rst_core_n fell at %0.3f ns (port now %0d), before a new swath",
-                     img_ready, ref_ready, cand_valid, core_edges_low - 1, last_core_fall, rst_core_n));
+      fail($sformatf("img_ready %0d ref_ready %0d cand_valid %0d at edge %0d since rst_core_n fell at %0.3f ns (port now %0d), before a new swath",
+                     img_ready, ref_ready, cand_valid, core_edges_low, last_core_fall, rst_core_n));
+
+    // a ready output with every committed swath delivered on its port
+    if (rst_core_n && last_core_rise >= 0 && !core_quiet) begin
+      if (img_ready && image_index >= feed.size())
+        fail("img_ready 1 with every committed swath's image beats taken");
+      if (ref_ready && reference_index >= feed.size())
+        fail("ref_ready 1 with every committed swath's reference beats taken");
+    end
   endfunction
 
   function automatic void skip_abandoned();
@@ -1170,8 +1283,9 @@ module rdc_top_tb;
     end
   endfunction
 
+  // sources keep offering until the core reset takes effect, to probe its third edge
   task automatic drive_sources();
-    if (source_hold) begin
+    if (source_hold && (rst_core_n || core_edges_low >= RESET_EDGE)) begin
       img_valid <= 0;
       ref_valid <= 0;
       return;
@@ -1432,6 +1546,18 @@ module rdc_top_tb;
     queue_swath(sw);
     wait_loaded();
     wait_done();
+  endtask
+
+  // COMMIT with a CONTROL read requested delay cycles later
+  task automatic commit_with_read(int delay);
+    fork
+      write_register(ADDRESS_CONTROL, 1);
+      begin
+        logic [31:0] value;
+        int          response;
+        axi_read(ADDRESS_CONTROL, value, response, delay);
+      end
+    join
   endtask
 
   int background_writes;
@@ -1814,6 +1940,8 @@ module rdc_top_tb;
     // a full swath after all of it
     sw = build_swath("final", reset_test_settings(21), st, none);
     run_swath(sw);
+    if (core_third_edge_transfers == 0)
+      fail("testbench: no beat was taken at the third edge of a core reset");
   endtask
 
   task automatic test_reset_axi();
@@ -1901,6 +2029,38 @@ module rdc_top_tb;
       end
       wait_core(RESET_SETTLE);
     end
+
+    // a write and a read first offered at the first, second and third edge of the reset
+    for (int lead = 2; lead >= 0; lead--)
+      for (int round = 0; round < 2; round++) begin
+        wait_axi_idle();
+        @(posedge clk_axi);
+        #(period_ns / 4);
+        fork
+          begin
+            @(posedge clk_axi);
+            pulse_axi_reset(8);
+          end
+          begin
+            repeat (2 - lead)
+              @(posedge clk_axi);
+            #(period_ns / 4);
+            fork
+              axi_write(ADDRESS_OFFSET, 32'h0000_2A15, response);
+              begin
+                logic [31:0] value;
+                int          result;
+                axi_read(ADDRESS_INIT_GAIN, value, result);
+              end
+            join
+          end
+        join
+        wait_core(8);
+        read_register(ADDRESS_OFFSET, data);
+        read_register(ADDRESS_INIT_GAIN, data);
+      end
+    if (axi_third_edge_handshakes == 0)
+      fail("testbench: no AXI handshake was taken at the third edge of a register reset");
 
     // normal operation afterwards
     traffic_on = 1;
@@ -2294,6 +2454,18 @@ module rdc_top_tb;
       read_register(address, data);
     end
 
+    // thresholds of absent filters read 0 and ignore writes
+    for (int f = FILTERS; f < 4; f++) begin
+      address = ADDRESS_THRESHOLD + 12'(4 * f);
+      read_register(address, data);
+      axi_write(address, 32'hFFFF_FFFF, response);
+      read_register(address, data);
+      axi_write(address, 32'h000A_5A5A, response, 4'b0101);
+      read_register(address, data);
+    end
+    for (int i = 0; i < settings_count(); i++)
+      read_register(settings_address(i), data);
+
     // error responses
     foreach (odd_addresses[i]) begin
       axi_write(odd_addresses[i], 32'hFFFF_FFFF, response);
@@ -2333,7 +2505,7 @@ module rdc_top_tb;
         begin
           logic [31:0] value;
           int r;
-          axi_read(address, value, r, (i < 16) ? 0 : axi_random.range(0, 6));
+          axi_read(address, value, r, (i < 16) ? 0 : (i < 40) ? (i - 16) % 6 : axi_random.range(0, 6));
         end
       join
     end
@@ -2350,7 +2522,14 @@ module rdc_top_tb;
     s.fx = 17;
     s.threshold = {20'd70, 20'd60, 20'd80, 20'd300};
     next = build_swath("staged", s, st, none);
-    queue_swath(next);
+    write_settings(next.settings);
+    append_swath(next);
+    commit_with_read(1);
+    read_register(ADDRESS_CONTROL, data);
+
+    // a second COMMIT while COMMIT reads 1 starts no second swath
+    write_register(ADDRESS_CONTROL, 1);
+    read_register(ADDRESS_CONTROL, data);
     write_register(ADDRESS_THRESHOLD, 20'd5);
     write_register(ADDRESS_OFFSET, 32'h0000_0303);
     write_register(ADDRESS_GEOMETRY, 32'h0000_0205);
@@ -2374,10 +2553,25 @@ module rdc_top_tb;
         sw.sos_wrong[0]         = 1;
         sw.sos_wrong[9 * BEATS] = 1;
       end
-      run_swath(sw);
+      write_settings(sw.settings);
+      append_swath(sw);
+      commit_with_read(i);
+      wait_loaded();
+      wait_done();
       wait_core(40);
       read_register(ADDRESS_STATUS, data);
     end
+
+    // the read-after-write cases must all have been reached
+    for (int age = 0; age <= WRITE_LATENCY; age++)
+      if (register_read_ages[age] == 0)
+        fail($sformatf("testbench: no settings register read %0d clk_axi cycles after a write that changed it", age));
+    for (int age = 1; age <= WRITE_LATENCY; age++)
+      if (control_read_ages[age] == 0)
+        fail($sformatf("testbench: no CONTROL read %0d clk_axi cycles after a COMMIT that took effect", age));
+    $display("reads after a write, at 0 1 2 clk_axi cycles: settings %0d %0d %0d, CONTROL %0d %0d %0d",
+             register_read_ages[0], register_read_ages[1], register_read_ages[2],
+             control_read_ages[0], control_read_ages[1], control_read_ages[2]);
   endtask
 
   // ==========================================================================

@@ -1,0 +1,143 @@
+.. ==========================================================================
+.. design_review.rst : findings against the plan and their cover
+.. ==========================================================================
+
+=====================
+Brume-RDC plan review
+=====================
+
+1. Findings
+===========
+
+The plan was reviewed against the requirements before the RTL was written, by
+working concrete cases through it. Each finding that held is listed below with
+its failing case, its severity, the fix now in the specification, and the test
+or run that covers it. Bench runs are named as in the verification plan
+(``test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R1
+     - ``cand_ready`` taken into a pin register: a record is presented again
+       after its handshake, or lost, or valid must drop every other cycle. The
+       same holds for ``axi_bready`` and ``axi_rready``.
+     - serious
+     - These three inputs drive the load enable of their output registers
+       directly (533 ps and 914 ps windows).
+     - ``test=backpressure``; every run checks valid and data held until the handshake
+   * - R2
+     - At power-up ``advance`` is 0, so gated stages never see a reset edge;
+       FIFO pointers, ``hold``, ``advance`` and both ready outputs stay X.
+     - serious
+     - Every clock gate's enable is its function's enable or the reset. The
+       minimum reset length covers the reset pipeline and the deepest gated
+       stage.
+     - ``test=reset_core``, ``test=reset_axi``, ``test=reset_both``; the four-state reset simulation is still open
+   * - R3
+     - After a swath's last beat ``advance`` stays 0, so the last window
+       groups and the last block row's updates stay frozen, or come out with
+       the next swath's settings.
+     - serious
+     - Each step carries a beat valid bit, the sequencer drains on empty beats
+       until every lane reports idle, and the next swath's settings load only
+       after the drain.
+     - ``test=config`` (settings changed every swath, last lines checked, output held at the end)
+   * - R4
+     - Line 0 registered against the previous swath's last line (or an
+       unwritten SRAM word), and column 2047 against a tied halo: false
+       records on line 1 and column 2046.
+     - serious
+     - At line 0 the line above is the current line, and east of column 2047
+       is column 2047.
+     - ``test=edges``
+   * - R5
+     - A change of block height reads grid rows written for other lines, or
+       never written.
+     - serious
+     - A swath after reset, after a change of BLOCK_SHIFT or BLOCK_ROWS, after
+       an abandoned swath, or with GRID_RESTART seeds from G0.
+     - ``test=geometry``
+   * - R6
+     - About 1,100 repeaters and 815 input hold buffers would be needed in B0
+       against an allowance of about 560 cells in the top.
+     - serious
+     - A0 repeaters the long top nets for 100 ps, and every captured input
+       gets a designed data delay (specification, section 8).
+     - open: the A0 transition report of the top's transport nets and the B0 cell counts need the routed top
+   * - R7
+     - A padded ``clk_axi`` root cannot track a wire-dominated ``clk_core``
+       branch from SS to FF, about 95 ps of hold on every crossing bit.
+     - serious
+     - Both clocks enter side by side, and the ``clk_axi`` trunk is a twin of
+       the ``clk_core`` branch to the east region.
+     - open: the FF hold report of the crossing bank needs the top's clock tree
+   * - R8
+     - Clamped gain at lane seams gives a step of about 30 counts at all seven
+       seams.
+     - minor
+     - Each lane sends its edge gains to both neighbours; the gain is flat
+       only at columns 0 to 7 and 2040 to 2047.
+     - ``test=seams``
+   * - R9
+     - A FIFO read side behind the ``advance`` gates deadlocks once ``hold``
+       rises.
+     - minor
+     - The read side, the transport and ``hold`` run on the free clock.
+     - ``test=storm``
+   * - R10
+     - The locked cell counts read as planned sizes admit a synthesis 3 times
+       too large.
+     - minor
+     - The counts are described as a runaway bound, and the first synthesis
+       is reported against the estimates.
+     - runs record of the first synthesis (``runs/run01_first_synthesis.rst``)
+   * - S1
+     - A 2.14 gain cannot hold the ratio of a 12-bit image to a 10-bit
+       reference: at 4.04 the ratio wraps to 0.04.
+     - serious
+     - The registered reference is on the image's 12-bit scale, so the nominal
+       gain is 1.0, and ``M`` saturates at 65,535.
+     - ``test=geometry`` (a clear area at four times the reference saturates M)
+   * - S2
+     - Settings loaded at the end of a drain can be half-written, or too early
+       for a host that waits for done.
+     - serious
+     - COMMIT starts a swath and loads all settings in one cycle. Settings
+       writes while COMMIT reads 1 get SLVERR.
+     - ``test=axi`` (settings refused while COMMIT reads 1), ``test=config``
+   * - S3
+     - An asynchronously asserted reset reaches registers with synchronous
+       resets inside their setup window while the other domain runs.
+     - serious
+     - Both edges of each reset are synchronized by a plain two-flop
+       synchronizer, and the minimum lengths include its latency.
+     - ``test=reset_core``, ``test=reset_axi``, ``test=reset_both``; the synchronizer structure is judged by the crossings check after layout, still open
+   * - S4
+     - After a core reset mid-swath the image stream cannot be realigned with
+       the reference.
+     - serious
+     - Both ready outputs stay low after a core reset until a new COMMIT, and
+       both sources must restart at a swath's first beat.
+     - ``test=reset_core`` (restart at the swath's first beat after a new COMMIT)
+   * - S5
+     - A swath is reported done while records still wait in the candidate
+       FIFOs, which then mix with the next swath's.
+     - serious
+     - Done waits until every FIFO, the merge and the output register are
+       empty.
+     - ``test=config`` and ``test=storm`` (done counted only after the last record left)
+   * - S6
+     - Port registers cannot all be no later than their mean arrival, so input
+       hold in B0 may exceed the ECO allowance.
+     - serious
+     - Port registers lie within 30 ps of the mean on either side, and every
+       captured input gets a designed data delay for 30 ps of late skew and
+       the 10 ps margin at FF.
+     - open: the port-register skew and the designed input delay need the clock tree
