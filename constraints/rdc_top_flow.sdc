@@ -30,3 +30,14 @@ set budget(scan_axi)   [expr {0.40 * 1882}]
 set budget(reset_core) 941
 set budget(reset_axi)  1882
 source $constraints/rdc_top_ports.sdc
+
+# ----------------------------------------------------------------------------
+# Test-mode inputs
+# ----------------------------------------------------------------------------
+
+# scan_en and scan_mode are static in func, where sign-off holds them by case
+# analysis, and the shift mode times them at its 5 ns period. Only their setup
+# at the func period is dropped here, because their trees to every scan flop
+# and clock gate of the top cannot settle in 0.941 ns and are not required to.
+# Hold, slew and fanout repair still see them.
+set_false_path -setup -from [get_ports {scan_en scan_mode}]

@@ -6,7 +6,7 @@ CI_DIR      := build/ci
 LANE_PLACED ?= build/rdc_lane/3_place.odb
 TOP_PLACED  ?= build/rdc_top/3_place.odb
 TOP_SYNTH   := build/rdc_top/1_synth.v
-RTL_CHECKS  := lock,design,bench
+RTL_CHECKS  := lock,design,bench,coverage
 
 .PHONY: ci check-floorplan check-floorplan-lane check-floorplan-top check-floorplan-cases
 

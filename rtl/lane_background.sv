@@ -244,15 +244,21 @@ module lane_background (
     .gclk        (row_b_clock)
   );
 
+  // Word writes use constant selects. Yosys writes a variable part-select on
+  // the left as an out-of-range indexed select that Verilator reads wrongly.
   always_ff @(posedge row_a_clock) begin
     if (shift_now)
       row_a <= row_b;
     else
-      row_a[4 * data_word +: 4] <= row_data;
+      for (int word = 0; word < 4; word++)
+        if (data_word == 2'(word))
+          row_a[4 * word +: 4] <= row_data;
   end
 
   always_ff @(posedge row_b_clock) begin
-    row_b[4 * data_word +: 4] <= row_data;
+    for (int word = 0; word < 4; word++)
+      if (data_word == 2'(word))
+        row_b[4 * word +: 4] <= row_data;
   end
 
   // ==========================================================================
@@ -673,10 +679,9 @@ module lane_background (
 
   always_ff @(posedge step_clock) begin
     if (update_state == UPDATE_ADD) begin
-      if (update_qualified)
-        write_word[16 * update_cell[1:0] +: 16] <= update_value;
-      else
-        write_word[16 * update_cell[1:0] +: 16] <= update_seed;
+      for (int word = 0; word < 4; word++)
+        if (update_cell[1:0] == 2'(word))
+          write_word[16 * word +: 16] <= update_qualified ? update_value : update_seed;
       if (update_cell[1:0] == 2'd3)
         write_address <= {update_grid_row, update_cell[3:2]};
     end

@@ -43,7 +43,11 @@ set rules(top) {
         cand_*               east
         axi_*                east
         rst_*                east
-        scan_*               east
+        {scan_in\[[0-7]\]}    east
+        {scan_out\[[0-7]\]}   east
+        scan_en              east
+        scan_mode            east
+        scan_*               south
     }
     macros {
         rdc_lane             {count 8 orient R0 keepout 1.0}

@@ -133,9 +133,13 @@ foreach name {cand_valid cand_ready axi_awvalid axi_awready rst_core_n rst_axi_n
     pin $name M4 232.2 $y
     set y [expr {$y + 0.48}]
 }
-for {set chain 0} {$chain < 56} {incr chain} {
+for {set chain 0} {$chain < 8} {incr chain} {
     pin scan_in\[$chain\]  M4 232.2 [expr {8.0 + 0.48 * $chain}]
     pin scan_out\[$chain\] M6 232.2 [expr {8.24 + 0.48 * $chain}]
+}
+for {set chain 8} {$chain < 56} {incr chain} {
+    pin scan_in\[$chain\]  M5 [expr {120.0 + 1.0 * ($chain - 8)}] 0
+    pin scan_out\[$chain\] M5 [expr {120.5 + 1.0 * ($chain - 8)}] 0
 }
 
 set_routing_layers -signal M2-M7

@@ -1,0 +1,32 @@
+# ============================================================================
+# abstract.tcl : lane LEF abstract and one-corner Liberty model
+# ============================================================================
+
+source [file dirname [info script]]/rdc_lane/setup.tcl
+
+set stage  $::env(ABSTRACT_STAGE)
+set corner [lindex $corners 0]
+if {[llength $corners] != 1} {
+  error "the lane's views are written one corner a session"
+}
+
+read_db $build_dir/$stage.odb
+
+# The views carry no driving cell on any input. A driver on the clock port
+# would be counted into every arc of the model, which hides hold at the top.
+set ::rdc_views 1
+read_sdc $flow_sdc
+set_parasitics
+if {[string index $stage 0] >= 4} {
+  set_propagated_clock [all_clocks]
+} else {
+  estimate_parasitics -placement
+}
+
+# write_timing_model counts source latency into the model, so it is zeroed.
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name rdc_lane_$corner -cell_name rdc_lane $build_dir/rdc_lane_$corner.lib
+
+if {$corner eq "ss"} {
+  write_abstract_lef -bloat_occupied_layers $build_dir/rdc_lane.lef
+}

@@ -1,0 +1,49 @@
+# ============================================================================
+# setup.tcl : top settings
+# ============================================================================
+
+set lane_dir   $::env(LANE_DIR)
+set block_lefs [list $lane_dir/rdc_lane.lef]
+set block_libs {}
+foreach corner [split [string trim $::env(CORNERS)]] {
+  lappend block_libs $corner $lane_dir/rdc_lane_$corner.lib
+}
+source [file dirname [info script]]/../common/setup.tcl
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Channels between lanes stay under the 10 um limit. Strips and the east
+# region are sized from their own cells at this utilization, and the strips
+# also from their east-west tracks.
+set lane_count      8
+set channel         8.0
+set core_margin     1.08
+set strip_util      0.45
+set east_util       0.50
+set track_density   20.0
+set strip_minimum   10.0
+set east_minimum    20.0
+set macro_halo      1.0
+set short_row       14.0
+set tap_distance    25
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set signal_layers    M2-M7
+set clock_layers     M4-M7
+set layer_adjustment 0.25
+set pin_layer_h      M4
+set pin_layer_v      M5
+set supply_layer     M9
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set density_addon  0.2
+set tree_nets      {scan_en}
+set scan_stripes   rows
