@@ -71,7 +71,8 @@
       "+test=geometry +seed=19",
       "+test=seams +seed=23",
       "+test=storm +seed=29",
-      "+test=axi +seed=31"
+      "+test=axi +seed=31",
+      "+test=tall +seed=37"
     ]
   },
   "spec": "doc/specification.rst",

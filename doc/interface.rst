@@ -309,8 +309,9 @@ cleared when a swath starts.
 8.1 Core reset alone
 --------------------
 
-``rst_core_n`` clears the ingress buffers, the lanes, the halo channels, the
-merge and the sequencer. The running swath is abandoned, its records are lost,
+``rst_core_n`` clears the ingress buffers, the lanes, the merge and the
+sequencer. The halo channels have no reset, because every halo value is
+sampled at least 8 steps after it is published. The running swath is abandoned, its records are lost,
 and the grid becomes invalid. ``img_ready``, ``ref_ready`` and ``cand_valid``
 are 0 from the third ``clk_core`` edge after the port falls until a new swath
 starts. A transfer completed at that third edge itself is lost with the

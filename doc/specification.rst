@@ -254,8 +254,10 @@ cells (26,000 cells) and 1,405 um2 of macros (three 8.36 x 28.0 um register
 files and one 16.72 x 42.0 um SRAM). At the specified 52% utilization the core
 is 5,905 / 0.52 = 11,356 um2, about 90 x 127 um. The floorplan script sizes
 the core from the synthesized area and the scan growth, so these figures are
-its starting point. Every lane is placed in the same orientation (R0), so that
-the westward halo lines up.
+its starting point. The first synthesis gave 6,870 um2 of cells, 802 um2 of
+scan growth (10,998 flops) and the 1,405 um2 of macros, so the core is
+17,463 um2, 111.1 x 157.1 um, inside a 112.2 x 158.2 um die. Every lane is
+placed in the same orientation (R0), so that the westward halo lines up.
 
 The macros are placed from the data flow. The reference enters at the north
 edge, so the reference line buffer sits at the north-west corner, mirrored so
@@ -282,16 +284,21 @@ holds the image stage in the same way, and the candidate transport towards
 the east. The east region holds the merge, the sequencer, the registers and
 the reset and scan pins. The sizes follow from the lane.
 
-=================== ============================================ ==========
+=================== ============================================ ===================
 Item                Derivation                                   Value
-=================== ============================================ ==========
-Row of lanes        8 x 90 + 7 x 8 um                            776 um
-East region         merge, sequencer, registers                  58 um
-Die width                                                        834 um
-Strips              track count of the east-west traffic         2 x 20 um
-Die height          127 + 40 um                                  167 um
-Aspect ratio                                                     5.0 : 1
-=================== ============================================ ==========
+=================== ============================================ ===================
+Row of lanes        8 lanes of 112.2 um, 7 channels of 8 um      954 um
+East region         958.7 um2 of merge, sequencer, registers     20 um
+Die width                                                        984 um
+North strip         253 east-west nets                           12.7 um
+South strip         529 east-west nets                           26.5 um
+Die height          158.2 um of lane and both strips             199.5 um
+Aspect ratio                                                     4.9 : 1
+=================== ============================================ ===================
+
+The plan started from a 90 x 127 um lane, 834 x 167 um in all. The floorplan
+script derives every figure above from the synthesized netlist, so the die
+follows the corrected sizes of section 10.
 
 M7 runs vertically and the lanes block M1 to M6, so every east-west top
 signal runs in the strips on M2, M4 and M6. The top routes signals on M1 to
@@ -379,6 +386,23 @@ cells. The locked cell counts (52,000 and 28,000) are twice the estimates, and
 sign-off allows 1.5 times that, so they only bound a runaway synthesis. The
 planned size is corrected when synthesis shows it far off, never padded or
 cut.
+
+The first synthesis gave the figures below, and they replace the estimates as
+the planned sizes. FILTERS is 2, the accepted value nearest the estimate,
+since the filter count moves the lane by only about 1,500 cells.
+
+================== ========== ========== ========== ==========
+Level              Estimate   FILTERS 3  FILTERS 2  Flops
+================== ========== ========== ========== ==========
+rdc_lane           26,000     49,353     47,233     10,998
+rdc_top (own)      14,000     n/a        27,945     11,784
+Block              222,000    n/a        405,809    99,768
+================== ========== ========== ========== ==========
+
+Most of the lane's flops are state that the function needs: the block-sum
+ring and finished-row totals behind the sequential divider, the 2,048 flops of
+the candidate FIFO, the image and position carried through the registration
+and correction steps, and the window registers.
 
 The candidate FIFO holds 32 records and raises ``hold`` while fewer than 16
 entries are free. The path from ``hold`` to the lanes' clock gates has three

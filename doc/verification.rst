@@ -179,6 +179,10 @@ axi               31     reset values, every settings register with all and     
                          reads 1, a second COMMIT while COMMIT reads 1, the
                          absent thresholds, SOL_ERROR and SOS_ERROR each
                          alone, then cleared
+tall              37     BLOCK_SHIFT 4 and BLOCK_ROWS 12, so grid rows 8 to 11  R5
+                         are written and read, a line ramp that gives every
+                         grid row its own gain, then two residual swaths at
+                         threshold 0 on the same geometry, reversed rows first
 ================= ====== ====================================================== ==========
 
 3. Readings of the contract
@@ -215,5 +219,6 @@ The testbench does not reach inside the design, so the grid SRAM contents are
 seen only through the gain of the next swath, and an error of one count in a
 grid cell can stay hidden when it changes no corrected pixel. Resets are not
 placed in each cycle of the status transfer from the core to the register
-side. Swaths are at most 32 lines, so BLOCK_SHIFT above 5 and BLOCK_ROWS
-above 2 are not run. Scan shift is not simulated yet.
+side. BLOCK_SHIFT above 5 is not run, and BLOCK_ROWS above 2 is run only at
+BLOCK_SHIFT 4 with 12 rows, so grid rows 12 to 63 are never written. Scan
+shift is not simulated yet.

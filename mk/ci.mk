@@ -6,7 +6,7 @@ CI_DIR      := build/ci
 LANE_PLACED ?= build/rdc_lane/3_place.odb
 TOP_PLACED  ?= build/rdc_top/3_place.odb
 TOP_SYNTH   := build/rdc_top/1_synth.v
-RTL_CHECKS  := lock,design,bench,coverage
+RTL_CHECKS  := lock,design,bench,coverage,mutants
 
 .PHONY: ci check-floorplan check-floorplan-lane check-floorplan-top check-floorplan-cases
 
@@ -51,6 +51,7 @@ ci:
 	@$(call ci_step,lane_floorplan,$(MAKE) --no-print-directory check-floorplan-lane)
 	@$(call ci_step,lane_early,signoff run signoff/rdc_lane.toml --early $(LANE_PLACED) --out $(CI_DIR)/lane_early)
 
+	@$(call ci_step,lane_abstract,$(MAKE) --no-print-directory lane-abstract)
 	@$(call ci_step,top_synth,$(MAKE) --no-print-directory top-synth)
 	@$(call ci_step,top_early,signoff run signoff/rdc_top.toml --early $(TOP_SYNTH) --out $(CI_DIR)/top_early)
 

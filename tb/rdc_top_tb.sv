@@ -2368,6 +2368,44 @@ module rdc_top_tb;
     wait_done();
   endtask
 
+  task automatic test_tall();
+    defect_t   few [$];
+    stimulus_t haze = base_stimulus(REFERENCE_PLAIN, IMAGE_HAZE);
+    stimulus_t flat = base_stimulus(REFERENCE_PATTERN, IMAGE_RESIDUAL);
+    settings_t s;
+    rdc_swath  sw;
+    int        rows = 12;
+    void'($value$plusargs("rows=%d", rows));
+    traffic_idle_max = 12;
+    traffic_on       = 1;
+    few.push_back(defect(20, 900, 600));
+    few.push_back(defect(150, 1300, -600));
+
+    // steep line ramp, so each grid row settles to its own gain
+    haze.haze_base   = 12000;
+    haze.haze_column = 1500;
+    haze.haze_line   = 8000;
+    for (int i = 0; i < 3; i++) begin
+      s   = swath_settings(4, rows);
+      s.k = 0;
+      case (i)
+        0: sw = build_swath("tall ramp", s, haze, few);
+        1: begin
+          s.reverse_rows = 1;
+          s.threshold    = {20'd0, 20'd0, 20'd0, 20'd0};
+          sw = build_swath("tall serpentine", s, flat, few);
+        end
+        default: begin
+          s.threshold = {20'd0, 20'd0, 20'd0, 20'd0};
+          sw = build_swath("tall grid kept", s, flat, few);
+        end
+      endcase
+      queue_swath(sw);
+      wait_loaded();
+    end
+    wait_done();
+  endtask
+
   task automatic test_storm();
     defect_t     none [$];
     stimulus_t   st = base_stimulus(REFERENCE_PATTERN, IMAGE_RESIDUAL);
@@ -2610,6 +2648,7 @@ module rdc_top_tb;
       "geometry":     test_geometry();
       "seams":        test_seams();
       "storm":        test_storm();
+      "tall":         test_tall();
       "axi":          test_axi();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
