@@ -222,3 +222,8 @@ placed in each cycle of the status transfer from the core to the register
 side. BLOCK_SHIFT above 5 is not run, and BLOCK_ROWS above 2 is run only at
 BLOCK_SHIFT 4 with 12 rows, so grid rows 12 to 63 are never written. Scan
 shift is not simulated yet.
+
+The port-register rule of the specification, section 8 (registers within
+30 ps of the mean clock arrival and a designed input delay for the B0 hold
+margin), is a check of the clock-tree run and not of the testbench. It has not
+run yet, because no clock tree is built.

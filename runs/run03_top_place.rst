@@ -56,3 +56,10 @@ domain. The next step is to hold the output register and the east buffers at
 the east pins with a region, and then to add the stages with chain 6 moved to
 ``clk_core``, since the 316 ``clk_axi`` flops fit in chain 7 alone. The top is timed against a lane abstract from placement,
 with ideal clocks. Hold, clock tree and routing were not run.
+
+``make check-floorplan-top`` on the run 03c database passes all 18 items,
+among them::
+
+    PASS channels: widest channel 8.03 um (at most 10.0)
+    PASS scan/length: longest chain 1912 flops (at most 2000)
+    PASS scan/lanes: 0 lane chains miss their lane pins

@@ -1,0 +1,26 @@
+.. ==========================================================================
+.. runs.rst : table of implementation runs
+.. ==========================================================================
+
+====================
+Brume-RDC run record
+====================
+
+Every run that decided something is listed below, failed ones too. Slack is
+at SS after placement with estimated parasitics and ideal clocks. Hold, DRC
+and routed figures stay empty until the clock tree and routing exist.
+
+==== ======= ============ ========== ========== ====== ========== ===== ========== ==================================
+Run  Level   Stage        WNS (ps)   TNS (ps)   Hold   Overflow   DRC   Area (um2) Record
+==== ======= ============ ========== ========== ====== ========== ===== ========== ==================================
+01   both    synthesis    n/a        n/a        n/a    n/a        n/a   8,280      run01_first_synthesis.rst
+02a  lane    placement    -144.8     -6,170     n/a    0          n/a   8,414      run02_lane_place.rst
+02b  lane    placement    -6.4       -19.9      n/a    0          n/a   8,032      run02_lane_place.rst
+02c  lane    placement    -5.1       -18.0      n/a    0          n/a   8,078      run02_lane_place.rst
+03a  top     placement    -2,525.7   -13.0e6    n/a    0          n/a   not kept   run03_top_place.rst
+03b  top     placement    -309.2     -11,485    n/a    0          n/a   6,629      run03_top_place.rst
+03c  top     placement    -68.3      -2,019     n/a    0          n/a   6,557      run03_top_place.rst
+==== ======= ============ ========== ========== ====== ========== ===== ========== ==================================
+
+Area is the standard-cell area of the level without its macros (run 01
+gives the lane's synthesized area with its SRAMs).
