@@ -22,6 +22,15 @@ LANE_ABSTRACT_STAGE ?= 3_place
 LANE := $(BUILD)/rdc_lane
 TOP  := $(BUILD)/rdc_top
 
+PYTHON_EXE ?= python3
+KIT_DIR    := $(FLOW_HOME)/platforms/asap7
+KIT_LEFS   := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(KIT_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+              $(KIT_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT_DIR)/lef/fakeram_256x64.lef \
+              $(KIT_DIR)/lef/fakeregfile_64x64.lef
+CELL_GDS   := $(KIT_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+LANE_LEFS  := $(KIT_LEFS)
+TOP_LEFS   := $(KIT_LEFS) $(LANE)/rdc_lane.lef
+
 .PHONY: FORCE
 FORCE:
 
@@ -43,12 +52,16 @@ period_ps    = $(call design_field,$(1),period)
 # A stage runs when the hash of its input files' content and of its command
 # differs from the one in its stamp, or when its output is missing. Earlier
 # stages' stamps are among the inputs, so a change flows downstream.
+# RESTAMP=1 accepts the outputs present as current. It serves only after an
+# edit that changes no stage's result, such as a comment or a bench file list.
 define stage
 @mkdir -p $(1)/logs
 @sum=$$( { cat $(3); echo '$(4)'; } | sha256sum | cut -d' ' -f1 ); \
 stamp=$(1)/$(2).stamp; log=$(1)/logs/$(2).log; \
 if [ -f $$stamp ] && [ -f $(5) ] && [ "$$(cat $$stamp)" = "$$sum" ]; then \
   echo "$(2) of $(notdir $(1)): up to date"; \
+elif [ -n "$(RESTAMP)" ] && [ -f $(5) ]; then \
+  echo $$sum > $$stamp; echo "$(2) of $(notdir $(1)): present output accepted"; \
 else \
   echo "$(2) of $(notdir $(1)): running, log $$log"; \
   rm -f $$stamp; \
@@ -82,7 +95,7 @@ endef
 LANE_RTL = $(call rtl_files,rdc_lane)
 
 $(LANE)/1_synth.stamp: FORCE
-	$(call stage,$(LANE),1_synth,$(LANE_RTL) $(DESIGNS)/rdc_lane.json flow/synth.tcl,\
+	$(call stage,$(LANE),1_synth,$(LANE_RTL) flow/synth.tcl,\
 	  env TMPDIR=/tmp DESIGN_NAME=rdc_lane BUILD_DIR=$(LANE) CLOCK_PERIOD_PS=$(call period_ps,rdc_lane) \
 	  SYNTH_VT="$(SYNTH_VT)" SYNTH_BLACKBOXES= RTL_FILES="$(LANE_RTL)" $(YOSYS) -q -c flow/synth.tcl,\
 	  $(LANE)/1_synth.v)
@@ -104,6 +117,31 @@ $(LANE)/3_place.stamp: $(LANE)/3_1_global_place.stamp FORCE
 	  env $(lane_env) PLACE_STEP=detail $(openroad) flow/rdc_lane/place.tcl,\
 	  $(LANE)/3_place.odb)
 
+$(LANE)/4_cts.stamp: $(LANE)/3_place.stamp FORCE
+	$(call stage,$(LANE),4_cts,$< $(LANE_SDC) $(common_tcl) flow/rdc_lane/setup.tcl flow/rdc_lane/cts.tcl flow/rdc_lane/closing.tcl flow/common/clock.tcl,\
+	  env $(lane_env) $(openroad) flow/rdc_lane/cts.tcl,\
+	  $(LANE)/4_cts.odb)
+
+$(LANE)/5_1_grt.stamp: $(LANE)/4_cts.stamp FORCE
+	$(call stage,$(LANE),5_1_grt,$< $(LANE_SDC) $(common_tcl) flow/rdc_lane/setup.tcl flow/rdc_lane/closing.tcl flow/common/route.tcl flow/common/clock.tcl,\
+	  env $(lane_env) ROUTE_STEP=global $(openroad) flow/common/route.tcl,\
+	  $(LANE)/5_1_grt.odb)
+
+$(LANE)/5_2_route.stamp: $(LANE)/5_1_grt.stamp FORCE
+	$(call stage,$(LANE),5_2_route,$< $(common_tcl) flow/rdc_lane/setup.tcl flow/rdc_lane/closing.tcl flow/common/route.tcl flow/common/clock.tcl,\
+	  env $(lane_env) ROUTE_STEP=detail $(openroad) flow/common/route.tcl,\
+	  $(LANE)/5_2_route.odb)
+
+$(LANE)/6_final.stamp: $(LANE)/5_2_route.stamp FORCE
+	$(call stage,$(LANE),6_final,$< $(LANE_SDC) $(common_tcl) flow/rdc_lane/setup.tcl flow/common/final.tcl flow/common/clock.tcl,\
+	  env $(lane_env) $(openroad) flow/common/final.tcl,\
+	  $(LANE)/6_final.odb)
+
+$(LANE)/6_gds.stamp: $(LANE)/6_final.stamp FORCE
+	$(call stage,$(LANE),6_gds,$< flow/common/stream.py,\
+	  $(PYTHON_EXE) flow/common/stream.py $(LANE) rdc_lane "$(LANE_LEFS)" "$(CELL_GDS)" "fake.*",\
+	  $(LANE)/6_final.gds)
+
 # One session a corner, so that each view has only its own corner's delays
 $(LANE)/abstract.stamp: $(LANE)/$(LANE_ABSTRACT_STAGE).stamp FORCE
 	$(call stage,$(LANE),abstract,$< $(LANE_ABSTRACT_SDC) $(common_tcl) flow/rdc_lane/setup.tcl flow/abstract.tcl,\
@@ -113,11 +151,17 @@ $(LANE)/abstract.stamp: $(LANE)/$(LANE_ABSTRACT_STAGE).stamp FORCE
 	  done,\
 	  $(LANE)/rdc_lane.lef)
 
-.PHONY: lane-synth lane-floorplan lane-global lane-place lane-abstract lane-check lane-image
+.PHONY: lane-synth lane-floorplan lane-global lane-place lane-cts lane-grt lane-route lane-final lane-gds
+.PHONY: lane-abstract lane-check lane-image
 lane-synth:     $(LANE)/1_synth.stamp
 lane-floorplan: $(LANE)/2_floorplan.stamp
 lane-global:    $(LANE)/3_1_global_place.stamp
 lane-place:     $(LANE)/3_place.stamp
+lane-cts:       $(LANE)/4_cts.stamp
+lane-grt:       $(LANE)/5_1_grt.stamp
+lane-route:     $(LANE)/5_2_route.stamp
+lane-final:     $(LANE)/6_final.stamp
+lane-gds:       $(LANE)/6_gds.stamp
 lane-abstract:  $(LANE)/abstract.stamp
 
 lane-check: lane-global
@@ -135,7 +179,7 @@ lane-image: lane-place
 TOP_RTL = $(call rtl_files,rdc_top)
 
 $(TOP)/1_synth.stamp: FORCE
-	$(call stage,$(TOP),1_synth,$(TOP_RTL) $(DESIGNS)/rdc_top.json flow/synth.tcl,\
+	$(call stage,$(TOP),1_synth,$(TOP_RTL) flow/synth.tcl,\
 	  env TMPDIR=/tmp DESIGN_NAME=rdc_top BUILD_DIR=$(TOP) CLOCK_PERIOD_PS=$(call period_ps,rdc_top) \
 	  SYNTH_VT="$(SYNTH_VT)" SYNTH_BLACKBOXES=rdc_lane RTL_FILES="$(TOP_RTL)" $(YOSYS) -q -c flow/synth.tcl,\
 	  $(TOP)/1_synth.v)
@@ -157,11 +201,43 @@ $(TOP)/3_place.stamp: $(TOP)/3_1_global_place.stamp FORCE
 	  env $(top_env) PLACE_STEP=detail $(openroad) flow/rdc_top/place.tcl,\
 	  $(TOP)/3_place.odb)
 
-.PHONY: top-synth top-floorplan top-global top-place top-check top-image
+$(TOP)/4_cts.stamp: $(TOP)/3_place.stamp FORCE
+	$(call stage,$(TOP),4_cts,$< $(LANE)/6_final.stamp $(TOP_SDC) $(common_tcl) flow/rdc_top/setup.tcl flow/rdc_top/cts.tcl \
+	  flow/rdc_top/closing.tcl flow/common/clock.tcl,\
+	  env $(top_env) $(openroad) flow/rdc_top/cts.tcl,\
+	  $(TOP)/4_cts.odb)
+
+$(TOP)/5_1_grt.stamp: $(TOP)/4_cts.stamp FORCE
+	$(call stage,$(TOP),5_1_grt,$< $(TOP_SDC) $(common_tcl) flow/rdc_top/setup.tcl flow/rdc_top/closing.tcl flow/common/route.tcl flow/common/clock.tcl,\
+	  env $(top_env) ROUTE_STEP=global $(openroad) flow/common/route.tcl,\
+	  $(TOP)/5_1_grt.odb)
+
+$(TOP)/5_2_route.stamp: $(TOP)/5_1_grt.stamp FORCE
+	$(call stage,$(TOP),5_2_route,$< $(common_tcl) flow/rdc_top/setup.tcl flow/rdc_top/closing.tcl flow/common/route.tcl flow/common/clock.tcl,\
+	  env $(top_env) ROUTE_STEP=detail $(openroad) flow/common/route.tcl,\
+	  $(TOP)/5_2_route.odb)
+
+$(TOP)/6_final.stamp: $(TOP)/5_2_route.stamp FORCE
+	$(call stage,$(TOP),6_final,$< $(TOP_SDC) $(common_tcl) flow/rdc_top/setup.tcl flow/common/final.tcl flow/common/clock.tcl,\
+	  env $(top_env) $(openroad) flow/common/final.tcl,\
+	  $(TOP)/6_final.odb)
+
+$(TOP)/6_gds.stamp: $(TOP)/6_final.stamp $(LANE)/6_gds.stamp FORCE
+	$(call stage,$(TOP),6_gds,$< $(LANE)/6_gds.stamp flow/common/stream.py,\
+	  $(PYTHON_EXE) flow/common/stream.py $(TOP) rdc_top "$(TOP_LEFS)" "$(CELL_GDS) $(LANE)/6_final.gds" "fake.*",\
+	  $(TOP)/6_final.gds)
+
+.PHONY: top-synth top-floorplan top-global top-place top-cts top-grt top-route top-final top-gds
+.PHONY: top-check top-image
 top-synth:     $(TOP)/1_synth.stamp
 top-floorplan: $(TOP)/2_floorplan.stamp
 top-global:    $(TOP)/3_1_global_place.stamp
 top-place:     $(TOP)/3_place.stamp
+top-cts:       $(TOP)/4_cts.stamp
+top-grt:       $(TOP)/5_1_grt.stamp
+top-route:     $(TOP)/5_2_route.stamp
+top-final:     $(TOP)/6_final.stamp
+top-gds:       $(TOP)/6_gds.stamp
 
 top-check: top-global
 	env $(top_env) CHECK_STAGE=3_1_global_place $(openroad) flow/common/checks.tcl \

@@ -15,10 +15,13 @@ read_db $build_dir/$stage.odb
 # The views carry no driving cell on any input. A driver on the clock port
 # would be counted into every arc of the model, which hides hold at the top.
 set ::rdc_views 1
+if {[string index $stage 0] >= 4} {
+  set ::clock_tree_built 1
+}
 read_sdc $flow_sdc
 set_parasitics
-if {[string index $stage 0] >= 4} {
-  set_propagated_clock [all_clocks]
+if {$stage eq "6_final"} {
+  read_spef $build_dir/6_final.spef
 } else {
   estimate_parasitics -placement
 }

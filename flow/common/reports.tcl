@@ -80,12 +80,32 @@ proc stage_figures {stage} {
   close $file
 }
 
+proc hold_figures {stage} {
+  set lines {}
+  foreach name $::corners {
+    set scene [sta::find_scene $name]
+    set wns   [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
+    set tns   [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]
+    lappend lines [format "%-22s %.1f" hold_wns_${name}_ps [expr {min($wns, 0.0)}]]
+    lappend lines [format "%-22s %.1f" hold_tns_${name}_ps [expr {min($tns, 0.0)}]]
+    lappend lines [format "%-22s %.1f" hold_worst_${name}_ps $wns]
+  }
+  set file [open $::build_dir/reports/$stage.figures a]
+  foreach line $lines {
+    puts $line
+    puts $file $line
+  }
+  close $file
+}
+
 proc stage_paths {stage} {
   set scene [lindex $::corners 0]
   report_checks -path_delay max -scenes $scene -group_path_count 20 -endpoint_path_count 1 \
     -format end > $::build_dir/reports/$stage.endpoints
   report_checks -path_delay max -scenes $scene -group_path_count 5 \
     -fields {slew capacitance fanout input_pin net} -digits 1 > $::build_dir/reports/$stage.paths
+  report_checks -path_delay min -scenes [lindex $::corners end] -group_path_count 5 \
+    -fields {slew capacitance fanout input_pin net} -digits 1 > $::build_dir/reports/$stage.hold_paths
   report_check_types -max_slew -max_capacitance -max_fanout -violators \
     > $::build_dir/reports/$stage.electrical
 }

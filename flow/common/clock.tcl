@@ -1,0 +1,356 @@
+# ============================================================================
+# clock.tcl : SRAM clock pins, clock tree figures
+# ============================================================================
+
+# The tree builder puts SRAMs on a macro tree of their own, which clocks
+# them well ahead of their registers. Their clock pins are taken off before
+# the tree is built and hung on the register tree afterwards.
+
+proc macro_clock_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[lsearch -exact $::macro_names [$master getName]] < 0} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] eq "CLOCK" || [regexp {^[rw]?clk$} [$mterm getName]]} {
+        if {[$iterm getNet] ne "NULL"} {
+          lappend pins [list $iterm [[$iterm getNet] getName]]
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+proc detach_macro_clocks {} {
+  set pins [macro_clock_pins]
+  foreach pin $pins {
+    [lindex $pin 0] disconnect
+  }
+  puts "Detached [llength $pins] SRAM clock pins"
+  return $pins
+}
+
+# Clock nets that a net reaches through buffers and inverters, with the
+# register clock pins that each drives
+proc tree_leaves {net} {
+  set leaves {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set current [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set sinks 0
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      set name   [$master getName]
+      set through [regexp {^(BUF|INV|CKINV|HB)} $name]
+      if {[string match ICG* $name] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set through 1
+      }
+      if {$through} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      } else {
+        incr sinks
+      }
+    }
+    if {$sinks > 0} {
+      lappend leaves $current
+    }
+  }
+  return $leaves
+}
+
+proc net_driver_point {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  return {}
+}
+
+# Each SRAM gets a clock buffer of its own beside its pins, a sibling of the
+# leaf buffer of its own gated tree that stands nearest to it. Hung on the
+# leaf net itself, the SRAM's pin load raised that net's slew to 134 ps.
+proc attach_macro_clocks {pins} {
+  set block  [ord::get_db_block]
+  set dbu    [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $::sram_clock_buffer]
+  set by_inst {}
+  foreach pin $pins {
+    dict lappend by_inst [[[lindex $pin 0] getInst] getName] $pin
+  }
+  dict for {inst_name inst_pins} $by_inst {
+    lassign [lindex $inst_pins 0] iterm net_name
+    set root [$block findNet $net_name]
+    set pin_box [$iterm getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+
+    set parent $root
+    set best_distance inf
+    foreach leaf [tree_leaves $root] {
+      foreach driver [$leaf getITerms] {
+        if {![$driver isOutputSignal]} {
+          continue
+        }
+        set box [[$driver getInst] getBBox]
+        set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+        set input [[$driver getInst] findITerm A]
+        if {$input ne "NULL" && $distance < $best_distance} {
+          set parent [$input getNet]
+          set best_distance $distance
+        }
+      }
+    }
+
+    set buffer [odb::dbInst_create $block $master clkbuf_sram_[incr ::sram_clock_count]]
+    set net    [odb::dbNet_create $block clknet_sram_$::sram_clock_count]
+    $net setSigType CLOCK
+    $buffer setLocation [expr {$x + 2 * $dbu}] $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    foreach pin $inst_pins {
+      [lindex $pin 0] connect $net
+    }
+    puts [format "SRAM clock %s on %s from %s, leaf driver %.1f um away" $inst_name [$net getName] \
+      [$parent getName] [expr {$best_distance / double($dbu)}]]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Clock figures
+# ----------------------------------------------------------------------------
+
+# Arrival spread and worst transition at register clock pins. Properties
+# give the worst over the corners loaded, so the slow corner's.
+proc clock_figures {stage} {
+  set lines {}
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set arrivals {}
+    set slews {}
+    foreach pin [get_pins -quiet -of_objects [all_registers -clock $name -edge_triggered] -filter "is_clock"] {
+      lappend arrivals [get_property $pin arrival_max_rise]
+      lappend slews [get_property $pin slew_max_rise]
+    }
+    if {[llength $arrivals] == 0} {
+      continue
+    }
+    lappend lines [format "%-22s %.1f" clock_min_${name}_ps [tcl::mathfunc::min {*}$arrivals]]
+    lappend lines [format "%-22s %.1f" clock_max_${name}_ps [tcl::mathfunc::max {*}$arrivals]]
+    lappend lines [format "%-22s %.1f" clock_mean_${name}_ps [expr "([join $arrivals +]) / [llength $arrivals]"]]
+    lappend lines [format "%-22s %.1f" clock_slew_${name}_ps [tcl::mathfunc::max {*}$slews]]
+  }
+  set file [open $::build_dir/reports/$stage.figures a]
+  foreach line $lines {
+    puts $line
+    puts $file $line
+  }
+  close $file
+}
+
+# ----------------------------------------------------------------------------
+# Leaf balancing
+# ----------------------------------------------------------------------------
+
+# The tree builder balances each gated tree on its own and the gate pins as
+# macros, which left 84 ps between the gated trees of the lane. Each leaf net
+# whose sinks' mean arrival lies more than skew_tolerance under the target is
+# delayed by one buffer ahead of its driver, and the timing is read again,
+# until every leaf is within the tolerance or the rounds run out. The target
+# is fixed in the first round, since a step overshoots the tolerance.
+proc leaf_arrivals {root_net} {
+  set leaves {}
+  foreach leaf [tree_leaves $root_net] {
+    set sum   0.0
+    set count 0
+    set driver ""
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        continue
+      }
+      set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set arrival [get_property $pin arrival_max_rise]
+      if {[string is double -strict $arrival]} {
+        set sum [expr {$sum + $arrival}]
+        incr count
+      }
+    }
+    if {$count > 0 && $driver ne ""} {
+      lappend leaves [list $leaf $driver [expr {$sum / $count}]]
+    }
+  }
+  return $leaves
+}
+
+proc balance_leaves {root_net_name} {
+  set block [ord::get_db_block]
+  for {set round 1} {$round <= $::skew_rounds} {incr round} {
+    estimate_parasitics -placement
+    set leaves [leaf_arrivals [$block findNet $root_net_name]]
+    set means  [lsort -real [lmap leaf $leaves {lindex $leaf 2}]]
+    if {$round == 1} {
+      set target [lindex $means [expr {int(0.95 * ([llength $means] - 1))}]]
+    }
+    set moved 0
+    foreach leaf $leaves {
+      lassign $leaf net driver mean
+      if {$mean >= $target - $::skew_tolerance} {
+        continue
+      }
+      set input ""
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+          set input $iterm
+        }
+      }
+      if {$input eq ""} {
+        continue
+      }
+      set box  [$driver getBBox]
+      set name skew_[incr ::skew_buffer_count]
+      insert_buffer -buffer_cell $::skew_buffer \
+        -load_pins   [sta::find_pin "[$driver getName]/[[$input getMTerm] getName]"] \
+        -location    [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]] \
+        -buffer_name ${name}_buffer \
+        -net_name    ${name}_net
+      [$input getNet] setSigType CLOCK
+      incr moved
+    }
+    puts [format "Balance round %d: %d leaves, target %.1f ps, earliest %.1f ps, %d delayed" \
+      $round [llength $leaves] $target [lindex $means 0] $moved]
+    if {$moved == 0} {
+      break
+    }
+  }
+  detailed_placement
+}
+
+# ----------------------------------------------------------------------------
+# Hardened blocks
+# ----------------------------------------------------------------------------
+
+proc block_clock_pins {master_name pin_name} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      set iterm [$inst findITerm $pin_name]
+      lappend pins [list $iterm [[$iterm getNet] getName]]
+      $iterm disconnect
+    }
+  }
+  puts "Detached [llength $pins] block clock pins"
+  return $pins
+}
+
+# Each block's clock pin gets a buffer of its own beside the pin, fed from
+# the clock port's net, so that the block's own insertion can be matched
+# later by delaying the top's tree or the block's feed.
+proc attach_block_clocks {pins} {
+  set block  [ord::get_db_block]
+  set dbu    [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $::block_clock_buffer]
+  set buffers {}
+  foreach pin $pins {
+    lassign $pin iterm net_name
+    set box  [$iterm getBBox]
+    set name block_clock_[incr ::block_clock_count]
+    set buffer [odb::dbInst_create $block $master ${name}_buffer]
+    set net    [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box yMin] - 2 * $dbu}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [$block findNet $net_name]
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    lappend buffers $buffer
+  }
+  return $buffers
+}
+
+proc pin_arrival {name} {
+  return [get_property [sta::find_pin $name] arrival_max_rise]
+}
+
+# Mean arrival at the register clock pins of one clock, blocks left out
+proc register_mean {clock_name} {
+  set sum 0.0
+  set count 0
+  foreach pin [get_pins -quiet -of_objects [all_registers -clock $clock_name -edge_triggered] -filter "is_clock"] {
+    if {[get_property [get_cells -of_objects $pin] is_macro]} {
+      continue
+    }
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$sum / $count}]
+}
+
+# A chain of count delay buffers ahead of one input pin
+proc delay_pin {inst_name pin_name count} {
+  set block [ord::get_db_block]
+  for {set step 0} {$step < $count} {incr step} {
+    set box  [[$block findInst $inst_name] getBBox]
+    set name skew_[incr ::skew_buffer_count]
+    insert_buffer -buffer_cell $::skew_buffer \
+      -load_pins   [sta::find_pin $inst_name/$pin_name] \
+      -location    [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]] \
+      -buffer_name ${name}_buffer \
+      -net_name    ${name}_net
+    [[[$block findInst $inst_name] findITerm $pin_name] getNet] setSigType CLOCK
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Clock slew
+# ----------------------------------------------------------------------------
+
+# The tree builder sizes leaves for the design's 150 ps limit, not for the
+# clock's 60 ps, which the repair commands leave alone on clock nets. Each
+# buffer that drives a register clock pin over clock_slew_target at the slow
+# corner is stepped up one size, for a few rounds.
+proc repair_clock_slew {} {
+  set sizes {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+  set db [ord::get_db]
+  for {set round 1} {$round <= 4} {incr round} {
+    estimate_parasitics -placement
+    set drivers {}
+    foreach clock [all_clocks] {
+      foreach pin [get_pins -quiet -of_objects [all_registers -clock [get_name $clock] -edge_triggered] -filter "is_clock"] {
+        if {[get_property $pin slew_max_rise] <= $::clock_slew_target} {
+          continue
+        }
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+          set cell [get_cells -of_objects $driver]
+          dict set drivers [get_full_name $cell] [sta::sta_to_db_inst $cell]
+        }
+      }
+    }
+    set resized 0
+    foreach inst [dict values $drivers] {
+      set index  [lsearch -exact $sizes [[$inst getMaster] getName]]
+      if {$index >= 0 && $index < [llength $sizes] - 1} {
+        $inst swapMaster [$db findMaster [lindex $sizes [expr {$index + 1}]]]
+        incr resized
+      }
+    }
+    puts "Clock slew round $round: [dict size $drivers] drivers over $::clock_slew_target ps, $resized resized"
+    if {$resized == 0} {
+      break
+    }
+  }
+}

@@ -1,0 +1,36 @@
+# ============================================================================
+# final.tcl : fill, final database, netlist, extraction and reports
+# ============================================================================
+
+source [file dirname [info script]]/../$::env(DESIGN_NAME)/setup.tcl
+source [file dirname [info script]]/reports.tcl
+source [file dirname [info script]]/clock.tcl
+
+set ::clock_tree_built 1
+load_stage 5_2_route
+
+# Fillers only: decap cells placed after routing can touch the wires.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+check_placement -verbose
+global_connect
+
+write_db  $build_dir/6_final.odb
+write_def $build_dir/6_final.def
+write_verilog -remove_cells [find_physical_only_masters] $build_dir/6_final.v
+
+# ----------------------------------------------------------------------------
+# Extracted timing
+# ----------------------------------------------------------------------------
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/6_final.spef
+foreach corner $corners {
+  read_spef -corner $corner $build_dir/6_final.spef
+}
+
+stage_figures 6_final
+hold_figures 6_final
+clock_figures 6_final
+stage_paths 6_final
+report_clock_skew > $build_dir/reports/6_final.skew

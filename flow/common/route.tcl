@@ -1,0 +1,75 @@
+# ============================================================================
+# route.tcl : global route with repair, then detailed route
+# ============================================================================
+
+source [file dirname [info script]]/../$::env(DESIGN_NAME)/setup.tcl
+source [file dirname [info script]]/reports.tcl
+source [file dirname [info script]]/../$::env(DESIGN_NAME)/closing.tcl
+
+set step $::env(ROUTE_STEP)
+set ::clock_tree_built 1
+
+# ----------------------------------------------------------------------------
+# Global route and repair
+# ----------------------------------------------------------------------------
+
+if {$step eq "global"} {
+  load_stage 4_cts
+  source [file dirname [info script]]/clock.tcl
+  repair_clock_slew
+  detailed_placement
+
+  pin_access
+  global_route -congestion_iterations 50 -verbose \
+    -congestion_report_file $build_dir/reports/5_1_grt.congestion.rpt
+  estimate_parasitics -global_routing
+
+  repair_design
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+
+  repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -verbose
+  repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -verbose
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_grt.repaired.rpt
+  estimate_parasitics -global_routing
+  save_stage 5_1_grt
+  write_guides $build_dir/5_1_grt.guide
+
+  stage_figures 5_1_grt
+  hold_figures 5_1_grt
+  stage_paths 5_1_grt
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+load_stage 5_1_grt
+read_guides $build_dir/5_1_grt.guide
+
+set routing_bottom [lindex [split $signal_layers -] 0]
+set routing_top    [lindex [split $signal_layers -] 1]
+detailed_route \
+  -bottom_routing_layer $routing_bottom \
+  -top_routing_layer    $routing_top \
+  -output_drc           $build_dir/reports/5_2_route.drc \
+  -droute_end_iter      64 \
+  -verbose 1
+
+set violations 0
+if {[file exists $build_dir/reports/5_2_route.drc]} {
+  set file [open $build_dir/reports/5_2_route.drc]
+  set violations [regexp -all -line {^\s*violation type:} [read $file]]
+  close $file
+}
+file mkdir $build_dir/reports
+set file [open $build_dir/reports/5_2_route.figures w]
+puts $file [format "%-22s %d" router_violations $violations]
+close $file
+puts [format "%-22s %d" router_violations $violations]
+save_stage 5_2_route

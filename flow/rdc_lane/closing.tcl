@@ -1,0 +1,23 @@
+# ============================================================================
+# closing.tcl : lane clock tree and repair settings
+# ============================================================================
+
+# Clock tree
+set cts_buffers          {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_root_buffer      BUFx16f_ASAP7_75t_L
+set cts_cluster_size     20
+set cts_cluster_diameter 30
+set cts_balance_levels   0
+set sram_clock_buffer    BUFx12_ASAP7_75t_L
+
+# Leaf balancing
+set skew_buffer          BUFx2_ASAP7_75t_L
+set skew_tolerance       8.0
+set skew_rounds          8
+
+# Clock slew at the slow corner, under the 60 ps limit
+set clock_slew_target    54.0
+
+# Repair margins in ps
+set setup_margin         5
+set hold_margin          10

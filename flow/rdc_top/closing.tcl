@@ -1,0 +1,38 @@
+# ============================================================================
+# closing.tcl : top clock tree and repair settings
+# ============================================================================
+
+# Clock tree
+set cts_buffers          {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_root_buffer      BUFx16f_ASAP7_75t_L
+set cts_cluster_size     20
+set cts_cluster_diameter 30
+set block_clock_buffer   BUFx16f_ASAP7_75t_L
+set clock_wire_length    100
+
+# The lane's mean register insertion at SS, from its routed clock figures
+set lane_figures   $lane_dir/reports/6_final.figures
+set lane_insertion ""
+set file [open $lane_figures]
+foreach line [split [read $file] "\n"] {
+  if {[lindex $line 0] eq "clock_mean_clk_core_ps"} {
+    set lane_insertion [lindex $line 1]
+  }
+}
+close $file
+if {$lane_insertion eq ""} {
+  error "no clock_mean_clk_core_ps in $lane_figures"
+}
+
+# Leaf balancing
+set skew_buffer          BUFx2_ASAP7_75t_L
+set skew_step            15.0
+set skew_tolerance       8.0
+set skew_rounds          8
+
+# Clock slew at the slow corner, under the 60 ps limit
+set clock_slew_target    54.0
+
+# Repair margins in ps
+set setup_margin         5
+set hold_margin          10
