@@ -36,6 +36,7 @@
       "rtl/rdc_ingress.sv",
       "rtl/rdc_flow.sv",
       "rtl/rdc_halo.sv",
+      "rtl/rdc_merge_stage.sv",
       "rtl/rdc_merge_link.sv",
       "rtl/rdc_merge.sv",
       "rtl/rdc_boundary.sv",

@@ -17,6 +17,7 @@
     "rtl/rdc_skid.sv",
     "rtl/rdc_ingress_port.sv",
     "rtl/rdc_boundary.sv",
+    "rtl/rdc_merge_stage.sv",
     "rtl/rdc_merge_link.sv",
     "rtl/rdc_ingress.sv",
     "rtl/rdc_flow.sv",

@@ -300,6 +300,21 @@ The plan started from a 90 x 127 um lane, 834 x 167 um in all. The floorplan
 script derives every figure above from the synthesized netlist, so the die
 follows the corrected sizes of section 10.
 
+The candidate path is held by placement regions. The merge and the east
+buffer of every link (entries, read index, count and read multiplexer) are
+held in one rectangle at the east end of the south strip, below the lane
+halo, sized for those cells at 50% density (about 112 x 25.5 um). Each
+transport stage of a link (data register, clock gate, and the valid, busy
+and credit-return flops) has its own box in the south strip, eight rows
+high, with one band of rows for each link. The stages of link k are spaced
+evenly between the candidate pins of lane k and the merge region, so the
+longest hop between registers is about 270 um (lane 0). The regions serve
+global placement only and are removed before repair, so that repair buffers
+are legalized where repair puts them. Left free, the
+placer gathers the merge and the east buffers in the middle of the die, and
+it leaves every stage beside its lane, because a register between two fixed
+ends costs the same wire anywhere on the line between them.
+
 M7 runs vertically and the lanes block M1 to M6, so every east-west top
 signal runs in the strips on M2, M4 and M6. The top routes signals on M1 to
 M7, and M8 and M9 carry only power.

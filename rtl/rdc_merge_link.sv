@@ -51,61 +51,46 @@ module rdc_merge_link #(
     end
   end
 
-  // Transport east
+  // Transport east. The credit returns run the other way, so the stage
+  // nearest the east buffer holds returned[0] and the stage nearest the lane
+  // holds returned[STAGES-1].
   for (genvar s = 0; s < STAGES; s++) begin : g_stage
-    logic        stage_clk;
+    localparam int BACK = STAGES - 1 - s;
+
     logic        stage_load;
     logic [63:0] stage_data;
-    logic [63:0] stage_value;
+    logic        stage_busy;
+    logic        stage_returned;
 
     if (s == 0) begin : g_first
       assign stage_load = take;
       assign stage_data = lane_data;
-
-      always_ff @(posedge clk) begin
-        if (!rst_n) begin
-          returned[s]  <= 1'b0;
-          busy_seen[s] <= 1'b0;
-        end else begin
-          returned[s]  <= pop;
-          busy_seen[s] <= lane_busy || credit != COUNT'(DEPTH);
-        end
-      end
+      assign stage_busy = lane_busy || credit != COUNT'(DEPTH);
     end else begin : g_next
       assign stage_load = carry_valid[s - 1];
       assign stage_data = carry_data[s - 1];
-
-      always_ff @(posedge clk) begin
-        if (!rst_n) begin
-          returned[s]  <= 1'b0;
-          busy_seen[s] <= 1'b0;
-        end else begin
-          returned[s]  <= returned[s - 1];
-          busy_seen[s] <= busy_seen[s - 1];
-        end
-      end
+      assign stage_busy = busy_seen[s - 1];
     end
 
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        carry_valid[s] <= 1'b0;
-      end else begin
-        carry_valid[s] <= stage_load;
-      end
+    if (BACK == 0) begin : g_east
+      assign stage_returned = pop;
+    end else begin : g_west
+      assign stage_returned = returned[BACK - 1];
     end
 
-    clock_gate u_stage_gate (
+    rdc_merge_stage u_stage (
       .clk         (clk),
-      .enable      (stage_load),
-      .test_enable (scan_en),
-      .gclk        (stage_clk)
+      .rst_n       (rst_n),
+      .scan_en     (scan_en),
+      .load        (stage_load),
+      .data_in     (stage_data),
+      .busy_in     (stage_busy),
+      .returned_in (stage_returned),
+      .valid       (carry_valid[s]),
+      .data        (carry_data[s]),
+      .busy        (busy_seen[s]),
+      .returned    (returned[BACK])
     );
-
-    always_ff @(posedge stage_clk) begin
-      stage_value <= stage_data;
-    end
-
-    assign carry_data[s] = stage_value;
   end
 
   assign pending = busy_seen[STAGES-1];

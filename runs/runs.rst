@@ -20,6 +20,10 @@ Run  Level   Stage        WNS (ps)   TNS (ps)   Hold   Overflow   DRC   Area (um
 03a  top     placement    -2,525.7   -13.0e6    n/a    0          n/a   not kept   run03_top_place.rst
 03b  top     placement    -309.2     -11,485    n/a    0          n/a   6,629      run03_top_place.rst
 03c  top     placement    -68.3      -2,019     n/a    0          n/a   6,557      run03_top_place.rst
+04a  top     placement    -148.6     -14,618    n/a    0          n/a   6,758      run04_top_place.rst
+04b  top     placement    failed     failed     n/a    n/a        n/a   n/a        run04_top_place.rst
+04c  top     placement    failed     failed     n/a    n/a        n/a   n/a        run04_top_place.rst
+04d  top     placement    -46.3      -81.8      n/a    0          n/a   6,775      run04_top_place.rst
 ==== ======= ============ ========== ========== ====== ========== ===== ========== ==================================
 
 Area is the standard-cell area of the level without its macros (run 01
