@@ -24,6 +24,14 @@ Each failure prints a line starting with ``ERROR`` and the run ends with
 ``BENCH FAIL`` and ``$error``. A watchdog ends a run that is still going
 after 600,000 ``clk_core`` cycles.
 
+Every variable of the testbench and of the model's bookkeeping has an initial
+value in its declaration, and both clocks and both resets start at 0. The
+design itself starts in whatever state the simulator gives it. Both resets
+are low from time 0 for their minimum length, and no output is judged before
+the reset has taken effect, which is at the third edge of each clock. From the
+fourth ``clk_core`` edge ``img_ready``, ``ref_ready`` and ``cand_valid`` must
+be 0, and from the fourth ``clk_axi`` edge every AXI ready and valid output.
+
 1.1 Reference model
 -------------------
 
@@ -160,15 +168,20 @@ config            13     thresholds, k, N_MIN, class gains and offsets changed  
 edges             17     fx and fy from 0 to 63, a chrome last line before a    R4
                          bright first line, defects on lines 0, 1, L-2 and L-1
                          and columns 1, 2046 and 2047, reversed rows
-geometry          19     BLOCK_SHIFT 4 and 5, BLOCK_ROWS 1 and 2, GRID_RESTART, R5
+geometry          19     BLOCK_SHIFT 4 and 5, BLOCK_ROWS 1 and 2, GRID_RESTART, R5, S1
                          G0 changes, serpentine order, a clear area at four
-                         times the reference that must saturate M at 65535
+                         times the reference that must saturate M at 65535,
+                         BLOCK_SHIFT 9 with one block row, so the row weight
+                         reaches 1,023, an opaque particle on a full-scale
+                         reference patch in each lane at G0 2.5 and class gain
+                         3.98, so that ``E`` must saturate at -32,768
 seams             23     a gain ramp and a per-lane sawtooth across all seven   R8
                          seams, each followed by a residual swath, defects on
                          both sides of every seam
-storm             29     every window of a band fires while ``cand_ready`` is   R9
+storm             29     every window of a band fires while ``cand_ready`` is   R9, S5
                          held for 3,000 cycles; storms in one lane with the
-                         port held after the last beat
+                         port held after the last beat; the last records of a
+                         swath in each lane alone, STATUS read back to back
 axi               31     reset values, every settings register with all and     register
                          partial strobes, unaligned and unmapped addresses,     map, 6.1,
                          writes to ID and STATUS, GEOMETRY out of range, COMMIT 6.2, 7.2
@@ -179,9 +192,10 @@ axi               31     reset values, every settings register with all and     
                          reads 1, a second COMMIT while COMMIT reads 1, the
                          absent thresholds, SOL_ERROR and SOS_ERROR each
                          alone, then cleared
-tall              37     BLOCK_SHIFT 4 and BLOCK_ROWS 12, so grid rows 8 to 11  R5
-                         are written and read, a line ramp that gives every
-                         grid row its own gain, then two residual swaths at
+tall              37     BLOCK_SHIFT 4 and BLOCK_ROWS 33, so grid rows 0 to 32  R5
+                         are written and read and every bit of the row address
+                         takes both values, a line ramp that gives every grid
+                         row its own gain, then two residual swaths at
                          threshold 0 on the same geometry, reversed rows first
 ================= ====== ====================================================== ==========
 
@@ -219,11 +233,324 @@ The testbench does not reach inside the design, so the grid SRAM contents are
 seen only through the gain of the next swath, and an error of one count in a
 grid cell can stay hidden when it changes no corrected pixel. Resets are not
 placed in each cycle of the status transfer from the core to the register
-side. BLOCK_SHIFT above 5 is not run, and BLOCK_ROWS above 2 is run only at
-BLOCK_SHIFT 4 with 12 rows, so grid rows 12 to 63 are never written. Scan
-shift is not simulated yet.
+side. BLOCK_SHIFT 6 to 8 and 10 are not run, BLOCK_SHIFT 9 only with one block
+row and a seeded grid, and BLOCK_ROWS above 2 only at BLOCK_SHIFT 4 with 33
+rows, so grid rows 33 to 63 are never written. The grid that the BLOCK_SHIFT 9
+swath writes is never read, so the N_MIN test of a block with 4,096 or more
+clear pixels is not checked. A swath of 64 rows would take about 8 s of
+simulation. ``E`` can
+saturate only at the negative limit, because ``I - K`` is at most 4,095 and
+the class gain below 4, so the positive limit of ``sat16`` is never reached.
+Scan shift is not simulated yet.
 
 The port-register rule of the specification, section 8 (registers within
 30 ps of the mean clock arrival and a designed input delay for the B0 hold
 margin), is a check of the clock-tree run and not of the testbench. It has not
 run yet, because no clock tree is built.
+
+5. Own sign-off checks
+======================
+
+The sign-off command leaves four checks to the project: a scan shift
+simulation of every chain, a four-state reset simulation of the RTL, the
+targets that it does not measure, and timing of the top and its eight lanes
+as one flat design. Each is a short script with a target in
+``mk/checks.mk``. A check prints one ``PASS`` or ``FAIL`` line for each item
+and exits non-zero on any failure. A missing file, tool or figure, a crash or
+an unread report is a failure. The checks read the stage given by ``STAGE``
+(``6_final`` for sign-off, ``4_cts`` for a clock tree) under ``BUILD``, and
+the ``--out`` folders of the signoff runs given by ``LANE_SIGNOFF`` and
+``TOP_SIGNOFF``. The targets and scripts are listed below.
+
+======================= ============================ ===============================================
+Target                  Script                       Checks
+======================= ============================ ===============================================
+check-scan-lane         scripts/check_scan.tcl       lane chains shift through their recorded length
+check-scan-top          scripts/check_scan.tcl       the top's chains and the 48 lane chains
+check-fourstate         scripts/check_fourstate.tcl  no unknown control output after each reset
+check-targets-lane      scripts/check_targets.tcl    utilization, clock transition, Vt mix, hold
+                                                     buffers, IR drop, cell count
+check-targets-top       scripts/check_targets.tcl    channels, clock transition, Vt mix, hold
+                                                     buffers, IR drop of both levels, cell count
+check-flat              scripts/check_flat.sh,       setup and hold of the flat design in both
+                        scripts/flat_timing.tcl      modes at SS and FF
+checks-cases            scripts/scan_cases.sh,       each check on good and faulty inputs
+                        fourstate_cases.sh,
+                        targets_cases.sh,
+                        flat_cases.sh
+======================= ============================ ===============================================
+
+``make -k checks`` runs all six checks.
+
+5.1 Scan shift
+--------------
+
+Icarus simulates the netlist of the stage with the kit's Verilog cell models,
+used in place, and the SRAM models of ``rtl/models``. The kit models exist for
+the RVT cells only, so each cell of the netlist is renamed to its RVT twin in
+a copy, which keeps its function. Each scan flop is wrapped to delay ``QN`` by
+10 ps, because with zero-delay models a flop behind a deeper clock branch
+could take its neighbour's new value in the same edge. The fanout trees of the
+flow give a buffer the name of its output net, which Icarus refuses, so the
+copy renames such a buffer.
+
+``scan_en`` is 1, both resets are held high, and at the top ``scan_mode`` is
+1 and both clocks run together at 200 MHz. Every chain shifts its own random
+pattern at once, starting from the unknown power-up state. Each chain's length
+and order come from the stitcher's record (``scan_chains.txt``). A chain of
+``n`` flops passes when, from edge ``n`` on, each ``scan_out`` bit equals the
+``scan_in`` bit ``n`` edges earlier, inverted when ``n`` is odd, for 256 more
+edges. Because the patterns differ, a chain that reaches the port of another
+chain of the same length fails too. At 16 edges after the longest chain has
+filled, each flop's ``QN`` is compared with the bit that its position in the
+record must hold, which finds two flops that are swapped.
+
+At the top, chain ``i`` of lane ``k`` is on port ``8 + 6k + i``. The lane
+netlist is linked into every lane instance, so the lanes' flops are read as
+well (``SCAN_TOP_LANES=netlist``, about an hour). With
+``SCAN_TOP_LANES=stub`` each lane is replaced by one inverting shift
+register of the recorded length per chain, which checks the top's chains and
+its wiring of the lane chains in a few minutes.
+
+5.2 Four-state reset simulation
+-------------------------------
+
+Icarus cannot elaborate some of the RTL's SystemVerilog (loop variables in
+part selects), so Yosys elaborates ``rdc_top`` with all lanes (``read_slang``,
+``proc``) and writes it back as Verilog for Icarus. Case statements are turned
+into mux trees first, so an unknown select gives an unknown result. This is
+more pessimistic than the RTL's ``if``, never less. The clock gates use the
+kit's ``ICGx1`` model and the SRAMs their models. Nothing is initialised and
+no ``+initreg`` is given.
+
+The testbench ``tb/rdc_fourstate_tb.sv`` drives both resets low from time 0
+for their minimum lengths (16 ``clk_core`` and 8 ``clk_axi`` cycles), then
+runs random image, reference and register traffic (COMMIT, GEOMETRY,
+THRESHOLD0 and STATUS accesses) with random ``cand_ready``, ``axi_bready`` and
+``axi_rready``. In mid-traffic it applies the core reset alone, the register
+reset alone and both together, each at its minimum length. Data inputs are
+unknown whenever their valid is 0. The outputs below are read at every
+falling ``clk_core`` edge from the third edge of their clock with the reset
+low, and from then to the end.
+
+================= ==============================================================
+Domain            Outputs that must be 0 or 1
+================= ==============================================================
+clk_core          ``img_ready``, ``ref_ready``, ``cand_valid``; ``cand_data``
+                  while ``cand_valid`` is 1
+clk_axi           ``axi_awready``, ``axi_wready``, ``axi_arready``,
+                  ``axi_bvalid``, ``axi_bresp``, ``axi_rvalid``, ``axi_rresp``;
+                  ``axi_rdata`` while ``axi_rvalid`` is 1
+================= ==============================================================
+
+The top has no busy, done or interrupt output, since those states are read
+from STATUS. A reset of one domain alone from power-up is not run, because the
+other domain is then uninitialised by definition.
+
+5.3 Targets
+-----------
+
+The targets are the requirements'. The items are listed below.
+
+===================== ===================================== ========================
+Item                  Measure                               Limit
+===================== ===================================== ========================
+utilization (lane)    cells, taps and macros over the core, 52% within 2 points,
+                      repair buffers apart                  as the floorplan check
+channels (top)        widest gap between neighbouring lanes 10 um
+clock/transition      slew at every load of the clock       60 ps at SS, TT and FF
+                      network, clocks propagated
+vt/slvt               SLVT cells over all standard cells    35%
+hold/area             buffers named ``hold*`` over the      under 8% in B0
+                      standard cell area                    (A0 reports it)
+ir/lane, ir/top       ``ir_drop_pct`` of each level's       1.5% each
+                      signoff ``report.json``
+ir/total              the sum of both levels                3%
+cells                 standard cells against the estimate   reported only
+                      and the planned size of section 10
+===================== ===================================== ========================
+
+On ``6_final`` the clock transition uses the signoff parasitics of the level
+(``OUT/parasitics``); on other stages it uses parasitics estimated from
+placement and says so. ``REVISION=B0`` judges the hold buffer share.
+
+5.4 Flat timing
+---------------
+
+``sta`` reads each level's ``OUT/layout/final.v``, links ``rdc_top`` with all
+eight lanes, reads the top's SPEF and the lane's SPEF once for each instance
+(``read_spef -path g_lane[k].u_lane``), then ``rdc_top_func.sdc`` or
+``rdc_top_shift.sdc`` with clocks propagated. The lanes' SRAM derates are
+read from ``rdc_lane_macros.sdc``, because the top's SDC does not read them.
+Each mode and corner gets its own session, as in sign-off. Setup is judged at
+SS, hold at SS and FF, and setup at FF is reported. Every driver must have
+parasitics. ``FLAT_HOLD_PS=10`` applies the hold uncertainty of B0.
+
+5.5 Runs
+--------
+
+The checks and their cases were run on the placed databases (``3_place``) of
+both levels, built from the working tree of commit 3a83120, and the lane
+checks also on a lane clock tree (``4_cts``) built by the flow's clock-tree
+stage as it stood in the same working tree. The results are listed below.
+
+========================== ==================================================
+Check or case              Result on 3_place
+========================== ==================================================
+check_scan lane            6 of 6 chains shift after exactly 1,833 edges
+                           and every flop holds its bit (13 items pass)
+check_scan top, stubs      8 top chains (1,911, 1,912 and 158 flops) and 48
+                           lane chains pass (66 items)
+check_scan top, linked     every chain and all 99,768 flops of the top and
+                           the eight lanes pass (114 items), in 52 minutes
+                           and 3.9 GB
+scan case lane_cut         chain 3 fails ``chain3/shift``
+scan case lane_swap        chain 2 passes its shift and fails ``chain2/order``
+scan case top_lane_pins    lane 0's inputs 4 and 5 crossed fail ``chain12/shift``
+check_fourstate            passes, with 410 image beats, 45 records and 97
+                           AXI responses in the traffic
+fourstate cases            an unreset ``axi_bvalid`` and an unreset
+                           ``cand_valid`` each fail at power-up
+check_targets lane         SLVT 0.8%, utilization 53.0% pass; clock
+                           transition fails (no tree); IR fails (no report)
+check_targets top          SLVT 2.1%, channel 8.03 um pass; clock transition
+                           and IR fail as above
+targets cases              an SLVT share of 40.5%, hold buffers of 8.9% in B0,
+                           an IR figure of 1.72% (lane) and 1.93% (top), a
+                           report of the wrong level, a missing report and a
+                           missing database each fail their item
+check_scan lane, 4_cts     passes as on 3_place, through the clock tree and
+                           7,042 hold buffers
+check_targets lane, 4_cts  SLVT 2.1%, utilization 53.1% (60.0% with repair
+                           buffers) pass; clock transition fails at 76.2 ps
+                           (SS), 73.7 ps (TT) and 73.2 ps (FF), 20 of 13,564
+                           clock pins over 60 ps at SS, with parasitics
+                           estimated from placement; hold buffers 5.70% of
+                           the cell area
+check_flat                 not run: no signoff output exists yet
+flat cases                 a missing output folder and missing SPEF files fail
+                           every session; placed netlists with parasitics
+                           estimated from placement are timed in all four
+                           sessions, with figures that mean nothing before a
+                           clock tree exists
+========================== ==================================================
+
+Not run yet: every check on the clock-tree and routed databases, the IR
+items against real signoff reports, the clock transition on a built tree, the
+hold buffer limit on a B0 database and flat timing on signoff's extracted
+parasitics.
+
+6. Runs from a random power-up state
+====================================
+
+The sign-off gate-level simulation runs every bench run from three random
+starts and from all ones, which also fill the testbench's uninitialised
+variables. With the testbench of commit 3a83120 every run failed from such a
+start. ``cand_valid`` and ``cand_data`` are random until the core reset takes
+effect at the third ``clk_core`` edge, and the sink already drove
+``cand_ready`` at the first edge, so the testbench judged a random record::
+
+    ERROR at 1.412 ns: record with no swath running: line 24383 column 320 mask 0001 magnitude 15377 E 18308
+    ERROR at 1.412 ns: record outside the window columns: line 65535 column 2047 mask 1111 magnitude 131071 E -1
+
+The testbench now judges no core output at the first three ``clk_core`` edges
+after power-up (section 1), and every variable that it reads starts at a value
+of its own declaration. A reset in mid-run is still judged from its first
+edge, because the logic keeps working until the third.
+
+The gate-level check itself could not run. It stops on missing inputs, which
+``signoff/pending`` already lists::
+
+    error final/build: files.odb: there is no file build/rdc_top/6_final.odb
+    error synth/build: corner SS: there is no file build/rdc_lane/rdc_lane_ss.lib
+
+The same starts were therefore applied to the RTL, built as the bench check
+builds it (Verilator, ``--x-initial unique``), with
+``+verilator+rand+reset+2`` and seeds 1 to 3, and with
+``+verilator+rand+reset+1`` for all ones. The results are listed below.
+
+=========================== ======================= =======================
+Start                       Testbench of 3a83120    Testbench now
+=========================== ======================= =======================
+zeros (bench check)         12 of 12 pass           12 of 12 pass
+random, seed 1              0 of 12 pass            12 of 12 pass
+random, seeds 2 and 3       not run                 24 of 24 pass
+all ones                    0 of 12 pass            12 of 12 pass
+=========================== ======================= =======================
+
+The netlists have not been simulated from these starts. The bench check's
+runs take 24.5 s of simulation together, of which ``test=tall`` takes 9.4 s.
+
+7. Mutants
+==========
+
+The mutant check draws 30 mutants over all modules and 20 more in control
+logic at each level, and runs the top testbench on each. The figures before
+and after the tests of this section are listed below. The lane's draw stayed
+the same. The top's draw moved between the two runs, because
+``rtl/rdc_merge_stage.sv`` was added to the RTL in between.
+
+============ ================= ================= ================= =================
+Level        All, before       All, after        Control, before   Control, after
+============ ================= ================= ================= =================
+rdc_top      26 of 30 (86.7%)  26 of 30 (86.7%)  19 of 20 (95%)    19 of 20 (95%)
+rdc_lane     28 of 30 (93.3%)  29 of 30 (96.7%)  19 of 20 (95%)    19 of 20 (95%)
+============ ================= ================= ================= =================
+
+A saturated difference is now run (``test=geometry``), which catches the
+inverted sign of the saturated value. The lane's second draw (``--seed 2``)
+was run for review. It found the line number of lines 512 and above, and the
+row weight of a block row of 512 lines, unchecked, and the tall grid run and
+the BLOCK_SHIFT 9 swath were added for them. That draw now gives 26 of 30
+(86.7%) and 13 of 20 (65%), below the control bar of 70%. It is not the
+sign-off draw, and its survivors are listed below with the others.
+
+7.1 Survivors
+-------------
+
+The survivors are listed below with the reason that each stays. Only the last
+could be caught at the ports, by a test too long for the time budget.
+
+============================================= =================================================
+Survivor                                      Reason
+============================================= =================================================
+``rdc_boundary``: reset value of the          STATUS reads 0 while the register side sees the
+published SOL_ERROR bit inverted              core or lane reset. The published word is
+                                              rewritten two cycles after the core reset ends,
+                                              and the lane reset ends three cycles later.
+``lane_divider``: quotient bit 10 set when    Equivalent. The quotient shifts through all 16
+a division starts                             bits before the ratio is used.
+``rdc_merge``: bit 2 of the lane last         Changes only the order in which lanes are
+granted cleared                               served. The interface leaves the order between
+                                              lanes free, and every record still leaves, one
+                                              a cycle.
+``rdc_sequencer``: drain wait ends after 8    Every lane reports busy from its first beat
+cycles instead of 16                          until its last record has left, which holds the
+                                              drain longer than either wait.
+``rdc_merge_stage``: busy of the first        Lanes step together, so the other lanes' busy
+stage of lane 1's link stuck at 0             covers lane 1 until its records stream out
+                                              without a gap and keep ``cand_valid`` at 1.
+                                              The per-lane ends of swath in ``test=storm``
+                                              were added for it and pass.
+``lane_background``: gain halo published at   Equivalent. The next-line gains are final after
+beat 44 instead of 40 (earlier top draw)      beat 38, and the neighbour takes them at its
+                                              beat 48, at least 4 cycles later, past the
+                                              two-cycle channel.
+``lane_register``: east halo pixel taken at   Equivalent. The neighbour's value holds from two
+every beat, or at every beat but 32           cycles after its beat 0 until its next beat 0,
+                                              and it is used at the step after beat 63.
+Second lane draw: lost resets of              Equivalent at the minimum reset length, which
+``valid_4``, ``delay_valid``, ``row_index``   flushes these stages or restarts them at the
+and ``hits_5``, ``beat_first`` ignored for    swath's first beat.
+the beat count
+Second lane draw: ``register_busy`` and a     Covered by the lane's other busy terms, as the
+term of ``front_busy`` stuck at 0, the        drain wait above.
+correction busy count one short
+Second lane draw: ``pending_fresh`` stuck     Equivalent. A step without a beat comes only in
+at 1                                          the drain, where the held beat is 63, which
+                                              starts no per-line action.
+Second lane draw: west gain halo taken at     Equivalent, as the east halo pixel above.
+every step
+Second lane draw: bit 12 of a block's clear   Needs a swath with blocks of 4,096 or more
+count cleared in the N_MIN test               clear pixels whose grid is read (section 4).
+============================================= =================================================

@@ -123,24 +123,24 @@ package rdc_model;
     int          corrected  [];
     int          residual   [];
     logic [63:0] records    [LANES][$];
-    int          record_count;
+    int          record_count = 0;
 
     // bench bookkeeping
-    int          ordinal;
-    bit          abandoned;
-    bit          started;
-    realtime     start_time;
-    longint      first_image_cycle;
-    longint      last_image_cycle;
-    int          image_beats;
-    int          reference_beats;
-    int          records_seen;
-    bit          complete;
-    realtime     complete_time;
-    bit          sol_error;
-    bit          sos_error;
-    realtime     sol_time;
-    realtime     sos_time;
+    int          ordinal           = 0;
+    bit          abandoned         = 0;
+    bit          started           = 0;
+    realtime     start_time        = -1;
+    longint      first_image_cycle = 0;
+    longint      last_image_cycle  = 0;
+    int          image_beats       = 0;
+    int          reference_beats   = 0;
+    int          records_seen      = 0;
+    bit          complete          = 0;
+    realtime     complete_time     = -1;
+    bit          sol_error         = 0;
+    bit          sos_error         = 0;
+    realtime     sol_time          = -1;
+    realtime     sos_time          = -1;
 
     function new(settings_t s, string label);
       settings  = s;
@@ -155,10 +155,6 @@ package rdc_model;
       gain        = new[lines * COLUMNS];
       corrected   = new[lines * COLUMNS];
       residual    = new[lines * COLUMNS];
-      start_time    = -1;
-      complete_time = -1;
-      sol_time      = -1;
-      sos_time      = -1;
     endfunction
 
     // same inputs, expectations to be recomputed
@@ -205,14 +201,13 @@ package rdc_model;
 
   class rdc_reference;
     int grid [GRID_ROWS * GRID_COLUMNS];
-    bit grid_valid;
-    int last_shift;
-    int last_rows;
+    bit grid_valid = 0;
+    int last_shift = 0;
+    int last_rows  = 0;
 
     function new();
       foreach (grid[i])
         grid[i] = 0;
-      grid_valid = 0;
     endfunction
 
     function rdc_reference copy();

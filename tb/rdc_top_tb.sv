@@ -41,6 +41,8 @@ module rdc_top_tb;
   localparam int ERROR_LIMIT  = 20;
   localparam int POLL_LIMIT   = 30000;
 
+  localparam int FULL_SCALE           = 1023;
+
   localparam int REFERENCE_PATTERN    = 0;
   localparam int REFERENCE_PLAIN      = 1;
   localparam int REFERENCE_SATURATION = 2;
@@ -69,10 +71,10 @@ module rdc_top_tb;
   // Ports and design
   // ==========================================================================
 
-  logic         clk_core;
-  logic         clk_axi;
-  logic         rst_core_n;
-  logic         rst_axi_n;
+  logic         clk_core   = 0;
+  logic         clk_axi    = 0;
+  logic         rst_core_n = 0;
+  logic         rst_axi_n  = 0;
   logic         scan_en;
   logic         scan_mode;
   logic [55:0]  scan_in;
@@ -157,12 +159,12 @@ module rdc_top_tb;
   // Run state
   // ==========================================================================
 
-  real          period_ns = 0.941;
-  string        test_name = "workload";
-  int           seed      = 1;
-  int           errors;
-  bit           finished;
-  longint       core_cycle;
+  real          period_ns                 = 0.941;
+  string        test_name                 = "workload";
+  int           seed                      = 1;
+  int           errors                    = 0;
+  bit           finished                  = 0;
+  longint       core_cycle                = 0;
 
   rdc_reference model;
   rdc_random    stimulus_random;
@@ -173,43 +175,44 @@ module rdc_top_tb;
 
   // swaths in the order they are offered, index = ordinal
   rdc_swath     feed [$];
-  int           status_base;
-  int           committed_count;
-  int           record_pointer;
+  int           status_base               = 0;
+  int           committed_count           = 0;
+  int           record_pointer            = 0;
 
-  int           image_index;
-  int           image_beat;
-  int           reference_index;
-  int           reference_beat;
-  bit           source_hold;
-  int           source_gap_percent;
+  int           image_index               = 0;
+  int           image_beat                = 0;
+  int           reference_index           = 0;
+  int           reference_beat            = 0;
+  bit           source_hold               = 0;
+  int           source_gap_percent        = 0;
 
-  int           sink_mode;
-  int           sink_ready_percent;
+  int           sink_mode                 = 0;
+  int           sink_ready_percent        = 0;
 
-  bit           core_quiet;
-  int           core_edges_low;
-  int           core_third_edge_transfers;
-  bit           cand_waiting;
-  logic [63:0]  cand_held;
-  realtime      last_core_fall;
-  realtime      last_core_rise;
-  realtime      last_axi_fall;
-  realtime      last_axi_rise;
+  bit           core_started              = 0;
+  bit           core_quiet                = 0;
+  int           core_edges_low            = 0;
+  int           core_third_edge_transfers = 0;
+  bit           cand_waiting              = 0;
+  logic [63:0]  cand_held                 = '0;
+  realtime      last_core_fall            = -1;
+  realtime      last_core_rise            = -1;
+  realtime      last_axi_fall             = -1;
+  realtime      last_axi_rise             = -1;
 
-  int           commit_state;
-  int           commit_target;
-  realtime      commit_time;
+  int           commit_state              = 0;
+  int           commit_target             = 0;
+  realtime      commit_time               = -1;
   event         commit_event;
 
-  int           axi_backpressure;
-  bit           traffic_on;
-  bit           traffic_busy;
-  int           traffic_idle_max;
-  int           same_cycle_collisions;
-  int           records_checked;
-  bit           trace_axi;
-  int           error_limit = ERROR_LIMIT;
+  int           axi_backpressure          = 0;
+  bit           traffic_on                = 0;
+  bit           traffic_busy              = 0;
+  int           traffic_idle_max          = 0;
+  int           same_cycle_collisions     = 0;
+  int           records_checked           = 0;
+  bit           trace_axi                 = 0;
+  int           error_limit               = ERROR_LIMIT;
 
   // ==========================================================================
   // Reporting
@@ -507,28 +510,28 @@ module rdc_top_tb;
   read_expect_t   read_expected [$];
   int             write_expected [$];
   pending_write_t pending_writes [$];
-  longint         axi_cycle;
-  bit             write_address_seen;
-  bit             write_data_seen;
-  logic [11:0]    write_address;
-  logic [31:0]    write_data;
-  logic [3:0]     write_strobe;
-  logic [11:0]    last_write_address;
-  longint         last_write_cycle = -100;
-  logic [31:0]    last_write_data;
-  bit             last_write_changed;
-  logic [11:0]    last_read_address;
-  longint         last_read_cycle = -100;
-  bit             b_waiting;
-  logic [1:0]     b_held;
-  bit             r_waiting;
-  logic [31:0]    r_data_held;
-  logic [1:0]     r_resp_held;
-  int             axi_edges_low;
-  int             axi_third_edge_handshakes;
-  longint         commit_effect = -100;
-  int             register_read_ages [WRITE_LATENCY + 1];
-  int             control_read_ages  [WRITE_LATENCY + 1];
+  longint         axi_cycle                 = 0;
+  bit             write_address_seen        = 0;
+  bit             write_data_seen           = 0;
+  logic [11:0]    write_address             = '0;
+  logic [31:0]    write_data                = '0;
+  logic [3:0]     write_strobe              = '0;
+  logic [11:0]    last_write_address        = '0;
+  longint         last_write_cycle          = -100;
+  logic [31:0]    last_write_data           = '0;
+  bit             last_write_changed        = 0;
+  logic [11:0]    last_read_address         = '0;
+  longint         last_read_cycle           = -100;
+  bit             b_waiting                 = 0;
+  logic [1:0]     b_held                    = '0;
+  bit             r_waiting                 = 0;
+  logic [31:0]    r_data_held               = '0;
+  logic [1:0]     r_resp_held               = '0;
+  int             axi_edges_low             = 0;
+  int             axi_third_edge_handshakes = 0;
+  longint         commit_effect             = -100;
+  int             register_read_ages [WRITE_LATENCY + 1] = '{default: 0};
+  int             control_read_ages  [WRITE_LATENCY + 1] = '{default: 0};
 
   // the register side is held in reset from the third edge after the fall
   function automatic bit axi_in_reset();
@@ -847,22 +850,22 @@ module rdc_top_tb;
   int             write_results  [int];
   int             read_results   [int];
   logic [31:0]    read_values    [int];
-  int             next_tag;
+  int             next_tag       = 0;
 
-  bit             write_active;
-  write_request_t write_current;
-  bit             aw_done;
-  bit             w_done;
-  bit             aw_presenting;
-  bit             w_presenting;
-  int             aw_wait;
-  int             w_wait;
+  bit             write_active   = 0;
+  write_request_t write_current  = '{default: 0};
+  bit             aw_done        = 0;
+  bit             w_done         = 0;
+  bit             aw_presenting  = 0;
+  bit             w_presenting   = 0;
+  int             aw_wait        = 0;
+  int             w_wait         = 0;
 
-  bit             read_active;
-  read_request_t  read_current;
-  bit             ar_done;
-  bit             ar_presenting;
-  int             ar_wait;
+  bit             read_active    = 0;
+  read_request_t  read_current   = '{default: 0};
+  bit             ar_done        = 0;
+  bit             ar_presenting  = 0;
+  int             ar_wait        = 0;
 
   task automatic axi_write_engine();
     if (axi_in_reset() || (!rst_axi_n && last_axi_rise < 0)) begin
@@ -1119,6 +1122,8 @@ module rdc_top_tb;
 
   function automatic void observe_image();
     rdc_swath sw;
+    if (!core_started)
+      return;
     if (!(img_valid && img_ready))
       return;
     if (image_index >= feed.size()) begin
@@ -1142,6 +1147,8 @@ module rdc_top_tb;
 
   function automatic void observe_reference();
     rdc_swath sw;
+    if (!core_started)
+      return;
     if (!(ref_valid && ref_ready))
       return;
     if (reference_index >= feed.size()) begin
@@ -1232,6 +1239,8 @@ module rdc_top_tb;
   endfunction
 
   function automatic void observe_candidate();
+    if (!core_started)
+      return;
     if (cand_waiting && rst_core_n) begin
       if (!cand_valid)
         fail("cand_valid fell before its handshake");
@@ -1250,6 +1259,13 @@ module rdc_top_tb;
       core_edges_low++;
     else
       core_edges_low = 0;
+
+    // power-up state is random until the reset takes effect at the third edge
+    if (!core_started) begin
+      if (rst_core_n || core_edges_low <= RESET_EDGE)
+        return;
+      core_started = 1;
+    end
     if (!rst_core_n && core_edges_low == RESET_EDGE && ((img_valid && img_ready) || (ref_valid && ref_ready))) begin
       core_third_edge_transfers++;
       $display("%0.3f ns: beat taken at the third edge of the core reset (image %0d reference %0d)", $realtime,
@@ -1347,6 +1363,7 @@ module rdc_top_tb;
     int band_width;
     int band_amplitude;
     int band_lane;
+    int particles;
   } stimulus_t;
 
   typedef struct packed {
@@ -1399,6 +1416,16 @@ module rdc_top_tb;
             sw.clear[sw.at(y, x)]     = 0;
           end
       end
+    // one full-scale clear patch of 4 x 4 pixels per lane
+    for (int lane = 0; lane < LANES && st.particles != 0; lane++) begin
+      int top  = stimulus_random.range(2, sw.lines - 6);
+      int left = lane * LANE_COLUMNS + stimulus_random.range(2, LANE_COLUMNS - 6);
+      for (int y = top; y < top + 4; y++)
+        for (int x = left; x < left + 4; x++) begin
+          sw.reference[sw.at(y, x)] = FULL_SCALE;
+          sw.clear[sw.at(y, x)]     = 1;
+        end
+    end
     if (st.dark_last_line)
       for (int x = 0; x < COLUMNS; x++) begin
         sw.reference[sw.at(sw.lines - 1, x)] = 0;
@@ -1438,6 +1465,8 @@ module rdc_top_tb;
         endcase
         if (st.noise > 0)
           value += stimulus_random.range(-st.noise, st.noise);
+        if (st.particles != 0 && sw.reference[i] == FULL_SCALE)
+          value = 0;
         if (y >= st.band_first && y <= st.band_last && (x % 64) < st.band_width &&
             (st.band_lane < 0 || x / LANE_COLUMNS == st.band_lane))
           value += stimulus_random.chance(50) ? stimulus_random.range(1, st.band_amplitude)
@@ -1560,7 +1589,7 @@ module rdc_top_tb;
     join
   endtask
 
-  int background_writes;
+  int background_writes = 0;
 
   task automatic commit_in_background();
     background_writes++;
@@ -2258,10 +2287,12 @@ module rdc_top_tb;
   task automatic test_geometry();
     defect_t     none [$];
     defect_t     few [$];
+    defect_t     tall_block [$];
     stimulus_t   haze = base_stimulus(REFERENCE_PLAIN, IMAGE_HAZE);
     stimulus_t   flat = base_stimulus(REFERENCE_PATTERN, IMAGE_RESIDUAL);
     stimulus_t   saturate = base_stimulus(REFERENCE_SATURATION, IMAGE_SATURATION);
     stimulus_t   saturated_flat = base_stimulus(REFERENCE_SATURATION, IMAGE_RESIDUAL);
+    stimulus_t   particles = base_stimulus(REFERENCE_SATURATION, IMAGE_RESIDUAL);
     settings_t   s;
     rdc_swath    sw;
     traffic_idle_max = 12;
@@ -2271,8 +2302,9 @@ module rdc_top_tb;
     haze.haze_base   = 13000;
     haze.haze_column = 3000;
     haze.haze_line   = 4000;
+    particles.particles = 1;
 
-    for (int i = 0; i < 9; i++) begin
+    for (int i = 0; i < 11; i++) begin
       case (i)
         0: begin
           s = swath_settings(4, 2); s.k = 0; s.init_gain = 16'h4000;
@@ -2312,10 +2344,25 @@ module rdc_top_tb;
           s.threshold = {20'd0, 20'd0, 20'd0, 20'd0};
           sw = build_swath("b4 r2 rows changed", s, flat, few);
         end
-        default: begin
+        8: begin
           s = swath_settings(4, 2); s.k = 2;
           s.threshold = {20'd0, 20'd0, 20'd0, 20'd0};
           sw = build_swath("b4 r2 grid kept", s, flat, few);
+        end
+        9: begin
+          // A 512-line block row, so the row weight 2 wy + 1 reaches 1,023
+          s = swath_settings(9, 1); s.init_gain = 16'h4100; s.k = 1;
+          s.threshold = {20'd0, 20'd0, 20'd0, 20'd0};
+          tall_block.push_back(defect(300, 100, 600));
+          tall_block.push_back(defect(510, 1900, -600));
+          sw = build_swath("b9 r1", s, flat, tall_block);
+        end
+        default: begin
+          // An opaque particle on full-scale reference at gain 2.5 and class
+          // gain 3.98 gives E below -32,768, which must saturate.
+          s = swath_settings(4, 1); s.init_gain = 16'hA000; s.class_gain = 32'hFFFF_FFFF;
+          s.threshold = {20'd0, 20'd0, 20'd120000, 20'd150000};
+          sw = build_swath("b4 r1 E saturated", s, particles, none);
         end
       endcase
       queue_swath(sw);
@@ -2374,14 +2421,16 @@ module rdc_top_tb;
     stimulus_t flat = base_stimulus(REFERENCE_PATTERN, IMAGE_RESIDUAL);
     settings_t s;
     rdc_swath  sw;
-    int        rows = 12;
+    int        rows = 33;
     void'($value$plusargs("rows=%d", rows));
     traffic_idle_max = 12;
     traffic_on       = 1;
     few.push_back(defect(20, 900, 600));
     few.push_back(defect(150, 1300, -600));
+    few.push_back(defect(520, 1700, 600));
 
-    // steep line ramp, so each grid row settles to its own gain
+    // Grid rows 0 to 32 set every bit of the row address both ways. A steep
+    // line ramp gives each row its own gain.
     haze.haze_base   = 12000;
     haze.haze_column = 1500;
     haze.haze_line   = 8000;
@@ -2457,6 +2506,26 @@ module rdc_top_tb;
     read_register(ADDRESS_STATUS, data);
     sink_mode = SINK_ALWAYS;
     wait_done();
+
+    // The last records of a swath in one lane only, with STATUS read back to
+    // back, so a swath reported done before that lane's records left is seen.
+    traffic_on = 0;
+    wait_axi_idle();
+    st = base_stimulus(REFERENCE_PATTERN, IMAGE_RESIDUAL);
+    for (int lane = 0; lane < LANES; lane++) begin
+      defect_t last [$];
+      last.push_back(defect(14, lane * LANE_COLUMNS + 254, 500));
+      sw = build_swath($sformatf("last records in lane %0d", lane), s, st, last);
+      queue_swath(sw);
+      wait_loaded();
+      while (sw.image_beats < sw.beats())
+        @(posedge clk_core);
+      do
+        read_register(ADDRESS_STATUS, data);
+      while (!sw.complete);
+      wait_done();
+    end
+    traffic_on = 1;
   endtask
 
   task automatic test_axi();

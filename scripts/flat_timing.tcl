@@ -1,0 +1,150 @@
+# ============================================================================
+# flat_timing.tcl : top and eight lanes timed flat in sta
+# ============================================================================
+
+proc setting {name {default ""}} {
+    expr {[info exists ::env($name)] ? $::env($name) : $default}
+}
+
+set mode     [setting FLAT_MODE func]
+set corner   [setting FLAT_CORNER ss]
+set top_out  [setting FLAT_TOP_OUT]
+set lane_out [setting FLAT_LANE_OUT]
+set reports  [setting FLAT_REPORTS build/checks/flat]
+set hold_ps  [setting FLAT_HOLD_UNCERTAINTY]
+set root     [file dirname [file dirname [file normalize [info script]]]]
+set lib_dir  [setting FLOW_HOME]/platforms/asap7/lib/NLDM
+set item     flat/$mode/$corner
+
+proc stop {text} {
+    puts "FAIL $::item: $text"
+    exit 1
+}
+
+if {$mode ni {func shift}} {
+    stop "FLAT_MODE must be func or shift, not '$mode'"
+}
+if {$corner ni {ss ff}} {
+    stop "FLAT_CORNER must be ss or ff, not '$corner'"
+}
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+
+# Parasitics are named after the kit's corner, in either case
+proc spef_of {out} {
+    foreach name [list [string toupper $::corner] $::corner] {
+        if {[file isfile $out/parasitics/$name.spef]} {
+            return $out/parasitics/$name.spef
+        }
+    }
+    stop "no file $out/parasitics/[string toupper $::corner].spef"
+}
+
+foreach {name out} [list top $top_out lane $lane_out] {
+    if {$out eq "" || ![file isdirectory $out]} {
+        stop "no sign-off output folder for the $name at '$out'"
+    }
+    if {![file isfile $out/layout/final.v]} {
+        stop "no file $out/layout/final.v"
+    }
+}
+set top_spef  [spef_of $top_out]
+set lane_spef [spef_of $lane_out]
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+# The SRAMs have a typical view only, which stands in at both corners
+set kit_corner [string toupper $corner]
+set libs {}
+foreach flavour {LVT SLVT} {
+    lappend libs $lib_dir/asap7sc7p5t_AO_${flavour}_${kit_corner}_nldm_211120.lib.gz
+    lappend libs $lib_dir/asap7sc7p5t_INVBUF_${flavour}_${kit_corner}_nldm_220122.lib.gz
+    lappend libs $lib_dir/asap7sc7p5t_OA_${flavour}_${kit_corner}_nldm_211120.lib.gz
+    lappend libs $lib_dir/asap7sc7p5t_SIMPLE_${flavour}_${kit_corner}_nldm_211120.lib.gz
+    lappend libs $lib_dir/asap7sc7p5t_SEQ_${flavour}_${kit_corner}_nldm_220123.lib
+}
+lappend libs $lib_dir/fakeram_256x64.lib $lib_dir/fakeregfile_64x64.lib
+foreach lib $libs {
+    if {[catch {read_liberty $lib} message]} {
+        stop "$lib can't be read: $message"
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Netlists and parasitics
+# ----------------------------------------------------------------------------
+
+if {[catch {
+    read_verilog $lane_out/layout/final.v
+    read_verilog $top_out/layout/final.v
+    link_design rdc_top
+} message]} {
+    stop "the netlists don't link: $message"
+}
+
+set lanes [get_cells -quiet -filter "ref_name == rdc_lane" *]
+if {[llength $lanes] != 8} {
+    stop "[llength $lanes] instances of rdc_lane in the top, not 8"
+}
+
+if {[catch {
+    read_spef $top_spef
+    foreach lane $lanes {
+        read_spef -path [get_full_name $lane] $lane_spef
+    }
+} message]} {
+    stop "the parasitics can't be read: $message"
+}
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+# The lanes' SRAM derates come from the lane's own file, which the top's SDC
+# does not read.
+set ::clock_tree_built 1
+if {[catch {
+    read_sdc $root/constraints/rdc_top_$mode.sdc
+    source $root/constraints/rdc_lane_macros.sdc
+} message]} {
+    stop "the constraints can't be read: $message"
+}
+if {$hold_ps ne ""} {
+    set_clock_uncertainty -hold $hold_ps [all_clocks]
+    puts "note: hold uncertainty $hold_ps ps"
+}
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+
+file mkdir $reports
+set prefix $reports/${mode}_$corner
+
+report_parasitic_annotation -report_unannotated > $prefix.annotation
+set file [open $prefix.annotation]
+set annotation [read $file]
+close $file
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+    stop "no annotation summary in $prefix.annotation"
+}
+
+report_checks -path_delay max -group_path_count 10 -digits 1 -fields {slew capacitance input_pin} > $prefix.setup
+report_checks -path_delay min -group_path_count 10 -digits 1 -fields {slew capacitance input_pin} > $prefix.hold
+
+set figures {}
+foreach {name check} {setup max hold min} {
+    lappend figures ${name}_wns [sta::time_sta_ui [sta::worst_slack_cmd $check]]
+    lappend figures ${name}_tns [sta::time_sta_ui [sta::total_negative_slack_cmd $check]]
+}
+foreach {name value} $figures {
+    if {![string is double -strict $value]} {
+        stop "unreadable $name '$value'"
+    }
+}
+puts [format "FLAT %s %s setup_wns %.1f setup_tns %.1f hold_wns %.1f hold_tns %.1f unannotated %d" \
+    $mode $corner {*}[dict values $figures] $unannotated]

@@ -1,0 +1,104 @@
+#!/usr/bin/env bash
+# ============================================================================
+# targets_cases.sh : check_targets.tcl against good and faulty inputs
+# ============================================================================
+
+set -u
+
+build=${BUILD:-build}
+stage=${TARGETS_CASE_STAGE:-3_place}
+cases=tests/cases/targets
+out=$build/checks/targets_cases
+rm -rf "$out"
+mkdir -p "$out"
+
+passed=0
+failed=0
+
+note() {
+    if [ "$1" = pass ]; then
+        passed=$((passed + 1))
+        echo "PASS $2"
+    else
+        failed=$((failed + 1))
+        echo "FAIL $2"
+    fi
+}
+
+# $1 case, $2 level, $3 build folder, $4 stage, $5 revision, $6 lane report,
+# $7 top report
+check() {
+    TARGETS_LEVEL=$2 TARGETS_BUILD=$3 TARGETS_STAGE=$4 TARGETS_REVISION=$5 \
+    TARGETS_IR_LANE=$6 TARGETS_IR_TOP=$7 \
+        openroad -no_init -no_splash -threads 4 -exit scripts/check_targets.tcl > $out/$1.log 2>&1
+}
+
+# $1 case, $2 item that must fail
+expect() {
+    if [ "$(tail -1 $out/$1.log | grep -c ', 0 failed$')" = 1 ]; then
+        note fail "$1: check_targets passed a faulty input"
+    elif grep -q "^FAIL $2:" $out/$1.log; then
+        note pass "$1: $(grep "^FAIL $2:" $out/$1.log)"
+    else
+        note fail "$1: $2 did not fail, see $out/$1.log"
+    fi
+}
+
+# $1 case, $2 fault script: the placed lane with the fault, in a build folder
+# of its own
+fault() {
+    mkdir -p $out/$1/rdc_lane
+    CASE_IN=$build/rdc_lane/$stage.odb CASE_DB=$out/$1/rdc_lane/$stage.odb \
+        openroad -no_init -no_splash -exit $cases/$2 > $out/$1.build.log 2>&1
+}
+
+# ----------------------------------------------------------------------------
+# Good lane passes all but the clock items
+# ----------------------------------------------------------------------------
+
+# A placed database has no clock tree, so its clock transition fails; that
+# item is left out here.
+check lane lane $build $stage A0 $cases/lane_ir.json none
+bad=$(grep '^FAIL' $out/lane.log | grep -v '^FAIL clock/transition/')
+if [ -z "$bad" ] && grep -q '^PASS ir/lane:' $out/lane.log; then
+    note pass "lane: $(grep -c '^PASS' $out/lane.log) items pass, clock transition left out"
+else
+    note fail "lane: $(echo "$bad" | head -3 | tr '\n' ' ')"
+fi
+
+# ----------------------------------------------------------------------------
+# Each fault fails its item
+# ----------------------------------------------------------------------------
+
+if fault lane_slvt lane_slvt.tcl; then
+    check lane_slvt lane $out/lane_slvt $stage A0 $cases/lane_ir.json none
+    expect lane_slvt vt/slvt
+else
+    note fail "lane_slvt: the fault was not applied, see $out/lane_slvt.build.log"
+fi
+
+if fault lane_hold lane_hold.tcl; then
+    check lane_hold lane $out/lane_hold $stage B0 $cases/lane_ir.json none
+    expect lane_hold hold/area
+else
+    note fail "lane_hold: the fault was not applied, see $out/lane_hold.build.log"
+fi
+
+check lane_ir_high lane $build $stage A0 $cases/lane_ir_high.json none
+expect lane_ir_high ir/lane
+
+check top_ir_high top $build $stage A0 $cases/lane_ir.json $cases/top_ir_high.json
+expect top_ir_high ir/top
+expect top_ir_high ir/total
+
+check top_ir_other top $build $stage A0 $cases/lane_ir.json $cases/top_ir_other.json
+expect top_ir_other ir/top
+
+check lane_no_report lane $build $stage A0 $out/none.json none
+expect lane_no_report ir/lane
+
+check lane_no_stage lane $build 6_missing A0 $cases/lane_ir.json none
+expect lane_no_stage run
+
+echo "targets cases: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
