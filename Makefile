@@ -17,7 +17,6 @@ SYNTH_VT ?= L
 LANE_SDC            ?= constraints/rdc_lane_flow.sdc
 TOP_SDC             ?= constraints/rdc_top_flow.sdc
 LANE_ABSTRACT_SDC   ?= $(LANE_SDC)
-LANE_ABSTRACT_STAGE ?= 3_place
 
 LANE := $(BUILD)/rdc_lane
 TOP  := $(BUILD)/rdc_top
@@ -76,7 +75,9 @@ endef
 
 common_tcl = flow/common/setup.tcl flow/common/reports.tcl
 lane_env   = DESIGN_NAME=rdc_lane BUILD_DIR=$(LANE) FLOW_SDC=$(LANE_SDC) THREADS=$(THREADS) CORNERS="$(CORNERS)"
-top_env    = DESIGN_NAME=rdc_top BUILD_DIR=$(TOP) FLOW_SDC=$(TOP_SDC) THREADS=$(THREADS) CORNERS="$(CORNERS)" LANE_DIR=$(LANE)
+top_env    = DESIGN_NAME=rdc_top BUILD_DIR=$(TOP) FLOW_SDC=$(TOP_SDC) THREADS=$(THREADS) CORNERS="$(CORNERS)" LANE_DIR=$(LANE) \
+             LANE_VIEW=rdc_lane
+top_placed = $(top_env) LANE_VIEW=rdc_lane_placed
 openroad   = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
 
 # $(call picture,BLOCK_DIR,NAME): the placed database drawn by KLayout
@@ -142,17 +143,29 @@ $(LANE)/6_gds.stamp: $(LANE)/6_final.stamp FORCE
 	  $(PYTHON_EXE) flow/common/stream.py $(LANE) rdc_lane "$(LANE_LEFS)" "$(CELL_GDS)" "fake.*",\
 	  $(LANE)/6_final.gds)
 
-# One session a corner, so that each view has only its own corner's delays
-$(LANE)/abstract.stamp: $(LANE)/$(LANE_ABSTRACT_STAGE).stamp FORCE
+# One session a corner, so that each view has only its own corner's delays.
+# The placed lane's views let the top be floorplanned and placed early; the
+# routed lane's views time the top from its clock tree on.
+# $(call views,STAGE,VIEW_NAME)
+define views
+for corner in ss tt ff; do \
+  env $(lane_env) FLOW_SDC=$(LANE_ABSTRACT_SDC) CORNERS=$$corner ABSTRACT_STAGE=$(1) VIEW_NAME=$(2) \
+    $(openroad) flow/abstract.tcl || exit 1; \
+done
+endef
+
+$(LANE)/abstract_placed.stamp: $(LANE)/3_place.stamp FORCE
+	$(call stage,$(LANE),abstract_placed,$< $(LANE_ABSTRACT_SDC) $(common_tcl) flow/rdc_lane/setup.tcl flow/abstract.tcl,\
+	  $(call views,3_place,rdc_lane_placed),\
+	  $(LANE)/rdc_lane_placed.lef)
+
+$(LANE)/abstract.stamp: $(LANE)/6_final.stamp FORCE
 	$(call stage,$(LANE),abstract,$< $(LANE_ABSTRACT_SDC) $(common_tcl) flow/rdc_lane/setup.tcl flow/abstract.tcl,\
-	  for corner in ss tt ff; do \
-	    env $(lane_env) FLOW_SDC=$(LANE_ABSTRACT_SDC) CORNERS=$$corner ABSTRACT_STAGE=$(LANE_ABSTRACT_STAGE) \
-	      $(openroad) flow/abstract.tcl || exit 1; \
-	  done,\
+	  $(call views,6_final,rdc_lane),\
 	  $(LANE)/rdc_lane.lef)
 
 .PHONY: lane-synth lane-floorplan lane-global lane-place lane-cts lane-grt lane-route lane-final lane-gds
-.PHONY: lane-abstract lane-check lane-image
+.PHONY: lane-abstract lane-abstract-placed lane-check lane-image
 lane-synth:     $(LANE)/1_synth.stamp
 lane-floorplan: $(LANE)/2_floorplan.stamp
 lane-global:    $(LANE)/3_1_global_place.stamp
@@ -163,6 +176,7 @@ lane-route:     $(LANE)/5_2_route.stamp
 lane-final:     $(LANE)/6_final.stamp
 lane-gds:       $(LANE)/6_gds.stamp
 lane-abstract:  $(LANE)/abstract.stamp
+lane-abstract-placed: $(LANE)/abstract_placed.stamp
 
 lane-check: lane-global
 	env $(lane_env) CHECK_STAGE=3_1_global_place $(openroad) flow/common/checks.tcl \
@@ -184,25 +198,25 @@ $(TOP)/1_synth.stamp: FORCE
 	  SYNTH_VT="$(SYNTH_VT)" SYNTH_BLACKBOXES=rdc_lane RTL_FILES="$(TOP_RTL)" $(YOSYS) -q -c flow/synth.tcl,\
 	  $(TOP)/1_synth.v)
 
-$(TOP)/2_floorplan.stamp: $(TOP)/1_synth.stamp $(LANE)/abstract.stamp FORCE
-	$(call stage,$(TOP),2_floorplan,$(TOP)/1_synth.stamp $(LANE)/abstract.stamp $(TOP_SDC) $(common_tcl) \
+$(TOP)/2_floorplan.stamp: $(TOP)/1_synth.stamp $(LANE)/abstract_placed.stamp FORCE
+	$(call stage,$(TOP),2_floorplan,$(TOP)/1_synth.stamp $(LANE)/abstract_placed.stamp $(TOP_SDC) $(common_tcl) \
 	  flow/rdc_top/setup.tcl flow/rdc_top/floorplan.tcl flow/rdc_top/pdn.tcl flow/scan_swap.tcl flow/common/short_rows.tcl,\
-	  env $(top_env) $(openroad) flow/rdc_top/floorplan.tcl,\
+	  env $(top_placed) $(openroad) flow/rdc_top/floorplan.tcl,\
 	  $(TOP)/2_floorplan.odb)
 
 $(TOP)/3_1_global_place.stamp: $(TOP)/2_floorplan.stamp FORCE
 	$(call stage,$(TOP),3_1_global_place,$< $(TOP_SDC) $(common_tcl) flow/rdc_top/setup.tcl \
 	  flow/rdc_top/place.tcl flow/scan_stitch.tcl,\
-	  env $(top_env) PLACE_STEP=global $(openroad) flow/rdc_top/place.tcl,\
+	  env $(top_placed) PLACE_STEP=global $(openroad) flow/rdc_top/place.tcl,\
 	  $(TOP)/3_1_global_place.odb)
 
 $(TOP)/3_place.stamp: $(TOP)/3_1_global_place.stamp FORCE
 	$(call stage,$(TOP),3_place,$< $(TOP_SDC) $(common_tcl) flow/rdc_top/setup.tcl flow/rdc_top/place.tcl flow/common/fanout_tree.tcl,\
-	  env $(top_env) PLACE_STEP=detail $(openroad) flow/rdc_top/place.tcl,\
+	  env $(top_placed) PLACE_STEP=detail $(openroad) flow/rdc_top/place.tcl,\
 	  $(TOP)/3_place.odb)
 
-$(TOP)/4_cts.stamp: $(TOP)/3_place.stamp FORCE
-	$(call stage,$(TOP),4_cts,$< $(LANE)/6_final.stamp $(TOP_SDC) $(common_tcl) flow/rdc_top/setup.tcl flow/rdc_top/cts.tcl \
+$(TOP)/4_cts.stamp: $(TOP)/3_place.stamp $(LANE)/abstract.stamp FORCE
+	$(call stage,$(TOP),4_cts,$< $(LANE)/abstract.stamp $(LANE)/6_final.stamp $(TOP_SDC) $(common_tcl) flow/rdc_top/setup.tcl flow/rdc_top/cts.tcl \
 	  flow/rdc_top/closing.tcl flow/common/clock.tcl,\
 	  env $(top_env) $(openroad) flow/rdc_top/cts.tcl,\
 	  $(TOP)/4_cts.odb)
@@ -240,7 +254,7 @@ top-final:     $(TOP)/6_final.stamp
 top-gds:       $(TOP)/6_gds.stamp
 
 top-check: top-global
-	env $(top_env) CHECK_STAGE=3_1_global_place $(openroad) flow/common/checks.tcl \
+	env $(top_placed) CHECK_STAGE=3_1_global_place $(openroad) flow/common/checks.tcl \
 	  > $(TOP)/logs/check.log 2>&1 || { grep CHECK $(TOP)/logs/check.log; exit 1; }
 	@grep CHECK $(TOP)/logs/check.log
 

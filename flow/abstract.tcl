@@ -5,6 +5,7 @@
 source [file dirname [info script]]/rdc_lane/setup.tcl
 
 set stage  $::env(ABSTRACT_STAGE)
+set view   $::env(VIEW_NAME)
 set corner [lindex $corners 0]
 if {[llength $corners] != 1} {
   error "the lane's views are written one corner a session"
@@ -28,8 +29,8 @@ if {$stage eq "6_final"} {
 
 # write_timing_model counts source latency into the model, so it is zeroed.
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name rdc_lane_$corner -cell_name rdc_lane $build_dir/rdc_lane_$corner.lib
+write_timing_model -library_name ${view}_$corner -cell_name rdc_lane $build_dir/${view}_$corner.lib
 
 if {$corner eq "ss"} {
-  write_abstract_lef -bloat_occupied_layers $build_dir/rdc_lane.lef
+  write_abstract_lef -bloat_occupied_layers $build_dir/$view.lef
 }

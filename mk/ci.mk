@@ -51,7 +51,7 @@ ci:
 	@$(call ci_step,lane_floorplan,$(MAKE) --no-print-directory check-floorplan-lane)
 	@$(call ci_step,lane_early,signoff run signoff/rdc_lane.toml --early $(LANE_PLACED) --out $(CI_DIR)/lane_early)
 
-	@$(call ci_step,lane_abstract,$(MAKE) --no-print-directory lane-abstract)
+	@$(call ci_step,lane_abstract,$(MAKE) --no-print-directory lane-abstract-placed)
 	@$(call ci_step,top_synth,$(MAKE) --no-print-directory top-synth)
 	@$(call ci_step,top_early,signoff run signoff/rdc_top.toml --early $(TOP_SYNTH) --out $(CI_DIR)/top_early)
 

@@ -320,36 +320,53 @@ proc delay_pin {inst_name pin_name count} {
 # ----------------------------------------------------------------------------
 
 # The tree builder sizes leaves for the design's 150 ps limit, not for the
-# clock's 60 ps, which the repair commands leave alone on clock nets. Each
-# buffer that drives a register clock pin over clock_slew_target at the slow
-# corner is stepped up one size, for a few rounds.
+# clock's 60 ps, which the repair commands leave alone on clock nets. A
+# driver whose own output is slow is stepped up one size. Where the driver
+# is fast and the wire is what is slow, the late sinks get a buffer of
+# their own at their centre.
 proc repair_clock_slew {} {
   set sizes {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
   set db [ord::get_db]
   for {set round 1} {$round <= 4} {incr round} {
     estimate_parasitics -placement
-    set drivers {}
+    set late {}
     foreach clock [all_clocks] {
       foreach pin [get_pins -quiet -of_objects [all_registers -clock [get_name $clock] -edge_triggered] -filter "is_clock"] {
-        if {[get_property $pin slew_max_rise] <= $::clock_slew_target} {
-          continue
-        }
-        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-          set cell [get_cells -of_objects $driver]
-          dict set drivers [get_full_name $cell] [sta::sta_to_db_inst $cell]
+        if {[get_property $pin slew_max_rise] > $::clock_slew_target} {
+          dict lappend late [get_full_name [get_nets -of_objects $pin]] $pin
         }
       }
     }
     set resized 0
-    foreach inst [dict values $drivers] {
-      set index  [lsearch -exact $sizes [[$inst getMaster] getName]]
-      if {$index >= 0 && $index < [llength $sizes] - 1} {
+    set split 0
+    dict for {net_name pins} $late {
+      set driver [lindex [get_pins -quiet -of_objects [get_nets $net_name] -filter "direction == output"] 0]
+      if {$driver eq ""} {
+        continue
+      }
+      set inst  [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      set index [lsearch -exact $sizes [[$inst getMaster] getName]]
+      if {[get_property $driver slew_max_rise] > $::clock_slew_target / 2 && $index >= 0 && $index < [llength $sizes] - 1} {
         $inst swapMaster [$db findMaster [lindex $sizes [expr {$index + 1}]]]
         incr resized
+        continue
       }
+      set x 0.0
+      set y 0.0
+      foreach pin $pins {
+        set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+        set x [expr {$x + [$box xMin] / 1000.0}]
+        set y [expr {$y + [$box yMin] / 1000.0}]
+      }
+      set name slew_[incr ::slew_buffer_count]
+      insert_buffer -buffer_cell $::clock_split_buffer -load_pins $pins \
+        -location [list [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]] \
+        -buffer_name ${name}_buffer -net_name ${name}_net
+      [sta::sta_to_db_net [get_nets -of_objects [lindex $pins 0]]] setSigType CLOCK
+      incr split
     }
-    puts "Clock slew round $round: [dict size $drivers] drivers over $::clock_slew_target ps, $resized resized"
-    if {$resized == 0} {
+    puts "Clock slew round $round: [dict size $late] nets over $::clock_slew_target ps, $resized resized, $split split"
+    if {$resized + $split == 0} {
       break
     }
   }

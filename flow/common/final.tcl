@@ -14,6 +14,15 @@ filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 check_placement -verbose
 global_connect
 
+# The scan-enable trees name each buffer after the net it drives, which a
+# Verilog reader takes as one name declared twice.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[$block findNet [$inst getName]] ne "NULL"} {
+    $inst rename [$inst getName]_buffer
+  }
+}
+
 write_db  $build_dir/6_final.odb
 write_def $build_dir/6_final.def
 write_verilog -remove_cells [find_physical_only_masters] $build_dir/6_final.v

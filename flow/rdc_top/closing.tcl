@@ -32,6 +32,7 @@ set skew_rounds          8
 
 # Clock slew at the slow corner, under the 60 ps limit
 set clock_slew_target    54.0
+set clock_split_buffer   BUFx8_ASAP7_75t_L
 
 # Repair margins in ps
 set setup_margin         5

@@ -2,11 +2,14 @@
 # setup.tcl : top settings
 # ============================================================================
 
+# The placed lane's views serve the floorplan and placement, the routed
+# lane's views every later stage.
 set lane_dir   $::env(LANE_DIR)
-set block_lefs [list $lane_dir/rdc_lane.lef]
+set lane_view  $::env(LANE_VIEW)
+set block_lefs [list $lane_dir/$lane_view.lef]
 set block_libs {}
 foreach corner [split [string trim $::env(CORNERS)]] {
-  lappend block_libs $corner $lane_dir/rdc_lane_$corner.lib
+  lappend block_libs $corner $lane_dir/${lane_view}_$corner.lib
 }
 source [file dirname [info script]]/../common/setup.tcl
 
