@@ -223,10 +223,18 @@ proc side_of {box} {
     return $found
 }
 
+proc overhang {box} {
+    global die
+    lassign $die left bottom right top
+    lassign $box x0 y0 x1 y1
+    return [expr {max(0, $left - $x0, $bottom - $y0, $x1 - $right, $y1 - $top)}]
+}
+
 set pin_sides [dict get $rule pin_sides]
 set matched [dict create]
 set wrong {}
 set loose {}
+set outside {}
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     if {[$bterm getSigType] in {POWER GROUND}} {
@@ -241,6 +249,10 @@ foreach bterm [$block getBTerms] {
     if {![llength $boxes]} {
         lappend loose $name
         continue
+    }
+    set beyond [tcl::mathfunc::max {*}[lmap box $boxes {overhang $box}]]
+    if {$beyond > 0} {
+        lappend outside [format "%s %.3f um" $name [microns $beyond]]
     }
     set sides [side_of [lindex $boxes 0]]
     if {![llength $sides]} {
@@ -258,6 +270,7 @@ foreach bterm [$block getBTerms] {
     }
 }
 result [expr {![llength $loose]}] pins/edge "[llength $loose] ports are off the die edge [lrange $loose 0 4]"
+result [expr {![llength $outside]}] pins/die "[llength $outside] ports reach outside the die [lrange $outside 0 3]"
 result [expr {![llength $wrong]}] pins/side "[llength $wrong] ports on the wrong edge [lrange $wrong 0 4]"
 set unused [lmap {pattern side} $pin_sides {expr {[dict exists $matched $pattern] ? [continue] : $pattern}}]
 result [expr {![llength $unused]}] pins/rules "[llength $unused] pin rules match no port $unused"

@@ -6,7 +6,7 @@
 set -u
 
 cases=tests/cases/floorplan
-out=build/signoff_cfg/floorplan_cases
+out=${BUILD:-build}/signoff_cfg/floorplan_cases
 rm -rf "$out"
 mkdir -p "$out"
 

@@ -224,13 +224,17 @@ pin_region top $north_split $edge_x1 [concat \
 set chain_pitch [expr {($edge_x1 - $north_x0) / $scan_chains}]
 set track_x0    0.012
 set track_step  0.048
+# place_pin centres the pin on its location, so the pin stands half its
+# depth below the edge to stay inside the die.
+set pin_depth 0.084
+set pin_y     [expr {$die_height - $pin_depth / 2}]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set centre [expr {$north_x0 + ($chain + 0.5) * $chain_pitch}]
   set x [expr {$track_x0 + round(($centre - $track_x0) / $track_step) * $track_step}]
-  place_pin -pin_name "scan_in\[$chain\]" -layer $pin_layer_v -pin_size {0.024 0.2} \
-    -location [list [expr {$x - 2 * $track_step}] $die_height]
-  place_pin -pin_name "scan_out\[$chain\]" -layer $pin_layer_v -pin_size {0.024 0.2} \
-    -location [list [expr {$x + 2 * $track_step}] $die_height]
+  place_pin -pin_name "scan_in\[$chain\]" -layer $pin_layer_v -pin_size [list 0.024 $pin_depth] \
+    -location [list [expr {$x - 2 * $track_step}] $pin_y]
+  place_pin -pin_name "scan_out\[$chain\]" -layer $pin_layer_v -pin_size [list 0.024 $pin_depth] \
+    -location [list [expr {$x + 2 * $track_step}] $pin_y]
 }
 
 # Image beat on the south edge, under the difference unit; candidates leave
