@@ -43,3 +43,11 @@ hold_figures 6_final
 clock_figures 6_final
 stage_paths 6_final
 report_clock_skew > $build_dir/reports/6_final.skew
+
+# Hold at FF across the clk_axi and clk_core crossing bank
+if {[llength [get_clocks -quiet clk_axi]] > 0} {
+  foreach {from to} {clk_axi clk_core clk_core clk_axi} {
+    report_checks -path_delay min -from [get_clocks $from] -to [get_clocks $to] -scenes ff \
+      -group_path_count 3 -digits 1 >> $build_dir/reports/6_final.crossing
+  }
+}

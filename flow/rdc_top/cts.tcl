@@ -131,3 +131,9 @@ foreach buffer $lane_buffers arrival [lane_arrivals] {
 }
 stage_paths 4_cts
 report_clock_skew > $build_dir/reports/4_cts.skew
+
+# Hold at FF across the clk_axi and clk_core crossing bank
+foreach {from to} {clk_axi clk_core clk_core clk_axi} {
+  report_checks -path_delay min -from [get_clocks $from] -to [get_clocks $to] -scenes ff \
+    -group_path_count 3 -digits 1 >> $build_dir/reports/4_cts.crossing
+}
