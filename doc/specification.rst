@@ -365,6 +365,19 @@ lane's insertion delay as its timing views give it. SRAM clock pins are taken
 off the macro tree and hung on the register tree. Clock transition is at most
 60 ps at every corner.
 
+The tree builder balances each gated tree on its own and treats the clock
+gates as macro sinks, which left 83 ps between the lane's gated trees. After
+the tree is built, every leaf whose registers arrive more than 8 ps before
+the 95th percentile of the leaves is delayed by one buffer ahead of its
+driver, until none is. Each SRAM gets a clock buffer of its own beside its
+pins, driven from the parent of the nearest leaf buffer of its gated tree.
+At the top, each lane's clock pin is fed from the clock port by a buffer
+beside the pin. The top's own tree is delayed at its root until its
+registers meet the latest lane's registers (the lane's pin arrival plus its
+mean insertion), and earlier lanes' feeds are then delayed to the same mean.
+Leaf drivers whose sinks see more than 54 ps at SS are enlarged, or, where
+the wire is slow, the far sinks get a buffer of their own.
+
 A delay chain at the root of ``clk_axi`` cannot track a wire-dominated
 ``clk_core`` path across corners, because buffers speed up about twice as
 much as wires from SS to FF. The trunk of ``clk_axi`` is therefore a twin of
@@ -433,7 +446,13 @@ candidate output always ready. The drain and the commit fall between swaths,
 outside the figure. The output carries one record a cycle, so sustained rate
 holds while fewer than one pixel in 32 gives a record.
 
-12. The B0 ECO
+12. RTL freeze
+==============
+
+The RTL of both levels is frozen at commit ``fb185c1``. A later change to
+``rtl/`` needs a reason from a report, a review finding or a failing test.
+
+13. The B0 ECO
 ==============
 
 A0 is built and signed off on the base figures: 5 ps hold uncertainty and a
@@ -449,5 +468,12 @@ What B0 needs is built into A0. The top's long transport nets (candidate
 buses, configuration broadcast, flow control) are repeatered in A0 for 100 ps,
 because about 1,100 repeaters would be needed later against an allowance of
 about 560. Every captured input has the designed data delay of section 8, and
-free rows are kept beside SRAM pins and port registers for hold buffers. A0's
-hold repair stays at the base figures, so the hold fix of B0 is a real ECO.
+free rows are kept beside SRAM pins and port registers for hold buffers.
+
+A0 is signed off at the base figures, but its flow repairs hold to 10 ps
+above the 5 ps uncertainty at SS and FF. Hold inside a block reads a few
+picoseconds worse in flat timing than against the block alone, and each of
+the eight placements sees the lane master from a different context, so the
+lane needs that margin at A0 already. Most of the lane's hold buffers serve
+scan hops from one flop's output straight into the next flop's scan input.
+B0 re-times both levels at 10 ps and repairs what still falls short.

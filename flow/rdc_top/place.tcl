@@ -200,6 +200,67 @@ if {$step eq "global"} {
     }
   }
 
+  # Port registers
+  # A register between a fixed pin and loads spread over the die costs the
+  # same wire anywhere between them, so the placer left lane 0's reset
+  # register and the ref_ready register up to 800 um from their pins (-100
+  # and -55 ps). Each register that drives one of these pins, with the
+  # inverters and buffers between, is held in a small box at the pin. The
+  # img_ready register stays free, since its own fan-in lies far from its pin
+  # (-162 ps when held there).
+  set pin_terms {}
+  foreach lane [$block getInsts] {
+    if {[[$lane getMaster] getName] eq "rdc_lane"} {
+      lappend pin_terms [$lane findITerm rst_core_n]
+    }
+  }
+  lappend pin_terms [$block findBTerm ref_ready]
+  set index 0
+  foreach term $pin_terms {
+    set members {}
+    set net [$term getNet]
+    while {1} {
+      set driver NULL
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "NULL"} {
+        break
+      }
+      lappend members $driver
+      if {[is_register $driver] || ![regexp {^(INV|BUF)} [[$driver getMaster] getName]]} {
+        break
+      }
+      set net [[lindex [lmap iterm [$driver getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getNet]
+    }
+    if {[llength $members] == 0 || ![is_register [lindex $members end]]} {
+      puts "No register drives [$term getName] directly, left free"
+      continue
+    }
+    set box [$term getBBox]
+    set x   [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y   [expr {([$box yMin] + [$box yMax]) / 2}]
+    set half_width  [expr {round(4 * $dbu)}]
+    set half_height [expr {round(2 * $dbu)}]
+    set x0 [expr {max([$core xMin], min([$core xMax] - 2 * $half_width, $x - $half_width))}]
+    set y0 [expr {max([$core yMin], min([$core yMax] - 2 * $half_height, $y - $half_height))}]
+    if {[string match *dbITerm* $term]} {
+      set y0 [expr {[[[$term getInst] getBBox] yMax] + round($macro_halo * $dbu)}]
+    }
+    set name port_register_[incr index]
+    set pin_region [odb::dbRegion_create $block $name]
+    $pin_region setRegionType INCLUSIVE
+    odb::dbBox_create $pin_region $x0 $y0 [expr {$x0 + 2 * $half_width}] [expr {$y0 + 2 * $half_height}]
+    set pin_group [odb::dbGroup_create $pin_region $name]
+    foreach member $members {
+      $pin_group addInst $member
+    }
+    puts [format "Port register %s: %d cells at x %.1f, y %.1f" [[lindex $members end] getName] \
+      [llength $members] [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}]]
+  }
+
   set uniform [gpl::get_global_placement_uniform_density]
   set density [expr {$uniform + $density_addon * (1.0 - $uniform)}]
   puts [format "Placement density %.3f over a uniform %.3f" $density $uniform]
