@@ -99,3 +99,35 @@ were not run.
 with the same channel width (8.03 um) and longest chain (1912 flops) as run
 03c. The floorplan check cases were not run again, since neither the check
 nor its cases changed.
+
+Run 04e
+=======
+
+The lane was placed again once its scan pins were moved inside the die, and
+the top was placed on that lane's views. With the same top flow as 04d it
+missed by 100 ps (04e-1): lane 0's reset register stood 800 um from the
+lane, and the ``ref_ready`` register far from its pin::
+
+    g_lane[0].u_lane/rst_core_n (rdc_lane)  473.78  573.76  -99.98 (VIOLATED)
+    ref_ready (output)                      298.00  353.18  -55.18 (VIOLATED)
+
+Each of the eight lane reset registers and the ``ref_ready`` register is now
+held, with the inverter that follows it, in a small region at its pin
+during global placement. Holding the ``img_ready`` register at its pin as
+well cost 162 ps on its own input path, so it stays free. Run 04e places the
+top at -41.9 ps WNS and -139.6 ps TNS (``make top-place``, 4 threads), and
+``make check-floorplan-top`` passes all 19 items. Its worst endpoints are the
+sequencer's lane-start registers and ``img_ready``::
+
+    u_sequencer/_3251_/D (SDFHx1_ASAP7_75t_L)  890.39  932.32  -41.94 (VIOLATED)
+    img_ready (output)                         488.00  501.33  -13.33 (VIOLATED)
+
+===================== ============ ============
+Figure                04e-1        04e
+===================== ============ ============
+Cells after repair    38,381       38,180
+Cell area (um2)       6,775        6,793
+WNS at SS (ps)        -100.0       -41.9
+TNS at SS (ps)        -155.2       -139.6
+Global-route overflow 0            0
+===================== ============ ============

@@ -7,8 +7,9 @@ Brume-RDC run record
 ====================
 
 Every run that decided something is listed below, failed ones too. Slack is
-at SS after placement with estimated parasitics and ideal clocks. Hold, DRC
-and routed figures stay empty until the clock tree and routing exist.
+at SS, after placement with estimated parasitics and ideal clocks, after the
+clock tree with placement parasitics, and at global route with its
+parasitics. Hold is the worst hold slack at FF.
 
 ==== ======= ============ ========== ========== ====== ========== ===== ========== ==================================
 Run  Level   Stage        WNS (ps)   TNS (ps)   Hold   Overflow   DRC   Area (um2) Record
@@ -24,6 +25,10 @@ Run  Level   Stage        WNS (ps)   TNS (ps)   Hold   Overflow   DRC   Area (um
 04b  top     placement    failed     failed     n/a    n/a        n/a   n/a        run04_top_place.rst
 04c  top     placement    failed     failed     n/a    n/a        n/a   n/a        run04_top_place.rst
 04d  top     placement    -46.3      -81.8      n/a    0          n/a   6,775      run04_top_place.rst
+04e  top     placement    -41.9      -139.6     n/a    0          n/a   6,793      run04_top_place.rst
+05a  lane    clock tree   -10.0      -10.0      +6.0   n/a        n/a   8,890      run05_lane_clock.rst
+05c  lane    global route +0.1       0          -1.2   0          n/a   9,037      run05_lane_clock.rst
+05d  lane    global route -19.3      -158.0     +5.3   0          n/a   8,999      run05_lane_clock.rst
 ==== ======= ============ ========== ========== ====== ========== ===== ========== ==================================
 
 Area is the standard-cell area of the level without its macros (run 01
