@@ -11,6 +11,10 @@ KLAYOUT  ?= klayout
 BUILD    ?= build
 DESIGNS  ?= designs
 THREADS  ?= 4
+
+# The top's detailed route runs alone late in the flow, so it takes more
+# threads. Results repeat exactly at a fixed thread count.
+TOP_ROUTE_THREADS ?= 8
 CORNERS  ?= ss ff
 SYNTH_VT ?= L
 
@@ -228,7 +232,8 @@ $(TOP)/5_1_grt.stamp: $(TOP)/4_cts.stamp FORCE
 
 $(TOP)/5_2_route.stamp: $(TOP)/5_1_grt.stamp FORCE
 	$(call stage,$(TOP),5_2_route,$< $(common_tcl) flow/rdc_top/setup.tcl flow/rdc_top/closing.tcl flow/common/route.tcl flow/common/clock.tcl,\
-	  env $(top_env) ROUTE_STEP=detail $(openroad) flow/common/route.tcl,\
+	  env $(top_env) THREADS=$(TOP_ROUTE_THREADS) ROUTE_STEP=detail \
+	    $(OPENROAD) -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit flow/common/route.tcl,\
 	  $(TOP)/5_2_route.odb)
 
 $(TOP)/6_final.stamp: $(TOP)/5_2_route.stamp FORCE

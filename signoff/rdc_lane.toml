@@ -4,6 +4,7 @@
 
 include = "signoff/rdc_lane.limits.toml"
 design  = "designs/rdc_lane.json"
+patience = 2
 
 [files]
 synth = "build/rdc_lane/1_synth.v"

@@ -197,11 +197,16 @@ proc leaf_arrivals {root_net} {
   return $leaves
 }
 
-proc balance_leaves {root_net_name} {
+proc balance_leaves {root_net_name {skip_nets {}}} {
   set block [ord::get_db_block]
   for {set round 1} {$round <= $::skew_rounds} {incr round} {
     estimate_parasitics -placement
-    set leaves [leaf_arrivals [$block findNet $root_net_name]]
+    set leaves {}
+    foreach leaf [leaf_arrivals [$block findNet $root_net_name]] {
+      if {[lsearch -exact $skip_nets [[lindex $leaf 0] getName]] < 0} {
+        lappend leaves $leaf
+      }
+    }
     set means  [lsort -real [lmap leaf $leaves {lindex $leaf 2}]]
     if {$round == 1} {
       set target [lindex $means [expr {int(0.95 * ([llength $means] - 1))}]]
@@ -370,4 +375,102 @@ proc repair_clock_slew {} {
       break
     }
   }
+}
+
+# ----------------------------------------------------------------------------
+# Twin trunk
+# ----------------------------------------------------------------------------
+
+# The buffers from a clock's root down to the leaf net nearest a point, root
+# first, clock gates left out
+proc branch_to {root_net_name x y} {
+  set block [ord::get_db_block]
+  set best ""
+  set best_distance inf
+  foreach leaf [tree_leaves [$block findNet $root_net_name]] {
+    set point [net_driver_point $leaf]
+    if {$point eq ""} {
+      continue
+    }
+    set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+    if {$distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  set branch {}
+  set net $best
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+      continue
+    }
+    if {![regexp {^BUF} $master]} {
+      break
+    }
+    set branch [linsert $branch 0 $driver]
+    set net [[$driver findITerm A] getNet]
+  }
+  return $branch
+}
+
+# A copy of a branch, buffer for buffer, at an offset, driven from another
+# clock's port net. Returns the net at its end.
+proc build_twin {branch source_net_name offset} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set net   [$block findNet $source_net_name]
+  set index 0
+  foreach buffer $branch {
+    set location [$buffer getLocation]
+    set twin [odb::dbInst_create $block [$buffer getMaster] twin_[incr index]_${source_net_name}]
+    $twin setLocation [expr {[lindex $location 0]}] [expr {[lindex $location 1] + round($offset * $dbu)}]
+    $twin setPlacementStatus PLACED
+    set output [odb::dbNet_create $block twin_${index}_${source_net_name}_net]
+    $output setSigType CLOCK
+    [$twin findITerm A] connect $net
+    [$twin findITerm Y] connect $output
+    set net $output
+  }
+  puts "Twin of [llength $branch] buffers for $source_net_name ends on [$net getName]"
+  return $net
+}
+
+# Moves every sink of a net to another net
+proc move_sinks {from_net_name to_net} {
+  set moved 0
+  foreach iterm [[[ord::get_db_block] findNet $from_net_name] getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $to_net
+      incr moved
+    }
+  }
+  return $moved
+}
+
+# Centre of a net's sinks
+proc sink_centre {net_name} {
+  set x 0.0
+  set y 0.0
+  set count 0
+  foreach iterm [[[ord::get_db_block] findNet $net_name] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+      incr count
+    }
+  }
+  return [list [expr {round($x / $count)}] [expr {round($y / $count)}]]
 }

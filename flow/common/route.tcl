@@ -24,7 +24,7 @@ if {$step eq "global"} {
     -congestion_report_file $build_dir/reports/5_1_grt.congestion.rpt
   estimate_parasitics -global_routing
 
-  repair_design
+  repair_design -slew_margin $slew_margin
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental
@@ -52,11 +52,7 @@ if {$step eq "global"} {
 load_stage 5_1_grt
 read_guides $build_dir/5_1_grt.guide
 
-set routing_bottom [lindex [split $signal_layers -] 0]
-set routing_top    [lindex [split $signal_layers -] 1]
 detailed_route \
-  -bottom_routing_layer $routing_bottom \
-  -top_routing_layer    $routing_top \
   -output_drc           $build_dir/reports/5_2_route.drc \
   -droute_end_iter      64 \
   -verbose 1

@@ -19,6 +19,9 @@ set skew_rounds          8
 set clock_slew_target    54.0
 set clock_split_buffer   BUFx8_ASAP7_75t_L
 
+# Transitions are repaired to the 150 ps limit
+set slew_margin          0
+
 # Repair margins in ps
 set setup_margin         5
 set hold_margin          10

@@ -3,12 +3,16 @@
 # ============================================================================
 
 # Clock tree
-set cts_buffers          {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set cts_root_buffer      BUFx16f_ASAP7_75t_L
-set cts_cluster_size     20
-set cts_cluster_diameter 30
+set cts_buffers          {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set cts_root_buffer      BUFx24_ASAP7_75t_L
+set cts_buffer_distance  150
+set cts_cluster_size     30
+set cts_cluster_diameter 50
+set cts_gate_cluster_size     10
+set cts_gate_cluster_diameter 80
 set block_clock_buffer   BUFx16f_ASAP7_75t_L
 set clock_wire_length    100
+set twin_offset          1.08
 
 # The lane's mean register insertion at SS, from its routed clock figures
 set lane_figures   $lane_dir/reports/6_final.figures
@@ -33,6 +37,10 @@ set skew_rounds          8
 # Clock slew at the slow corner, under the 60 ps limit
 set clock_slew_target    54.0
 set clock_split_buffer   BUFx8_ASAP7_75t_L
+
+# Transitions are repaired to 100 ps, a third under the 150 ps limit, so
+# that the long transport nets already meet B0's limit in A0.
+set slew_margin          34
 
 # Repair margins in ps
 set setup_margin         5

@@ -19,14 +19,30 @@ set block [ord::get_db_block]
 # against the top's clock gates.
 set lane_clocks [block_clock_pins rdc_lane clk_core]
 
+# The stock spacing and the small buffers gave the top's registers 809 ps of
+# mean insertion. Larger buffers 150 um apart and wider clusters of clock
+# gates took it to 519 ps on the same placement.
 clock_tree_synthesis \
   -buf_list              $cts_buffers \
   -root_buf              $cts_root_buffer \
+  -distance_between_buffers $cts_buffer_distance \
   -sink_clustering_enable \
   -sink_clustering_size  $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter \
+  -macro_clustering_size $cts_gate_cluster_size \
+  -macro_clustering_max_diameter $cts_gate_cluster_diameter \
   -repair_clock_nets
 
+# The tree's root buffer is the port's only load until the lanes join.
+set root_buffer ""
+foreach iterm [[$block findNet clk_core] getITerms] {
+  if {[$iterm isInputSignal]} {
+    set root_buffer [$iterm getInst]
+  }
+}
+
+# Each lane's feed leaves the clock port on a buffer of its own, and the
+# long wires of the feeds and of the tree are repeatered.
 set lane_buffers [attach_block_clocks $lane_clocks]
 repair_clock_nets -max_wire_length $clock_wire_length
 detailed_placement
@@ -38,9 +54,6 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 
 # A lane's registers see its pin's arrival plus the lane's own insertion.
-# The top's registers are delayed by a chain ahead of the tree's root buffer
-# until they meet the latest lane, and each earlier lane's feed is then
-# delayed to the same mean.
 proc lane_arrivals {} {
   set arrivals {}
   foreach buffer $::lane_buffers {
@@ -49,54 +62,113 @@ proc lane_arrivals {} {
   return $arrivals
 }
 
-set root_buffer ""
-foreach iterm [[$block findNet clk_core] getITerms] {
-  if {[lsearch -exact $lane_buffers [$iterm getInst]] < 0} {
-    set root_buffer [[$iterm getInst] getName]
-  }
-}
+# The lanes' feeds are leaves of the tree too, but their registers lie a
+# lane's insertion further on, so they are left out.
+set lane_nets [lmap buffer $lane_buffers {[[$buffer findITerm Y] getNet] getName}]
+balance_leaves clk_core $lane_nets
 
+# Should a lane's registers come after the top's, the top's tree is delayed
+# at its root buffer.
+estimate_parasitics -placement
 set lane_latest [tcl::mathfunc::max {*}[lane_arrivals]]
 set top_mean    [register_mean clk_core]
 puts [format "Lane registers at %.1f ps latest, top registers at %.1f ps mean" $lane_latest $top_mean]
-if {$lane_latest - $top_mean > $skew_tolerance} {
-  set count [expr {int(ceil(($lane_latest - $top_mean) / $skew_step))}]
-  delay_pin $root_buffer A $count
+if {$root_buffer ne "" && $lane_latest - $top_mean > $skew_tolerance} {
+  set before $top_mean
+  delay_pin [$root_buffer getName] A 1
   estimate_parasitics -placement
+  set step [expr {max(1.0, [register_mean clk_core] - $before)}]
+  set count [expr {int(round(($lane_latest - [register_mean clk_core]) / $step))}]
+  if {$count > 0} {
+    delay_pin [$root_buffer getName] A $count
+    estimate_parasitics -placement
+  }
+  puts [format "Top registers delayed to %.1f ps mean" [register_mean clk_core]]
 }
 
+# A delay buffer ahead of a lane feed is slower than skew_step, since it
+# drives the feed's large input, so each lane's step is measured as the
+# buffers go in and no round passes the target.
+estimate_parasitics -placement
+set top_mean [register_mean clk_core]
+set steps [lmap buffer $lane_buffers {expr {$skew_step}}]
 for {set round 1} {$round <= $skew_rounds} {incr round} {
-  set top_mean [register_mean clk_core]
   set moved 0
-  foreach buffer $lane_buffers arrival [lane_arrivals] {
+  set before [lane_arrivals]
+  set counts {}
+  foreach buffer $lane_buffers arrival $before step $steps {
     puts [format "Round %d: %s registers at %.1f ps against %.1f ps" $round [$buffer getName] $arrival $top_mean]
-    if {$arrival < $top_mean - $skew_tolerance} {
-      delay_pin [$buffer getName] A 1
-      incr moved
+    set count [expr {int(($top_mean - $arrival) / $step)}]
+    if {$round == 1} {
+      set count [expr {min($count, 1)}]
     }
+    if {$arrival < $top_mean - $skew_tolerance && $count > 0} {
+      delay_pin [$buffer getName] A $count
+      incr moved
+    } else {
+      set count 0
+    }
+    lappend counts $count
   }
   estimate_parasitics -placement
+  set steps [lmap step $steps count $counts old $before new [lane_arrivals] {
+    expr {$count > 0 ? max(1.0, ($new - $old) / $count) : $step}
+  }]
   if {$moved == 0} {
     break
   }
 }
 
-balance_leaves clk_core
-balance_leaves clk_axi
+# ----------------------------------------------------------------------------
+# clk_axi trunk
+# ----------------------------------------------------------------------------
 
-# clk_axi rises with every second clk_core edge and its registers face
-# clk_core registers across the crossing bank, so its tree is matched to
-# the clk_core registers' mean.
-set axi_root ""
+# clk_axi's trunk is a twin of the clk_core branch that feeds the east
+# region, buffer for buffer beside it, so that both reach the crossing bank
+# together at every corner. The twin copies that branch down to the buffer
+# whose arrival leaves room for clk_axi's own tree, whose sinks then move
+# from the port to the twin's end.
+set axi_own    [register_mean clk_axi]
+set core_mean  [register_mean clk_core]
+set axi_roots  {}
 foreach iterm [[$block findNet clk_axi] getITerms] {
   if {[$iterm isInputSignal]} {
-    set axi_root [[$iterm getInst] getName]
+    lappend axi_roots $iterm
   }
 }
+set axi_branch [branch_to clk_core {*}[sink_centre clk_axi]]
+set twin_depth 0
+foreach buffer $axi_branch {
+  if {[pin_arrival [$buffer getName]/Y] + $axi_own > $core_mean} {
+    break
+  }
+  incr twin_depth
+}
+puts [format "clk_axi tree %.1f ps deep, clk_core registers at %.1f ps, twin of %d of %d branch buffers" \
+  $axi_own $core_mean $twin_depth [llength $axi_branch]]
+# The root buffers of clk_axi's own tree move to the twin's end, so that
+# their wires leave from there.
+if {$twin_depth > 0} {
+  set axi_trunk [build_twin [lrange $axi_branch 0 [expr {$twin_depth - 1}]] clk_axi $twin_offset]
+  set twin_end  [[lindex $axi_branch [expr {$twin_depth - 1}]] getLocation]
+  foreach iterm $axi_roots {
+    $iterm disconnect
+    $iterm connect $axi_trunk
+    [$iterm getInst] setLocation [lindex $twin_end 0] [expr {[lindex $twin_end 1] + round(2 * $twin_offset * 1000)}]
+  }
+  puts "Moved [llength $axi_roots] clk_axi roots to [$axi_trunk getName]"
+}
+# What the twin leaves, less than one branch buffer, is made up ahead of
+# clk_axi's own roots.
+estimate_parasitics -placement
 set gap [expr {[register_mean clk_core] - [register_mean clk_axi]}]
 puts [format "clk_axi registers %.1f ps ahead of clk_core registers" $gap]
 if {$gap > $skew_tolerance} {
-  delay_pin $axi_root A [expr {int(round($gap / $skew_step))}]
+  foreach iterm $axi_roots {
+    delay_pin [[$iterm getInst] getName] [[$iterm getMTerm] getName] [expr {int(round($gap / $skew_step))}]
+  }
+  estimate_parasitics -placement
+  puts [format "clk_axi registers %.1f ps ahead after delay" [expr {[register_mean clk_core] - [register_mean clk_axi]}]]
 }
 detailed_placement
 
@@ -108,7 +180,7 @@ set ::clock_tree_built 1
 read_sdc $flow_sdc
 estimate_parasitics -placement
 
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -verbose
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -verbose
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -verbose
