@@ -31,6 +31,14 @@ if {$stage eq "6_final"} {
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${view}_$corner -cell_name rdc_lane $build_dir/${view}_$corner.lib
 
+# The top balances its tree against the lane's mean register insertion.
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $build_dir/$view.lef
+  set arrivals {}
+  foreach pin [get_pins -of_objects [all_registers -clock clk_core -edge_triggered] -filter "is_clock"] {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  set file [open $build_dir/$view.insertion w]
+  puts $file [format "%.1f" [expr "([join $arrivals +]) / [llength $arrivals]"]]
+  close $file
 }

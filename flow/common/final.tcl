@@ -10,7 +10,7 @@ set ::clock_tree_built 1
 load_stage 5_2_route
 
 # Fillers only: decap cells placed after routing can touch the wires.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
 global_connect
 
@@ -25,7 +25,9 @@ foreach inst [$block getInsts] {
 
 write_db  $build_dir/6_final.odb
 write_def $build_dir/6_final.def
-write_verilog -remove_cells [find_physical_only_masters] $build_dir/6_final.v
+set physical_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+                    TAPCELL_ASAP7_75t_L}
+write_verilog -remove_cells $physical_cells $build_dir/6_final.v
 
 # ----------------------------------------------------------------------------
 # Extracted timing

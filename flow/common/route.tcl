@@ -31,7 +31,8 @@ if {$step eq "global"} {
   estimate_parasitics -global_routing
 
   repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -verbose
-  repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -verbose
+  repair_timing -hold -hold_margin $hold_margin -allow_setup_violations \
+    -max_buffer_percent $hold_buffer_percent -verbose
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_grt.repaired.rpt

@@ -25,3 +25,4 @@ set slew_margin          0
 # Repair margins in ps
 set setup_margin         5
 set hold_margin          10
+set hold_buffer_percent  20

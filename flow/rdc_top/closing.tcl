@@ -14,19 +14,10 @@ set block_clock_buffer   BUFx16f_ASAP7_75t_L
 set clock_wire_length    100
 set twin_offset          1.08
 
-# The lane's mean register insertion at SS, from its routed clock figures
-set lane_figures   $lane_dir/reports/6_final.figures
-set lane_insertion ""
-set file [open $lane_figures]
-foreach line [split [read $file] "\n"] {
-  if {[lindex $line 0] eq "clock_mean_clk_core_ps"} {
-    set lane_insertion [lindex $line 1]
-  }
-}
+# The lane's mean register insertion at SS, from its views
+set file [open $lane_dir/$lane_view.insertion]
+set lane_insertion [string trim [read $file]]
 close $file
-if {$lane_insertion eq ""} {
-  error "no clock_mean_clk_core_ps in $lane_figures"
-}
 
 # Leaf balancing
 set skew_buffer          BUFx2_ASAP7_75t_L
@@ -45,3 +36,4 @@ set slew_margin          34
 # Repair margins in ps
 set setup_margin         5
 set hold_margin          10
+set hold_buffer_percent  60

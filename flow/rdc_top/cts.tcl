@@ -1,5 +1,5 @@
 # ============================================================================
-# cts.tcl : top clock trees, lane clock feeds and repair
+# cts.tcl : top clock trees, lane clock feeds and the clk_axi twin
 # ============================================================================
 
 source [file dirname [info script]]/setup.tcl
@@ -128,6 +128,10 @@ for {set round 1} {$round <= $skew_rounds} {incr round} {
 # together at every corner. The twin copies that branch down to the buffer
 # whose arrival leaves room for clk_axi's own tree, whose sinks then move
 # from the port to the twin's end.
+# clk_axi's own leaves are balanced first, so that its port registers sit
+# at its mean. Unbalanced, the AXI input registers stood 54 ps after it.
+balance_leaves clk_axi
+estimate_parasitics -placement
 set axi_own    [register_mean clk_axi]
 set core_mean  [register_mean clk_core]
 set axi_roots  {}
@@ -172,40 +176,6 @@ if {$gap > $skew_tolerance} {
 }
 detailed_placement
 
-# ----------------------------------------------------------------------------
-# Repair with the trees built
-# ----------------------------------------------------------------------------
-
-set ::clock_tree_built 1
-read_sdc $flow_sdc
-estimate_parasitics -placement
-
-repair_design -slew_margin $slew_margin
-repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -verbose
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -verbose
-repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -verbose
-
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-estimate_parasitics -placement
-save_stage 4_cts
-
-# ----------------------------------------------------------------------------
-# Reports
-# ----------------------------------------------------------------------------
-
-stage_figures 4_cts
-hold_figures 4_cts
-clock_figures 4_cts
-foreach buffer $lane_buffers arrival [lane_arrivals] {
-  puts [format "Lane clock %s: registers at %.1f ps" [$buffer getName] $arrival]
-}
-stage_paths 4_cts
-report_clock_skew > $build_dir/reports/4_cts.skew
-
-# Hold at FF across the clk_axi and clk_core crossing bank
-foreach {from to} {clk_axi clk_core clk_core clk_axi} {
-  report_checks -path_delay min -from [get_clocks $from] -to [get_clocks $to] -scenes ff \
-    -group_path_count 3 -digits 1 >> $build_dir/reports/4_cts.crossing
-}
+save_stage 4_1_tree
+report_checks -path_delay min -scenes ff -group_path_count 3 -digits 1 \
+  -fields {slew capacitance fanout input_pin net} > $build_dir/reports/4_1_tree.hold_paths

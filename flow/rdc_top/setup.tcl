@@ -2,8 +2,8 @@
 # setup.tcl : top settings
 # ============================================================================
 
-# The placed lane's views serve the floorplan and placement, the routed
-# lane's views every later stage.
+# The placed lane's views serve the floorplan and placement, and the
+# globally routed lane's views every later stage.
 set lane_dir   $::env(LANE_DIR)
 set lane_view  $::env(LANE_VIEW)
 set block_lefs [list $lane_dir/$lane_view.lef]

@@ -1,0 +1,49 @@
+# ============================================================================
+# repair.tcl : top timing repair with the clock trees built
+# ============================================================================
+
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/../common/reports.tcl
+source [file dirname [info script]]/../common/clock.tcl
+source [file dirname [info script]]/closing.tcl
+
+# Port budgets are counted from the trees' mean arrival, so the SDC is read
+# once the trees exist.
+set ::clock_tree_built 1
+load_stage 4_1_tree
+estimate_parasitics -placement
+
+# Every scan hop from a flop's output into the next flop's scan input needs
+# hold buffers, more than the resizer's default share of the cell count.
+repair_design -slew_margin $slew_margin
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -verbose
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent $hold_buffer_percent -verbose
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -verbose
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+save_stage 4_cts
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+stage_figures 4_cts
+hold_figures 4_cts
+clock_figures 4_cts
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match block_clock_*_buffer [$inst getName]]} {
+    puts [format "Lane clock %s: registers at %.1f ps" [$inst getName] \
+      [expr {[pin_arrival [$inst getName]/Y] + $lane_insertion}]]
+  }
+}
+stage_paths 4_cts
+report_clock_skew > $build_dir/reports/4_cts.skew
+
+# Hold at FF across the clk_axi and clk_core crossing bank
+foreach {from to} {clk_axi clk_core clk_core clk_axi} {
+  report_checks -path_delay min -from [get_clocks $from] -to [get_clocks $to] -scenes ff \
+    -group_path_count 3 -digits 1 >> $build_dir/reports/4_cts.crossing
+}
