@@ -67,6 +67,17 @@ name  = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.v"]
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+# Hit-mask bits of the candidate record for filters 2 and 3, which FILTERS = 2
+# leaves unbuilt, are 0 by the interface's record layout.
+[[allow]]
+what   = "constant_output"
+names  = ["cand_data[29]", "cand_data[30]"]
+reason = "hit-mask bits of filters that FILTERS = 2 leaves unbuilt are 0 by the record layout"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 

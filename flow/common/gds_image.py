@@ -1,0 +1,35 @@
+# ============================================================================
+# gds_image.py : layout picture of a final GDS
+# ============================================================================
+
+import pya
+
+# Metal layers of the ASAP7 layer map from M3 up; M1 and M2 would hide
+# everything below them
+metals = {30: "#2ca02c", 40: "#d62728", 50: "#9467bd", 60: "#8c564b",
+          70: "#e377c2", 80: "#7f7f7f", 90: "#bcbd22"}
+
+view = pya.LayoutView()
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.set_config("text-visible", "false")
+index = view.load_layout(gds_file, True)
+layout = view.cellview(index).layout()
+view.max_hier()
+
+for info in list(layout.layer_infos()):
+    node = pya.LayerPropertiesNode()
+    node.source = f"{info.layer}/{info.datatype}@1"
+    color = metals.get(info.layer)
+    node.visible = color is not None and info.datatype == 0
+    if color is not None:
+        node.fill_color = int(color[1:], 16)
+        node.frame_color = int(color[1:], 16)
+        node.dither_pattern = 1
+    view.insert_layer(view.end_layers(), node)
+
+view.zoom_fit()
+width = int(image_width)
+box = view.box()
+height = max(1, int(width * box.height() / box.width()))
+view.save_image(image_file, width, height)
