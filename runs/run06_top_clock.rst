@@ -49,3 +49,21 @@ The first full run stopped in hold repair after 11,704 buffers (RSZ-0060,
 the resizer's default share of the cell count), with 8,135 hold endpoints,
 most of them scan hops. Hold repair at the top now may add buffers up to 60%
 of the cell count.
+
+After repair the tree stage reads setup -170.1 ps at SS (TNS -1,895 ps) and
+hold -94.8 ps at FF (TNS -8,320 ps), with 59,987 cells, 31,139 of them
+buffers. The setup misses are the enables of the sequencer's lane clock
+gates and of the image skid entries of slices 0 and 1. The hold misses are
+the AXI input registers: balanced at SS, ``clk_axi``'s leaves do not keep
+their order at FF, where the padded leaves speed up more than the
+wire-dominated ones, and those registers stand 53 ps after the mean. That is
+the failure the specification's section 8 names for a padded root, met here
+at the leaves. The FF hold across the crossing bank, after repair, is
++8.0 ps at worst in either direction (``reports/4_cts.crossing``)::
+
+    8.0   slack (MET)
+
+Global route of the top stopped on EST-0104 after its database was saved,
+and the top was not routed in this pass. The next step is to balance
+``clk_axi``'s leaves at FF as well as SS, and to pull the lane-gate and
+skid-entry enable registers next to their gates.

@@ -29,6 +29,8 @@ Run  Level   Stage        WNS (ps)   TNS (ps)   Hold   Overflow   DRC   Area (um
 05a  lane    clock tree   -10.0      -10.0      +6.0   n/a        n/a   8,890      run05_lane_clock.rst
 05c  lane    global route +0.1       0          -1.2   0          n/a   9,037      run05_lane_clock.rst
 05d  lane    global route -19.3      -158.0     +5.3   0          n/a   8,999      run05_lane_clock.rst
+06   top     clock tree   -170.1     -1,895     -94.8  n/a        n/a   9,009      run06_top_clock.rst
+07   lane    sign-off     -25.3      -127.7     -0.5   0          0     8,999      run07_lane_signoff.rst
 ==== ======= ============ ========== ========== ====== ========== ===== ========== ==================================
 
 Area is the standard-cell area of the level without its macros (run 01
