@@ -10,63 +10,77 @@ lane partition `rdc_lane` (a 256-pixel strip at 4 pixels per cycle, four
 SRAMs) is placed 8 times under the top `rdc_top`, at 0.941 ns (1.0627 GHz) at
 the SS corner.
 
-![Placed top](runs/top_place.png)
+![Routed lane](runs/lane_routed.png)
+
+The routed lane (M3 and above, from its GDS). `runs/top_place.png` shows the
+placed top with its eight lanes.
 
 ## Status
 
-The RTL of both levels, its testbench and the reference model, the
-constraints of both modes and the flow through placement are in place. Both
-levels are synthesized at full size and placed on their designed floorplans.
-Clock trees, routing, GDS, the hand-off views for integration, the full
-sign-off run and the B0 ECO are not built yet, so **the design is not signed
-off**. Every open sign-off item is listed in `signoff/pending`.
+The lane is routed to GDS and has had a whole `signoff run`: every check
+passes except setup at SS (-25.3 ps), hold at FF (-0.5 ps), port-register
+skew (59.3 ps against 47.05 ps), data transition on six pins (153.5 ps
+against 150 ps) and the run record. The top is placed and has its clock
+trees, but it is not routed, so it has no GDS and no whole sign-off run.
+**The design is not signed off.** Every open item stands in
+`signoff/pending` with its figure.
 
-The bench, coverage and mutant figures come from commit 1cf83af. The
-placement figures come from the runs in `runs/runs.rst`, made on commit
-5ccf42e, whose RTL, constraints and flow are unchanged in 1cf83af.
+The RTL is frozen at commit `fb185c1` (specification, section 12). The
+lane figures come from commit `705c774` (flow) and run 07, the top figures
+from run 04e (placement) and run 06 (clock tree), all listed in
+`runs/runs.rst`.
 
 | Target                              | Specification            | Measured                          | Run            |
 |-------------------------------------|--------------------------|-----------------------------------|----------------|
 | Clock, `clk_core`                   | 1.06 GHz at SS           | 0.941 ns in every SDC             | constraints    |
-| Throughput                          | 32 pixels/cycle, 34 Gpixel/s | 32.000 pixels/cycle, 34.0 Gpixel/s (RTL) | bench `test=workload` |
-| Testbench                           | every run passes         | 12 of 12 runs pass on the RTL     | `signoff --only design,bench` |
-| Coverage (lines, branches)          | 90%                      | passes at both levels             | `signoff --only coverage` |
-| Mutants, top                        | 85% and 70%              | 86.7% (26 of 30), 95% (19 of 20)  | `signoff --only mutants` |
-| Mutants, lane                       | 85% and 70%              | 90% (27 of 30), 95% (19 of 20)    | `signoff --only mutants` |
-| Lane setup at SS, placed            | within 47 ps             | -5.1 ps WNS, -18.0 ps TNS         | 02c            |
-| Top setup at SS, placed             | within 47 ps             | -68.3 ps WNS, -2,019 ps TNS (missed) | 03c         |
-| Lane utilization                    | 52%                      | 54.7% with repair buffers         | 02c            |
-| Top channels                        | at most 10 um            | 8.03 um                           | 03c            |
-| Lane cells (estimate)               | 26,000                   | 47,233 synthesized                | 01             |
-| Top cells of its own (estimate)     | 14,000                   | 27,945 synthesized                | 01             |
-| Hold, clock slew, IR drop, DRC, LVS | see specification        | not run: no clock tree or routing | open           |
+| Throughput                          | 32 pixels/cycle, 34 Gpixel/s | 32.000 pixels/cycle (RTL and lane netlist) | signoff bench, 07 |
+| Testbench, gate level               | every run passes         | 12 runs pass on the lane's synthesized and final netlists from 4 starts | 07 |
+| Coverage (lines, branches)          | 90%                      | 99.8% and 99.5%                   | signoff coverage |
+| Mutants, lane / top                 | 85% and 70%              | 96.7% and 95% / 86.7% and 95%     | signoff mutants |
+| Lane setup at SS, routed            | 0 ps                     | -25.3 ps WNS, -127.7 ps TNS (missed) | 07          |
+| Lane hold at FF, routed             | 0 ps                     | -0.5 ps on 3 endpoints (missed)   | 07             |
+| Lane port-register skew             | 47.05 ps                 | 59.3 ps (missed)                  | 07             |
+| Lane clock transition               | 60 ps                    | 59.4 ps                           | 07             |
+| Lane IR drop                        | 1.5%                     | 1.08%                             | 07             |
+| Lane DRC, LVS, router violations    | clean                    | clean, 0                          | 07             |
+| Lane utilization                    | 52%                      | 53.0% placed, 60.0% routed with repair and hold buffers | 05d, 07 |
+| Top setup at SS, placed             | within 47 ps             | -41.9 ps WNS, -139.6 ps TNS       | 04e            |
+| Top after its clock tree            | setup 0, hold 0          | -170.1 ps setup, -94.8 ps hold (open) | 06        |
+| Top channels                        | at most 10 um            | 8.03 um                           | 04e            |
+| Lane cells (estimate 26,000)        | planned size             | 46,998 synthesized, 61,826 routed | 07             |
+| Top cells of its own (estimate 14,000) | planned size          | 27,945 synthesized, 59,987 after the tree | 01, 06 |
+| Die outlines                        | from 52% lane utilization | lane 112.212 x 158.220 um (17,754 um2), top 983.934 x 199.530 um (196,324 um2) | 05d, 04e |
 | B0 ECO (10 ps hold, 100 ps slew)    | within 4% of cells       | not built                         | open           |
 
 ## Closed and open
 
-Closed: the interface and function specification (`doc/`), the RTL of both
-levels, the self-checking testbench with its reference model (11 runs, every
-record checked in 12 runs), the port budgets and exceptions of both modes, synthesis,
-scan flop swap and stitching, the floorplans and power grids of both levels,
-and placement of the lane within the placed-timing target.
+Closed: the specification, interface and review (`doc/`), the RTL of both
+levels (frozen), the testbench and reference model, coverage and mutants in
+CI, constraints of both modes, the flow from synthesis to GDS for the lane
+(scan, floorplan, power grid, placement, clock tree with SRAM clock buffers
+and leaf balancing, global and detailed route, fill, extraction, GDS, views
+in three corners written one corner a session), the lane's whole sign-off run
+with the checks listed above, the top's floorplan and placement within the
+placed target, the top's clock trees with lane feeds balanced to the lanes'
+insertion and the `clk_axi` twin trunk, and the own checks: scan shift,
+four-state reset (passes on the RTL), targets and flat timing, each with
+faulty cases.
 
-Open: top placement timing, 21 ps short of the placed target (run 03), clock trees, routing, GDS and the
-lane's final abstract, the full `signoff run` at both levels, gate-level and
-scan shift simulation, the four-state reset simulation, flat timing across the
-hierarchy, the B0 ECO and the hand-off views. The cell counts are far above
-the estimates (run 01), and the planned sizes in the specification are
-corrected to the synthesized figures.
+Open: the lane's setup, hold, port skew and transition misses above; the
+top's repair (setup -170 ps and hold -95 ps after its tree, runs/run06),
+its routing, GDS and whole sign-off run; the top's own cell count (59,987
+after the tree, against 42,000), most of it hold buffers on scan hops; flat
+timing and the scan shift check on routed netlists, which need the routed
+top; the B0 ECO.
 
-Known weaknesses: a bench build with random power-up state
-(`+verilator+rand+reset+2`) fails on its first two cycles, because
-`cand_valid` is random until the reset takes effect at the third edge while
-the bench already drives `cand_ready`; the gate-level runs of sign-off start
-the same way, so either the bench waits for the reset or the output is
-cleared earlier. Five mutants survive at the top and four in the lane (merge grant order, a
-divider start value, the gain-halo publish beat, a status reset bit, the
-drain wait counter at the top; the difference saturation sign, grid address bit 3 and the reference-halo sample beat in the lane), and grid rows above 11 are never exercised. The top's
-image skid buffers and candidate transport make its own logic twice the
-estimate.
+Known weaknesses: `clk_axi`'s leaves are balanced at SS only, and at FF its
+AXI input registers stand 53 ps after its mean. Detailed routing of the lane
+takes over two hours at 4 threads. The lane's detailed-route stage ended on
+a Tcl error after its database was written (runs/run07), and the top's
+global route on EST-0104 after its database was saved. Top mutant survivors
+and those the ports cannot show are listed in `doc/verification.rst`. The
+top's image skid buffers and candidate transport make its own logic twice
+the estimate.
 
 ## Tools
 
@@ -80,12 +94,12 @@ used in place.
 
     make ci
 
-This runs `signoff run --only lock,design,bench,coverage,mutants` at both levels,
-the floorplan check cases, the lane flow through global and legal placement,
-the floorplan and scan check on the placed lane, `signoff run --early` on the
-placed lane and on the synthesized top (after the lane abstract is written),
-and prints `ci: N passed, N failed`. It takes about 30 minutes, most of it
-in the mutant runs and the lane placement.
+This runs `signoff run --only lock,design,bench,coverage,mutants` at both
+levels, the floorplan check cases, the lane flow through global and legal
+placement, the floorplan and scan check on the placed lane, `signoff run
+--early` on the placed lane and on the synthesized top (after the placed
+lane's views are written), and prints `ci: N passed, N failed`. It takes
+about 25 minutes, most of it in the mutant runs and the lane placement.
 `.ci/run` installs what it needs and calls it.
 
 ## Build
@@ -93,19 +107,24 @@ in the mutant runs and the lane placement.
 `build/` may be a link to a cache folder. Each stage saves a database under
 `build/<block>/` and runs again only when the content of its inputs changes.
 
-    make lane-place       # rdc_lane: synthesis, floorplan, placement
-    make lane-abstract    # lane LEF and Liberty for the top
-    make top-place        # rdc_top with eight lane abstracts
+    make lane-gds         # rdc_lane: synthesis to GDS
+    make lane-abstract    # routed lane's LEF and Liberty (SS, TT, FF), one corner a session
+    make top-gds          # rdc_top with eight lanes, to GDS
+    make signoff          # both levels to GDS, both sign-off runs, the own checks
+    make -k checks        # scan shift, four-state reset, targets, flat timing
+
+The own checks and their faulty cases are listed in `doc/verification.rst`,
+section 5 (`make checks-cases`).
 
 ## Layout
 
 | Folder         | Content                                                    |
 |----------------|------------------------------------------------------------|
 | `rtl/`         | SystemVerilog RTL, one module per file; `rtl/models/` SRAM models |
-| `tb/`          | testbench and reference model                              |
+| `tb/`          | testbench, reference model and the four-state reset bench  |
 | `doc/`         | specification, interface, constraints, verification, review |
 | `constraints/` | SDC by level and mode                                      |
-| `flow/`        | Tcl flow: synthesis, scan, floorplan, power grid, placement |
+| `flow/`        | Tcl flow: synthesis, scan, floorplan, power grid, placement, clock tree, route, final, views |
 | `signoff/`     | sign-off configurations, locked limits, open items         |
 | `scripts/`     | the project's own checks                                   |
 | `runs/`        | run table, run records, layout pictures                    |
