@@ -70,14 +70,19 @@ or run that covers it. Bench runs are named as in the verification plan
      - serious
      - A0 repeaters the long top nets for 100 ps, and every captured input
        gets a designed data delay (specification, section 8).
-     - open: the A0 transition report of the top's transport nets and the B0 cell counts need the routed top
+     - open: the top's repair holds transitions to 100 ps from its clock tree
+       on (slew margin 34%), and the lane's port registers are checked by
+       sign-off (59.3 ps of skew in run 07, against 47.05 ps); the routed top's
+       transition report and the B0 cell counts are still needed
    * - R7
      - A padded ``clk_axi`` root cannot track a wire-dominated ``clk_core``
        branch from SS to FF, about 95 ps of hold on every crossing bit.
      - serious
      - Both clocks enter side by side, and the ``clk_axi`` trunk is a twin of
        the ``clk_core`` branch to the east region.
-     - open: the FF hold report of the crossing bank needs the top's clock tree
+     - run 06: after the top's tree and repair, FF hold across the crossing
+       bank is +8.0 ps at worst in either direction (``runs/run06_top_clock.rst``);
+       open until the routed top confirms it
    * - R8
      - Clamped gain at lane seams gives a step of about 30 counts at all seven
        seams.
