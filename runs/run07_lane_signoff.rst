@@ -26,7 +26,12 @@ abstracts; the DEF is now streamed from a folder of its own.
 
 ``signoff run signoff/rdc_lane.toml`` then ran every check. Those that
 passed stood on rows of ``signoff/pending`` written before routing, which
-have been removed; the open items are below.
+have been removed, and the hit-mask bits of the unbuilt filters were listed
+as allowed constant outputs. A second whole run on the same database ends::
+
+    SIGNOFF OPEN rdc_lane (not signed off): 24 passed; open: slack, clocks, electrical, record
+
+The open items are below.
 
 ====================== ============================== ===================
 Item                   Figure                         Limit

@@ -17,8 +17,8 @@ placed top with its eight lanes.
 
 ## Status
 
-The lane is routed to GDS and has had a whole `signoff run`: every check
-passes except setup at SS (-25.3 ps), hold at FF (-0.5 ps), port-register
+The lane is routed to GDS and has had a whole `signoff run`, which ends
+SIGNOFF OPEN with 24 checks passed. Open are setup at SS (-25.3 ps), hold at FF (-0.5 ps), port-register
 skew (59.3 ps against 47.05 ps), data transition on six pins (153.5 ps
 against 150 ps) and the run record. The top is placed and has its clock
 trees, but it is not routed, so it has no GDS and no whole sign-off run.
