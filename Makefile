@@ -15,6 +15,7 @@ THREADS  ?= 4
 # The top's detailed route runs alone late in the flow, so it takes more
 # threads. Results repeat exactly at a fixed thread count.
 TOP_ROUTE_THREADS ?= 8
+LANE_ROUTE_THREADS ?= 8
 CORNERS  ?= ss ff
 SYNTH_VT ?= L
 
@@ -128,13 +129,15 @@ $(LANE)/4_cts.stamp: $(LANE)/3_place.stamp FORCE
 	  $(LANE)/4_cts.odb)
 
 $(LANE)/5_1_grt.stamp: $(LANE)/4_cts.stamp FORCE
-	$(call stage,$(LANE),5_1_grt,$< $(LANE_SDC) $(common_tcl) flow/rdc_lane/setup.tcl flow/rdc_lane/closing.tcl flow/common/route.tcl flow/common/clock.tcl,\
+	$(call stage,$(LANE),5_1_grt,$< $(LANE_SDC) $(common_tcl) flow/rdc_lane/setup.tcl flow/rdc_lane/closing.tcl flow/common/route.tcl flow/common/clock.tcl \
+	  flow/rdc_lane/route_edits.tcl,\
 	  env $(lane_env) ROUTE_STEP=global $(openroad) flow/common/route.tcl,\
 	  $(LANE)/5_1_grt.odb)
 
 $(LANE)/5_2_route.stamp: $(LANE)/5_1_grt.stamp FORCE
 	$(call stage,$(LANE),5_2_route,$< $(common_tcl) flow/rdc_lane/setup.tcl flow/rdc_lane/closing.tcl flow/common/route.tcl flow/common/clock.tcl,\
-	  env $(lane_env) ROUTE_STEP=detail $(openroad) flow/common/route.tcl,\
+	  env $(lane_env) THREADS=$(LANE_ROUTE_THREADS) ROUTE_STEP=detail \
+	    $(OPENROAD) -no_init -no_splash -threads $(LANE_ROUTE_THREADS) -exit flow/common/route.tcl,\
 	  $(LANE)/5_2_route.odb)
 
 $(LANE)/6_final.stamp: $(LANE)/5_2_route.stamp FORCE

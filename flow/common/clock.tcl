@@ -329,9 +329,23 @@ proc delay_pin {inst_name pin_name count} {
 # driver whose own output is slow is stepped up one size. Where the driver
 # is fast and the wire is what is slow, the late sinks get a buffer of
 # their own at their centre.
+# One split: its sinks and the centre where its buffer goes
+proc cluster_split {cluster} {
+  set x 0.0
+  set y 0.0
+  foreach one $cluster {
+    set x [expr {$x + [lindex $one 1]}]
+    set y [expr {$y + [lindex $one 2]}]
+  }
+  set count [llength $cluster]
+  return [list [lmap one $cluster {lindex $one 0}] [expr {$x / $count}] [expr {$y / $count}]]
+}
+
 proc repair_clock_slew {} {
+  if {![info exists ::clock_split_span]} {
+    set ::clock_split_span 30.0
+  }
   set sizes {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-  set db [ord::get_db]
   for {set round 1} {$round <= 4} {incr round} {
     estimate_parasitics -placement
     set late {}
@@ -342,8 +356,11 @@ proc repair_clock_slew {} {
         }
       }
     }
-    set resized 0
-    set split 0
+    # Every decision of a round is taken before any edit, since a timing
+    # query between a resize and a split left the parasitics estimator
+    # inconsistent at the top (EST-0104).
+    set resizes {}
+    set splits  {}
     dict for {net_name pins} $late {
       set driver [lindex [get_pins -quiet -of_objects [get_nets $net_name] -filter "direction == output"] 0]
       if {$driver eq ""} {
@@ -351,27 +368,64 @@ proc repair_clock_slew {} {
       }
       set inst  [sta::sta_to_db_inst [get_cells -of_objects $driver]]
       set index [lsearch -exact $sizes [[$inst getMaster] getName]]
-      if {[get_property $driver slew_max_rise] > $::clock_slew_target / 2 && $index >= 0 && $index < [llength $sizes] - 1} {
-        $inst swapMaster [$db findMaster [lindex $sizes [expr {$index + 1}]]]
-        incr resized
+      # A split buffer that is still slow is stepped up, not split again.
+      set slow_driver [expr {[get_property $driver slew_max_rise] > $::clock_slew_target / 2}]
+      set split_driver [string match slew_* [$inst getName]]
+      if {($slow_driver || $split_driver) && $index >= 0 && $index < [llength $sizes] - 1} {
+        lappend resizes [list [$inst getName] [lindex $sizes [expr {$index + 1}]]]
         continue
       }
-      set x 0.0
-      set y 0.0
+      # The late sinks are grouped from west to east into clusters no wider
+      # or taller than clock_split_span, each with a buffer at its centre:
+      # at the top one leaf's port registers spread over 140 um.
+      set placed {}
       foreach pin $pins {
         set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
-        set x [expr {$x + [$box xMin] / 1000.0}]
-        set y [expr {$y + [$box yMin] / 1000.0}]
+        lappend placed [list $pin [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]]
       }
-      set name slew_[incr ::slew_buffer_count]
-      insert_buffer -buffer_cell $::clock_split_buffer -load_pins $pins \
-        -location [list [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]] \
-        -buffer_name ${name}_buffer -net_name ${name}_net
-      [sta::sta_to_db_net [get_nets -of_objects [lindex $pins 0]]] setSigType CLOCK
-      incr split
+      set cluster {}
+      foreach item [lsort -real -index 1 $placed] {
+        set trial [linsert $cluster end $item]
+        set xs [lmap one $trial {lindex $one 1}]
+        set ys [lmap one $trial {lindex $one 2}]
+        if {[llength $cluster] > 0 && ([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > $::clock_split_span
+            || [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] > $::clock_split_span)} {
+          lappend splits [cluster_split $cluster]
+          set cluster [list $item]
+        } else {
+          set cluster $trial
+        }
+      }
+      lappend splits [cluster_split $cluster]
     }
-    puts "Clock slew round $round: [dict size $late] nets over $::clock_slew_target ps, $resized resized, $split split"
-    if {$resized + $split == 0} {
+    # The split buffers are made in the database, as the lane feeds are:
+    # at the top, buffers from insert_buffer with several loads were left
+    # without delay or transition by the timer.
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster $::clock_split_buffer]
+    foreach split $splits {
+      lassign $split pins x y
+      set name   slew_[incr ::slew_buffer_count]
+      set old    [sta::sta_to_db_net [get_nets -of_objects [lindex $pins 0]]]
+      set buffer [odb::dbInst_create $block $master ${name}_buffer]
+      set net    [odb::dbNet_create $block ${name}_net]
+      $net setSigType CLOCK
+      $buffer setLocation [expr {round($x * 1000)}] [expr {round($y * 1000)}]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $old
+      [$buffer findITerm Y] connect $net
+      foreach pin $pins {
+        set iterm [sta::sta_to_db_pin $pin]
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    foreach resize $resizes {
+      lassign $resize inst_name master
+      replace_cell [get_cells $inst_name] [lindex [get_lib_cells */$master] 0]
+    }
+    puts "Clock slew round $round: [dict size $late] nets over $::clock_slew_target ps, [llength $resizes] resized, [llength $splits] split"
+    if {[llength $resizes] + [llength $splits] == 0} {
       break
     }
   }

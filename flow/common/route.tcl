@@ -7,6 +7,12 @@ source [file dirname [info script]]/reports.tcl
 source [file dirname [info script]]/../$::env(DESIGN_NAME)/closing.tcl
 
 set step $::env(ROUTE_STEP)
+
+# The repairs at global route read its parasitics, unless the block's
+# settings name the placement estimate instead.
+if {![info exists grt_parasitics]} {
+  set grt_parasitics -global_routing
+}
 set ::clock_tree_built 1
 
 # ----------------------------------------------------------------------------
@@ -16,27 +22,40 @@ set ::clock_tree_built 1
 if {$step eq "global"} {
   load_stage 4_cts
   source [file dirname [info script]]/clock.tcl
-  repair_clock_slew
-  detailed_placement
+  if {![info exists grt_clock_slew] || $grt_clock_slew} {
+    repair_clock_slew
+    detailed_placement
+  }
+
+  # A block's own edits, where it has them, are made on the placement
+  # estimate ahead of the global route: made after it, edits outside the
+  # resizer left the next repair on EST-0104 (inconsistent parasitics).
+  set edits [file dirname [info script]]/../$::env(DESIGN_NAME)/route_edits.tcl
+  if {[file exists $edits]} {
+    estimate_parasitics -placement
+    source $edits
+    detailed_placement
+  }
 
   pin_access
   global_route -congestion_iterations 50 -verbose \
     -congestion_report_file $build_dir/reports/5_1_grt.congestion.rpt
-  estimate_parasitics -global_routing
+  estimate_parasitics $grt_parasitics
 
   repair_design -slew_margin $slew_margin
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental
-  estimate_parasitics -global_routing
+  estimate_parasitics $grt_parasitics
 
   repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -verbose
   repair_timing -hold -hold_margin $hold_margin -allow_setup_violations \
     -max_buffer_percent $hold_buffer_percent -verbose
+
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_grt.repaired.rpt
-  estimate_parasitics -global_routing
+  estimate_parasitics $grt_parasitics
   save_stage 5_1_grt
   write_guides $build_dir/5_1_grt.guide
 

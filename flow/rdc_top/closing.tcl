@@ -37,3 +37,14 @@ set slew_margin          34
 set setup_margin         5
 set hold_margin          10
 set hold_buffer_percent  60
+
+# At global route the top's repairs read the placement estimate: with the
+# global-route estimate, repair_design stopped on EST-0104 (inconsistent
+# parasitics state) right after the first global route, twice.
+set grt_parasitics       -placement
+
+# The top's clock transitions are repaired in the tree stage, on a database
+# read from disk: split buffers made in the global-route session were
+# followed by a crash of the incremental global router (signal 11 in
+# addDirtyNet, from detailed_placement).
+set grt_clock_slew       0

@@ -11,6 +11,12 @@ source [file dirname [info script]]/closing.tcl
 # once the trees exist.
 set ::clock_tree_built 1
 load_stage 4_1_tree
+
+# Clock transitions first, so that hold is repaired on the final clocks:
+# the tree's long leaves reached 119 ps, and one leaf of port registers
+# spread over 140 um.
+repair_clock_slew
+detailed_placement
 estimate_parasitics -placement
 
 # Every scan hop from a flop's output into the next flop's scan input needs

@@ -1,0 +1,237 @@
+# ============================================================================
+# route_edits.tcl : the lane's own edits at global route (sourced by route.tcl)
+# ============================================================================
+#
+# The lane's whole sign-off run on the routed database (run 07) left four
+# kinds of miss: two packer port registers 59 ps after the port registers'
+# mean clock arrival (limit 47.05 ps), a few pins in u_background at 151 to
+# 154 ps of transition (limit 150 ps), setup at SS on 14 endpoints in
+# u_register (-25.3 ps) and hold at FF on 3 scan hops (-0.5 ps). An ECO round
+# on the routed database could not be routed incrementally (the detailed
+# router took up every net again, runs/run08), so these edits are made in
+# the global-route stage, ahead of the global route, on the placement
+# estimate; the stock repairs after the global route then run to the
+# margins set here.
+
+set block [ord::get_db_block]
+
+
+# ----------------------------------------------------------------------------
+# Port registers off the clock's mean
+# ----------------------------------------------------------------------------
+
+# A port register whose clock arrives more than eco_port_skew after or before
+# the mean register arrival at SS moves to the nearest leaf net whose sinks
+# arrive within eco_leaf_window of the mean.
+set eco_port_skew   38.0
+set eco_leaf_window 12.0
+set eco_leaf_reach  25.0
+set eco_leaf_sinks  24
+
+# Port registers: the registers reached from an input port, or reaching an
+# output port, through logic alone (the timer has no fan-out query).
+set skip_ports {clk_core scan_en scan_mode rst_core_n}
+proc trace_registers {net forward depth} {
+  if {$depth > 6 || [dict exists $::traced $net] || [llength [$net getITerms]] > 64} {
+    return
+  }
+  dict set ::traced $net 1
+  foreach iterm [$net getITerms] {
+    if {$forward != [$iterm isInputSignal]} {
+      continue
+    }
+    set inst   [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    if {[$master isSequential]} {
+      if {[string match SDF* [$master getName]]} {
+        dict set ::port_regs [$inst getName] 1
+      }
+      continue
+    }
+    foreach other [$inst getITerms] {
+      if {[$other getNet] ne "NULL" && [expr {$forward ? [$other isOutputSignal] : [$other isInputSignal]}]} {
+        trace_registers [$other getNet] $forward [expr {$depth + 1}]
+      }
+    }
+  }
+}
+set port_regs [dict create]
+foreach bterm [$block getBTerms] {
+  if {[lsearch -exact $skip_ports [$bterm getName]] >= 0 || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set traced [dict create]
+  trace_registers [$bterm getNet] [expr {[$bterm getIoType] eq "INPUT"}] 0
+}
+puts "ECO: [dict size $port_regs] port registers"
+
+# The port registers' own mean arrival is the reference, as in the
+# specification's port budgets.
+set sum 0.0
+dict for {reg_name one} $port_regs {
+  set sum [expr {$sum + [pin_arrival $reg_name/CLK]}]
+}
+set mean [expr {$sum / [dict size $port_regs]}]
+set leaves {}
+foreach leaf [leaf_arrivals [$block findNet clk_core]] {
+  lassign $leaf net driver arrival
+  if {abs($arrival - $mean) <= $eco_leaf_window && [llength [$net getITerms]] <= $eco_leaf_sinks} {
+    lappend leaves $leaf
+  }
+}
+puts [format "ECO: mean port register arrival %.1f ps, %d leaf nets within %.1f ps of it" \
+  $mean [llength $leaves] $eco_leaf_window]
+
+set moved_regs 0
+dict for {reg_name one} $port_regs {
+  set inst [$block findInst $reg_name]
+  set clock_iterm [$inst findITerm CLK]
+  if {$clock_iterm eq "NULL"} {
+    continue
+  }
+  set arrival [pin_arrival $reg_name/CLK]
+  if {abs($arrival - $mean) <= $eco_port_skew} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set best ""
+  set best_distance inf
+  foreach leaf $leaves {
+    lassign $leaf net driver leaf_arrival
+    if {$net eq [$clock_iterm getNet]} {
+      continue
+    }
+    lassign [$driver getLocation] dx dy
+    set distance [expr {(abs($dx - $x) + abs($dy - $y)) / 1000.0}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq "" || $best_distance > $eco_leaf_reach} {
+    puts [format "ECO: port register %s at %.1f ps: no leaf within %.1f um" $reg_name $arrival $eco_leaf_reach]
+    continue
+  }
+  $clock_iterm disconnect
+  $clock_iterm connect $best
+  incr moved_regs
+  puts [format "ECO: port register %s at %.1f ps moved to %s (%.1f um)" $reg_name $arrival [$best getName] $best_distance]
+}
+puts "ECO: $moved_regs port registers moved"
+
+# ----------------------------------------------------------------------------
+# Transitions
+# ----------------------------------------------------------------------------
+
+# The driver of each pin within eco_slew_margin of the 150 ps limit at any
+# corner steps up to the next drive strength of its own kind.
+set eco_slew_limit 142.0
+proc stronger_cell {name} {
+  if {![regexp {^(.*x)(p?)([0-9]+)(f?)(_ASAP7_75t_[A-Z]+)$} $name -> stem point drive flag suffix]} {
+    return ""
+  }
+  set current [expr {$point eq "p" ? 0.0 + "0.$drive" : double($drive)}]
+  set best ""
+  set best_drive inf
+  foreach cell [get_lib_cells */${stem}*${suffix}] {
+    set other [get_name $cell]
+    if {![regexp {^(.*x)(p?)([0-9]+)(f?)(_ASAP7_75t_[A-Z]+)$} $other -> ostem opoint odrive oflag osuffix]} {
+      continue
+    }
+    if {$ostem ne $stem || $osuffix ne $suffix} {
+      continue
+    }
+    set value [expr {$opoint eq "p" ? 0.0 + "0.$odrive" : double($odrive)}]
+    if {$value > $current && $value < $best_drive && [lsearch -exact $::dont_use_cells $other] < 0} {
+      set best $other
+      set best_drive $value
+    }
+  }
+  return $best
+}
+
+set resized {}
+foreach pin [get_pins -quiet -hierarchical * -filter "direction == input"] {
+  set slew [get_property $pin slew_max]
+  if {![string is double -strict $slew] || $slew <= $eco_slew_limit} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+  if {$driver eq ""} {
+    continue
+  }
+  set cell [get_cells -of_objects $driver]
+  set name [get_full_name $cell]
+  if {[lsearch -exact $resized $name] >= 0} {
+    continue
+  }
+  set next [stronger_cell [get_name [get_lib_cells -of_objects $cell]]]
+  if {$next ne ""} {
+    replace_cell $cell [lindex [get_lib_cells */$next] 0]
+    lappend resized $name
+    puts [format "ECO: %s at %.1f ps, driver %s now %s" [get_full_name $pin] $slew $name $next]
+  }
+}
+puts "ECO: [llength $resized] drivers stepped up for transition"
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Useful skew for the last setup misses
+# ----------------------------------------------------------------------------
+
+# A register that still misses setup at SS, or holds less than
+# skew_setup_target, gets its clock delayed by a chain of delay buffers at
+# its clock pin, where the paths that it launches leave room for the delay.
+# Hold is repaired after the global route. Port registers are left alone
+# (port skew).
+set skew_setup_target 12.0
+
+# The stock repair ran to its 5 ps margin before; here it runs to the skew
+# target, which covers the 6 ps that setup lost from global route to
+# sign-off in run 07.
+repair_timing -setup -setup_margin $skew_setup_target -verbose
+
+set skew_room         10.0
+set skew_buffer_delay 12.0
+# Path slacks come in the SDC's unit (ps); a value in seconds is scaled.
+proc ps_of {value} {
+  if {$value != 0 && abs($value) < 1e-6} {
+    return [expr {$value * 1e12}]
+  }
+  return $value
+}
+set skewed 0
+foreach path [find_timing_paths -path_delay max -sort_by_slack -group_path_count 200 -endpoint_path_count 1] {
+  set slack [ps_of [get_property $path slack]]
+  if {$slack >= $skew_setup_target} {
+    break
+  }
+  set pin  [get_property $path endpoint]
+  set cell [get_cells -of_objects $pin]
+  set name [get_full_name $cell]
+  if {![string match SDF* [get_name [get_lib_cells -of_objects $cell]]] || [dict exists $port_regs $name]} {
+    continue
+  }
+  set need [expr {$skew_setup_target - $slack}]
+  set out [find_timing_paths -from [get_pins $name/CLK] -path_delay max -group_path_count 1]
+  set out_slack [expr {[llength $out] ? [ps_of [get_property [lindex $out 0] slack]] : 1e3}]
+  if {$out_slack < $need + $skew_room} {
+    puts [format "Skew: %s misses by %.1f ps, its own paths hold %.1f ps: left" $name $slack $out_slack]
+    continue
+  }
+  set count [expr {int(ceil($need / $skew_buffer_delay))}]
+  delay_pin $name CLK $count
+  incr skewed
+  puts [format "Skew: %s at %.1f ps, its own paths at %.1f ps: %d delay buffers" $name $slack $out_slack $count]
+}
+puts "Skew: $skewed registers delayed"
+
+# The repairs after the global route run to the skew target for setup, and
+# keep transitions 6 ps under the limit, which covers what setup and
+# transition lost from global route to sign-off in run 07.
+set setup_margin $skew_setup_target
+set slew_margin  4
