@@ -376,7 +376,10 @@ beside the pin. The top's own tree is delayed at its root until its
 registers meet the latest lane's registers (the lane's pin arrival plus its
 mean insertion), and earlier lanes' feeds are then delayed to the same mean.
 Leaf drivers whose sinks see more than 54 ps at SS are enlarged, or, where
-the wire is slow, the far sinks get a buffer of their own.
+the wire is slow, the late sinks are grouped into clusters at most 30 um wide
+and tall, each with a buffer of its own at its centre. The lane does this
+before its global route; the top does it in its tree stage, before its
+timing repair, so that hold is repaired on the final clocks.
 
 A delay chain at the root of ``clk_axi`` cannot track a wire-dominated
 ``clk_core`` path across corners, because buffers speed up about twice as

@@ -42,20 +42,24 @@ if {$step eq "global"} {
     -congestion_report_file $build_dir/reports/5_1_grt.congestion.rpt
   estimate_parasitics $grt_parasitics
 
-  repair_design -slew_margin $slew_margin
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental
-  estimate_parasitics $grt_parasitics
+  # Repairs on the global route's parasitics, unless the block's settings
+  # leave them to its tree stage
+  if {![info exists grt_repairs] || $grt_repairs} {
+    repair_design -slew_margin $slew_margin
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics $grt_parasitics
 
-  repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -verbose
-  repair_timing -hold -hold_margin $hold_margin -allow_setup_violations \
-    -max_buffer_percent $hold_buffer_percent -verbose
+    repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -verbose
+    repair_timing -hold -hold_margin $hold_margin -allow_setup_violations \
+      -max_buffer_percent $hold_buffer_percent -verbose
 
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_grt.repaired.rpt
-  estimate_parasitics $grt_parasitics
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_grt.repaired.rpt
+    estimate_parasitics $grt_parasitics
+  }
   save_stage 5_1_grt
   write_guides $build_dir/5_1_grt.guide
 

@@ -205,14 +205,19 @@ proc ps_of {value} {
   return $value
 }
 set skewed 0
+# Endpoints and slacks are read before any edit: a path read after an edit
+# is stale (the timer crashed on one).
+set candidates {}
 foreach path [find_timing_paths -path_delay max -sort_by_slack -group_path_count 200 -endpoint_path_count 1] {
   set slack [ps_of [get_property $path slack]]
   if {$slack >= $skew_setup_target} {
     break
   }
-  set pin  [get_property $path endpoint]
-  set cell [get_cells -of_objects $pin]
-  set name [get_full_name $cell]
+  lappend candidates [list [get_full_name [get_cells -of_objects [get_property $path endpoint]]] $slack]
+}
+foreach candidate $candidates {
+  lassign $candidate name slack
+  set cell [get_cells $name]
   if {![string match SDF* [get_name [get_lib_cells -of_objects $cell]]] || [dict exists $port_regs $name]} {
     continue
   }

@@ -38,13 +38,12 @@ set setup_margin         5
 set hold_margin          10
 set hold_buffer_percent  60
 
-# At global route the top's repairs read the placement estimate: with the
-# global-route estimate, repair_design stopped on EST-0104 (inconsistent
-# parasitics state) right after the first global route, twice.
+# At global route the top is not repaired again: on the global route's
+# parasitics repair_design stopped on EST-0104 (inconsistent parasitics
+# state), and on the placement estimate, which the tree stage has repaired
+# to already, the incremental global router crashed after it (signal 11 in
+# addDirtyNet, from detailed_placement). Its transitions, setup and hold
+# are repaired in the tree stage, clock transitions included.
 set grt_parasitics       -placement
-
-# The top's clock transitions are repaired in the tree stage, on a database
-# read from disk: split buffers made in the global-route session were
-# followed by a crash of the incremental global router (signal 11 in
-# addDirtyNet, from detailed_placement).
 set grt_clock_slew       0
+set grt_repairs          0
