@@ -17,16 +17,14 @@ set block [ord::get_db_block]
 
 
 # ----------------------------------------------------------------------------
-# Port registers off the clock's mean
+# Port registers
 # ----------------------------------------------------------------------------
 
-# A port register whose clock arrives more than eco_port_skew after or before
-# the mean register arrival at SS moves to the nearest leaf net whose sinks
-# arrive within eco_leaf_window of the mean.
-set eco_port_skew   38.0
-set eco_leaf_window 12.0
-set eco_leaf_reach  25.0
-set eco_leaf_sinks  24
+# Port registers are found here so that useful skew leaves them alone. An
+# earlier form of this script also moved a late port register to the nearest
+# leaf net near the mean arrival; that leaf belonged to another clock gate,
+# which changed the register's function, and sign-off's equivalence check
+# failed on it (runs/run09). No register changes its clock net here.
 
 # Port registers: the registers reached from an input port, or reaching an
 # output port, through logic alone (the timer has no fan-out query).
@@ -67,60 +65,6 @@ foreach bterm [$block getBTerms] {
   trace_registers [$bterm getNet] [expr {[$bterm getIoType] eq "INPUT"}] 0
 }
 puts "ECO: [dict size $port_regs] port registers"
-
-# The port registers' own mean arrival is the reference, as in the
-# specification's port budgets.
-set sum 0.0
-dict for {reg_name one} $port_regs {
-  set sum [expr {$sum + [pin_arrival $reg_name/CLK]}]
-}
-set mean [expr {$sum / [dict size $port_regs]}]
-set leaves {}
-foreach leaf [leaf_arrivals [$block findNet clk_core]] {
-  lassign $leaf net driver arrival
-  if {abs($arrival - $mean) <= $eco_leaf_window && [llength [$net getITerms]] <= $eco_leaf_sinks} {
-    lappend leaves $leaf
-  }
-}
-puts [format "ECO: mean port register arrival %.1f ps, %d leaf nets within %.1f ps of it" \
-  $mean [llength $leaves] $eco_leaf_window]
-
-set moved_regs 0
-dict for {reg_name one} $port_regs {
-  set inst [$block findInst $reg_name]
-  set clock_iterm [$inst findITerm CLK]
-  if {$clock_iterm eq "NULL"} {
-    continue
-  }
-  set arrival [pin_arrival $reg_name/CLK]
-  if {abs($arrival - $mean) <= $eco_port_skew} {
-    continue
-  }
-  lassign [$inst getLocation] x y
-  set best ""
-  set best_distance inf
-  foreach leaf $leaves {
-    lassign $leaf net driver leaf_arrival
-    if {$net eq [$clock_iterm getNet]} {
-      continue
-    }
-    lassign [$driver getLocation] dx dy
-    set distance [expr {(abs($dx - $x) + abs($dy - $y)) / 1000.0}]
-    if {$distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  if {$best eq "" || $best_distance > $eco_leaf_reach} {
-    puts [format "ECO: port register %s at %.1f ps: no leaf within %.1f um" $reg_name $arrival $eco_leaf_reach]
-    continue
-  }
-  $clock_iterm disconnect
-  $clock_iterm connect $best
-  incr moved_regs
-  puts [format "ECO: port register %s at %.1f ps moved to %s (%.1f um)" $reg_name $arrival [$best getName] $best_distance]
-}
-puts "ECO: $moved_regs port registers moved"
 
 # ----------------------------------------------------------------------------
 # Transitions
