@@ -31,7 +31,13 @@ Run  Level   Stage        WNS (ps)   TNS (ps)   Hold   Overflow   DRC   Area (um
 05d  lane    global route -19.3      -158.0     +5.3   0          n/a   8,999      run05_lane_clock.rst
 06   top     clock tree   -170.1     -1,895     -94.8  n/a        n/a   9,009      run06_top_clock.rst
 07   lane    sign-off     -25.3      -127.7     -0.5   0          0     8,999      run07_lane_signoff.rst
+08   lane    ECO          failed     failed     n/a    n/a        n/a   n/a        run08_lane_eco.rst
+09   lane    sign-off     -5.6       -18.6      -2.2   0          0     9,006      run09_lane_reroute.rst
+10a  top     clock tree   -170.6     -2,253     -90.7  n/a        n/a   9,017      run10_top_route.rst
+10b  top     global route -170.6     -2,255     -90.7  0          n/a   9,017      run10_top_route.rst
 ==== ======= ============ ========== ========== ====== ========== ===== ========== ==================================
 
 Area is the standard-cell area of the level without its macros (run 01
-gives the lane's synthesized area with its SRAMs).
+gives the lane's synthesized area with its SRAMs). Run 10b's slack is read
+on the placement estimate, since the top's global-route stage only routes.
+Run 09 failed sign-off's equivalence check and is not used.

@@ -18,17 +18,22 @@ placed top with its eight lanes.
 ## Status
 
 The lane is routed to GDS and has had a whole `signoff run`, which ends
-SIGNOFF OPEN with 24 checks passed. Open are setup at SS (-25.3 ps), hold at FF (-0.5 ps), port-register
-skew (59.3 ps against 47.05 ps), data transition on six pins (153.5 ps
-against 150 ps) and the run record. The top is placed and has its clock
-trees, but it is not routed, so it has no GDS and no whole sign-off run.
+SIGNOFF OPEN with 24 checks passed. Open are setup at SS (-25.3 ps), hold at
+FF (-0.5 ps), port-register skew (59.3 ps against 47.05 ps), data transition
+on six pins (153.5 ps against 150 ps) and the run record. A second routing
+of the lane with its own edits at global route (run 09) reached -5.6 ps of
+setup, but one of those edits moved a register onto another clock gate's
+tree and sign-off's equivalence check failed; that edit is removed and the
+lane's views and GDS stay those of run 07. The top is globally routed
+without overflow (run 10); its detailed route had not finished when these
+figures were taken, so it has no GDS and no whole sign-off run yet.
 **The design is not signed off.** Every open item stands in
 `signoff/pending` with its figure.
 
-The RTL is frozen at commit `fb185c1` (specification, section 12). The
-lane figures come from commit `705c774` (flow) and run 07, the top figures
-from run 04e (placement) and run 06 (clock tree), all listed in
-`runs/runs.rst`.
+The RTL is frozen at commit `fb185c1` (specification, section 12). The lane
+figures come from commit `705c774` (flow) and run 07, the top figures from
+run 04e (placement) and run 10 (tree stage and global route, commit
+`6ac8543`), all listed in `runs/runs.rst`.
 
 | Target                              | Specification            | Measured                          | Run            |
 |-------------------------------------|--------------------------|-----------------------------------|----------------|
@@ -45,10 +50,12 @@ from run 04e (placement) and run 06 (clock tree), all listed in
 | Lane DRC, LVS, router violations    | clean                    | clean, 0                          | 07             |
 | Lane utilization                    | 52%                      | 53.0% placed, 60.0% routed with repair and hold buffers | 05d, 07 |
 | Top setup at SS, placed             | within 47 ps             | -41.9 ps WNS, -139.6 ps TNS       | 04e            |
-| Top after its clock tree            | setup 0, hold 0          | -170.1 ps setup, -94.8 ps hold (open) | 06        |
+| Top after its tree stage            | setup 0, hold 0          | -170.6 ps setup, -90.7 ps hold (open) | 10a       |
+| Top clock transition, tree stage    | 60 ps                    | 51.2 ps at SS (run 06: 119.0 ps)  | 10a            |
+| Top global route overflow           | 0                        | 0                                 | 10b            |
 | Top channels                        | at most 10 um            | 8.03 um                           | 04e            |
 | Lane cells (estimate 26,000)        | planned size             | 46,998 synthesized, 61,826 routed | 07             |
-| Top cells of its own (estimate 14,000) | planned size          | 27,945 synthesized, 59,987 after the tree | 01, 06 |
+| Top cells of its own (estimate 14,000) | planned size          | 27,945 synthesized, 60,044 after the tree stage | 01, 10a |
 | Die outlines                        | from 52% lane utilization | lane 112.212 x 158.220 um (17,754 um2), top 983.934 x 199.530 um (196,324 um2) | 05d, 04e |
 | B0 ECO (10 ps hold, 100 ps slew)    | within 4% of cells       | not built                         | open           |
 
@@ -67,20 +74,26 @@ four-state reset (passes on the RTL), targets and flat timing, each with
 faulty cases.
 
 Open: the lane's setup, hold, port skew and transition misses above; the
-top's repair (setup -170 ps and hold -95 ps after its tree, runs/run06),
-its routing, GDS and whole sign-off run; the top's own cell count (59,987
-after the tree, against 42,000), most of it hold buffers on scan hops; flat
-timing and the scan shift check on routed netlists, which need the routed
-top; the B0 ECO.
+top's setup (-170.6 ps, the sequencer's lane-gate enables and the image skid
+entry gates of slices 0 and 1) and hold (-90.7 ps on a group of `u_halo`
+registers behind a distant clock buffer) after its tree stage
+(runs/run10); its detailed route, GDS and whole sign-off run; the top's own
+cell count (60,044 after the tree stage, against 42,000), most of it hold
+buffers on scan hops; flat timing and the scan shift check on routed
+netlists, which need the routed top; the B0 ECO.
 
-Known weaknesses: `clk_axi`'s leaves are balanced at SS only, and at FF its
-AXI input registers stand 53 ps after its mean. Detailed routing of the lane
-takes over two hours at 4 threads. The lane's detailed-route stage ended on
-a Tcl error after its database was written (runs/run07), and the top's
-global route on EST-0104 after its database was saved. Top mutant survivors
-and those the ports cannot show are listed in `doc/verification.rst`. The
-top's image skid buffers and candidate transport make its own logic twice
-the estimate.
+Known weaknesses: an ECO round on the routed lane could not be routed
+incrementally (the detailed router took up every net again, runs/run08), so
+the lane's last edits are made at global route. At the top, global-route
+repairs stopped on EST-0104 or crashed the incremental global router, so the
+top is repaired only in its tree stage, on the placement estimate
+(runs/run10). `clk_axi`'s leaves are balanced at SS only. The lane's
+databases before global route were made with the earlier form of the
+clock-slew repair (one split buffer a net, resized in the database); a
+rebuild from this commit runs the present form. Top mutant survivors and
+those the ports cannot show are listed in `doc/verification.rst`. The top's
+image skid buffers and candidate transport make its own logic twice the
+estimate.
 
 ## Tools
 
@@ -108,6 +121,7 @@ about 25 minutes, most of it in the mutant runs and the lane placement.
 `build/<block>/` and runs again only when the content of its inputs changes.
 
     make lane-gds         # rdc_lane: synthesis to GDS
+    make lane-routed-image top-routed-image   # pictures of the final GDS
     make lane-abstract    # routed lane's LEF and Liberty (SS, TT, FF), one corner a session
     make top-gds          # rdc_top with eight lanes, to GDS
     make signoff          # both levels to GDS, both sign-off runs, the own checks
