@@ -45,7 +45,7 @@ run 04e (placement) and run 10 (tree stage and global route, commit
 | Lane setup at SS, routed            | 0 ps                     | -25.3 ps WNS, -127.7 ps TNS (missed) | 07          |
 | Lane hold at FF, routed             | 0 ps                     | -0.5 ps on 3 endpoints (missed)   | 07             |
 | Lane port-register skew             | 47.05 ps                 | 59.3 ps (missed)                  | 07             |
-| Lane clock transition               | 60 ps                    | 59.4 ps                           | 07             |
+| Lane clock transition               | 60 ps                    | 59.4 ps at register pins (sign-off); 90.8 ps at one split buffer's input (own targets check, missed) | 07 |
 | Lane IR drop                        | 1.5%                     | 1.08%                             | 07             |
 | Lane DRC, LVS, router violations    | clean                    | clean, 0                          | 07             |
 | Lane utilization                    | 52%                      | 53.0% placed, 60.0% routed with repair and hold buffers | 05d, 07 |
@@ -71,9 +71,11 @@ with the checks listed above, the top's floorplan and placement within the
 placed target, the top's clock trees with lane feeds balanced to the lanes'
 insertion and the `clk_axi` twin trunk, and the own checks: scan shift,
 four-state reset (passes on the RTL), targets and flat timing, each with
-faulty cases.
+faulty cases. Scan shift passes on the routed lane's netlist (runs/run07).
 
-Open: the lane's setup, hold, port skew and transition misses above; the
+Open: the lane's setup, hold, port skew and transition misses above, and
+the clock transition at one clock-slew split buffer's input that the own
+targets check finds (runs/run07); the
 top's setup (-170.6 ps, the sequencer's lane-gate enables and the image skid
 entry gates of slices 0 and 1) and hold (-90.7 ps on a group of `u_halo`
 registers behind a distant clock buffer) after its tree stage
