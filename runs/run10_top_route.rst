@@ -66,6 +66,15 @@ overflow after 32 extra iterations, 866,993 um of wire::
 
     Total          7890973       1372619           17.39%             0 /  0 /  0
 
-Detailed route at 8 threads (``make top-route``) started at 18,452
-violations after its first iteration; it shared the machine with the lane's
-runs and sign-off and took over two hours.
+Detailed route at 8 threads (``make top-route``) shared the machine with
+the lane's runs and sign-off. Its violations fell by iteration as below,
+the first iteration alone taking about an hour::
+
+    [INFO DRT-0199]   Number of violations = 18452.
+    [INFO DRT-0199]   Number of violations = 2567.
+    [INFO DRT-0199]   Number of violations = 1434.
+    [INFO DRT-0199]   Number of violations = 48.
+
+It was still routing, in its fourth iteration after 3 h 40 min, when this
+record was written (commit of this file); its final database, GDS and whole
+sign-off run are not part of this record.

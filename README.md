@@ -25,8 +25,9 @@ of the lane with its own edits at global route (run 09) reached -5.6 ps of
 setup, but one of those edits moved a register onto another clock gate's
 tree and sign-off's equivalence check failed; that edit is removed and the
 lane's views and GDS stay those of run 07. The top is globally routed
-without overflow (run 10); its detailed route had not finished when these
-figures were taken, so it has no GDS and no whole sign-off run yet.
+without overflow (run 10); its detailed route was down to 48 violations in
+its fourth iteration and had not finished when these figures were taken, so
+it has no GDS and no whole sign-off run yet.
 **The design is not signed off.** Every open item stands in
 `signoff/pending` with its figure.
 
@@ -114,7 +115,9 @@ levels, the floorplan check cases, the lane flow through global and legal
 placement, the floorplan and scan check on the placed lane, `signoff run
 --early` on the placed lane and on the synthesized top (after the placed
 lane's views are written), and prints `ci: N passed, N failed`. It takes
-about 25 minutes, most of it in the mutant runs and the lane placement.
+about 25 minutes, most of it in the mutant runs and the lane placement; the
+last run in a fresh clone, at commit `8173fe9`, ended `ci: 10 passed, 0
+failed`.
 `.ci/run` installs what it needs and calls it.
 
 ## Build
