@@ -137,7 +137,7 @@ $(LANE)/4_cts.stamp: $(LANE)/3_place.stamp FORCE
 
 $(LANE)/5_1_grt.stamp: $(LANE)/4_cts.stamp FORCE
 	$(call stage,$(LANE),5_1_grt,$< $(LANE_SDC) $(common_tcl) flow/rdc_lane/setup.tcl flow/rdc_lane/closing.tcl flow/common/route.tcl flow/common/clock.tcl \
-	  flow/rdc_lane/route_edits.tcl,\
+	  flow/rdc_lane/route_edits.tcl flow/rdc_lane/port_registers.tcl,\
 	  env $(lane_env) ROUTE_STEP=global $(openroad) flow/common/route.tcl,\
 	  $(LANE)/5_1_grt.odb)
 
@@ -147,9 +147,16 @@ $(LANE)/5_2_route.stamp: $(LANE)/5_1_grt.stamp FORCE
 	    $(OPENROAD) -no_init -no_splash -threads $(LANE_ROUTE_THREADS) -exit flow/common/route.tcl,\
 	  $(LANE)/5_2_route.odb)
 
-$(LANE)/6_final.stamp: $(LANE)/5_2_route.stamp FORCE
-	$(call stage,$(LANE),6_final,$< $(LANE_SDC) $(common_tcl) flow/rdc_lane/setup.tcl flow/common/final.tcl flow/common/clock.tcl,\
-	  env $(lane_env) $(openroad) flow/common/final.tcl,\
+$(LANE)/6_1_fill.stamp: $(LANE)/5_2_route.stamp FORCE
+	$(call stage,$(LANE),6_1_fill,$< $(LANE_SDC) $(common_tcl) flow/rdc_lane/setup.tcl flow/common/fill.tcl,\
+	  env $(lane_env) $(openroad) flow/common/fill.tcl,\
+	  $(LANE)/6_1_fill.odb)
+
+# Threshold swaps on the routed database (flow/common/eco.tcl)
+$(LANE)/6_final.stamp: $(LANE)/6_1_fill.stamp FORCE
+	$(call stage,$(LANE),6_final,$< $(LANE_SDC) $(common_tcl) flow/rdc_lane/setup.tcl flow/common/eco.tcl \
+	  flow/rdc_lane/eco.tcl flow/rdc_lane/port_registers.tcl flow/common/clock.tcl,\
+	  env $(lane_env) $(openroad) flow/common/eco.tcl,\
 	  $(LANE)/6_final.odb)
 
 $(LANE)/6_gds.stamp: $(LANE)/6_final.stamp FORCE
@@ -260,9 +267,14 @@ $(TOP)/5_2_route.stamp: $(TOP)/5_1_grt.stamp FORCE
 	    $(OPENROAD) -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit flow/common/route.tcl,\
 	  $(TOP)/5_2_route.odb)
 
-$(TOP)/6_final.stamp: $(TOP)/5_2_route.stamp FORCE
-	$(call stage,$(TOP),6_final,$< $(TOP_SDC) $(common_tcl) flow/rdc_top/setup.tcl flow/common/final.tcl flow/common/clock.tcl,\
-	  env $(top_env) $(openroad) flow/common/final.tcl,\
+$(TOP)/6_1_fill.stamp: $(TOP)/5_2_route.stamp FORCE
+	$(call stage,$(TOP),6_1_fill,$< $(TOP_SDC) $(common_tcl) flow/rdc_top/setup.tcl flow/common/fill.tcl,\
+	  env $(top_env) $(openroad) flow/common/fill.tcl,\
+	  $(TOP)/6_1_fill.odb)
+
+$(TOP)/6_final.stamp: $(TOP)/6_1_fill.stamp FORCE
+	$(call stage,$(TOP),6_final,$< $(TOP_SDC) $(common_tcl) flow/rdc_top/setup.tcl flow/common/eco.tcl flow/common/clock.tcl,\
+	  env $(top_env) $(openroad) flow/common/eco.tcl,\
 	  $(TOP)/6_final.odb)
 
 $(TOP)/6_gds.stamp: $(TOP)/6_final.stamp $(LANE)/6_gds.stamp FORCE

@@ -26,44 +26,8 @@ set block [ord::get_db_block]
 # which changed the register's function, and sign-off's equivalence check
 # failed on it (runs/run09). No register changes its clock net here.
 
-# Port registers: the registers reached from an input port, or reaching an
-# output port, through logic alone (the timer has no fan-out query).
 set skip_ports {clk_core scan_en scan_mode rst_core_n}
-proc trace_registers {net forward depth} {
-  if {$depth > 6 || [dict exists $::traced $net] || [llength [$net getITerms]] > 64} {
-    return
-  }
-  dict set ::traced $net 1
-  foreach iterm [$net getITerms] {
-    if {$forward != [$iterm isInputSignal]} {
-      continue
-    }
-    set inst   [$iterm getInst]
-    set master [$inst getMaster]
-    if {[$master isBlock]} {
-      continue
-    }
-    if {[$master isSequential]} {
-      if {[string match SDF* [$master getName]]} {
-        dict set ::port_regs [$inst getName] 1
-      }
-      continue
-    }
-    foreach other [$inst getITerms] {
-      if {[$other getNet] ne "NULL" && [expr {$forward ? [$other isOutputSignal] : [$other isInputSignal]}]} {
-        trace_registers [$other getNet] $forward [expr {$depth + 1}]
-      }
-    }
-  }
-}
-set port_regs [dict create]
-foreach bterm [$block getBTerms] {
-  if {[lsearch -exact $skip_ports [$bterm getName]] >= 0 || [$bterm getNet] eq "NULL"} {
-    continue
-  }
-  set traced [dict create]
-  trace_registers [$bterm getNet] [expr {[$bterm getIoType] eq "INPUT"}] 0
-}
+source [file dirname [info script]]/port_registers.tcl
 puts "ECO: [dict size $port_regs] port registers"
 
 # ----------------------------------------------------------------------------

@@ -1,0 +1,32 @@
+# ============================================================================
+# fill.tcl : fill and extraction of the routed database
+# ============================================================================
+
+source [file dirname [info script]]/../$::env(DESIGN_NAME)/setup.tcl
+
+set ::clock_tree_built 1
+load_stage 5_2_route
+
+# Fillers only: decap cells placed after routing can touch the wires.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+check_placement -verbose
+global_connect
+
+# The scan-enable trees name each buffer after the net it drives, which a
+# Verilog reader takes as one name declared twice.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[$block findNet [$inst getName]] ne "NULL"} {
+    $inst rename [$inst getName]_buffer
+  }
+}
+
+write_db $build_dir/6_1_fill.odb
+
+# ----------------------------------------------------------------------------
+# Extraction
+# ----------------------------------------------------------------------------
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/6_1_fill.spef
