@@ -283,6 +283,29 @@ dict for {name _} $arrivals {
 }
 
 # ----------------------------------------------------------------------------
+# Setup again on the moved clock
+# ----------------------------------------------------------------------------
+
+# The port budgets count from the registers' mean clock arrival, which the
+# clock swaps above moved; the SDC is read again so that they follow it, as
+# sign-off's do (one input path missed by 2.2 ps at sign-off otherwise).
+read_sdc $::flow_sdc
+puts [format "ECO: SDC read again, setup ss %.1f ps" [eco_worst max ss]]
+for {set pass 1} {$pass <= 20} {incr pass} {
+  set swapped [eco_setup_pass]
+  set launched [eco_launch_pass]
+  set captured 0
+  if {$swapped + $launched == 0} {
+    set captured [eco_capture_pass]
+  }
+  puts [format "ECO setup again, pass %d: %d gates, %d launching and %d capturing flops swapped, setup ss %.1f ps" \
+          $pass $swapped $launched $captured [eco_worst max ss]]
+  if {$swapped + $launched + $captured == 0} {
+    break
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Hold at FF
 # ----------------------------------------------------------------------------
 
