@@ -35,6 +35,7 @@ Run  Level   Stage        WNS (ps)   TNS (ps)   Hold   Overflow   DRC   Area (um
 09   lane    sign-off     -5.6       -18.6      -2.2   0          0     9,006      run09_lane_reroute.rst
 10a  top     clock tree   -170.6     -2,253     -90.7  n/a        n/a   9,017      run10_top_route.rst
 10b  top     global route -170.6     -2,255     -90.7  0          n/a   9,017      run10_top_route.rst
+11   lane    sign-off     +3.7       0          +1.4   0          0     8,999      run11_lane_eco.rst
 ==== ======= ============ ========== ========== ====== ========== ===== ========== ==================================
 
 Area is the standard-cell area of the level without its macros (run 01

@@ -17,38 +17,35 @@ placed top with its eight lanes.
 
 ## Status
 
-The lane is routed to GDS and has had a whole `signoff run`, which ends
-SIGNOFF OPEN with 24 checks passed. Open are setup at SS (-25.3 ps), hold at
-FF (-0.5 ps), port-register skew (59.3 ps against 47.05 ps), data transition
-on six pins (153.5 ps against 150 ps) and the run record. A second routing
-of the lane with its own edits at global route (run 09) reached -5.6 ps of
-setup, but one of those edits moved a register onto another clock gate's
-tree and sign-off's equivalence check failed; that edit is removed and the
-lane's views and GDS stay those of run 07. The top is globally routed
-without overflow (run 10); its detailed route was down to 48 violations in
-its fourth iteration and had not finished when these figures were taken, so
-it has no GDS and no whole sign-off run yet.
+The lane is routed to GDS and closed by a threshold-swap ECO on its routed
+database (run 11): its whole `signoff run` passes setup, hold, port skew,
+clocks, DRC, LVS, equivalence and gate-level simulation, and stays open on
+one item, data transition on six pins of one 37-load net (151.9 ps at FF
+against 150 ps), which needs a routed ECO. The top is globally routed
+without overflow (run 10); its detailed route was still running when these
+figures were taken, so it has no GDS and no whole sign-off run yet.
 **The design is not signed off.** Every open item stands in
 `signoff/pending` with its figure.
 
 The RTL is frozen at commit `fb185c1` (specification, section 12). The lane
-figures come from commit `705c774` (flow) and run 07, the top figures from
-run 04e (placement) and run 10 (tree stage and global route, commit
-`6ac8543`), all listed in `runs/runs.rst`.
+figures come from run 11 (routed in run 07, ECO at commit `f4a6bcd`), the
+top figures from run 04e (placement) and run 10 (tree stage and global
+route, commit `6ac8543`), all listed in `runs/runs.rst`.
 
 | Target                              | Specification            | Measured                          | Run            |
 |-------------------------------------|--------------------------|-----------------------------------|----------------|
 | Clock, `clk_core`                   | 1.06 GHz at SS           | 0.941 ns in every SDC             | constraints    |
 | Throughput                          | 32 pixels/cycle, 34 Gpixel/s | 32.000 pixels/cycle (RTL and lane netlist) | signoff bench, 07 |
-| Testbench, gate level               | every run passes         | 12 runs pass on the lane's synthesized and final netlists from 4 starts | 07 |
+| Testbench, gate level               | every run passes         | 12 runs pass on the lane's synthesized and final netlists from 4 starts | 11 |
 | Coverage (lines, branches)          | 90%                      | 99.8% and 99.5%                   | signoff coverage |
 | Mutants, lane / top                 | 85% and 70%              | 96.7% and 95% / 86.7% and 95%     | signoff mutants |
-| Lane setup at SS, routed            | 0 ps                     | -25.3 ps WNS, -127.7 ps TNS (missed) | 07          |
-| Lane hold at FF, routed             | 0 ps                     | -0.5 ps on 3 endpoints (missed)   | 07             |
-| Lane port-register skew             | 47.05 ps                 | 59.3 ps (missed)                  | 07             |
-| Lane clock transition               | 60 ps                    | 59.4 ps at register pins (sign-off); 90.8 ps at one split buffer's input (own targets check, missed) | 07 |
-| Lane IR drop                        | 1.5%                     | 1.08%                             | 07             |
-| Lane DRC, LVS, router violations    | clean                    | clean, 0                          | 07             |
+| Lane setup at SS, routed            | 0 ps                     | +3.7 ps WNS, 0 TNS (met)                  | 11             |
+| Lane hold at FF, routed             | 0 ps                     | +1.4 ps (met)                   | 11             |
+| Lane port-register skew             | 47.05 ps                 | within the limit (sign-off clocks check passes; 40.2 ps after the mean on the flow's reading) | 11 |
+| Lane data transition                | 150 ps                   | 151.9 ps at FF on 6 pins of one net (missed) | 11     |
+| Lane clock transition               | 60 ps                    | sign-off clocks check passes; 89.4 ps at one split buffer's input (own targets check, missed) | 11 |
+| Lane IR drop                        | 1.5%                     | 1.08%                             | 11             |
+| Lane DRC, LVS, router violations    | clean                    | clean, 0                          | 11             |
 | Lane utilization                    | 52%                      | 53.0% placed, 60.0% routed with repair and hold buffers | 05d, 07 |
 | Top setup at SS, placed             | within 47 ps             | -41.9 ps WNS, -139.6 ps TNS       | 04e            |
 | Top after its tree stage            | setup 0, hold 0          | -170.6 ps setup, -90.7 ps hold (open) | 10a       |
@@ -74,9 +71,9 @@ insertion and the `clk_axi` twin trunk, and the own checks: scan shift,
 four-state reset (passes on the RTL), targets and flat timing, each with
 faulty cases. Scan shift passes on the routed lane's netlist (runs/run07).
 
-Open: the lane's setup, hold, port skew and transition misses above, and
-the clock transition at one clock-slew split buffer's input that the own
-targets check finds (runs/run07); the
+Open: the lane's data transition on one net (151.9 ps at FF), and the
+clock transition at one clock-slew split buffer's input that the own
+targets check finds (89.4 ps, runs/run11); the
 top's setup (-170.6 ps, the sequencer's lane-gate enables and the image skid
 entry gates of slices 0 and 1) and hold (-90.7 ps on a group of `u_halo`
 registers behind a distant clock buffer) after its tree stage
@@ -85,9 +82,10 @@ cell count (60,044 after the tree stage, against 42,000), most of it hold
 buffers on scan hops; flat timing and the scan shift check on routed
 netlists, which need the routed top; the B0 ECO.
 
-Known weaknesses: an ECO round on the routed lane could not be routed
-incrementally (the detailed router took up every net again, runs/run08), so
-the lane's last edits are made at global route. At the top, global-route
+Known weaknesses: an ECO round with new or resized cells on the routed lane
+could not be routed incrementally (the detailed router took up every net
+again, runs/run08), so the routed lane is closed by threshold swaps only
+(run 11), which cannot split a net. At the top, global-route
 repairs stopped on EST-0104 or crashed the incremental global router, so the
 top is repaired only in its tree stage, on the placement estimate
 (runs/run10). `clk_axi`'s leaves are balanced at SS only. The lane's
