@@ -46,6 +46,17 @@ name  = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.v"]
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+# The AXI responses are OKAY (0) or SLVERR (2) only (interface, AXI port
+# table), so bit 0 of each is 0 by design.
+[[allow]]
+what   = "constant_output"
+names  = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the register slave answers OKAY or SLVERR only, so bit 0 of each response is 0"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 

@@ -12,8 +12,8 @@ the SS corner.
 
 ![Routed lane](runs/lane_routed.png)
 
-The routed lane (M3 and above, from its GDS). `runs/top_place.png` shows the
-placed top with its eight lanes.
+The routed lane (M3 and above, from its GDS). `runs/top_routed.png` shows the
+routed top with its eight lanes, `runs/top_place.png` the placed top.
 
 ## Status
 
@@ -21,16 +21,18 @@ The lane is routed to GDS and closed by a threshold-swap ECO on its routed
 database (run 11): its whole `signoff run` passes setup, hold, port skew,
 clocks, DRC, LVS, equivalence and gate-level simulation, and stays open on
 one item, data transition on six pins of one 37-load net (151.9 ps at FF
-against 150 ps), which needs a routed ECO. The top is globally routed
-without overflow (run 10); its detailed route was still running when these
-figures were taken, so it has no GDS and no whole sign-off run yet.
+against 150 ps), which needs a routed ECO. The top is routed to GDS with
+no router violation (run 12), but its timing on the flow's extraction is far
+from closed (setup -400.2 ps at SS, hold -318.9 ps at FF), and its first
+whole sign-off run was still running when these figures were taken.
 **The design is not signed off.** Every open item stands in
 `signoff/pending` with its figure.
 
 The RTL is frozen at commit `fb185c1` (specification, section 12). The lane
 figures come from run 11 (routed in run 07, ECO at commit `f4a6bcd`), the
-top figures from run 04e (placement) and run 10 (tree stage and global
-route, commit `6ac8543`), all listed in `runs/runs.rst`.
+top figures from run 04e (placement), run 10 (tree stage and global
+route, commit `6ac8543`) and run 12 (detailed route of that global route,
+final stage at commit `830c9ec`), all listed in `runs/runs.rst`.
 
 | Target                              | Specification            | Measured                          | Run            |
 |-------------------------------------|--------------------------|-----------------------------------|----------------|
@@ -51,6 +53,8 @@ route, commit `6ac8543`), all listed in `runs/runs.rst`.
 | Top after its tree stage            | setup 0, hold 0          | -170.6 ps setup, -90.7 ps hold (open) | 10a       |
 | Top clock transition, tree stage    | 60 ps                    | 51.2 ps at SS (run 06: 119.0 ps)  | 10a            |
 | Top global route overflow           | 0                        | 0                                 | 10b            |
+| Top detailed route                  | 0 violations             | 0                                 | 12             |
+| Top after routing (flow extraction) | setup 0, hold 0          | -400.2 ps setup at SS, -318.9 ps hold at FF (open) | 12 |
 | Top channels                        | at most 10 um            | 8.03 um                           | 04e            |
 | Lane cells (estimate 26,000)        | planned size             | 46,998 synthesized, 61,826 routed | 07             |
 | Top cells of its own (estimate 14,000) | planned size          | 27,945 synthesized, 60,044 after the tree stage | 01, 10a |
@@ -69,15 +73,18 @@ with the checks listed above, the top's floorplan and placement within the
 placed target, the top's clock trees with lane feeds balanced to the lanes'
 insertion and the `clk_axi` twin trunk, and the own checks: scan shift,
 four-state reset (passes on the RTL), targets and flat timing, each with
-faulty cases. Scan shift passes on the routed lane's netlist (runs/run07).
+faulty cases. Scan shift passes on the routed lane's netlist (runs/run11).
 
 Open: the lane's data transition on one net (151.9 ps at FF), and the
 clock transition at one clock-slew split buffer's input that the own
 targets check finds (89.4 ps, runs/run11); the
-top's setup (-170.6 ps, the sequencer's lane-gate enables and the image skid
-entry gates of slices 0 and 1) and hold (-90.7 ps on a group of `u_halo`
-registers behind a distant clock buffer) after its tree stage
-(runs/run10); its detailed route, GDS and whole sign-off run; the top's own
+top's timing: after its tree stage setup -170.6 ps (the sequencer's
+lane-gate enables and the image skid entry gates of slices 0 and 1) and
+hold -90.7 ps (a group of `u_halo` registers behind a distant clock buffer,
+runs/run10), and once routed -400.2 ps and -318.9 ps on the flow's
+extraction, from long transport nets and that `u_halo` leaf (runs/run12);
+the top's whole sign-off run, still running when these figures were taken;
+the top's own
 cell count (60,044 after the tree stage, against 42,000), most of it hold
 buffers on scan hops; flat timing and the scan shift check on routed
 netlists, which need the routed top; the B0 ECO.
@@ -114,8 +121,8 @@ placement, the floorplan and scan check on the placed lane, `signoff run
 --early` on the placed lane and on the synthesized top (after the placed
 lane's views are written), and prints `ci: N passed, N failed`. It takes
 about 25 minutes, most of it in the mutant runs and the lane placement; the
-last run in a fresh clone, at commit `8173fe9`, ended `ci: 10 passed, 0
-failed`.
+last run in a fresh clone, at commit `830c9ec`, took 18 minutes and ended
+`ci: 10 passed, 0 failed`.
 `.ci/run` installs what it needs and calls it.
 
 ## Build
