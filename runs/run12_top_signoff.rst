@@ -57,12 +57,34 @@ Read from the reports:
 Sign-off
 ========
 
-``signoff run -j 12 signoff/rdc_top.toml`` was started on this database.
-Of the checks it had finished when this record was written, size, design,
-bench and coverage passed, and equivalence, antenna, crossings, placement,
-gate-level simulation, grid and macros ended with nothing failing under the
-rows that ``signoff/pending`` still held for them; those rows are removed.
-The structure check found two constant outputs, ``axi_bresp[0]``
-and ``axi_rresp[0]``, which the interface defines as 0 (the slave answers
-OKAY or SLVERR only); they are now listed under ``[[allow]]`` in
-``signoff/rdc_top.toml``.
+``signoff run -j 12 signoff/rdc_top.toml`` on this database. Size, design,
+bench, coverage and mutants passed, and equivalence, antenna, crossings,
+placement, gate-level simulation, grid, macros, RTL, LVS, power, parasitics
+and corners ended with nothing failing under the rows that
+``signoff/pending`` still held for them; those rows are removed. The
+structure check found two constant outputs, ``axi_bresp[0]`` and
+``axi_rresp[0]``, which the interface defines as 0 (the slave answers OKAY
+or SLVERR only); they are now listed under ``[[allow]]`` in
+``signoff/rdc_top.toml``. The misses, in sign-off's own words::
+
+    fail setup/func/SS: -0.40023 ns (at least 0), u_core_reset/_7_/QN to u_sequencer/g_lane[0].u_lane_gate/u_icg/ENA; 416 of 26190 endpoints miss, by 31.54 ns in all
+    fail output_setup/func/SS: -0.098772 ns (at least 0), u_ingress/u_img_port/_432_/QN to img_ready; 1 of 162 endpoints miss
+    fail hold/func/FF: -0.34577 ns (at least 0), g_lane[6].u_lane/halo_ref_out[2] to u_halo/_2623_/D; 1500 of 26186 endpoints miss, by 104.6 ns in all
+    fail slew/func/SS: 131 pins over; worst wire28159/A 1.313 ns (at most 0.15), g_lane[0].u_lane/halo_gain_west_in[14] 0.9541 ns (at most 0.15)
+    fail drop/VDD: 2.7997 % (at most 1.5), 19.6 mV at g_lane[3].u_lane (417.834, 104.589)
+    fail drop/VSS: 7.4399 % (at most 1.5), 52.1 mV at wire22900 (291.6, 186.84)
+
+The setup miss starts where the tree stage's did (the core reset
+synchronizer's output gating the sequencer's lane clock gates, -170.6 ps in
+run 10). The hold misses end in ``u_halo``, whose registers have the latest
+``clk_core`` arrival (above); whether each endpoint sits on that leaf was
+not read. The worst transitions are on the halo inputs of the lanes and
+the ``wire*`` buffers of long nets. The cause of the VSS drop in the north
+strip was not read in this run.
+
+Own checks on the routed top: the scan shift check (``make check-scan-top
+SCAN_TOP_LANES=stub``, each lane replaced by a shift register of its
+recorded chain lengths) passes, 66 passed and 0 failed over 56 chains.
+
+The run was still in its routing, DRC, clock and SDC checks when this record
+was written; their rows in ``signoff/pending`` say so.
