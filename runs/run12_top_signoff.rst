@@ -84,7 +84,31 @@ strip was not read in this run.
 
 Own checks on the routed top: the scan shift check (``make check-scan-top
 SCAN_TOP_LANES=stub``, each lane replaced by a shift register of its
-recorded chain lengths) passes, 66 passed and 0 failed over 56 chains.
+recorded chain lengths) passes, 66 passed and 0 failed over 56 chains. The
+targets check (``make check-targets-top``, with this run's extraction)
+first failed to load the top, since it did not name the lane views that the
+top's setup now reads; it names the hand-off views since, and reports::
 
-The run was still in its routing, DRC, clock and SDC checks when this record
-was written; their rows in ``signoff/pending`` say so.
+    PASS vt/slvt: 2.8% of 60044 cells are SLVT (at most 35%)
+    INFO hold/area: 13750 buffers named hold*, 1002.4 um2, 11.12% of 9017.1 um2 of cells (the 8.0% limit applies to B0)
+    INFO cells: 60044 at 6_final, 4.29 times the estimate of 14000 and 2.15 times the planned 27945
+    PASS channels: 8 lanes, widest channel 8.03 um (at most 10.0)
+    FAIL clock/transition/ss: worst 560.4 ps at wire22967/A, 118 of 17201 clock pins over 60 ps (extracted parasitics)
+    FAIL ir/top: 7.44% (at most 1.5%)
+    FAIL ir/total: 1.08% lane and 7.44% top, 8.52% together (at most 3.0%)
+    check_targets top: 2 passed, 5 failed
+
+The run then finished (51 min at 12 cores). Routing, DRC (396 of 1,980
+windows), SDC, constrained endpoints and exceptions ended with nothing
+failing under their rows, which are removed; goals passed. The clock check
+adds two misses::
+
+    fail port_skew/func/SS/clk_core: 0.30741 ns (at most 0.04705), u_core_reset/_7_/CLK at 0.8979, mean 0.5905; 176 of 888 port registers over
+    fail slew/func/TT: 78.739 ps (at most 60), u_halo/_2213_/CLK; 28 of 11784 pins over
+    figures: bench_pixels_per_cycle=32 synth_cells=27970 die_area_um2=1.9632e+05 ... power_mw=397.31 period_ns=0.941 setup_slack_ns=-0.40023 hold_slack_ns=-0.34577 ... throughput_gpixel_s=34.006
+    SIGNOFF FAIL rdc_top (not signed off): 7 passed; failed: gatesim, equiv, rtl, crossings, placement, macros, grid, routing, antenna, power, drc, lvs, corners, parasitics, sdc, constrained, exceptions; open: structure, ir, slack, clocks, electrical, levels, record
+
+Each "failed" item above failed only on its own stale pending row
+("nothing fails under the pending row"), and those rows are removed. The
+top's open items are structure (judged again in the next run), slack,
+clocks, electrical, IR drop, levels (the lane is not PASS) and the record.

@@ -36,11 +36,11 @@ Run  Level   Stage        WNS (ps)   TNS (ps)   Hold   Overflow   DRC   Area (um
 10a  top     clock tree   -170.6     -2,253     -90.7  n/a        n/a   9,017      run10_top_route.rst
 10b  top     global route -170.6     -2,255     -90.7  0          n/a   9,017      run10_top_route.rst
 11   lane    sign-off     +3.7       0          +1.4   0          0     8,999      run11_lane_eco.rst
-12   top     route        -400.2     -30,756    -318.9 0          n/a   9,017      run12_top_signoff.rst
+12   top     sign-off     -400.2     -31,540    -345.8 0          0     9,017      run12_top_signoff.rst
 ==== ======= ============ ========== ========== ====== ========== ===== ========== ==================================
 
 Area is the standard-cell area of the level without its macros (run 01
 gives the lane's synthesized area with its SRAMs). Run 10b's slack is read
 on the placement estimate, since the top's global-route stage only routes.
 Run 09 failed sign-off's equivalence check and is not used. Run 12's slack
-is the flow's own extraction of the routed top.
+is sign-off's (setup at SS, hold at FF).

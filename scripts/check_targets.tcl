@@ -89,6 +89,8 @@ set ::env(BUILD_DIR)   $build/$design
 set ::env(FLOW_SDC)    $root/constraints/${design}_func.sdc
 set ::env(CORNERS)     "ss tt ff"
 set ::env(LANE_DIR)    $build/rdc_lane
+# The top reads the lane's hand-off views, those written from its final stage.
+set ::env(LANE_VIEW)   rdc_lane
 set ::env(THREADS)     [setting THREADS 4]
 if {$level eq "top"} {
     foreach corner {ss tt ff} {

@@ -22,9 +22,10 @@ database (run 11): its whole `signoff run` passes setup, hold, port skew,
 clocks, DRC, LVS, equivalence and gate-level simulation, and stays open on
 one item, data transition on six pins of one 37-load net (151.9 ps at FF
 against 150 ps), which needs a routed ECO. The top is routed to GDS with
-no router violation (run 12), but its timing on the flow's extraction is far
-from closed (setup -400.2 ps at SS, hold -318.9 ps at FF), and its first
-whole sign-off run was still running when these figures were taken.
+no router violation and has had a whole `signoff run` (run 12): DRC, LVS,
+equivalence, gate-level simulation, routing, grid and the SDC checks pass,
+and it is far from closed on setup (-400.2 ps at SS), hold (-345.8 ps at
+FF), port skew (307 ps), clock and data transition and IR drop (VSS 7.44%).
 **The design is not signed off.** Every open item stands in
 `signoff/pending` with its figure.
 
@@ -32,7 +33,8 @@ The RTL is frozen at commit `fb185c1` (specification, section 12). The lane
 figures come from run 11 (routed in run 07, ECO at commit `f4a6bcd`), the
 top figures from run 04e (placement), run 10 (tree stage and global
 route, commit `6ac8543`) and run 12 (detailed route of that global route,
-final stage at commit `830c9ec`), all listed in `runs/runs.rst`.
+final stage and sign-off run at commit `830c9ec`), all listed in
+`runs/runs.rst`.
 
 | Target                              | Specification            | Measured                          | Run            |
 |-------------------------------------|--------------------------|-----------------------------------|----------------|
@@ -54,7 +56,12 @@ final stage at commit `830c9ec`), all listed in `runs/runs.rst`.
 | Top clock transition, tree stage    | 60 ps                    | 51.2 ps at SS (run 06: 119.0 ps)  | 10a            |
 | Top global route overflow           | 0                        | 0                                 | 10b            |
 | Top detailed route                  | 0 violations             | 0                                 | 12             |
-| Top after routing (flow extraction) | setup 0, hold 0          | -400.2 ps setup at SS, -318.9 ps hold at FF (open) | 12 |
+| Top setup at SS, routed             | 0 ps                     | -400.2 ps WNS, 416 endpoints (missed) | 12         |
+| Top hold at FF, routed              | 0 ps                     | -345.8 ps, 1,500 endpoints (missed) | 12           |
+| Top port-register skew              | 47.05 ps                 | 307.4 ps (missed)                 | 12             |
+| Top IR drop                         | 1.5%                     | VDD 2.80%, VSS 7.44% (missed)     | 12             |
+| Top DRC, LVS                        | clean                    | clean                             | 12             |
+| Top power (TT workload)             | reported                 | 397.3 mW                          | 12             |
 | Top channels                        | at most 10 um            | 8.03 um                           | 04e            |
 | Lane cells (estimate 26,000)        | planned size             | 46,998 synthesized, 61,826 routed | 07             |
 | Top cells of its own (estimate 14,000) | planned size          | 27,945 synthesized, 60,044 after the tree stage | 01, 10a |
@@ -81,9 +88,10 @@ targets check finds (89.4 ps, runs/run11); the
 top's timing: after its tree stage setup -170.6 ps (the sequencer's
 lane-gate enables and the image skid entry gates of slices 0 and 1) and
 hold -90.7 ps (a group of `u_halo` registers behind a distant clock buffer,
-runs/run10), and once routed -400.2 ps and -318.9 ps on the flow's
-extraction, from long transport nets and that `u_halo` leaf (runs/run12);
-the top's whole sign-off run, still running when these figures were taken;
+runs/run10), and once routed -400.2 ps and -345.8 ps at sign-off, with port
+skew 307 ps at the core reset synchronizer, clock transition 78.7 ps in
+`u_halo`, data transition up to 1.31 ns on long halo and transport nets and
+static IR drop of 2.80% (VDD) and 7.44% (VSS) (runs/run12);
 the top's own
 cell count (60,044 after the tree stage, against 42,000), most of it hold
 buffers on scan hops; flat timing and the scan shift check on routed
