@@ -98,6 +98,29 @@ top's setup now reads; it names the hand-off views since, and reports::
     FAIL ir/total: 1.08% lane and 7.44% top, 8.52% together (at most 3.0%)
     check_targets top: 2 passed, 5 failed
 
+Flat timing across the hierarchy (``make check-flat``: the top's final
+netlist with all 8 lane netlists, each copy with the lane's sign-off SPEF,
+in sta) ran at SS and FF in both modes::
+
+    FAIL flat/setup/func/ss: worst -400.2 ps, TNS -43628.0 ps
+    FAIL flat/hold/func/ss: worst -355.8 ps, TNS -74308.6 ps
+    INFO flat/setup/func/ff: worst -39.3 ps, TNS -103.6 ps
+    FAIL flat/hold/func/ff: worst -357.2 ps, TNS -155262.7 ps
+    PASS flat/setup/shift/ss: worst 2155.8 ps, TNS 0.0 ps
+    FAIL flat/hold/shift/ss: worst -219.4 ps, TNS -4893.6 ps
+    FAIL flat/hold/shift/ff: worst -219.5 ps, TNS -10623.6 ps
+    FAIL flat/annotation/func/ss: 3670 drivers without parasitics
+    check_flat: 1 passed, 9 failed
+
+Flat setup at SS equals sign-off's at the top (-400.2 ps). The annotation
+item fails in every session on 3,670 drivers. Of them, 3,494 are the tree
+builder's ``clkload*`` dummy loads, whose outputs drive no net; of the rest,
+the entries read (the top's ``_34_`` to ``_41_`` and lane 0's ``_408_`` to
+``_413_``) are buffers whose input alone is connected, and lane 0's
+``_137_`` drives ``setting_block_rows[6]``, which was not traced further;
+the rest of the list was not read one by one. Counting outputs that drive
+no net is a weakness of the check; it is left as it is and listed here.
+
 The run then finished (51 min at 12 cores). Routing, DRC (396 of 1,980
 windows), SDC, constrained endpoints and exceptions ended with nothing
 failing under their rows, which are removed; goals passed. The clock check

@@ -94,10 +94,13 @@ skew 307 ps at the core reset synchronizer, clock transition 78.7 ps in
 static IR drop of 2.80% (VDD) and 7.44% (VSS) (runs/run12);
 the top's own
 cell count (60,044 after the tree stage, against 42,000), most of it hold
-buffers on scan hops; flat timing and the scan shift check on routed
-netlists, which need the routed top; the B0 ECO.
+buffers on scan hops; flat timing across the hierarchy, which fails with
+the top (setup -400.2 ps at SS, hold -357.2 ps at FF, runs/run12); the B0
+ECO. The scan shift check passes on the routed top (lanes as stubs).
 
-Known weaknesses: an ECO round with new or resized cells on the routed lane
+Known weaknesses: the flat-timing check counts outputs that drive no net
+(the tree builder's dummy loads) as unannotated drivers, so its annotation
+item fails in every session (runs/run12). An ECO round with new or resized cells on the routed lane
 could not be routed incrementally (the detailed router took up every net
 again, runs/run08), so the routed lane is closed by threshold swaps only
 (run 11), which cannot split a net. At the top, global-route
