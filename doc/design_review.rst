@@ -70,10 +70,12 @@ or run that covers it. Bench runs are named as in the verification plan
      - serious
      - A0 repeaters the long top nets for 100 ps, and every captured input
        gets a designed data delay (specification, section 8).
-     - open: the top's repair holds transitions to 100 ps from its clock tree
-       on (slew margin 34%), and the lane's port registers are checked by
-       sign-off (59.3 ps of skew in run 07, against 47.05 ps); the routed top's
-       transition report and the B0 cell counts are still needed
+     - open: the lane's port registers pass sign-off's port skew after the
+       lane's ECO (run 11; 59.3 ps in run 07, against 47.05 ps); the routed
+       top misses it (307.4 ps at the core reset synchronizer) and has 131
+       pins over 150 ps of transition at SS, up to 1.31 ns, on long halo and
+       transport nets (run 12), so its long nets are not yet repeatered for
+       100 ps; the B0 cell counts are still needed
    * - R7
      - A padded ``clk_axi`` root cannot track a wire-dominated ``clk_core``
        branch from SS to FF, about 95 ps of hold on every crossing bit.
@@ -82,7 +84,9 @@ or run that covers it. Bench runs are named as in the verification plan
        the ``clk_core`` branch to the east region.
      - run 06: after the top's tree and repair, FF hold across the crossing
        bank is +8.0 ps at worst in either direction (``runs/run06_top_clock.rst``);
-       open until the routed top confirms it
+       the routed top (run 12, flow's extraction, ``reports/6_final.crossing``)
+       has -90.1 ps on one bit (``u_regs/_1710_`` to ``u_boundary/_874_``)
+       and +1.9 ps on the next: open
    * - R8
      - Clamped gain at lane seams gives a step of about 30 counts at all seven
        seams.
