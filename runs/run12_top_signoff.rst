@@ -132,6 +132,8 @@ adds two misses::
     SIGNOFF FAIL rdc_top (not signed off): 7 passed; failed: gatesim, equiv, rtl, crossings, placement, macros, grid, routing, antenna, power, drc, lvs, corners, parasitics, sdc, constrained, exceptions; open: structure, ir, slack, clocks, electrical, levels, record
 
 Each "failed" item above failed only on its own stale pending row
-("nothing fails under the pending row"), and those rows are removed. The
-top's open items are structure (judged again in the next run), slack,
-clocks, electrical, IR drop, levels (the lane is not PASS) and the record.
+("nothing fails under the pending row"), and those rows are removed. A
+structure check alone on the same database (``signoff run --only
+structure``) then passed with the two response bits listed, and its row is
+removed too. The top's open items are slack, clocks, electrical, IR drop,
+levels (the lane is not PASS) and the record.
