@@ -108,8 +108,10 @@ repairs stopped on EST-0104 or crashed the incremental global router, so the
 top is repaired only in its tree stage, on the placement estimate
 (runs/run10). `clk_axi`'s leaves are balanced at SS only. The lane's
 databases before global route were made with the earlier form of the
-clock-slew repair (one split buffer a net, resized in the database); a
-rebuild from this commit runs the present form. Top mutant survivors and
+clock-slew repair (one split buffer a net, resized in the database), and
+its run 11 ECO ran on the run 07 route; a rebuild from this commit runs the
+present clock-slew repair and global-route edits and routes the lane again,
+so its figures will differ from run 11's. Top mutant survivors and
 those the ports cannot show are listed in `doc/verification.rst`. The top's
 image skid buffers and candidate transport make its own logic twice the
 estimate.
@@ -140,6 +142,9 @@ last run in a fresh clone, at commit `830c9ec`, took 18 minutes and ended
 
 `build/` may be a link to a cache folder. Each stage saves a database under
 `build/<block>/` and runs again only when the content of its inputs changes.
+The final stage comes in two: `6_1_fill` places fillers and extracts the
+routed database, and `6_final` runs the block's threshold-swap ECO
+(`flow/<block>/eco.tcl`, none at the top) on that extraction.
 
     make lane-gds         # rdc_lane: synthesis to GDS
     make lane-routed-image top-routed-image   # pictures of the final GDS
