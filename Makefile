@@ -252,7 +252,7 @@ $(TOP)/4_1_tree.stamp: $(TOP)/3_place.stamp $(LANE)/abstract_grt.stamp FORCE
 
 $(TOP)/4_cts.stamp: $(TOP)/4_1_tree.stamp FORCE
 	$(call stage,$(TOP),4_cts,$< $(TOP_SDC) $(common_tcl) flow/rdc_top/setup.tcl flow/rdc_top/repair.tcl \
-	  flow/rdc_top/closing.tcl flow/common/clock.tcl,\
+	  flow/rdc_top/closing.tcl flow/common/clock.tcl flow/scan_reorder.tcl,\
 	  env $(top_env) $(openroad) flow/rdc_top/repair.tcl,\
 	  $(TOP)/4_cts.odb)
 
@@ -281,6 +281,12 @@ $(TOP)/6_gds.stamp: $(TOP)/6_final.stamp $(LANE)/6_gds.stamp FORCE
 	$(call stage,$(TOP),6_gds,$< $(LANE)/6_gds.stamp flow/common/stream.py,\
 	  $(PYTHON_EXE) flow/common/stream.py $(TOP) rdc_top "$(TOP_LEFS)" "$(CELL_GDS) $(LANE)/6_final.gds" "fake.*",\
 	  $(TOP)/6_final.gds)
+
+# The top's global-route stage timed on the global route's parasitics
+.PHONY: top-grt-timing
+top-grt-timing: $(TOP)/5_1_grt.stamp
+	env $(top_env) $(openroad) scripts/grt_timing.tcl 2>&1 | tee $(TOP)/logs/grt_timing.log | \
+	  grep -E '^(GRT parasitics|slew violators)'
 
 .PHONY: top-synth top-floorplan top-global top-place top-cts top-grt top-route top-final top-gds
 .PHONY: top-check top-image

@@ -366,10 +366,15 @@ off the macro tree and hung on the register tree. Clock transition is at most
 60 ps at every corner.
 
 The tree builder balances each gated tree on its own and treats the clock
-gates as macro sinks, which left 83 ps between the lane's gated trees. After
-the tree is built, every leaf whose registers arrive more than 8 ps before
-the 95th percentile of the leaves is delayed by one buffer ahead of its
-driver, until none is. Each SRAM gets a clock buffer of its own beside its
+gates as macro sinks, which left 83 ps between the lane's gated trees. At the
+top it also hung registers of one channel between lanes on the leaf of the
+next channel, about 120 um away; right after the tree is built, every sink
+more than 40 um from its leaf buffer moves to the nearest leaf buffer of the
+same ungated tree. Then every leaf whose registers arrive more than 8 ps
+before the 95th percentile of the leaves is delayed by one buffer ahead of
+its driver, until none is; where every leaf below a clock gate is early, the
+buffer goes ahead of the gate's clock pin instead, so that the gate, whose
+enable has to arrive before its own clock edge, is clocked later too. Each SRAM gets a clock buffer of its own beside its
 pins, driven from the parent of the nearest leaf buffer of its gated tree.
 At the top, each lane's clock pin is fed from the clock port by a buffer
 beside the pin. The top's own tree is delayed at its root until its
@@ -402,7 +407,11 @@ swap the flops after synthesis and stitch the chains by location after global
 placement. Chains stay within one clock domain and one level and hold at most
 2,000 flops. Each lane has six chains, the top six in ``clk_core`` and two in
 ``clk_axi``, and the top connects every lane chain to its own port pair.
-``SDFH`` has only an inverted output, so a chain inverts at every stage. Clock
+``SDFH`` has only an inverted output, so a chain inverts at every stage. Once
+the top's tree is built, each of its chains is regrouped by clock leaf within
+windows of 40 consecutive flops, so that few scan hops join two leaves; a
+chain keeps its flops, its ports and its synchronizer pairs, and the chain
+record is rewritten in the new order. Clock
 gates are instantiated through ``clock_gate`` on ``ICGx1`` cells with their
 test enable on ``scan_en``. They gate every pipeline stage by ``advance`` and
 every configuration register by its write, each enable ORed with the reset.

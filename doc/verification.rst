@@ -297,7 +297,7 @@ copy renames such a buffer.
 ``scan_en`` is 1, both resets are held high, and at the top ``scan_mode`` is
 1 and both clocks run together at 200 MHz. Every chain shifts its own random
 pattern at once, starting from the unknown power-up state. Each chain's length
-and order come from the stitcher's record (``scan_chains.txt``). A chain of
+and order come from the chain record (``scan_chains.txt``), written by the stitcher and, at the top, rewritten by the reordering after the tree. A chain of
 ``n`` flops passes when, from edge ``n`` on, each ``scan_out`` bit equals the
 ``scan_in`` bit ``n`` edges earlier, inverted when ``n`` is odd, for 256 more
 edges. Because the patterns differ, a chain that reaches the port of another

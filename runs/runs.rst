@@ -37,10 +37,16 @@ Run  Level   Stage        WNS (ps)   TNS (ps)   Hold   Overflow   DRC   Area (um
 10b  top     global route -170.6     -2,255     -90.7  0          n/a   9,017      run10_top_route.rst
 11   lane    sign-off     +3.7       0          +1.4   0          0     8,999      run11_lane_eco.rst
 12   top     sign-off     -400.2     -31,540    -345.8 0          0     9,017      run12_top_signoff.rst
+13a  top     clock tree   -100.6     -1,100     -75.2  n/a        n/a   8,984      run13_top_tree.rst
+13b  top     clock tree   -77.6      -1,035     -77.3  n/a        n/a   8,826      run13_top_tree.rst
+13c  top     clock tree   failed     failed     n/a    n/a        n/a   n/a        run13_top_tree.rst
+13d  top     clock tree   -86.0      -1,166     0.0    n/a        n/a   8,524      run13_top_tree.rst
+13e  top     global route -452.2     -53,440    -286.4 0          n/a   8,524      run13_top_tree.rst
 ==== ======= ============ ========== ========== ====== ========== ===== ========== ==================================
 
 Area is the standard-cell area of the level without its macros (run 01
 gives the lane's synthesized area with its SRAMs). Run 10b's slack is read
 on the placement estimate, since the top's global-route stage only routes.
 Run 09 failed sign-off's equivalence check and is not used. Run 12's slack
-is sign-off's (setup at SS, hold at FF).
+is sign-off's (setup at SS, hold at FF). Run 13e is run 13d's global route
+read with the global route's parasitics in a session of its own.

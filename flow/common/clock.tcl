@@ -197,6 +197,41 @@ proc leaf_arrivals {root_net} {
   return $leaves
 }
 
+# The clock gate nearest above a leaf net, or "" where the leaf is ungated
+proc leaf_gate {net} {
+  set current $net
+  for {set level 0} {$level < 64} {incr level} {
+    set driver ""
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return $driver
+    }
+    set input ""
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set input [$iterm getNet]
+      }
+    }
+    if {$input eq ""} {
+      return ""
+    }
+    set current $input
+  }
+  return ""
+}
+
+# Early leaves are delayed by a buffer ahead of their driver, one a round.
+# Where every leaf below a clock gate is early, the buffer goes ahead of the
+# gate's clock pin instead: the gate is then clocked later too, which its
+# enable needs, since the tree puts gates far above their registers (the
+# sequencer's lane gates missed setup by 100 ps at the top's tree stage).
 proc balance_leaves {root_net_name {skip_nets {}}} {
   set block [ord::get_db_block]
   for {set round 1} {$round <= $::skew_rounds} {incr round} {
@@ -211,10 +246,46 @@ proc balance_leaves {root_net_name {skip_nets {}}} {
     if {$round == 1} {
       set target [lindex $means [expr {int(0.95 * ([llength $means] - 1))}]]
     }
+    # Gates whose leaves are all early
+    set gate_late [dict create]
+    set gate_of   [dict create]
+    foreach leaf $leaves {
+      lassign $leaf net driver mean
+      set gate [leaf_gate $net]
+      dict set gate_of [$net getName] $gate
+      if {$gate eq ""} {
+        continue
+      }
+      set early [expr {$mean < $target - $::skew_tolerance}]
+      if {![dict exists $gate_late $gate]} {
+        dict set gate_late $gate 0
+      }
+      if {!$early} {
+        dict set gate_late $gate 1
+      }
+    }
     set moved 0
+    set gates_moved 0
+    set gates_done [dict create]
     foreach leaf $leaves {
       lassign $leaf net driver mean
       if {$mean >= $target - $::skew_tolerance} {
+        continue
+      }
+      set gate [dict get $gate_of [$net getName]]
+      if {$gate ne "" && ![dict get $gate_late $gate]} {
+        if {![dict exists $gates_done $gate]} {
+          dict set gates_done $gate 1
+          set box  [$gate getBBox]
+          set name skew_[incr ::skew_buffer_count]
+          insert_buffer -buffer_cell $::skew_buffer \
+            -load_pins   [sta::find_pin "[$gate getName]/CLK"] \
+            -location    [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]] \
+            -buffer_name ${name}_buffer \
+            -net_name    ${name}_net
+          [[$gate findITerm CLK] getNet] setSigType CLOCK
+          incr gates_moved
+        }
         continue
       }
       set input ""
@@ -236,13 +307,84 @@ proc balance_leaves {root_net_name {skip_nets {}}} {
       [$input getNet] setSigType CLOCK
       incr moved
     }
-    puts [format "Balance round %d: %d leaves, target %.1f ps, earliest %.1f ps, %d delayed" \
-      $round [llength $leaves] $target [lindex $means 0] $moved]
-    if {$moved == 0} {
+    puts [format "Balance round %d: %d leaves, target %.1f ps, earliest %.1f ps, %d delayed, %d gates delayed" \
+      $round [llength $leaves] $target [lindex $means 0] $moved $gates_moved]
+    if {$moved + $gates_moved == 0} {
       break
     }
   }
   detailed_placement
+}
+
+# ----------------------------------------------------------------------------
+# Far sinks
+# ----------------------------------------------------------------------------
+
+# The tree builder can hang a few sinks on a leaf far from them: at the top,
+# registers in one channel between lanes hung on the leaf of the next
+# channel, 115 um away, and arrived up to 350 ps after the registers' mean
+# once the long wire was repeatered and routed (runs/run12). Right after the
+# tree is built, each sink further than far_limit (um, Manhattan) from its
+# leaf buffer moves to the nearest leaf buffer of the same set, where that
+# is at least 20 um nearer. leaf_pattern names one clock's ungated leaf
+# buffers, so that a sink changes neither clock nor gating.
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+}
+
+proc reassign_far_sinks {leaf_pattern far_limit} {
+  set block [ord::get_db_block]
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {[string match $leaf_pattern [$inst getName]]} {
+      set net [[$inst findITerm Y] getNet]
+      if {$net ne "NULL"} {
+        lappend leaves [list $net {*}[inst_centre $inst]]
+      }
+    }
+  }
+  set moves {}
+  foreach leaf $leaves {
+    lassign $leaf net lx ly
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set sink [$iterm getInst]
+      if {[regexp {^(BUF|INV|CKINV|HB)} [[$sink getMaster] getName]]} {
+        continue
+      }
+      lassign [inst_centre $sink] sx sy
+      set distance [expr {abs($sx - $lx) + abs($sy - $ly)}]
+      if {$distance <= $far_limit} {
+        continue
+      }
+      set best ""
+      set best_distance 1e9
+      foreach other $leaves {
+        lassign $other other_net ox oy
+        set other_distance [expr {abs($sx - $ox) + abs($sy - $oy)}]
+        if {$other_distance < $best_distance} {
+          set best $other_net
+          set best_distance $other_distance
+        }
+      }
+      if {$best ne "" && $best ne $net && $best_distance < $distance - 20.0} {
+        lappend moves [list $iterm $best $distance $best_distance]
+      }
+    }
+  }
+  foreach move $moves {
+    lassign $move iterm net distance best_distance
+    puts [format "Far sink %s/%s: %.1f um from %s, now %.1f um from %s" \
+      [[$iterm getInst] getName] [[$iterm getMTerm] getName] $distance \
+      [[$iterm getNet] getName] $best_distance [$net getName]]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  puts "Far sinks: [llength $moves] moved among [llength $leaves] leaves matching $leaf_pattern"
+  return [llength $moves]
 }
 
 # ----------------------------------------------------------------------------

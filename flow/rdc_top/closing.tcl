@@ -12,6 +12,9 @@ set cts_gate_cluster_size     10
 set cts_gate_cluster_diameter 80
 set block_clock_buffer   BUFx16f_ASAP7_75t_L
 set clock_wire_length    100
+# A sink further than this from its leaf buffer (um, Manhattan) moves to a
+# nearer leaf: the tree's clusters are at most cts_cluster_diameter wide.
+set far_sink_limit       40.0
 set twin_offset          1.08
 
 # The lane's mean register insertion at SS, from its views
@@ -23,7 +26,10 @@ close $file
 set skew_buffer          BUFx2_ASAP7_75t_L
 set skew_step            15.0
 set skew_tolerance       8.0
-set skew_rounds          8
+# One buffer a leaf a round: the tree's leaves spread over 190 ps, and after
+# eight rounds the earliest stood 75 ps short of the target, which left
+# 8,047 hold misses at FF for repair (run 13a).
+set skew_rounds          14
 
 # Clock slew at the slow corner, under the 60 ps limit
 set clock_slew_target    54.0

@@ -33,6 +33,10 @@ clock_tree_synthesis \
   -macro_clustering_max_diameter $cts_gate_cluster_diameter \
   -repair_clock_nets
 
+# Sinks hung on a distant leaf move to the nearest leaf of their own tree.
+reassign_far_sinks clkbuf_leaf_*_clk_core_regs $far_sink_limit
+reassign_far_sinks clkbuf_leaf_*_clk_axi* $far_sink_limit
+
 # The tree's root buffer is the port's only load until the lanes join.
 set root_buffer ""
 foreach iterm [[$block findNet clk_core] getITerms] {

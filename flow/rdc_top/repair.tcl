@@ -12,6 +12,9 @@ source [file dirname [info script]]/closing.tcl
 set ::clock_tree_built 1
 load_stage 4_1_tree
 
+# Scan hops within a leaf, before any hold repair
+source [file dirname [info script]]/../scan_reorder.tcl
+
 # Clock transitions first, so that hold is repaired on the final clocks:
 # the tree's long leaves reached 119 ps, and one leaf of port registers
 # spread over 140 um.
