@@ -147,9 +147,18 @@ $(LANE)/5_2_route.stamp: $(LANE)/5_1_grt.stamp FORCE
 	    $(OPENROAD) -no_init -no_splash -threads $(LANE_ROUTE_THREADS) -exit flow/common/route.tcl,\
 	  $(LANE)/5_2_route.odb)
 
-$(LANE)/6_1_fill.stamp: $(LANE)/5_2_route.stamp FORCE
+# Buffers for transitions that only the routed extraction shows, routed
+# incrementally (flow/common/route_eco.tcl)
+$(LANE)/5_3_eco.stamp: $(LANE)/5_2_route.stamp FORCE
+	$(call stage,$(LANE),5_3_eco,$< $(LANE_SDC) $(common_tcl) flow/rdc_lane/setup.tcl flow/rdc_lane/closing.tcl \
+	  flow/common/route_eco.tcl,\
+	  env $(lane_env) THREADS=$(LANE_ROUTE_THREADS) \
+	    $(OPENROAD) -no_init -no_splash -threads $(LANE_ROUTE_THREADS) -exit flow/common/route_eco.tcl,\
+	  $(LANE)/5_3_eco.odb)
+
+$(LANE)/6_1_fill.stamp: $(LANE)/5_3_eco.stamp FORCE
 	$(call stage,$(LANE),6_1_fill,$< $(LANE_SDC) $(common_tcl) flow/rdc_lane/setup.tcl flow/common/fill.tcl,\
-	  env $(lane_env) $(openroad) flow/common/fill.tcl,\
+	  env $(lane_env) FILL_FROM=5_3_eco $(openroad) flow/common/fill.tcl,\
 	  $(LANE)/6_1_fill.odb)
 
 # Threshold swaps on the routed database (flow/common/eco.tcl)
@@ -192,7 +201,7 @@ $(LANE)/abstract.stamp: $(LANE)/6_final.stamp FORCE
 	  $(call views,6_final,rdc_lane),\
 	  $(LANE)/rdc_lane.lef)
 
-.PHONY: lane-synth lane-floorplan lane-global lane-place lane-cts lane-grt lane-route lane-final lane-gds
+.PHONY: lane-synth lane-floorplan lane-global lane-place lane-cts lane-grt lane-route lane-eco lane-final lane-gds
 .PHONY: lane-abstract lane-abstract-placed lane-abstract-grt lane-check lane-image
 lane-synth:     $(LANE)/1_synth.stamp
 lane-floorplan: $(LANE)/2_floorplan.stamp
@@ -201,6 +210,7 @@ lane-place:     $(LANE)/3_place.stamp
 lane-cts:       $(LANE)/4_cts.stamp
 lane-grt:       $(LANE)/5_1_grt.stamp
 lane-route:     $(LANE)/5_2_route.stamp
+lane-eco:       $(LANE)/5_3_eco.stamp
 lane-final:     $(LANE)/6_final.stamp
 lane-gds:       $(LANE)/6_gds.stamp
 lane-abstract:  $(LANE)/abstract.stamp

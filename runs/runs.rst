@@ -42,6 +42,7 @@ Run  Level   Stage        WNS (ps)   TNS (ps)   Hold   Overflow   DRC   Area (um
 13c  top     clock tree   failed     failed     n/a    n/a        n/a   n/a        run13_top_tree.rst
 13d  top     clock tree   -86.0      -1,166     0.0    n/a        n/a   8,524      run13_top_tree.rst
 13e  top     global route -452.2     -53,440    -286.4 0          n/a   8,524      run13_top_tree.rst
+14   lane    sign-off     +3.8       0          +1.7   0          0     9,000      run14_lane_route_eco.rst
 ==== ======= ============ ========== ========== ====== ========== ===== ========== ==================================
 
 Area is the standard-cell area of the level without its macros (run 01

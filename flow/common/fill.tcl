@@ -4,22 +4,20 @@
 
 source [file dirname [info script]]/../$::env(DESIGN_NAME)/setup.tcl
 
+# The routed stage to fill: a block with a routed ECO names it.
 set ::clock_tree_built 1
-load_stage 5_2_route
+if {[info exists ::env(FILL_FROM)]} {
+  load_stage $::env(FILL_FROM)
+} else {
+  load_stage 5_2_route
+}
 
 # Fillers only: decap cells placed after routing can touch the wires.
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
 global_connect
 
-# The scan-enable trees name each buffer after the net it drives, which a
-# Verilog reader takes as one name declared twice.
-set block [ord::get_db_block]
-foreach inst [$block getInsts] {
-  if {[$block findNet [$inst getName]] ne "NULL"} {
-    $inst rename [$inst getName]_buffer
-  }
-}
+rename_net_named_insts
 
 write_db $build_dir/6_1_fill.odb
 

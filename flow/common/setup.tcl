@@ -121,3 +121,15 @@ proc save_stage {stage} {
   global_connect
   write_db $::build_dir/$stage.odb
 }
+
+# The scan-enable trees name each buffer after the net it drives, which a
+# Verilog reader takes as one name declared twice, and which the extraction
+# writes as names that the timer cannot match.
+proc rename_net_named_insts {} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {[$block findNet [$inst getName]] ne "NULL"} {
+      $inst rename [$inst getName]_buffer
+    }
+  }
+}

@@ -356,7 +356,26 @@ foreach endpoint $endpoints {
   set clock_net [get_nets -of_objects [get_pins $flop/CLK]]
   set leaf [get_full_name [get_cells -of_objects \
               [lindex [get_pins -of_objects $clock_net -filter "direction == output"] 0]]]
-  foreach trial [list $flop $leaf] {
+  # Then up to three clock cells above the leaf buffer: one swap at the leaf
+  # left two scan hops at -0.2 and -0.1 ps (run 14).
+  set trials [list $flop $leaf]
+  set above $leaf
+  for {set level 0} {$level < 3} {incr level} {
+    set input [get_pins -quiet $above/CLK]
+    if {![llength $input]} {
+      set input [get_pins -quiet $above/A]
+    }
+    if {![llength $input]} {
+      break
+    }
+    set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction == output"] 0]
+    if {$driver eq ""} {
+      break
+    }
+    set above [get_full_name [get_cells -of_objects $driver]]
+    lappend trials $above
+  }
+  foreach trial $trials {
     set setup_before [eco_worst max ss]
     set hold_before  [eco_worst min ff]
     set count_before [eco_hold_count]
