@@ -96,3 +96,11 @@ routed -400.2 ps): the top's nets cross the lane row only in the strips
 and channels, since the lanes hold M1 to M6, and the estimate does not see
 the detours. The top's repairs have to read the global route's parasitics
 before the next detailed route; run 13 does not route.
+
+A trial of the repairs on those parasitics, in a scratch session outside
+the flow (``global_route``, ``estimate_parasitics -global_routing``, then
+``repair_design -slew_margin 34`` as the tree stage runs it), was stopped
+after 71 minutes: ``repair_design`` had not finished its first pass (its
+table showed only iteration 0, 55,449 nets left), and had run the detailed
+placer 21 times. Repairs on the
+global route's parasitics are therefore not in the flow.

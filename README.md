@@ -12,29 +12,33 @@ the SS corner.
 
 ![Routed lane](runs/lane_routed.png)
 
-The routed lane (M3 and above, from its GDS). `runs/top_routed.png` shows the
-routed top with its eight lanes, `runs/top_place.png` the placed top.
+The routed lane of run 14 (M3 and above, from its GDS). `runs/top_routed.png`
+shows the routed top of run 12 with its eight lanes, `runs/top_place.png`
+the placed top.
 
 ## Status
 
-The lane is routed to GDS and closed by a threshold-swap ECO on its routed
-database (run 11): its whole `signoff run` passes setup, hold, port skew,
-clocks, DRC, LVS, equivalence and gate-level simulation, and stays open on
-one item, data transition on six pins of one 37-load net (151.9 ps at FF
-against 150 ps), which needs a routed ECO. The top is routed to GDS with
-no router violation and has had a whole `signoff run` (run 12): DRC, LVS,
-equivalence, gate-level simulation, routing, grid and the SDC checks pass,
-and it is far from closed on setup (-400.2 ps at SS), hold (-345.8 ps at
-FF), port skew (307 ps), clock and data transition and IR drop (VSS 7.44%).
-**The design is not signed off.** Every open item stands in
-`signoff/pending` with its figure.
+**The lane `rdc_lane` is signed off**: its whole `signoff run` ends
+`SIGNOFF PASS` (run 14, commit `03250e7`), with its figures recorded in
+`runs/signoff.csv`. It was routed again after a buffer ECO on its routed
+extraction (one split data net, three long clock nets) and closed by a
+threshold-swap ECO on the new route.
 
-The RTL is frozen at commit `fb185c1` (specification, section 12). The lane
-figures come from run 11 (routed in run 07, ECO at commit `f4a6bcd`), the
-top figures from run 04e (placement), run 10 (tree stage and global
-route, commit `6ac8543`) and run 12 (detailed route of that global route,
-final stage and sign-off run at commit `830c9ec`), all listed in
-`runs/runs.rst`.
+**The top `rdc_top` is not signed off.** It was routed to GDS with no
+router violation and had a whole `signoff run` in run 12 (commit
+`830c9ec`, on the run 11 lane): DRC, LVS, equivalence, gate-level
+simulation, routing, grid and the SDC checks pass, and it is far from
+closed on setup (-400.2 ps at SS), hold (-345.8 ps at FF), port skew
+(307 ps), clock and data transition and IR drop (VSS 7.44%). Run 13
+(commit `5d78ef1`) found the tree builder's far sinks behind the worst
+misses and rebuilt the top's tree stage: setup -86.0 ps and hold met there,
+on the placement estimate; timed on its global route's parasitics the same
+database reads -452.2 ps and -286.4 ps, so the top's repairs still have to
+see its long, detoured nets before it is routed again. Every open item
+stands in `signoff/pending` with its figure.
+
+The RTL is frozen at commit `fb185c1` (specification, section 12). Each
+figure below names its run, listed in `runs/runs.rst` with its record.
 
 | Target                              | Specification            | Measured                          | Run            |
 |-------------------------------------|--------------------------|-----------------------------------|----------------|
@@ -43,18 +47,21 @@ final stage and sign-off run at commit `830c9ec`), all listed in
 | Testbench, gate level               | every run passes         | 12 runs pass on the lane's synthesized and final netlists from 4 starts | 11 |
 | Coverage (lines, branches)          | 90%                      | 99.8% and 99.5%                   | signoff coverage |
 | Mutants, lane / top                 | 85% and 70%              | 96.7% and 95% / 86.7% and 95%     | signoff mutants |
-| Lane setup at SS, routed            | 0 ps                     | +3.7 ps WNS, 0 TNS (met)                  | 11             |
-| Lane hold at FF, routed             | 0 ps                     | +1.4 ps (met)                   | 11             |
-| Lane port-register skew             | 47.05 ps                 | within the limit (sign-off clocks check passes; 40.2 ps after the mean on the flow's reading) | 11 |
-| Lane data transition                | 150 ps                   | 151.9 ps at FF on 6 pins of one net (missed) | 11     |
-| Lane clock transition               | 60 ps                    | sign-off clocks check passes; 89.4 ps at one split buffer's input (own targets check, missed) | 11 |
-| Lane IR drop                        | 1.5%                     | 1.08%                             | 11             |
-| Lane DRC, LVS, router violations    | clean                    | clean, 0                          | 11             |
-| Lane utilization                    | 52%                      | 53.0% placed, 60.0% routed with repair and hold buffers | 05d, 07 |
+| Lane sign-off                       | SIGNOFF PASS             | SIGNOFF PASS, 27 checks passed    | 14             |
+| Lane setup at SS, routed            | 0 ps                     | +3.8 ps WNS, 0 TNS (met)          | 14             |
+| Lane hold at FF, routed             | 0 ps                     | +1.7 ps (met)                     | 14             |
+| Lane port-register skew             | 47.05 ps                 | 40.7 ps (met)                     | 14             |
+| Lane data transition                | 150 ps                   | 144.9 ps at FF (met)              | 14             |
+| Lane clock transition               | 60 ps                    | 40.1 ps at TT (sign-off), 51.3 ps at SS on every clock pin (own targets check) | 14 |
+| Lane IR drop                        | 1.5%                     | VDD 1.08%, VSS 0.97%              | 14             |
+| Lane DRC, LVS, router violations    | clean                    | clean, 0                          | 14             |
+| Lane power (TT workload)            | reported                 | 46.88 mW                          | 14             |
+| Lane utilization                    | 52%                      | 53.1% placed, 60.0% routed with repair and hold buffers | 05d, 14 |
 | Top setup at SS, placed             | within 47 ps             | -41.9 ps WNS, -139.6 ps TNS       | 04e            |
-| Top after its tree stage            | setup 0, hold 0          | -170.6 ps setup, -90.7 ps hold (open) | 10a       |
-| Top clock transition, tree stage    | 60 ps                    | 51.2 ps at SS (run 06: 119.0 ps)  | 10a            |
-| Top global route overflow           | 0                        | 0                                 | 10b            |
+| Top after its tree stage            | setup 0, hold 0          | -86.0 ps setup, hold met, 9,810 hold buffers (placement estimate) | 13d |
+| Top global route, its parasitics    | setup 0, hold 0          | -452.2 ps setup, -286.4 ps hold, 147 transition misses (open) | 13e |
+| Top clock transition, tree stage    | 60 ps                    | 53.0 ps at SS (run 06: 119.0 ps)  | 13d            |
+| Top global route overflow           | 0                        | 0                                 | 13e            |
 | Top detailed route                  | 0 violations             | 0                                 | 12             |
 | Top setup at SS, routed             | 0 ps                     | -400.2 ps WNS, 416 endpoints (missed) | 12         |
 | Top hold at FF, routed              | 0 ps                     | -345.8 ps, 1,500 endpoints (missed) | 12           |
@@ -63,8 +70,8 @@ final stage and sign-off run at commit `830c9ec`), all listed in
 | Top DRC, LVS                        | clean                    | clean                             | 12             |
 | Top power (TT workload)             | reported                 | 397.3 mW                          | 12             |
 | Top channels                        | at most 10 um            | 8.03 um                           | 04e            |
-| Lane cells (estimate 26,000)        | planned size             | 46,998 synthesized, 61,826 routed | 07             |
-| Top cells of its own (estimate 14,000) | planned size          | 27,945 synthesized, 60,044 after the tree stage | 01, 10a |
+| Lane cells (estimate 26,000)        | planned size             | 46,998 synthesized, 61,830 routed | 14             |
+| Top cells of its own (estimate 14,000) | planned size          | 27,945 synthesized, 53,389 after the tree stage | 01, 13d |
 | Die outlines                        | from 52% lane utilization | lane 112.212 x 158.220 um (17,754 um2), top 983.934 x 199.530 um (196,324 um2) | 05d, 04e |
 | B0 ECO (10 ps hold, 100 ps slew)    | within 4% of cells       | not built                         | open           |
 
@@ -72,48 +79,45 @@ final stage and sign-off run at commit `830c9ec`), all listed in
 
 Closed: the specification, interface and review (`doc/`), the RTL of both
 levels (frozen), the testbench and reference model, coverage and mutants in
-CI, constraints of both modes, the flow from synthesis to GDS for the lane
-(scan, floorplan, power grid, placement, clock tree with SRAM clock buffers
-and leaf balancing, global and detailed route, fill, extraction, GDS, views
-in three corners written one corner a session), the lane's whole sign-off run
-with the checks listed above, the top's floorplan and placement within the
-placed target, the top's clock trees with lane feeds balanced to the lanes'
-insertion and the `clk_axi` twin trunk, and the own checks: scan shift,
-four-state reset (passes on the RTL), targets and flat timing, each with
-faulty cases. Scan shift passes on the routed lane's netlist (runs/run11).
+CI, constraints of both modes, the lane from synthesis to GDS and its
+sign-off (scan, floorplan, power grid, placement, clock tree with SRAM clock
+buffers and leaf balancing, global and detailed route, a buffer ECO on the
+routed extraction, fill, extraction, a threshold-swap ECO, GDS, views in
+three corners written one corner a session; `SIGNOFF PASS`, run 14), the
+top's floorplan and placement within the placed target, the top's clock
+trees with lane feeds balanced to the lanes' insertion and the `clk_axi`
+twin trunk, and the own checks: scan shift, four-state reset (passes on the
+RTL), targets and flat timing, each with faulty cases. On the routed lane
+(run 14) scan shift passes (13 passed, 0 failed) and every target passes,
+clock transition included.
 
-Open: the lane's data transition on one net (151.9 ps at FF), and the
-clock transition at one clock-slew split buffer's input that the own
-targets check finds (89.4 ps, runs/run11); the
-top's timing: after its tree stage setup -170.6 ps (the sequencer's
-lane-gate enables and the image skid entry gates of slices 0 and 1) and
-hold -90.7 ps (a group of `u_halo` registers behind a distant clock buffer,
-runs/run10), and once routed -400.2 ps and -345.8 ps at sign-off, with port
-skew 307 ps at the core reset synchronizer, clock transition 78.7 ps in
-`u_halo`, data transition up to 1.31 ns on long halo and transport nets and
-static IR drop of 2.80% (VDD) and 7.44% (VSS) (runs/run12);
-the top's own
-cell count (60,044 after the tree stage, against 42,000), most of it hold
-buffers on scan hops; flat timing across the hierarchy, which fails with
-the top (setup -400.2 ps at SS, hold -357.2 ps at FF, runs/run12); the B0
-ECO. The scan shift check passes on the routed top (lanes as stubs).
+Open, all at the top: its timing and the items that follow from it. Run 12
+(routed, signed off on the run 11 lane) missed setup by 400.2 ps and hold by
+345.8 ps, port skew (307.4 ps against 47.05 ps), clock transition (78.7 ps in `u_halo`), data
+transition (up to 1.31 ns on long halo and transport nets) and static IR
+drop (VDD 2.80%, VSS 7.44%); flat timing across the hierarchy fails with it
+(setup -400.2 ps, hold -357.2 ps). Run 13 mended the cause of the worst
+misses in the tree stage (sinks hung on leaves 120 um away) and most hold
+buffers (scan chains regrouped by leaf), but 23 clock-gate enables still
+miss setup by up to 86 ps there (a gate is clocked about 110 ps before its
+registers and its enable crosses about 700 um), and the global route's
+parasitics read -452.2 ps and -286.4 ps on the same database. The top has
+not been routed since, so its IR drop and sign-off stand at run 12's. The
+B0 ECO is not built.
 
 Known weaknesses: the flat-timing check counts outputs that drive no net
 (the tree builder's dummy loads) as unannotated drivers, so its annotation
-item fails in every session (runs/run12). An ECO round with new or resized cells on the routed lane
-could not be routed incrementally (the detailed router took up every net
-again, runs/run08), so the routed lane is closed by threshold swaps only
-(run 11), which cannot split a net. At the top, global-route
-repairs stopped on EST-0104 or crashed the incremental global router, so the
-top is repaired only in its tree stage, on the placement estimate
-(runs/run10). `clk_axi`'s leaves are balanced at SS only. The lane's
-databases before global route were made with the earlier form of the
-clock-slew repair (one split buffer a net, resized in the database), and
-its run 11 ECO ran on the run 07 route; a rebuild from this commit runs the
-present clock-slew repair and global-route edits and routes the lane again,
-so its figures will differ from run 11's. Top mutant survivors and
-those the ports cannot show are listed in `doc/verification.rst`. The top's
-image skid buffers and candidate transport make its own logic twice the
+item fails in every session (runs/run12). The detailed router here cannot
+route a few changed nets alone on a routed block (runs/run08, run14), so
+the routed buffer ECO routes the whole block again on its guides (about an
+hour for the lane). At the top, repairs at global route on its own
+parasitics stopped on EST-0104 or crashed the incremental global router
+(runs/run10), and a trial of `repair_design` on them had not finished its
+first pass after an hour (runs/run13), so the top is repaired in its tree
+stage on the placement estimate, which is 370 ps optimistic there.
+`clk_axi`'s leaves are balanced at SS only. Top mutant survivors and those
+the ports cannot show are listed in `doc/verification.rst`. The top's image
+skid buffers and candidate transport make its own logic twice the
 estimate.
 
 ## Tools
