@@ -70,8 +70,8 @@ or run that covers it. Bench runs are named as in the verification plan
      - serious
      - A0 repeaters the long top nets for 100 ps, and every captured input
        gets a designed data delay (specification, section 8).
-     - open: the lane's port registers pass sign-off's port skew after the
-       lane's ECO (run 11; 59.3 ps in run 07, against 47.05 ps); the routed
+     - open: the lane's port registers pass sign-off's port skew (40.7 ps
+       in run 14, signed off; 59.3 ps in run 07, against 47.05 ps); the routed
        top misses it (307.4 ps at the core reset synchronizer) and has 131
        pins over 150 ps of transition at SS, up to 1.31 ns, on long halo and
        transport nets (run 12), so its long nets are not yet repeatered for

@@ -104,3 +104,62 @@ after 71 minutes: ``repair_design`` had not finished its first pass (its
 table showed only iteration 0, 55,449 nets left), and had run the detailed
 placer 21 times. Repairs on the
 global route's parasitics are therefore not in the flow.
+
+Repeaters on long nets (13f)
+============================
+
+The worst setup path of 13e on the global route's parasitics runs from
+``scan_in[52]`` to lane 7's ``scan_in[2]``; one net on it, 82.5 fF from
+``wire22500`` to ``wire26378``, took 514.9 ps. The tree stage's
+``repair_design`` now also repeats every net longer than 80 um (its
+estimated length), ``max_wire_length`` in ``flow/rdc_top/closing.tcl``.
+From 13d's placement (``make top-grt-timing``):
+
+========================== ============ ============
+13d to 13f                 13d          13f
+========================== ============ ============
+Repair buffers (design)    2,621        3,236
+Setup WNS, estimate        -86.0 ps     -129.5 ps
+Hold at FF, estimate       met          met
+Setup WNS, GRT parasitics  -452.2 ps    -380.6 ps
+Setup TNS, GRT parasitics  -53,440 ps   -60,325 ps
+Hold WNS, GRT parasitics   -286.4 ps    -323.9 ps
+Transition misses, GRT     147          141
+Cells                      53,389       53,978
+Global route overflow      0            0
+========================== ============ ============
+
+On the global route's parasitics the worst setup path is now the image skid
+beat gate's enable of slice 0 (from ``u_flow/_56_``, 19 repeaters), and the
+worst hold endpoint is the core reset synchronizer's first flop: its clock
+runs from ``clkbuf_leaf_39_clk_core_regs`` (x = 840 um) through 280.5 ps of
+wire to a skew buffer beside it (x = 956 um). The far-sink step had not
+moved it, since the tree builder's own net repair had put a repeater
+(``wire22914``) between the leaf and the flop; it now looks through such
+repeaters (13g).
+
+Far sinks behind repeaters (13g)
+================================
+
+With the far-sink step looking through the tree builder's repeaters, the
+synchronizer's first flop moved too (153.6 um from its leaf, now 52.8 um
+from ``clknet_leaf_25_clk_core_regs``) and one repeater left driving nothing
+was removed; 108 sinks moved in all. From 13d's placement again (``make
+top-grt-timing``)::
+
+    GRT parasitics max ss: worst -385.4 ps, 818 endpoints below 0, TNS -61576.7
+    GRT parasitics min ff: worst -229.5 ps, 1944 endpoints below 0, TNS -138863.3
+    slew violators (GRT parasitics): 142
+
+On the placement estimate the tree stage reads setup -129.5 ps (TNS
+-1,675.6 ps) and hold met, with 9,811 hold buffers, 53,976 cells, the
+latest ``clk_core`` register at 690.7 ps and clock transition 53.0 ps; the
+global route has no overflow. Of the 238 traced ``clk_core`` port
+registers, one is more than 47 ps from the mean, ``u_ingress/u_ref_port/_406_``
+at +71.5 ps (94 um from its nearest leaf); the reset synchronizer's flops
+are no longer beyond it.
+
+What stays open at the top, for its next route: the clock-gate enables
+that cross the die (-385.4 ps on the global route's parasitics), repairs
+that read the global route's parasitics, the hold misses those parasitics
+show (-229.5 ps), and every item of run 12's sign-off.

@@ -42,6 +42,8 @@ Run  Level   Stage        WNS (ps)   TNS (ps)   Hold   Overflow   DRC   Area (um
 13c  top     clock tree   failed     failed     n/a    n/a        n/a   n/a        run13_top_tree.rst
 13d  top     clock tree   -86.0      -1,166     0.0    n/a        n/a   8,524      run13_top_tree.rst
 13e  top     global route -452.2     -53,440    -286.4 0          n/a   8,524      run13_top_tree.rst
+13f  top     global route -380.6     -60,325    -323.9 0          n/a   8,598      run13_top_tree.rst
+13g  top     global route -385.4     -61,577    -229.5 0          n/a   8,598      run13_top_tree.rst
 14   lane    sign-off     +3.8       0          +1.7   0          0     9,000      run14_lane_route_eco.rst
 ==== ======= ============ ========== ========== ====== ========== ===== ========== ==================================
 
@@ -49,5 +51,5 @@ Area is the standard-cell area of the level without its macros (run 01
 gives the lane's synthesized area with its SRAMs). Run 10b's slack is read
 on the placement estimate, since the top's global-route stage only routes.
 Run 09 failed sign-off's equivalence check and is not used. Run 12's slack
-is sign-off's (setup at SS, hold at FF). Run 13e is run 13d's global route
-read with the global route's parasitics in a session of its own.
+is sign-off's (setup at SS, hold at FF). Runs 13e to 13g are global routes read
+with the global route's parasitics in a session of its own.

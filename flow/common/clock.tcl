@@ -325,12 +325,42 @@ proc balance_leaves {root_net_name {skip_nets {}}} {
 # channel, 115 um away, and arrived up to 350 ps after the registers' mean
 # once the long wire was repeatered and routed (runs/run12). Right after the
 # tree is built, each sink further than far_limit (um, Manhattan) from its
-# leaf buffer moves to the nearest leaf buffer of the same set, where that
-# is at least 20 um nearer. leaf_pattern names one clock's ungated leaf
+# leaf buffer, directly or through the repeaters of the tree builder's own
+# net repair, moves to the nearest leaf buffer of the same set, where that
+# is at least 20 um nearer; repeaters left driving nothing are removed. The
+# core reset synchronizer's first flop hung 154 um from its leaf behind such
+# a repeater (run 13f). leaf_pattern names one clock's ungated leaf
 # buffers, so that a sink changes neither clock nor gating.
 proc inst_centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+}
+
+# Sinks below a leaf, through the repeaters that the tree builder's own net
+# repair put on the leaf net: list of {iterm repeaters}
+proc leaf_sinks {net leaf_pattern} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set sink [$iterm getInst]
+    if {[regexp {^(BUF|INV|CKINV|HB)} [[$sink getMaster] getName]]} {
+      if {[string match $leaf_pattern [$sink getName]] || ![regexp {^BUF} [[$sink getMaster] getName]]} {
+        continue
+      }
+      set out [[$sink findITerm Y] getNet]
+      if {$out ne "NULL"} {
+        foreach entry [leaf_sinks $out $leaf_pattern] {
+          lassign $entry below repeaters
+          lappend found [list $below [linsert $repeaters 0 $sink]]
+        }
+      }
+      continue
+    }
+    lappend found [list $iterm {}]
+  }
+  return $found
 }
 
 proc reassign_far_sinks {leaf_pattern far_limit} {
@@ -345,16 +375,12 @@ proc reassign_far_sinks {leaf_pattern far_limit} {
     }
   }
   set moves {}
+  set repeaters {}
   foreach leaf $leaves {
     lassign $leaf net lx ly
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
+    foreach entry [leaf_sinks $net $leaf_pattern] {
+      lassign $entry iterm above
       set sink [$iterm getInst]
-      if {[regexp {^(BUF|INV|CKINV|HB)} [[$sink getMaster] getName]]} {
-        continue
-      }
       lassign [inst_centre $sink] sx sy
       set distance [expr {abs($sx - $lx) + abs($sy - $ly)}]
       if {$distance <= $far_limit} {
@@ -372,18 +398,41 @@ proc reassign_far_sinks {leaf_pattern far_limit} {
       }
       if {$best ne "" && $best ne $net && $best_distance < $distance - 20.0} {
         lappend moves [list $iterm $best $distance $best_distance]
+        lappend repeaters {*}$above
       }
     }
   }
   foreach move $moves {
     lassign $move iterm net distance best_distance
-    puts [format "Far sink %s/%s: %.1f um from %s, now %.1f um from %s" \
+    puts [format "Far sink %s/%s: %.1f um from its leaf on %s, now %.1f um from %s" \
       [[$iterm getInst] getName] [[$iterm getMTerm] getName] $distance \
       [[$iterm getNet] getName] $best_distance [$net getName]]
     $iterm disconnect
     $iterm connect $net
   }
-  puts "Far sinks: [llength $moves] moved among [llength $leaves] leaves matching $leaf_pattern"
+  # Repeaters left driving nothing are removed, until none is left.
+  set names [lsort -unique [lmap inst $repeaters {$inst getName}]]
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach name $names {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set out [[$inst findITerm Y] getNet]
+      if {$out eq "NULL" || [llength [$out getITerms]] == 1} {
+        odb::dbInst_destroy $inst
+        if {$out ne "NULL"} {
+          odb::dbNet_destroy $out
+        }
+        incr removed
+        set again 1
+      }
+    }
+  }
+  puts "Far sinks: [llength $moves] moved among [llength $leaves] leaves matching $leaf_pattern, $removed repeaters removed"
   return [llength $moves]
 }
 

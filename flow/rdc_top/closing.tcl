@@ -38,6 +38,11 @@ set clock_split_buffer   BUFx8_ASAP7_75t_L
 # Transitions are repaired to 100 ps, a third under the 150 ps limit, so
 # that the long transport nets already meet B0's limit in A0.
 set slew_margin          34
+# Long nets are repeated at most this far apart (um, the estimate's length):
+# on the global route's parasitics, a 82.5 fF net from one repeater to the
+# next took 515 ps (run 13e), since the top's nets cross the lane row only in
+# the strips and channels and the estimate does not see the detour.
+set max_wire_length      80
 
 # Repair margins in ps
 set setup_margin         5

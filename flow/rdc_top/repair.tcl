@@ -24,7 +24,7 @@ estimate_parasitics -placement
 
 # Every scan hop from a flop's output into the next flop's scan input needs
 # hold buffers, more than the resizer's default share of the cell count.
-repair_design -slew_margin $slew_margin
+repair_design -slew_margin $slew_margin -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -verbose
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent $hold_buffer_percent -verbose
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -verbose

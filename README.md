@@ -30,12 +30,13 @@ router violation and had a whole `signoff run` in run 12 (commit
 simulation, routing, grid and the SDC checks pass, and it is far from
 closed on setup (-400.2 ps at SS), hold (-345.8 ps at FF), port skew
 (307 ps), clock and data transition and IR drop (VSS 7.44%). Run 13
-(commit `5d78ef1`) found the tree builder's far sinks behind the worst
-misses and rebuilt the top's tree stage: setup -86.0 ps and hold met there,
-on the placement estimate; timed on its global route's parasitics the same
-database reads -452.2 ps and -286.4 ps, so the top's repairs still have to
-see its long, detoured nets before it is routed again. Every open item
-stands in `signoff/pending` with its figure.
+found the tree builder's far sinks behind the worst misses and rebuilt the
+top's tree stage (far sinks, balancing ahead of clock gates, scan chains by
+leaf, repeaters every 80 um): hold is met there and setup is -129.5 ps on
+the placement estimate (run 13g), but timed on its global route's
+parasitics the same database reads -385.4 ps and -229.5 ps, so the top's
+repairs still have to see its long, detoured nets before it is routed
+again. Every open item stands in `signoff/pending` with its figure.
 
 The RTL is frozen at commit `fb185c1` (specification, section 12). Each
 figure below names its run, listed in `runs/runs.rst` with its record.
@@ -58,10 +59,10 @@ figure below names its run, listed in `runs/runs.rst` with its record.
 | Lane power (TT workload)            | reported                 | 46.88 mW                          | 14             |
 | Lane utilization                    | 52%                      | 53.1% placed, 60.0% routed with repair and hold buffers | 05d, 14 |
 | Top setup at SS, placed             | within 47 ps             | -41.9 ps WNS, -139.6 ps TNS       | 04e            |
-| Top after its tree stage            | setup 0, hold 0          | -86.0 ps setup, hold met, 9,810 hold buffers (placement estimate) | 13d |
-| Top global route, its parasitics    | setup 0, hold 0          | -452.2 ps setup, -286.4 ps hold, 147 transition misses (open) | 13e |
-| Top clock transition, tree stage    | 60 ps                    | 53.0 ps at SS (run 06: 119.0 ps)  | 13d            |
-| Top global route overflow           | 0                        | 0                                 | 13e            |
+| Top after its tree stage            | setup 0, hold 0          | -129.5 ps setup, hold met, 9,811 hold buffers (placement estimate) | 13g |
+| Top global route, its parasitics    | setup 0, hold 0          | -385.4 ps setup, -229.5 ps hold, 142 transition misses (open) | 13g |
+| Top clock transition, tree stage    | 60 ps                    | 53.0 ps at SS (run 06: 119.0 ps)  | 13g            |
+| Top global route overflow           | 0                        | 0                                 | 13g            |
 | Top detailed route                  | 0 violations             | 0                                 | 12             |
 | Top setup at SS, routed             | 0 ps                     | -400.2 ps WNS, 416 endpoints (missed) | 12         |
 | Top hold at FF, routed              | 0 ps                     | -345.8 ps, 1,500 endpoints (missed) | 12           |
@@ -71,7 +72,7 @@ figure below names its run, listed in `runs/runs.rst` with its record.
 | Top power (TT workload)             | reported                 | 397.3 mW                          | 12             |
 | Top channels                        | at most 10 um            | 8.03 um                           | 04e            |
 | Lane cells (estimate 26,000)        | planned size             | 46,998 synthesized, 61,830 routed | 14             |
-| Top cells of its own (estimate 14,000) | planned size          | 27,945 synthesized, 53,389 after the tree stage | 01, 13d |
+| Top cells of its own (estimate 14,000) | planned size          | 27,945 synthesized, 53,976 after the tree stage | 01, 13g |
 | Die outlines                        | from 52% lane utilization | lane 112.212 x 158.220 um (17,754 um2), top 983.934 x 199.530 um (196,324 um2) | 05d, 04e |
 | B0 ECO (10 ps hold, 100 ps slew)    | within 4% of cells       | not built                         | open           |
 
@@ -98,10 +99,10 @@ transition (up to 1.31 ns on long halo and transport nets) and static IR
 drop (VDD 2.80%, VSS 7.44%); flat timing across the hierarchy fails with it
 (setup -400.2 ps, hold -357.2 ps). Run 13 mended the cause of the worst
 misses in the tree stage (sinks hung on leaves 120 um away) and most hold
-buffers (scan chains regrouped by leaf), but 23 clock-gate enables still
-miss setup by up to 86 ps there (a gate is clocked about 110 ps before its
-registers and its enable crosses about 700 um), and the global route's
-parasitics read -452.2 ps and -286.4 ps on the same database. The top has
+buffers (scan chains regrouped by leaf), but clock-gate enables still
+miss setup there (a gate is clocked about 110 ps before its registers and
+its enable crosses about 700 um of the die), and the global route's
+parasitics read -385.4 ps and -229.5 ps on the same database (run 13g). The top has
 not been routed since, so its IR drop and sign-off stand at run 12's. The
 B0 ECO is not built.
 
@@ -138,7 +139,7 @@ placement, the floorplan and scan check on the placed lane, `signoff run
 --early` on the placed lane and on the synthesized top (after the placed
 lane's views are written), and prints `ci: N passed, N failed`. It takes
 about 25 minutes, most of it in the mutant runs and the lane placement; the
-last run in a fresh clone, at commit `830c9ec`, took 18 minutes and ended
+last run in a fresh clone, at commit `fcf2544`, took 19 minutes and ended
 `ci: 10 passed, 0 failed`.
 `.ci/run` installs what it needs and calls it.
 
