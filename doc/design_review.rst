@@ -86,7 +86,9 @@ or run that covers it. Bench runs are named as in the verification plan
        bank is +8.0 ps at worst in either direction (``runs/run06_top_clock.rst``);
        the routed top (run 12, flow's extraction, ``reports/6_final.crossing``)
        has -90.1 ps on one bit (``u_regs/_1710_`` to ``u_boundary/_874_``)
-       and +1.9 ps on the next: open
+       and +1.9 ps on the next; the rebuilt tree stage of run 13g reads
+       +8.0 ps at worst on the placement estimate
+       (``reports/4_cts.crossing``), not yet routed: open
    * - R8
      - Clamped gain at lane seams gives a step of about 30 counts at all seven
        seams.

@@ -172,5 +172,5 @@ section 5 (`make checks-cases`).
 | `flow/`        | Tcl flow: synthesis, scan, floorplan, power grid, placement, clock tree, route, final, views |
 | `signoff/`     | sign-off configurations, locked limits, open items         |
 | `scripts/`     | the project's own checks                                   |
-| `runs/`        | run table, run records, layout pictures                    |
+| `runs/`        | run table, run records, layout pictures; `signoff.csv`, the recorded sign-off figures written by `signoff run --record` |
 | `tests/cases/` | inputs of the project's own check cases                    |
