@@ -13,8 +13,9 @@ DESIGNS  ?= designs
 THREADS  ?= 4
 
 # The top's detailed route runs alone late in the flow, so it takes more
-# threads. Results repeat exactly at a fixed thread count.
-TOP_ROUTE_THREADS ?= 8
+# threads: at 8 it took 5 h 22 min (run 12). Results repeat exactly at a
+# fixed thread count.
+TOP_ROUTE_THREADS ?= 12
 LANE_ROUTE_THREADS ?= 8
 CORNERS  ?= ss ff
 SYNTH_VT ?= L
@@ -81,7 +82,7 @@ endef
 common_tcl = flow/common/setup.tcl flow/common/reports.tcl
 lane_env   = DESIGN_NAME=rdc_lane BUILD_DIR=$(LANE) FLOW_SDC=$(LANE_SDC) THREADS=$(THREADS) CORNERS="$(CORNERS)"
 top_env    = DESIGN_NAME=rdc_top BUILD_DIR=$(TOP) FLOW_SDC=$(TOP_SDC) THREADS=$(THREADS) CORNERS="$(CORNERS)" LANE_DIR=$(LANE) \
-             LANE_VIEW=rdc_lane_grt
+             LANE_VIEW=rdc_lane
 top_placed = $(top_env) LANE_VIEW=rdc_lane_placed
 openroad   = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
 
@@ -175,10 +176,11 @@ $(LANE)/6_gds.stamp: $(LANE)/6_final.stamp FORCE
 	  $(LANE)/6_final.gds)
 
 # One session a corner, so that each view has only its own corner's delays.
-# The placed lane's views let the top be floorplanned and placed early, and
-# the globally routed lane's views time the top's clock tree and routing,
-# which then need not wait for the lane's detailed route. The routed lane's
-# views are the hand-off views, by which sign-off times the top.
+# The placed lane's views let the top be floorplanned and placed early. The
+# routed lane's views are the hand-off views, by which sign-off times the top,
+# and the top's tree and every later stage read them too: the globally routed
+# lane's views gave 335.5 ps of register insertion against the routed lane's
+# 316.1 ps (run 14), and the top balances its tree to that figure.
 # $(call views,STAGE,VIEW_NAME)
 define views
 for corner in ss tt ff; do \
@@ -192,18 +194,13 @@ $(LANE)/abstract_placed.stamp: $(LANE)/3_place.stamp FORCE
 	  $(call views,3_place,rdc_lane_placed),\
 	  $(LANE)/rdc_lane_placed.lef)
 
-$(LANE)/abstract_grt.stamp: $(LANE)/5_1_grt.stamp FORCE
-	$(call stage,$(LANE),abstract_grt,$< $(LANE_ABSTRACT_SDC) $(common_tcl) flow/rdc_lane/setup.tcl flow/abstract.tcl,\
-	  $(call views,5_1_grt,rdc_lane_grt),\
-	  $(LANE)/rdc_lane_grt.lef)
-
 $(LANE)/abstract.stamp: $(LANE)/6_final.stamp FORCE
 	$(call stage,$(LANE),abstract,$< $(LANE_ABSTRACT_SDC) $(common_tcl) flow/rdc_lane/setup.tcl flow/abstract.tcl,\
 	  $(call views,6_final,rdc_lane),\
 	  $(LANE)/rdc_lane.lef)
 
 .PHONY: lane-synth lane-floorplan lane-global lane-place lane-cts lane-grt lane-route lane-eco lane-final lane-gds
-.PHONY: lane-abstract lane-abstract-placed lane-abstract-grt lane-check lane-image
+.PHONY: lane-abstract lane-abstract-placed lane-check lane-image
 lane-synth:     $(LANE)/1_synth.stamp
 lane-floorplan: $(LANE)/2_floorplan.stamp
 lane-global:    $(LANE)/3_1_global_place.stamp
@@ -216,7 +213,6 @@ lane-final:     $(LANE)/6_final.stamp
 lane-gds:       $(LANE)/6_gds.stamp
 lane-abstract:  $(LANE)/abstract.stamp
 lane-abstract-placed: $(LANE)/abstract_placed.stamp
-lane-abstract-grt: $(LANE)/abstract_grt.stamp
 
 lane-check: lane-global
 	env $(lane_env) CHECK_STAGE=3_1_global_place $(openroad) flow/common/checks.tcl \
@@ -255,15 +251,15 @@ $(TOP)/3_place.stamp: $(TOP)/3_1_global_place.stamp FORCE
 	  env $(top_placed) PLACE_STEP=detail $(openroad) flow/rdc_top/place.tcl,\
 	  $(TOP)/3_place.odb)
 
-$(TOP)/4_1_tree.stamp: $(TOP)/3_place.stamp $(LANE)/abstract_grt.stamp FORCE
-	$(call stage,$(TOP),4_1_tree,$< $(LANE)/abstract_grt.stamp $(TOP_SDC) $(common_tcl) flow/rdc_top/setup.tcl flow/rdc_top/cts.tcl \
-	  flow/rdc_top/closing.tcl flow/common/clock.tcl,\
+$(TOP)/4_1_tree.stamp: $(TOP)/3_place.stamp $(LANE)/abstract.stamp FORCE
+	$(call stage,$(TOP),4_1_tree,$< $(LANE)/abstract.stamp $(TOP_SDC) $(common_tcl) flow/rdc_top/setup.tcl flow/rdc_top/cts.tcl \
+	  flow/rdc_top/closing.tcl flow/common/clock.tcl flow/rdc_top/strips.tcl flow/rdc_top/trunk.tcl,\
 	  env $(top_env) $(openroad) flow/rdc_top/cts.tcl,\
 	  $(TOP)/4_1_tree.odb)
 
 $(TOP)/4_cts.stamp: $(TOP)/4_1_tree.stamp FORCE
 	$(call stage,$(TOP),4_cts,$< $(TOP_SDC) $(common_tcl) flow/rdc_top/setup.tcl flow/rdc_top/repair.tcl \
-	  flow/rdc_top/closing.tcl flow/common/clock.tcl flow/scan_reorder.tcl,\
+	  flow/rdc_top/closing.tcl flow/common/clock.tcl flow/scan_reorder.tcl flow/rdc_top/strips.tcl,\
 	  env $(top_env) $(openroad) flow/rdc_top/repair.tcl,\
 	  $(TOP)/4_cts.odb)
 

@@ -277,7 +277,8 @@ supply pins are on M6.
 -------
 
 The lanes stand in a row along the long axis, lane 0 at the west end, with
-8 um channels (10 um at most). A north strip holds the reference pin registers
+8 um channels (10 um at most), one of them west of lane 0 for its west halo
+registers. A north strip holds the reference pin registers
 and skid buffers, each lane's slice above its lane, with ``ref_valid``,
 ``ref_ready`` and the markers at the middle of the north edge. A south strip
 holds the image stage in the same way, and the candidate transport towards
@@ -287,9 +288,9 @@ the reset and scan pins. The sizes follow from the lane.
 =================== ============================================ ===================
 Item                Derivation                                   Value
 =================== ============================================ ===================
-Row of lanes        8 lanes of 112.2 um, 7 channels of 8 um      954 um
+Row of lanes        8 lanes of 112.2 um, 8 channels of 8 um      962 um
 East region         958.7 um2 of merge, sequencer, registers     20 um
-Die width                                                        984 um
+Die width                                                        992 um
 North strip         253 east-west nets                           12.7 um
 South strip         529 east-west nets                           26.5 um
 Die height          158.2 um of lane and both strips             199.5 um
@@ -317,7 +318,18 @@ ends costs the same wire anywhere on the line between them.
 
 M7 runs vertically and the lanes block M1 to M6, so every east-west top
 signal runs in the strips on M2, M4 and M6. The top routes signals on M1 to
-M7, and M8 and M9 carry only power.
+M7, and M8 and M9 carry only power. Two pins at mid-height in different
+columns (the channels, and the east region beyond the last lane) are
+therefore joined through a strip, a detour that the placement estimate does
+not see. A buffer on such a net is moved into the strip at its own x, and a
+net whose driver cannot move gets a buffer there, so that every net runs
+from a strip into one column; the flow does this after the tree is built
+and after each repair. The global route assigns layers by resistance, so
+that the long transport nets take M6 and M7 rather than M2 and M4, whose
+wires have two to four times the resistance a micron.
+
+The core grid's straps stop 0.3 um from each lane (the placement halo is
+1.0 um), so that the M5 straps reach the first rail above the lane row.
 
 6.3 Port windows
 ----------------
@@ -383,8 +395,9 @@ mean insertion), and earlier lanes' feeds are then delayed to the same mean.
 Leaf drivers whose sinks see more than 54 ps at SS are enlarged, or, where
 the wire is slow, the late sinks are grouped into clusters at most 30 um wide
 and tall, each with a buffer of its own at its centre. The lane does this
-before its global route; the top does it in its tree stage, before its
-timing repair, so that hold is repaired on the final clocks.
+before its global route. The top does it in its tree stage ahead of the leaf
+balancing, since a split leaf comes later, and again before its timing
+repair, so that hold is repaired on the final clocks.
 
 A delay chain at the root of ``clk_axi`` cannot track a wire-dominated
 ``clk_core`` path across corners, because buffers speed up about twice as

@@ -9,10 +9,14 @@
 # global route's parasitics (runs/run13_top_tree.rst).
 
 source [file dirname [info script]]/../flow/$::env(DESIGN_NAME)/setup.tcl
+source [file dirname [info script]]/../flow/$::env(DESIGN_NAME)/closing.tcl
+if {![info exists grt_args]} {
+  set grt_args {}
+}
 set ::clock_tree_built 1
 load_stage 5_1_grt
 set_propagated_clock [all_clocks]
-global_route -congestion_iterations 50
+global_route -congestion_iterations 50 {*}$grt_args
 estimate_parasitics -global_routing
 foreach {delay scene} {max ss min ff} {
   set paths [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 5000 \

@@ -38,7 +38,10 @@ if {$step eq "global"} {
   }
 
   pin_access
-  global_route -congestion_iterations 50 -verbose \
+  if {![info exists grt_args]} {
+    set grt_args {}
+  }
+  global_route -congestion_iterations 50 -verbose {*}$grt_args \
     -congestion_report_file $build_dir/reports/5_1_grt.congestion.rpt
   estimate_parasitics $grt_parasitics
 

@@ -15,6 +15,11 @@ set clock_wire_length    100
 # A sink further than this from its leaf buffer (um, Manhattan) moves to a
 # nearer leaf: the tree's clusters are at most cts_cluster_diameter wide.
 set far_sink_limit       40.0
+# clk_core's upper levels built by the flow along the strips (trunk.tcl),
+# or by the tree builder
+set clock_trunk          0
+# clk_core's ungated leaf buffers
+set core_leaf_pattern    [expr {$clock_trunk ? "clkbuf_leaf_*trunk_*" : "clkbuf_leaf_*_clk_core_regs"}]
 set twin_offset          1.08
 
 # The lane's mean register insertion at SS, from its views
@@ -56,5 +61,12 @@ set hold_buffer_percent  60
 # addDirtyNet, from detailed_placement). Its transitions, setup and hold
 # are repaired in the tree stage, clock transitions included.
 set grt_parasitics       -placement
+
+# Global routing assigns layers by resistance, with the worst tenth of nets
+# by slack routed first. With the stock layer assignment the long transport
+# nets took M2 and M4, where a micron costs 2 to 4 times the resistance of
+# M6: run 13g read -385.4 ps of setup and -229.5 ps of hold on its global
+# route's parasitics, and -119.1 ps and -140.5 ps so routed (runs/run15).
+set grt_args             {-resistance_aware -critical_nets_percentage 10}
 set grt_clock_slew       0
 set grt_repairs          0

@@ -19,10 +19,20 @@ set block [ord::get_db_block]
 # against the top's clock gates.
 set lane_clocks [block_clock_pins rdc_lane clk_core]
 
-# The stock spacing and the small buffers gave the top's registers 809 ps of
-# mean insertion. Larger buffers 150 um apart and wider clusters of clock
-# gates took it to 519 ps on the same placement.
-clock_tree_synthesis \
+# With clock_trunk set, clk_core's upper levels run along the strips
+# (trunk.tcl), and the tree builder builds below the trunk's taps, below
+# every clock gate and from clk_axi's port; else the tree builder builds the
+# whole tree. The stock spacing and the small buffers gave the top's
+# registers 809 ps of mean insertion; larger buffers 150 um apart and wider
+# clusters of clock gates took it to 519 ps on the same placement.
+source [file dirname [info script]]/strips.tcl
+source [file dirname [info script]]/trunk.tcl
+set cts_roots {}
+if {$clock_trunk} {
+  set tap_nets  [build_trunk clk_core]
+  set cts_roots [list -clk_nets [join [concat $tap_nets [gated_clock_nets] clk_axi] " "]]
+}
+clock_tree_synthesis {*}$cts_roots \
   -buf_list              $cts_buffers \
   -root_buf              $cts_root_buffer \
   -distance_between_buffers $cts_buffer_distance \
@@ -34,8 +44,12 @@ clock_tree_synthesis \
   -repair_clock_nets
 
 # Sinks hung on a distant leaf move to the nearest leaf of their own tree.
-reassign_far_sinks clkbuf_leaf_*_clk_core_regs $far_sink_limit
+reassign_far_sinks $core_leaf_pattern $far_sink_limit
 reassign_far_sinks clkbuf_leaf_*_clk_axi* $far_sink_limit
+
+# Tree buffers whose nets cross the lane row stand in the strips, where the
+# router runs those nets.
+snap_to_strips
 
 # The tree's root buffer is the port's only load until the lanes join.
 set root_buffer ""
@@ -50,7 +64,21 @@ foreach iterm [[$block findNet clk_core] getITerms] {
 set lane_buffers [attach_block_clocks $lane_clocks]
 repair_clock_nets -max_wire_length $clock_wire_length
 detailed_placement
+if {[snap_to_strips]} {
+  repair_clock_nets -max_wire_length $clock_wire_length
+  detailed_placement
+}
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# The trees below the taps start together; then the clock transitions are
+# repaired ahead of the leaf balancing, since a split leaf comes later (the
+# split leaves of run 15a stood up to 85 ps after the balanced ones).
+if {$clock_trunk} {
+  balance_trunk $tap_nets
+}
+repair_clock_slew
+detailed_placement
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------

@@ -178,7 +178,11 @@ foreach strip {north south} {
 
 set core_height [expr {$height(south) + $lane_height + $height(north)}]
 set east_width  [snap [expr {max($east_minimum, $area(east) / $east_util / $core_height)}] $site_width]
-set core_width  [snap [expr {$lane_span + $channel + $east_width}] $site_width]
+# A channel west of lane 0 as between lanes: lane 0's west halo registers
+# stand there. Without it their nets ran up the 1.08 um core margin, and on
+# the global route of run 13g the router took them round through the north
+# strip and the next channel, 476 um for an 82 um net.
+set core_width  [snap [expr {$channel + $lane_span + $channel + $east_width}] $site_width]
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
 puts [format "East region %.1f um2 of cells: %.2f um wide; channels hold %.1f um2" \
@@ -206,7 +210,7 @@ set core_y0 [um [$core yMin]]
 set lane_y [expr {$core_y0 + $height(south)}]
 for {set index 0} {$index < $lane_count} {incr index} {
   set lane [lindex $lanes $index]
-  set x    [expr {$core_x0 + $index * ($lane_width + $channel)}]
+  set x    [expr {$core_x0 + $channel + $index * ($lane_width + $channel)}]
   place_macro -macro_name [$lane getName] -orientation R0 -location [list $x $lane_y]
   set box [$lane getBBox]
   puts [format "Lane %d %-20s at %9.3f %8.3f" $index [$lane getName] [um [$box xMin]] [um [$box yMin]]]

@@ -42,7 +42,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Each lane's M6 supply pins are crossed by the M7 straps.
 define_pdn_grid -name lanes -voltage_domains CORE -macro -cells rdc_lane \
-  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+  -halo [list $pdn_halo $pdn_halo $pdn_halo $pdn_halo]
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
 
 pdngen

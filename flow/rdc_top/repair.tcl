@@ -25,9 +25,31 @@ estimate_parasitics -placement
 # Every scan hop from a flop's output into the next flop's scan input needs
 # hold buffers, more than the resizer's default share of the cell count.
 repair_design -slew_margin $slew_margin -max_wire_length $max_wire_length
+
+# Repeaters whose nets cross the lane row stand in the strips, where the
+# router runs those nets; the nets that grew by the move are repaired again.
+source [file dirname [info script]]/strips.tcl
+if {[snap_to_strips]} {
+  detailed_placement
+  estimate_parasitics -placement
+  repair_design -slew_margin $slew_margin -max_wire_length $max_wire_length
+  snap_to_strips
+  detailed_placement
+  estimate_parasitics -placement
+}
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -verbose
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent $hold_buffer_percent -verbose
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -verbose
+
+# Buffers that timing repair put on nets across the lane row stand in the
+# strips too; the two it left in run 15a were the worst transitions on the
+# global route's parasitics (538 and 495 ps).
+if {[snap_to_strips]} {
+  detailed_placement
+  estimate_parasitics -placement
+  repair_design -slew_margin $slew_margin -max_wire_length $max_wire_length
+  snap_to_strips
+}
 
 detailed_placement
 optimize_mirroring

@@ -2,8 +2,8 @@
 # setup.tcl : top settings
 # ============================================================================
 
-# The placed lane's views serve the floorplan and placement, and the
-# globally routed lane's views every later stage.
+# The placed lane's views serve the floorplan and placement, and the routed
+# lane's hand-off views every later stage.
 set lane_dir   $::env(LANE_DIR)
 set lane_view  $::env(LANE_VIEW)
 set block_lefs [list $lane_dir/$lane_view.lef]
@@ -29,6 +29,11 @@ set track_density   20.0
 set strip_minimum   10.0
 set east_minimum    20.0
 set macro_halo      1.0
+# The core grid's straps stop this far from a lane. At the placement halo
+# (1.0 um) the M5 straps stopped short of the first rail above the lane
+# row, whose VSS then came along 500 um of M1 and M2: 10% drop there at the
+# placed stage, 7.4% at sign-off (runs/run12, run15).
+set pdn_halo        0.3
 set short_row       14.0
 set tap_distance    25
 

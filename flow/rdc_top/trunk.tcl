@@ -1,0 +1,219 @@
+# ============================================================================
+# trunk.tcl : clk_core's upper levels built by the flow along the strips
+# ============================================================================
+#
+# The tree builder's own upper levels stood at the centres of sink groups,
+# which at the top lie at mid-height in the channels between lanes, and
+# their wires crossed the lanes, which only the strips let through. The path
+# from the root to the east region ran through 15 buffers up and down three
+# channels (run 15a, 750 ps to the latest leaf against a 657 ps mean), and
+# its late leaves launched the core reset into the sequencer's lane gates.
+#
+# Here the clock port drives a root buffer, which feeds a balanced binary
+# tree along each strip: nodes at a quarter of their span either side of
+# their parent, down to taps spaced evenly along the strip, every wire of a
+# level the same length. The north strip's tree hangs from a spine up the
+# channel beside the clock port. Each sink of the port (registers and clock
+# gates; the lanes are fed apart) moves to its nearest tap, and the tree
+# builder then builds only below the taps and the gates.
+
+# Buffers of the trunk, by level from the root
+set trunk_root_buffer   BUFx24_ASAP7_75t_L
+set trunk_node_buffer   BUFx24_ASAP7_75t_L
+set trunk_tap_buffer    BUFx16f_ASAP7_75t_L
+# Levels of the binary tree along a strip: 2^4 = 16 taps a strip
+set trunk_levels        4
+# A trunk wire longer than this (um) gets a repeater half-way
+set trunk_repeat_length 130.0
+
+proc trunk_inst {name master x y input_net} {
+  set block  [ord::get_db_block]
+  set inst   [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm Y] connect $output
+  lappend ::trunk_insts $inst
+  return $output
+}
+
+# A wire from (x0, y) to a node at (x1, y), repeated half-way when long;
+# returns the net that reaches the node.
+proc trunk_wire {name x0 x1 y net} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  if {abs($x1 - $x0) > $::trunk_repeat_length * $dbu} {
+    set net [trunk_inst ${name}_rep $::trunk_node_buffer [expr {($x0 + $x1) / 2.0}] $y $net]
+  }
+  return $net
+}
+
+# A node of the tree along a strip at (x, y) covering span; returns its taps
+# as a list of {net x y}.
+proc trunk_node {prefix x y span level net} {
+  if {$level == $::trunk_levels} {
+    set tap [trunk_inst ${prefix} $::trunk_tap_buffer $x $y $net]
+    return [list [list $tap $x $y]]
+  }
+  set out [trunk_inst ${prefix} $::trunk_node_buffer $x $y $net]
+  set taps {}
+  foreach side {0 1} {
+    set child_x [expr {$side ? $x + $span / 4.0 : $x - $span / 4.0}]
+    set wire [trunk_wire ${prefix}_${side} $x $child_x $y $out]
+    lappend taps {*}[trunk_node ${prefix}_${side} $child_x $y [expr {$span / 2.0}] [expr {$level + 1}] $wire]
+  }
+  return $taps
+}
+
+# Builds the trunk from the clock port's net. Returns the names of the tap
+# nets.
+proc build_trunk {port_net_name} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set core  [$block getCoreArea]
+  set ::trunk_insts {}
+  strip_geometry
+
+  set port_net [$block findNet $port_net_name]
+  set bpin     [lindex [[lindex [$port_net getBTerms] 0] getBPins] 0]
+  set port_x   [expr {([[$bpin getBBox] xMin] + [[$bpin getBBox] xMax]) / 2.0}]
+
+  # The trees' centre: the channel that holds the clock port
+  set centre_x $port_x
+  foreach span $::strip_lanes {
+    if {$port_x < [lindex $span 0]} {
+      break
+    }
+    set centre_x [expr {[lindex $span 1] + 4.0 * $dbu}]
+  }
+  set width [expr {2.0 * max($centre_x - [$core xMin], [$core xMax] - $centre_x)}]
+  set south_y [expr {([$core yMin] + $::strip_y0) / 2.0}]
+  set north_y [expr {($::strip_y1 + [$core yMax]) / 2.0}]
+
+  # The port's sinks, taken off
+  set sinks {}
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+      $iterm disconnect
+    }
+  }
+
+  set root [trunk_inst trunk_root $::trunk_root_buffer $centre_x $south_y $port_net]
+  set taps [trunk_node trunk_s $centre_x $south_y $width 0 $root]
+  # The spine up the channel, repeated every trunk_repeat_length
+  set net $root
+  set steps [expr {int(ceil(($north_y - $south_y) / ($::trunk_repeat_length * $dbu)))}]
+  for {set step 1} {$step < $steps} {incr step} {
+    set net [trunk_inst trunk_spine_$step $::trunk_node_buffer $centre_x \
+      [expr {$south_y + $step * ($north_y - $south_y) / $steps}] $net]
+  }
+  lappend taps {*}[trunk_node trunk_n $centre_x $north_y $width 0 $net]
+
+  # Each sink to its nearest tap
+  set counts [dict create]
+  foreach iterm $sinks {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set best ""
+    set best_distance inf
+    foreach tap $taps {
+      lassign $tap tap_net tap_x tap_y
+      set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
+      if {$distance < $best_distance} {
+        set best $tap_net
+        set best_distance $distance
+      }
+    }
+    $iterm connect $best
+    dict incr counts [$best getName]
+  }
+  puts [format "Trunk: %d buffers, %d taps, %d sinks, %d to %d a tap, centre x %.1f um" \
+    [llength $::trunk_insts] [llength $taps] [llength $sinks] \
+    [tcl::mathfunc::min {*}[dict values $counts]] [tcl::mathfunc::max {*}[dict values $counts]] \
+    [expr {$centre_x / $dbu}]]
+  # Taps left without a sink are removed.
+  set tap_nets {}
+  foreach tap $taps {
+    set net [lindex $tap 0]
+    if {[dict exists $counts [$net getName]]} {
+      lappend tap_nets [$net getName]
+    } else {
+      set driver [[$net getITerms] getInst]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+    }
+  }
+  return $tap_nets
+}
+
+# Nets behind the clock gates, which the tree builder builds only if named
+proc gated_clock_nets {} {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm GCLK] getNet]
+      if {$net ne "NULL"} {
+        lappend nets [$net getName]
+      }
+    }
+  }
+  return $nets
+}
+
+# The trees below the taps should start together. The earlier strip's tree
+# is delayed at its root node (the north strip's tree comes after the
+# spine), then each early tap at its buffer's input.
+proc tap_arrivals {tap_nets} {
+  set arrivals {}
+  foreach name $tap_nets {
+    foreach iterm [[[ord::get_db_block] findNet $name] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        lappend arrivals [list $driver [pin_arrival [$driver getName]/Y]]
+      }
+    }
+  }
+  return $arrivals
+}
+
+proc mean_of {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+proc balance_trunk {tap_nets} {
+  estimate_parasitics -placement
+  set arrivals [tap_arrivals $tap_nets]
+  set south {}
+  set north {}
+  foreach one $arrivals {
+    if {[string match trunk_s* [[lindex $one 0] getName]]} {
+      lappend south [lindex $one 1]
+    } else {
+      lappend north [lindex $one 1]
+    }
+  }
+  set gap [expr {[mean_of $north] - [mean_of $south]}]
+  puts [format "Trunk: south taps at %.1f ps, north taps at %.1f ps (mean)" [mean_of $south] [mean_of $north]]
+  set count [expr {int(round(abs($gap) / $::skew_step))}]
+  if {$count > 0} {
+    delay_pin [expr {$gap > 0 ? "trunk_s" : "trunk_n"}] A $count
+    estimate_parasitics -placement
+    set arrivals [tap_arrivals $tap_nets]
+  }
+  set values [lmap one $arrivals {lindex $one 1}]
+  set latest [tcl::mathfunc::max {*}$values]
+  puts [format "Trunk taps at %.1f to %.1f ps" [tcl::mathfunc::min {*}$values] $latest]
+  foreach one $arrivals {
+    lassign $one driver arrival
+    set count [expr {int(round(($latest - $arrival) / $::skew_step))}]
+    if {$count > 0} {
+      delay_pin [$driver getName] A $count
+    }
+  }
+  estimate_parasitics -placement
+  set values [lmap one [tap_arrivals $tap_nets] {lindex $one 1}]
+  puts [format "Trunk taps at %.1f to %.1f ps after balancing" [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
