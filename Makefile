@@ -259,7 +259,7 @@ $(TOP)/4_1_tree.stamp: $(TOP)/3_place.stamp $(LANE)/abstract.stamp FORCE
 
 $(TOP)/4_cts.stamp: $(TOP)/4_1_tree.stamp FORCE
 	$(call stage,$(TOP),4_cts,$< $(TOP_SDC) $(common_tcl) flow/rdc_top/setup.tcl flow/rdc_top/repair.tcl \
-	  flow/rdc_top/closing.tcl flow/common/clock.tcl flow/scan_reorder.tcl flow/rdc_top/strips.tcl,\
+	  flow/rdc_top/closing.tcl flow/common/clock.tcl flow/scan_reorder.tcl flow/rdc_top/strips.tcl flow/rdc_top/gates.tcl,\
 	  env $(top_env) $(openroad) flow/rdc_top/repair.tcl,\
 	  $(TOP)/4_cts.odb)
 

@@ -82,7 +82,8 @@ resistance-aware global route read in ``make top-grt-timing``. 15b adds the
 west channel, with a new floorplan and placement. 15c is 15a's placement
 with the trunk below (``clock_trunk``). 15d adds the strip buffers, the
 strips after timing repair, the grid's halo and the earlier clock slew
-repair, from a new floorplan.
+repair, from a new floorplan. 15e (below) repairs 15d's tree stage again
+with late clock gates delayed.
 
 =========================== ========== ========== ========== ========== ==========
 Figure                      13g        15a        15b        15c        15d
@@ -109,6 +110,33 @@ for all but 13g; the estimate's figures are the tree stage's own
 The estimate is now pessimistic for the long nets, since the global route
 puts them on M6 and M7 (M6 20.2% used, M7 2.9%, in a resistance-aware route
 of 13g's database), and timing repair buffers them on its reading.
+
+Late clock gates and repeated strip passes (15e)
+================================================
+
+From 15d's tree stage, the repair stage was run again with two changes:
+each strips pass that moves a buffer is followed by ``repair_design``
+(up to three rounds), and, after the first setup repair and before the hold
+repair, a clock gate whose enable misses setup is clocked later by buffers
+ahead of its clock pin, by the miss plus 20 ps and at most the launch slack
+of its own registers less 20 ps (``flow/rdc_top/gates.tcl``). 28 gates took
+178 delay buffers: the image skid's entry gates of slices 0 to 4 (up to 12
+buffers each, enables at -173.3 ps) and the sequencer's lane gates of lanes
+0 to 2 (3 or 4 each). On the global route's parasitics (``make
+top-grt-timing``)::
+
+    GRT parasitics max ss: worst -49.2 ps, 19 endpoints below 0, TNS -227.7
+    GRT parasitics min ff: worst -76.2 ps, 766 endpoints below 0, TNS -32274.5
+    slew violators (GRT parasitics): 17
+
+Setup improved on 15d (-92.1 ps, 194 endpoints, TNS -3,673 ps) and the
+transitions too (26), with 10,652 hold buffers against 13,682, but hold at
+FF, met on the estimate, reads -76.2 ps on the global route: 751 of the 766
+endpoints are D pins of the image and reference skid buffers in several
+slices (slice 5's pin registers at -54.7 ps, a slice whose gates were not
+delayed), and the worst is a scan input into a merge link's first flop.
+Which clock or reference moved between the estimate and the global route
+was not read in this run. 15e was not routed.
 
 The trunk (15c)
 ===============

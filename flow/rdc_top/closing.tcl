@@ -35,6 +35,9 @@ set skew_tolerance       8.0
 # eight rounds the earliest stood 75 ps short of the target, which left
 # 8,047 hold misses at FF for repair (run 13a).
 set skew_rounds          14
+# A late clock gate is delayed by its enable's miss plus this margin (ps),
+# and by at most its registers' launch slack less the margin.
+set gate_skew_margin     20.0
 
 # Clock slew at the slow corner, under the 60 ps limit
 set clock_slew_target    54.0

@@ -29,26 +29,35 @@ repair_design -slew_margin $slew_margin -max_wire_length $max_wire_length
 # Repeaters whose nets cross the lane row stand in the strips, where the
 # router runs those nets; the nets that grew by the move are repaired again.
 source [file dirname [info script]]/strips.tcl
-if {[snap_to_strips]} {
+for {set round 1} {$round <= 3 && [snap_to_strips]} {incr round} {
   detailed_placement
   estimate_parasitics -placement
   repair_design -slew_margin $slew_margin -max_wire_length $max_wire_length
-  snap_to_strips
+}
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -verbose
+
+# Clock gates whose enables still arrive late are clocked later, where their
+# registers' own paths leave room (gates.tcl), ahead of the hold repair that
+# the later clock needs.
+source [file dirname [info script]]/gates.tcl
+if {[delay_late_gates $gate_skew_margin]} {
   detailed_placement
   estimate_parasitics -placement
 }
-repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -verbose
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent $hold_buffer_percent -verbose
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -verbose
 
 # Buffers that timing repair put on nets across the lane row stand in the
 # strips too; the two it left in run 15a were the worst transitions on the
-# global route's parasitics (538 and 495 ps).
-if {[snap_to_strips]} {
+# global route's parasitics (538 and 495 ps). Each pass that moves a buffer
+# is followed by a repair of the nets it lengthened: in 15d a last pass
+# moved repeaters with no repair after it, and they read up to 661 ps.
+for {set round 1} {$round <= 3 && [snap_to_strips]} {incr round} {
   detailed_placement
   estimate_parasitics -placement
   repair_design -slew_margin $slew_margin -max_wire_length $max_wire_length
-  snap_to_strips
 }
 
 detailed_placement
