@@ -135,8 +135,23 @@ FF, met on the estimate, reads -76.2 ps on the global route: 751 of the 766
 endpoints are D pins of the image and reference skid buffers in several
 slices (slice 5's pin registers at -54.7 ps, a slice whose gates were not
 delayed), and the worst is a scan input into a merge link's first flop.
-Which clock or reference moved between the estimate and the global route
-was not read in this run. 15e was not routed.
+15e was not routed. Read again in a fresh session on the placement estimate,
+the first of those endpoints missed by 57.6 ps as well (54.7 ps on the global
+route): the port budgets' reference is the register at the mean clock
+arrival, chosen when the SDC is read, and the repair stage read its SDC
+before its clock edits (the clock slew repair and the late gates), so its
+hold repair worked to a stale reference. The repair stage now reads the SDC
+again after each clock edit (15f).
+
+15f, the same repair with the SDC read again, from the same tree stage::
+
+    GRT parasitics max ss: worst -21.0 ps, 48 endpoints below 0, TNS -272.3
+    GRT parasitics min ff: worst -3.7 ps, 32 endpoints below 0, TNS -42.0
+    slew violators (GRT parasitics): 2
+
+with 29 gates delayed by 180 buffers, 14,652 hold buffers, 59,965 cells and
+no global-route overflow. Its worst setup endpoints are in ``u_flow`` and
+the reference port (-21.0 to -16.3 ps).
 
 The trunk (15c)
 ===============

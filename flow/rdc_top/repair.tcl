@@ -20,6 +20,12 @@ source [file dirname [info script]]/../scan_reorder.tcl
 # spread over 140 um.
 repair_clock_slew
 detailed_placement
+
+# The port budgets' reference is chosen when the SDC is read, at the mean
+# clock arrival; each clock edit here is followed by a new reading, or the
+# hold repair works to a stale mean (run 15e: the skid buffers' port inputs
+# met hold in the repair session and missed by 57.6 ps at FF when read anew).
+read_sdc $::flow_sdc
 estimate_parasitics -placement
 
 # Every scan hop from a flop's output into the next flop's scan input needs
@@ -44,6 +50,7 @@ repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -verbose
 source [file dirname [info script]]/gates.tcl
 if {[delay_late_gates $gate_skew_margin]} {
   detailed_placement
+  read_sdc $::flow_sdc
   estimate_parasitics -placement
 }
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent $hold_buffer_percent -verbose
