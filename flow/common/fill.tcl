@@ -18,6 +18,7 @@ check_placement -verbose
 global_connect
 
 rename_net_named_insts
+rename_port_named_nets
 
 write_db $build_dir/6_1_fill.odb
 

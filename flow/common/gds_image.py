@@ -28,8 +28,10 @@ for info in list(layout.layer_infos()):
         node.dither_pattern = 1
     view.insert_layer(view.end_layers(), node)
 
-view.zoom_fit()
+# The picture has the die's own aspect: the view's box after zoom_fit is
+# square, which left the top's 5:1 die in a band across a square picture.
+box = view.cellview(index).cell.dbbox()
+view.zoom_box(box)
 width = int(image_width)
-box = view.box()
 height = max(1, int(width * box.height() / box.width()))
 view.save_image(image_file, width, height)

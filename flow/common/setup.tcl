@@ -133,3 +133,24 @@ proc rename_net_named_insts {} {
     }
   }
 }
+
+# A net inside the block that keeps a port's name, once the resizer has put
+# repeaters between the port's buffer and its pin, is written to Verilog as
+# that port, so the port gets a second driver: sign-off's structure check
+# found scan_out[0] to [7] driven twice at the top (run 16). Such a net gets
+# a name of its own.
+proc rename_port_named_nets {} {
+  set block [ord::get_db_block]
+  set ports [dict create]
+  foreach bterm [$block getBTerms] {
+    dict set ports [$bterm getName] 1
+  }
+  set count 0
+  foreach net [$block getNets] {
+    if {[llength [$net getBTerms]] == 0 && [dict exists $ports [$net getName]]} {
+      $net rename "[$net getName]_inner"
+      incr count
+    }
+  }
+  puts "Nets named after a port they do not reach: $count renamed"
+}

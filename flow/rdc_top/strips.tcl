@@ -92,6 +92,14 @@ proc strip_movable {inst} {
   if {[$inst isBlock]} {
     return 0
   }
+  # A port's buffer stays beside its pin: moved, it left repeaters between
+  # itself and the pin (run 16).
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [llength [$net getBTerms]]} {
+      return 0
+    }
+  }
   set master [[$inst getMaster] getName]
   return [expr {[string match BUF* $master] || [string match INV* $master] || [string match HB* $master]}]
 }
