@@ -72,10 +72,11 @@ or run that covers it. Bench runs are named as in the verification plan
        gets a designed data delay (specification, section 8).
      - open: the lane's port registers pass sign-off's port skew (40.7 ps
        in run 14, signed off; 59.3 ps in run 07, against 47.05 ps); the routed
-       top misses it (307.4 ps at the core reset synchronizer) and has 131
-       pins over 150 ps of transition at SS, up to 1.31 ns, on long halo and
-       transport nets (run 12), so its long nets are not yet repeatered for
-       100 ps; the B0 cell counts are still needed
+       top of run 16 reads 111.7 ps of port skew at SS on 4 of 889 port
+       registers, and 31 pins over 150 ps of transition
+       at SS, up to 400 ps, on one chain of repeaters (run 12: 307.4 ps of
+       port skew, 131 pins up to 1.31 ns), so its long nets are not yet all
+       repeatered for 100 ps; the B0 cell counts are still needed
    * - R7
      - A padded ``clk_axi`` root cannot track a wire-dominated ``clk_core``
        branch from SS to FF, about 95 ps of hold on every crossing bit.
@@ -88,7 +89,9 @@ or run that covers it. Bench runs are named as in the verification plan
        has -90.1 ps on one bit (``u_regs/_1710_`` to ``u_boundary/_874_``)
        and +1.9 ps on the next; the rebuilt tree stage of run 13g reads
        +8.0 ps at worst on the placement estimate
-       (``reports/4_cts.crossing``), not yet routed: open
+       (``reports/4_cts.crossing``); routed again, the bank misses FF hold by
+       35.8 ps (run 16, sign-off, ``u_regs/_1578_`` to ``u_boundary/_742_``)
+       and 28.5 ps (run 17, flow's extraction): open
    * - R8
      - Clamped gain at lane seams gives a step of about 30 counts at all seven
        seams.

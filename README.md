@@ -10,11 +10,11 @@ lane partition `rdc_lane` (a 256-pixel strip at 4 pixels per cycle, four
 SRAMs) is placed 8 times under the top `rdc_top`, at 0.941 ns (1.0627 GHz) at
 the SS corner.
 
-![Routed lane](runs/lane_routed.png)
+![Routed top](runs/top_routed.png)
 
-The routed lane of run 14 (M3 and above, from its GDS). `runs/top_routed.png`
-shows the routed top of run 12 with its eight lanes, `runs/top_place.png`
-the placed top.
+The routed top of run 16 with its eight lanes (M3 and above, from its GDS).
+`runs/lane_routed.png` shows the routed lane of run 14, `runs/top_place.png`
+the placed top of run 04e.
 
 ## Status
 
@@ -24,19 +24,27 @@ the placed top.
 extraction (one split data net, three long clock nets) and closed by a
 threshold-swap ECO on the new route.
 
-**The top `rdc_top` is not signed off.** It was routed to GDS with no
-router violation and had a whole `signoff run` in run 12 (commit
-`830c9ec`, on the run 11 lane): DRC, LVS, equivalence, gate-level
-simulation, routing, grid and the SDC checks pass, and it is far from
-closed on setup (-400.2 ps at SS), hold (-345.8 ps at FF), port skew
-(307 ps), clock and data transition and IR drop (VSS 7.44%). Run 13
-found the tree builder's far sinks behind the worst misses and rebuilt the
-top's tree stage (far sinks, balancing ahead of clock gates, scan chains by
-leaf, repeaters every 80 um): hold is met there and setup is -129.5 ps on
-the placement estimate (run 13g), but timed on its global route's
-parasitics the same database reads -385.4 ps and -229.5 ps, so the top's
-repairs still have to see its long, detoured nets before it is routed
-again. Every open item stands in `signoff/pending` with its figure.
+**The top `rdc_top` is not signed off.** Run 15 read its global route and
+found why its routed timing had been far from its estimate: nets joining two
+channels at mid-height, which the router can only take through a strip
+(the register clock tree's upper levels among them), and long nets on M2
+and M4. The flow now moves such nets' buffers into the strips, routes with
+layers by resistance, reads the routed lane's views, has a channel west of
+lane 0 and a power grid whose straps reach the first rail above the lanes.
+Run 16 routed that database (flow of commit `342ff3d`, final stage of commit
+`99284e2`) and had a `signoff run` on it, stopped at the end of its session
+before DRC, levels, goals, faults and record were judged: setup -98.5 ps at
+SS (287 endpoints) and hold -35.8 ps at FF (267, the `clk_axi`/`clk_core`
+crossing bank), against -400.2 ps and -345.8 ps in run 12; clock transition
+passes, and port skew misses on 4 of 889 port registers (111.7 ps at SS,
+against 307.4 ps on 176 in run 12); data transition 31 pins over, up to
+400 ps; IR drop VDD 2.70% and VSS 2.82% (VSS was 7.44%); one router marker
+at lane 0's edge; and the RTL check fails on 1,353 configuration and
+sequencer registers although the netlist is proved equal to the synthesized
+one. Run 17 routed the next repair stage (late clock gates delayed, commit
+`e8bba84`) with no router violation: setup -72.9 ps and hold -28.5 ps on
+the flow's own extraction; it has not had a sign-off run. Every open item
+stands in `signoff/pending` with its figure.
 
 The RTL is frozen at commit `fb185c1` (specification, section 12). Each
 figure below names its run, listed in `runs/runs.rst` with its record.
@@ -59,21 +67,21 @@ figure below names its run, listed in `runs/runs.rst` with its record.
 | Lane power (TT workload)            | reported                 | 46.88 mW                          | 14             |
 | Lane utilization                    | 52%                      | 53.1% placed, 60.0% routed with repair and hold buffers | 05d, 14 |
 | Top setup at SS, placed             | within 47 ps             | -41.9 ps WNS, -139.6 ps TNS       | 04e            |
-| Top after its tree stage            | setup 0, hold 0          | -129.5 ps setup, hold met, 9,811 hold buffers (placement estimate) | 13g |
-| Top global route, its parasitics    | setup 0, hold 0          | -385.4 ps setup, -229.5 ps hold, 142 transition misses (open) | 13g |
-| Top clock transition, tree stage    | 60 ps                    | 53.0 ps at SS (run 06: 119.0 ps)  | 13g            |
-| Top global route overflow           | 0                        | 0                                 | 13g            |
-| Top detailed route                  | 0 violations             | 0                                 | 12             |
-| Top setup at SS, routed             | 0 ps                     | -400.2 ps WNS, 416 endpoints (missed) | 12         |
-| Top hold at FF, routed              | 0 ps                     | -345.8 ps, 1,500 endpoints (missed) | 12           |
-| Top port-register skew              | 47.05 ps                 | 307.4 ps (missed)                 | 12             |
-| Top IR drop                         | 1.5%                     | VDD 2.80%, VSS 7.44% (missed)     | 12             |
-| Top DRC, LVS                        | clean                    | clean                             | 12             |
-| Top power (TT workload)             | reported                 | 397.3 mW                          | 12             |
-| Top channels                        | at most 10 um            | 8.03 um                           | 04e            |
+| Top global route, its parasitics    | setup 0, hold 0          | -21.0 ps setup (48 endpoints), -3.7 ps hold, 2 transition misses (run 13g: -385.4 and -229.5 ps) | 15f |
+| Top clock transition, routed        | 60 ps                    | 46.7 ps at SS (flow's extraction; run 12: 84.3 ps) | 16 |
+| Top detailed route                  | 0 violations             | 1 (M6 spacing at lane 0's edge); run 17: 0 | 16, 17 |
+| Top setup at SS, routed             | 0 ps                     | -98.5 ps WNS, 287 endpoints, -6.19 ns TNS (missed; run 17, flow's extraction: -72.9 ps) | 16, 17 |
+| Top hold at FF, routed              | 0 ps                     | -35.8 ps, 267 endpoints, on the crossing bank (missed; run 17: -28.5 ps) | 16, 17 |
+| Top port-register skew              | 47.05 ps                 | 111.7 ps at SS, 4 of 889 registers over (missed; run 12: 307.4 ps, 176) | 16 |
+| Top data transition                 | 150 ps                   | 31 pins over at SS, worst 400 ps (missed; run 12: 131 pins, 1.31 ns) | 16 |
+| Top IR drop                         | 1.5%                     | VDD 2.70%, VSS 2.82% (missed; run 12: 2.80% and 7.44%) | 16 |
+| Top DRC, LVS                        | clean                    | LVS clean; DRC not finished when run 16's sign-off run was stopped (clean in run 12) | 16, 12 |
+| Top RTL against netlist             | matches                  | 1,353 of 11,770 registers differ (open); netlist proved equal to the synthesized one | 16 |
+| Top power (TT workload)             | reported                 | power check passes; figure not written, run stopped (run 12: 397.3 mW) | 16, 12 |
+| Top channels                        | at most 10 um            | 8.0 um, one of them west of lane 0 | 15d           |
 | Lane cells (estimate 26,000)        | planned size             | 46,998 synthesized, 61,830 routed | 14             |
-| Top cells of its own (estimate 14,000) | planned size          | 27,945 synthesized, 53,976 after the tree stage | 01, 13g |
-| Die outlines                        | from 52% lane utilization | lane 112.212 x 158.220 um (17,754 um2), top 983.934 x 199.530 um (196,324 um2) | 05d, 04e |
+| Top cells of its own (estimate 14,000) | planned size          | 27,945 synthesized, 58,974 routed (run 17: 59,965) | 01, 16, 17 |
+| Die outlines                        | from 52% lane utilization | lane 112.212 x 158.220 um (17,754 um2), top 991.926 x 199.530 um (197,919 um2) | 05d, 15d |
 | B0 ECO (10 ps hold, 100 ps slew)    | within 4% of cells       | not built                         | open           |
 
 ## Closed and open
@@ -92,34 +100,32 @@ RTL), targets and flat timing, each with faulty cases. On the routed lane
 (run 14) scan shift passes (13 passed, 0 failed) and every target passes,
 clock transition included.
 
-Open, all at the top: its timing and the items that follow from it. Run 12
-(routed, signed off on the run 11 lane) missed setup by 400.2 ps and hold by
-345.8 ps, port skew (307.4 ps against 47.05 ps), clock transition (78.7 ps in `u_halo`), data
-transition (up to 1.31 ns on long halo and transport nets) and static IR
-drop (VDD 2.80%, VSS 7.44%); flat timing across the hierarchy fails with it
-(setup -400.2 ps, hold -357.2 ps). Run 13 mended the cause of the worst
-misses in the tree stage (sinks hung on leaves 120 um away) and most hold
-buffers (scan chains regrouped by leaf), but clock-gate enables still
-miss setup there (a gate is clocked about 110 ps before its registers and
-its enable crosses about 700 um of the die), and the global route's
-parasitics read -385.4 ps and -229.5 ps on the same database (run 13g). The top has
-not been routed since, so its IR drop and sign-off stand at run 12's. The
-B0 ECO is not built.
+Open, all at the top (run 16, whole sign-off run): setup -98.5 ps at SS
+(two sequencer registers, the image skid's entry gates of slice 0), hold
+-35.8 ps at FF on the `clk_axi`/`clk_core` crossing bank, whose twin trunk no
+longer tracks once routed (R7), data transition on one chain of repeaters
+(up to 400 ps), static IR drop at the lanes' centres (VDD 2.70%, VSS 2.82%,
+against 1.5%), one router marker at lane 0's edge, and the RTL check (1,353
+registers, the configuration path to the lanes and the sequencer, whose
+cause was not read). Run 17 routed a later repair stage cleanly but has not
+been signed off. Flat timing across the hierarchy, the targets check and
+scan shift were last run on run 12. The B0 ECO is not built.
 
 Known weaknesses: the flat-timing check counts outputs that drive no net
 (the tree builder's dummy loads) as unannotated drivers, so its annotation
 item fails in every session (runs/run12). The detailed router here cannot
 route a few changed nets alone on a routed block (runs/run08, run14), so
 the routed buffer ECO routes the whole block again on its guides (about an
-hour for the lane). At the top, repairs at global route on its own
-parasitics stopped on EST-0104 or crashed the incremental global router
-(runs/run10), and a trial of `repair_design` on them had not finished its
-first pass after an hour (runs/run13), so the top is repaired in its tree
-stage on the placement estimate, which is 370 ps optimistic there.
-`clk_axi`'s leaves are balanced at SS only. Top mutant survivors and those
-the ports cannot show are listed in `doc/verification.rst`. The top's image
-skid buffers and candidate transport make its own logic twice the
-estimate.
+hour for the lane). Repairs on the global route's own parasitics stopped on
+EST-0104, crashed the incremental global router (runs/run10), did not finish
+a first pass of `repair_design` in an hour (runs/run13) and made no progress
+in `repair_timing` before stopping on GRT-0228 (runs/run15), so the top is
+repaired on the placement estimate, which since run 15 reads worse than its
+global route. The top's routed hold is 25 to 30 ps worse than its global
+route's (runs/run16). `clk_axi`'s leaves are balanced at SS only. Top mutant
+survivors and those the ports cannot show are listed in
+`doc/verification.rst`. The top's image skid buffers and candidate transport
+make its own logic twice the estimate.
 
 ## Tools
 
@@ -139,8 +145,9 @@ placement, the floorplan and scan check on the placed lane, `signoff run
 --early` on the placed lane and on the synthesized top (after the placed
 lane's views are written), and prints `ci: N passed, N failed`. It takes
 about 25 minutes, most of it in the mutant runs and the lane placement; the
-last run in a fresh clone, at commit `fcf2544`, took 19 minutes and ended
-`ci: 10 passed, 0 failed`.
+last run in a fresh clone, at commit `99284e2`, ended `ci: 10 passed, 0
+failed` after 47 minutes at low priority beside a sign-off run and a
+detailed route (19 minutes alone, at commit `fcf2544`).
 `.ci/run` installs what it needs and calls it.
 
 ## Build
