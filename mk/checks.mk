@@ -14,8 +14,8 @@ FLAT_HOLD_PS   ?=
 CHECKS_DIR     := $(BUILD)/checks
 
 .PHONY: checks checks-cases
-.PHONY: check-scan-lane check-scan-top check-fourstate check-targets-lane check-targets-top check-flat
-.PHONY: check-scan-cases check-fourstate-cases check-targets-cases check-flat-cases
+.PHONY: check-scan-lane check-scan-top check-fourstate check-targets-lane check-targets-top check-flat check-regsim
+.PHONY: check-scan-cases check-fourstate-cases check-targets-cases check-flat-cases check-regsim-cases
 
 # ----------------------------------------------------------------------------
 # Scan shift
@@ -70,7 +70,16 @@ check-flat:
 	FLAT_TOP_OUT=$(TOP_SIGNOFF) FLAT_LANE_OUT=$(LANE_SIGNOFF) FLAT_REPORTS=$(CHECKS_DIR)/flat \
 	  FLAT_HOLD_UNCERTAINTY=$(FLAT_HOLD_PS) bash scripts/check_flat.sh
 
-checks: check-scan-lane check-scan-top check-fourstate check-targets-lane check-targets-top check-flat
+# ----------------------------------------------------------------------------
+# Netlist against RTL
+# ----------------------------------------------------------------------------
+
+# The top's RTL and netlist run side by side with stub lanes
+check-regsim:
+	REGSIM_NETLIST=$(TOP)/$(STAGE).v REGSIM_WORK=$(CHECKS_DIR)/regsim tclsh scripts/check_regsim.tcl
+
+checks: check-scan-lane check-scan-top check-fourstate check-targets-lane check-targets-top check-flat \
+  check-regsim
 
 # ----------------------------------------------------------------------------
 # Cases
@@ -89,4 +98,8 @@ check-targets-cases:
 check-flat-cases:
 	BUILD=$(BUILD) bash scripts/flat_cases.sh
 
-checks-cases: check-scan-cases check-fourstate-cases check-targets-cases check-flat-cases
+check-regsim-cases:
+	BUILD=$(BUILD) REGSIM_STAGE=$(STAGE) bash scripts/regsim_cases.sh
+
+checks-cases: check-scan-cases check-fourstate-cases check-targets-cases check-flat-cases \
+  check-regsim-cases
