@@ -34,7 +34,10 @@ KIT_LEFS   := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(KIT_DIR)/lef/asap7sc7p5t
               $(KIT_DIR)/lef/fakeregfile_64x64.lef
 CELL_GDS   := $(KIT_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 LANE_LEFS  := $(KIT_LEFS)
-TOP_LEFS   := $(KIT_LEFS) $(LANE)/rdc_lane.lef
+# The top's final ECO swaps cells to the kit's RVT twins as well
+# (flow/rdc_top/eco.tcl), so its stream reads their views.
+TOP_LEFS   := $(KIT_LEFS) $(KIT_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(LANE)/rdc_lane.lef
+TOP_GDS    := $(CELL_GDS) $(KIT_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
 
 .PHONY: FORCE
 FORCE:
@@ -274,19 +277,29 @@ $(TOP)/5_2_route.stamp: $(TOP)/5_1_grt.stamp FORCE
 	    $(OPENROAD) -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit flow/common/route.tcl,\
 	  $(TOP)/5_2_route.odb)
 
-$(TOP)/6_1_fill.stamp: $(TOP)/5_2_route.stamp FORCE
+# Repeaters for transitions that only the routed extraction shows
+# (flow/rdc_top/route_eco.tcl)
+$(TOP)/5_3_eco.stamp: $(TOP)/5_2_route.stamp FORCE
+	$(call stage,$(TOP),5_3_eco,$< $(TOP_SDC) $(common_tcl) flow/rdc_top/setup.tcl flow/rdc_top/closing.tcl \
+	  flow/rdc_top/route_eco.tcl,\
+	  env $(top_env) THREADS=$(TOP_ROUTE_THREADS) \
+	    $(OPENROAD) -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit flow/rdc_top/route_eco.tcl,\
+	  $(TOP)/5_3_eco.odb)
+
+$(TOP)/6_1_fill.stamp: $(TOP)/5_3_eco.stamp FORCE
 	$(call stage,$(TOP),6_1_fill,$< $(TOP_SDC) $(common_tcl) flow/rdc_top/setup.tcl flow/common/fill.tcl,\
-	  env $(top_env) $(openroad) flow/common/fill.tcl,\
+	  env $(top_env) FILL_FROM=5_3_eco $(openroad) flow/common/fill.tcl,\
 	  $(TOP)/6_1_fill.odb)
 
 $(TOP)/6_final.stamp: $(TOP)/6_1_fill.stamp FORCE
-	$(call stage,$(TOP),6_final,$< $(TOP_SDC) $(common_tcl) flow/rdc_top/setup.tcl flow/common/eco.tcl flow/common/clock.tcl,\
+	$(call stage,$(TOP),6_final,$< $(TOP_SDC) $(common_tcl) flow/rdc_top/setup.tcl flow/common/eco.tcl flow/common/clock.tcl \
+	  flow/rdc_top/eco.tcl flow/rdc_top/grid.tcl,\
 	  env $(top_env) $(openroad) flow/common/eco.tcl,\
 	  $(TOP)/6_final.odb)
 
 $(TOP)/6_gds.stamp: $(TOP)/6_final.stamp $(LANE)/6_gds.stamp FORCE
 	$(call stage,$(TOP),6_gds,$< $(LANE)/6_gds.stamp flow/common/stream.py,\
-	  $(PYTHON_EXE) flow/common/stream.py $(TOP) rdc_top "$(TOP_LEFS)" "$(CELL_GDS) $(LANE)/6_final.gds" "fake.*",\
+	  $(PYTHON_EXE) flow/common/stream.py $(TOP) rdc_top "$(TOP_LEFS)" "$(TOP_GDS) $(LANE)/6_final.gds" "fake.*",\
 	  $(TOP)/6_final.gds)
 
 # The top's global-route stage timed on the global route's parasitics
@@ -295,7 +308,7 @@ top-grt-timing: $(TOP)/5_1_grt.stamp
 	env $(top_env) $(openroad) scripts/grt_timing.tcl 2>&1 | tee $(TOP)/logs/grt_timing.log | \
 	  grep -E '^(GRT parasitics|slew violators)'
 
-.PHONY: top-synth top-floorplan top-global top-place top-cts top-grt top-route top-final top-gds
+.PHONY: top-synth top-floorplan top-global top-place top-cts top-grt top-route top-eco top-final top-gds
 .PHONY: top-check top-image
 top-synth:     $(TOP)/1_synth.stamp
 top-floorplan: $(TOP)/2_floorplan.stamp
@@ -304,6 +317,7 @@ top-place:     $(TOP)/3_place.stamp
 top-cts:       $(TOP)/4_cts.stamp
 top-grt:       $(TOP)/5_1_grt.stamp
 top-route:     $(TOP)/5_2_route.stamp
+top-eco:       $(TOP)/5_3_eco.stamp
 top-final:     $(TOP)/6_final.stamp
 top-gds:       $(TOP)/6_gds.stamp
 
