@@ -274,13 +274,18 @@ check-targets-top       scripts/check_targets.tcl    channels, clock transition,
                                                      buffers, IR drop of both levels, cell count
 check-flat              scripts/check_flat.sh,       setup and hold of the flat design in both
                         scripts/flat_timing.tcl      modes at SS and FF
+check-regsim            scripts/check_regsim.tcl     the top's final netlist against its RTL,
+                                                     cycle by cycle, with stub lanes
 checks-cases            scripts/scan_cases.sh,       each check on good and faulty inputs
                         fourstate_cases.sh,
                         targets_cases.sh,
-                        flat_cases.sh
+                        flat_cases.sh,
+                        regsim_cases.sh
 ======================= ============================ ===============================================
 
-``make -k checks`` runs all six checks.
+``make -k checks`` runs all seven checks. ``check-regsim`` stands in for the
+sign-off command's RTL check at the top, which cannot judge the top's final
+netlist (``runs/run17_top_signoff.rst``, section 3).
 
 5.1 Scan shift
 --------------
@@ -386,7 +391,33 @@ Each mode and corner gets its own session, as in sign-off. Setup is judged at
 SS, hold at SS and FF, and setup at FF is reported. Every driver must have
 parasitics. ``FLAT_HOLD_PS=10`` applies the hold uncertainty of B0.
 
-5.5 Runs
+5.5 Netlist against RTL
+-----------------------
+
+Yosys writes the RTL of ``rdc_top`` back as Verilog with ``rdc_lane`` as a
+black box, as for the four-state simulation, and the final netlist is read
+with the kit's cell models, each cell renamed to its RVT twin and each flop's
+output delayed by 10 ps as in the scan simulation. One stub replaces every
+lane in both copies. Its outputs are a hash of the cycle count, the lane index
+and the port, and its ``busy`` and ``cand_valid`` stay low in the last
+quarter of every 2,048 cycles, so that each swath can drain.
+
+One testbench drives both copies with ``scan_en`` and ``scan_mode`` at 0:
+both resets, then a random legal AXI4-Lite workload over the 13 register
+addresses (unmapped and misaligned ones too, COMMIT included), random image
+and reference beats with their markers, random ``cand_ready`` and random
+``scan_in``. At every ``clk_core`` edge each output but ``scan_out`` and
+each input pin of every lane stub is compared. An unknown bit of the RTL
+matches anything, and an unknown bit of the netlist where the RTL is 0 or 1
+is a mismatch. The default run is 6,000 ``clk_core`` cycles (about 5
+minutes), three complete swaths.
+
+Not covered: the lanes' logic, swath geometries other than the shortest
+(BLOCK_SHIFT 4, BLOCK_ROWS 1), a reset in mid-traffic and scan mode. Some
+configuration bits never toggle at the lanes in the default run (for
+example 32 of 320 threshold bits and 8 of 256 class-gain bits).
+
+5.6 Runs
 --------
 
 The checks and their cases were run on the placed databases (``3_place``) of

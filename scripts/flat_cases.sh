@@ -51,6 +51,15 @@ FLAT_REPORTS=$out/netlist_only FLAT_TOP_OUT=$out/netlist_only/top FLAT_LANE_OUT=
 status=$?
 expect netlist_only "no file .*/parasitics/"
 
+# A cell type with no view, which the linker would take as a black box
+mkdir -p $out/unknown_cell/top/layout $out/unknown_cell/top/parasitics \
+    $out/unknown_cell/lane/layout $out/unknown_cell/lane/parasitics
+bash $cases/unknown_cell.sh $out/unknown_cell
+FLAT_REPORTS=$out/unknown_cell FLAT_TOP_OUT=$out/unknown_cell/top FLAT_LANE_OUT=$out/unknown_cell/lane \
+    bash scripts/check_flat.sh > $out/unknown_cell.log 2>&1
+status=$?
+expect unknown_cell "no view of 1 cell types"
+
 # ----------------------------------------------------------------------------
 # Placed stand-in, on request
 # ----------------------------------------------------------------------------

@@ -60,7 +60,7 @@ set lane_spef [spef_of $lane_out]
 # The SRAMs have a typical view only, which stands in at both corners
 set kit_corner [string toupper $corner]
 set libs {}
-foreach flavour {LVT SLVT} {
+foreach flavour {RVT LVT SLVT} {
     lappend libs $lib_dir/asap7sc7p5t_AO_${flavour}_${kit_corner}_nldm_211120.lib.gz
     lappend libs $lib_dir/asap7sc7p5t_INVBUF_${flavour}_${kit_corner}_nldm_220122.lib.gz
     lappend libs $lib_dir/asap7sc7p5t_OA_${flavour}_${kit_corner}_nldm_211120.lib.gz
@@ -77,6 +77,31 @@ foreach lib $libs {
 # ----------------------------------------------------------------------------
 # Netlists and parasitics
 # ----------------------------------------------------------------------------
+
+# The linker makes a black box of a cell it has no view of and goes on, so
+# every cell type of both netlists must have a view or a module of its own.
+set modules {}
+set types {}
+foreach netlist [list $lane_out/layout/final.v $top_out/layout/final.v] {
+    set file [open $netlist]
+    foreach line [split [read $file] "\n"] {
+        if {[regexp {^\s*module\s+(\S+)} $line -> name]} {
+            lappend modules [string trimright $name "(;"]
+        } elseif {[regexp {^\s+([A-Za-z_][A-Za-z0-9_]*)\s+\S+\s*\(} $line -> type]} {
+            dict set types $type 1
+        }
+    }
+    close $file
+}
+set missing {}
+foreach type [dict keys $types] {
+    if {$type ni $modules && ![llength [get_lib_cells -quiet */$type]]} {
+        lappend missing $type
+    }
+}
+if {[llength $missing]} {
+    stop "no view of [llength $missing] cell types: [lrange [lsort $missing] 0 4]"
+}
 
 if {[catch {
     read_verilog $lane_out/layout/final.v
