@@ -29,7 +29,7 @@
 source [file dirname [info script]]/grid.tcl
 
 # Targets in ps, on the flow's own extraction
-set eco_setup_target 3.0
+set eco_setup_target 8.0
 set eco_hold_target  2.0
 set eco_slew_target  146.0
 # A data cell goes to RVT only if the setup slack through it is at least this
@@ -168,13 +168,26 @@ proc top_endpoints {delay scene target count} {
   return $endpoints
 }
 
+# Points of a path from its startpoint on: with propagated clocks a path's
+# points begin at the clock port and run through the launching clock tree.
+proc top_data_points {path} {
+  set start [get_full_name [get_property $path startpoint]]
+  set points [get_property $path points]
+  for {set index 0} {$index < [llength $points]} {incr index} {
+    if {[get_full_name [get_property [lindex $points $index] pin]] eq $start} {
+      return [lrange $points $index end]
+    }
+  }
+  return $points
+}
+
 # Cells of the worst path to an endpoint: list of {name stage_delay}
 proc top_path_cells {endpoint delay scene} {
   set cells {}
   foreach path [lrange [find_timing_paths -to [top_point $endpoint] -path_delay $delay -scenes $scene \
                          -sort_by_slack -group_path_count 1] 0 0] {
     set last ""
-    foreach point [get_property $path points] {
+    foreach point [top_data_points $path] {
       set pin [get_property $point pin]
       set arrival [eco_ps [get_property $point arrival]]
       if {[get_property $pin direction] eq "output" && $last ne ""} {
@@ -226,7 +239,7 @@ proc top_flop_pass {which} {
       break
     }
     if {$which eq "launch"} {
-      set pin [get_property [lindex [get_property $path points] 0] pin]
+      set pin [get_property $path startpoint]
     } else {
       set pin [get_property $path endpoint]
     }
@@ -335,8 +348,8 @@ proc top_capture_skew {} {
     if {![llength $paths]} {
       continue
     }
-    set clock_pin [get_property [lindex [get_property [lindex $paths 0] points] 0] pin]
-    if {[get_property $clock_pin direction] ne "input"} {
+    set clock_pin [get_property [lindex $paths 0] startpoint]
+    if {[catch {get_cells -of_objects $clock_pin} launcher] || ![llength $launcher]} {
       continue
     }
     set slack [top_pin_slack $endpoint max ss]
@@ -393,7 +406,7 @@ proc top_port_registers {} {
   }
   foreach path [find_timing_paths -to [all_outputs] -path_delay max -scenes ss \
                   -group_path_count 100000 -endpoint_path_count 20] {
-    lappend pins [get_property [lindex [get_property $path points] 0] pin]
+    lappend pins [get_property $path startpoint]
   }
   foreach pin $pins {
     if {[catch {get_cells -of_objects $pin} cell] || ![llength $cell]} {
@@ -460,6 +473,8 @@ proc top_port_skew {} {
           && [top_worst min ff] >= min($ff_before, $::eco_hold_target)} {
         set arrival $moved
       } else {
+        puts [format "ECO port register %s: %s to SLVT gave %.1f ps, setup %.1f, hold ss %.1f, ff %.1f: undone" \
+                $flop $cell [expr {$moved - $mean}] [top_worst max ss] [top_worst min ss] [top_worst min ff]]
         top_revert $cell
       }
     }
@@ -561,8 +576,8 @@ proc top_hold_scene {scene} {
     }
     # Last, the launching flop's clock cells to RVT, which launches later
     if {$slack < $::eco_hold_target} {
-      set start [get_property [lindex [get_property [lindex [find_timing_paths -to [top_point $endpoint] \
-                   -path_delay min -scenes $scene -sort_by_slack -group_path_count 1] 0] points] 0] pin]
+      set start [get_property [lindex [find_timing_paths -to [top_point $endpoint] \
+                   -path_delay min -scenes $scene -sort_by_slack -group_path_count 1] 0] startpoint]
       if {![catch {get_cells -of_objects $start} launch] && [llength $launch]} {
         foreach cell [top_clock_cells [get_full_name $launch] 10] {
           if {[top_flavour $cell] eq "L"} {
