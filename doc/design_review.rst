@@ -71,12 +71,12 @@ or run that covers it. Bench runs are named as in the verification plan
      - A0 repeaters the long top nets for 100 ps, and every captured input
        gets a designed data delay (specification, section 8).
      - open: the lane's port registers pass sign-off's port skew (40.7 ps
-       in run 14, signed off; 59.3 ps in run 07, against 47.05 ps); the routed
-       top of run 16 reads 111.7 ps of port skew at SS on 4 of 889 port
-       registers, and 31 pins over 150 ps of transition
-       at SS, up to 400 ps, on one chain of repeaters (run 12: 307.4 ps of
-       port skew, 131 pins up to 1.31 ns), so its long nets are not yet all
-       repeatered for 100 ps; the B0 cell counts are still needed
+       in run 14, signed off). At the top, the routed repeater stage and
+       the final stage's swaps of run 20 leave no data transition over
+       150 ps (148.2 ps at SS), and port skew stays over its limit on the
+       merge links' output registers, whose leaves lie behind chains of
+       balancing buffers (72.8 ps at SS on 9 of 889 registers; run 17:
+       90.8 ps, run 12: 307.4 ps). The B0 cell counts are still needed
    * - R7
      - A padded ``clk_axi`` root cannot track a wire-dominated ``clk_core``
        branch from SS to FF, about 95 ps of hold on every crossing bit.
@@ -84,14 +84,15 @@ or run that covers it. Bench runs are named as in the verification plan
      - Both clocks enter side by side, and the ``clk_axi`` trunk is a twin of
        the ``clk_core`` branch to the east region.
      - run 06: after the top's tree and repair, FF hold across the crossing
-       bank is +8.0 ps at worst in either direction (``runs/run06_top_clock.rst``);
-       the routed top (run 12, flow's extraction, ``reports/6_final.crossing``)
-       has -90.1 ps on one bit (``u_regs/_1710_`` to ``u_boundary/_874_``)
-       and +1.9 ps on the next; the rebuilt tree stage of run 13g reads
-       +8.0 ps at worst on the placement estimate
-       (``reports/4_cts.crossing``); routed again, the bank misses FF hold by
-       35.8 ps (run 16, sign-off, ``u_regs/_1578_`` to ``u_boundary/_742_``)
-       and 28.5 ps (run 17, flow's extraction): open
+       bank is +8.0 ps at worst in either direction (``runs/run06_top_clock.rst``).
+       Routed, the bank misses FF hold by 90.1 ps (run 12), 35.8 ps (run 16)
+       and 28.5 ps (run 17, ``u_regs/_1587_`` to ``u_boundary/_751_``): the
+       repair stage delayed the shadow clock gate by six buffers for its late
+       enable, with no regard to the hold of the registers it clocks
+       (``runs/run17_top_signoff.rst``). The final stage's swaps (data cells
+       to RVT, the shadow clock to SLVT) meet hold at SS, TT and FF in runs 18
+       to 20 (+0.4 ps at FF in run 20), so the bank is closed by the A0 ECO,
+       not by the twin trunk alone
    * - R8
      - Clamped gain at lane seams gives a step of about 30 counts at all seven
        seams.
