@@ -466,10 +466,51 @@ flat cases                 a missing output folder and missing SPEF files fail
                            clock tree exists
 ========================== ==================================================
 
-Not run yet: every check on the clock-tree and routed databases, the IR
-items against real signoff reports, the clock transition on a built tree, the
-hold buffer limit on a B0 database and flat timing on signoff's extracted
-parasitics.
+On the routed top the checks were run on runs 18 and 20
+(``runs/run18_top_eco.rst``, ``runs/run19_top_route_eco.rst``), from the
+working trees of commits ``82fdcac`` and ``f9f3721``, with run 20's sign-off
+output as ``TOP_SIGNOFF`` and run 14's as ``LANE_SIGNOFF``. The results are
+listed below.
+
+========================== ==================================================
+Check or case              Result on the routed top
+========================== ==================================================
+check_scan top, stubs      66 passed, 0 failed (runs 18 and 20)
+check_regsim               5 passed, 0 failed on runs 17, 18 and 20: 108
+                           output bits and 2,528 lane-input bits equal at
+                           every ``clk_core`` edge of 6,000
+regsim case top_fx_buffer  the inverter driving ``fx[0]`` made a buffer fails
+                           ``mismatch`` (46,336 bit mismatches, first at
+                           cycle 208 on ``g_lane[0].u_lane.cfg_fx[0]``)
+check_fourstate            passes on the RTL (410 image beats, 45 records)
+check_flat, run 20         3 passed, 7 failed: setup at SS -22.6 ps (the
+                           top's ``scan_in`` ports into the lanes' first scan
+                           flops), hold at FF -17.7 ps in func mode (input
+                           ports into ``u_ingress``) and -4.5 ps in shift
+                           mode, hold at SS 0.9 ps; the annotation item
+                           fails in every session on 3,673 dummy loads of
+                           the tree builder, as in run 12
+flat case unknown_cell     a cell type with no view fails every session
+check_targets top, run 20  4 passed, 3 failed: SLVT 4.2%, widest channel
+                           8.03 um, IR 1.41% top and 2.49% with the lane
+                           pass; clock transition fails at every corner on
+                           the tree's inner pins (84.7 ps at SS at
+                           ``wire23491/A``, 9 of 15,933 clock pins over
+                           60 ps), where sign-off's clock check reads
+                           register clock pins only (41.7 ps); hold buffers
+                           are 10.2% of the cell area (the 8% limit is
+                           B0's)
+========================== ==================================================
+
+The flat hold and setup misses are not seen by sign-off's hierarchical
+timing, which passes setup and hold at every corner on run 20 with the
+lanes timed by their Liberty views. Their cause was not read. On run 18 the
+flat check had run with the RVT cells as black boxes, which the linker
+allows, so its figures there mean nothing; the script now fails on any
+cell type without a view.
+
+Not run yet: the hold buffer limit on a B0 database, and the linked scan
+simulation of the routed top with all eight lane netlists.
 
 6. Runs from a random power-up state
 ====================================
