@@ -281,7 +281,7 @@ $(TOP)/5_2_route.stamp: $(TOP)/5_1_grt.stamp FORCE
 # (flow/rdc_top/route_eco.tcl)
 $(TOP)/5_3_eco.stamp: $(TOP)/5_2_route.stamp FORCE
 	$(call stage,$(TOP),5_3_eco,$< $(TOP_SDC) $(common_tcl) flow/rdc_top/setup.tcl flow/rdc_top/closing.tcl \
-	  flow/rdc_top/route_eco.tcl,\
+	  flow/rdc_top/route_eco.tcl flow/rdc_top/ports.tcl,\
 	  env $(top_env) THREADS=$(TOP_ROUTE_THREADS) \
 	    $(OPENROAD) -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit flow/rdc_top/route_eco.tcl,\
 	  $(TOP)/5_3_eco.odb)
@@ -293,7 +293,7 @@ $(TOP)/6_1_fill.stamp: $(TOP)/5_3_eco.stamp FORCE
 
 $(TOP)/6_final.stamp: $(TOP)/6_1_fill.stamp FORCE
 	$(call stage,$(TOP),6_final,$< $(TOP_SDC) $(common_tcl) flow/rdc_top/setup.tcl flow/common/eco.tcl flow/common/clock.tcl \
-	  flow/rdc_top/eco.tcl flow/rdc_top/grid.tcl,\
+	  flow/rdc_top/eco.tcl flow/rdc_top/grid.tcl flow/rdc_top/ports.tcl,\
 	  env $(top_env) $(openroad) flow/common/eco.tcl,\
 	  $(TOP)/6_final.odb)
 

@@ -504,7 +504,23 @@ check_targets top, run 20  4 passed, 3 failed: SLVT 4.2%, widest channel
 
 The flat hold and setup misses are not seen by sign-off's hierarchical
 timing, which passes setup and hold at every corner on run 20 with the
-lanes timed by their Liberty views. Their cause was not read. On run 18 the
+lanes timed by their Liberty views. The flat reports of run 20 show two
+causes, read from their worst paths but not tested by a changed run:
+
+* Hold at FF on the input ports: the port budgets count from the mean
+  clock arrival of the clock's registers (``at_mean_arrival``). In the
+  flat session that mean takes in the lanes' registers as well, which
+  outnumber the top's eight to one and are clocked earlier, so the
+  budget's reference falls to 344.2 ps against 413.1 ps at
+  ``u_ingress/g_slice[0].u_ref_skid/_0850_`` (-11.8 ps from ``ref_data[6]``).
+  In the top's own timing the lanes are macros and are left out of the
+  mean.
+* Setup at SS on ``scan_in`` into the lanes' first scan flops (-22.1 ps
+  at ``g_lane[0].u_lane/_275_/SI``): these are func-mode paths into scan
+  inputs, which ``scan_en`` = 0 leaves unselected. Flat timing derates the
+  lane's inner clock and data cells by 5% each, where the lane's Liberty
+  view gives one setup figure for its ``scan_in`` pin that the top does not
+  derate further. On run 18 the
 flat check had run with the RVT cells as black boxes, which the linker
 allows, so its figures there mean nothing; the script now fails on any
 cell type without a view.

@@ -17,16 +17,19 @@
 #     which is slower, where the setup slack through the cell allows it; then
 #     the capturing flop's clock cells go to SLVT, which clocks it earlier,
 #     and last the launching flop's clock cells to RVT;
-#   * port registers later than their mean clock arrival by more than the
-#     target: their clock cells go to SLVT;
+#   * port registers further than the target from the registers' mean
+#     clock arrival: a late one's clock cells go to SLVT, an early one's to
+#     RVT; every clock swap above a port register keeps the port registers
+#     below it within the target (ports.tcl);
 #   * transition: the driver of a pin over the target goes to SLVT;
 #   * IR drop: M8 and M9 straps doubled (grid.tcl).
 #
 # Each step reads its endpoints before it edits, since a path read after an
 # edit is stale. The steps and their order follow the misses of run 17's
-# sign-off figures (runs/run17_top_eco.rst).
+# sign-off figures (runs/run17_top_signoff.rst).
 
 source [file dirname [info script]]/grid.tcl
+source [file dirname [info script]]/ports.tcl
 
 # Targets in ps, on the flow's own extraction
 set eco_setup_target 8.0
@@ -37,6 +40,7 @@ set eco_rvt_room     10.0
 # Port registers stay within this of their mean clock arrival (47.05 ps in
 # the limits)
 set eco_skew_target  40.0
+set eco_skew_setup_loss 3.0
 # Each gap between the grid's M8 straps, and between its M9 straps, gets
 # this many parts (grid.tcl)
 set grid_m8_parts    3
@@ -302,6 +306,40 @@ proc top_clock_cells_from {pin count} {
   return $cells
 }
 
+# Port registers and the clock cells above them. A swap of such a cell
+# moves port registers, and the hold swaps of run 20 took back part of what
+# the port-register step had won (skew_1225_buffer24740 of the merge links'
+# leaf to RVT): it is kept only if the port registers below the cell stay
+# within eco_skew_target of the registers' mean clock arrival, or no
+# further from it than before. The mean, over all 11,768 registers, is read
+# once a step, since one swap moves it by hundredths of a picosecond.
+set ::top_port_flops [top_port_registers]
+set ::top_port_cells [top_port_clock_cells $::top_port_flops]
+set ::top_mean [top_port_mean]
+puts [format "ECO port registers: %d, %d clock cells above them, mean clock arrival %.1f ps" \
+        [llength $::top_port_flops] [dict size $::top_port_cells] $::top_mean]
+
+# Largest distance of the port registers below a cell from the mean, in ps
+proc top_port_spread {cell} {
+  return [tcl::mathfunc::max {*}[lmap flop [dict get $::top_port_cells $cell] \
+                                   {expr {abs([top_arrival $flop] - $::top_mean)}}]]
+}
+
+# The spread before a swap of cell, or 0 where cell moves no port register
+proc top_port_before {cell} {
+  if {![dict exists $::top_port_cells $cell]} {
+    return 0.0
+  }
+  return [top_port_spread $cell]
+}
+
+proc top_port_guard {cell before} {
+  if {![dict exists $::top_port_cells $cell]} {
+    return 1
+  }
+  return [expr {[top_port_spread $cell] <= max($::eco_skew_target, $before)}]
+}
+
 # Useful skew for what the swaps left: the capturing flop's clock cells go
 # from LVT to RVT, which clocks it later, one trial at a time from the flop
 # upward. A trial is kept if the endpoint gains, worst setup at SS is no
@@ -324,12 +362,13 @@ proc top_capture_skew {} {
       set setup_before [top_worst max ss]
       set ss_before [top_worst min ss]
       set ff_before [top_worst min ff]
+      set port_before [top_port_before $cell]
       if {![top_swap $cell R]} {
         puts "ECO skew: $cell has no RVT twin"
         continue
       }
       set gained [top_pin_slack $endpoint max ss]
-      if {$gained > $slack && [top_worst max ss] >= $setup_before
+      if {$gained > $slack && [top_worst max ss] >= $setup_before && [top_port_guard $cell $port_before]
           && [top_worst min ss] >= min($ss_before, $::eco_hold_target)
           && [top_worst min ff] >= min($ff_before, $::eco_hold_target)} {
         puts [format "ECO skew: %s to RVT above %s: %.1f to %.1f ps" $cell $endpoint $slack $gained]
@@ -363,11 +402,12 @@ proc top_capture_skew {} {
       set setup_before [top_worst max ss]
       set ss_before [top_worst min ss]
       set ff_before [top_worst min ff]
+      set port_before [top_port_before $cell]
       if {![top_swap $cell SL]} {
         continue
       }
       set gained [top_pin_slack $endpoint max ss]
-      if {$gained > $slack && [top_worst max ss] >= $setup_before
+      if {$gained > $slack && [top_worst max ss] >= $setup_before && [top_port_guard $cell $port_before]
           && [top_worst min ss] >= min($ss_before, $::eco_hold_target)
           && [top_worst min ff] >= min($ff_before, $::eco_hold_target)} {
         puts [format "ECO skew: %s to SLVT at the launch of %s: %.1f to %.1f ps" $cell $endpoint $slack $gained]
@@ -388,74 +428,33 @@ top_capture_skew
 # Port registers' clock arrival
 # ----------------------------------------------------------------------------
 
-# Port registers of clk_core: those that a path from a data input ends at
-# or a path to an output port starts from (the resets are timed by
-# set_max_delay alone)
-proc top_port_registers {} {
-  set flops [dict create]
-  set inputs {}
-  foreach port [all_inputs] {
-    if {[get_name $port] ni {clk_core clk_axi scan_en scan_mode rst_core_n rst_axi_n}} {
-      lappend inputs $port
-    }
-  }
-  set pins {}
-  foreach path [find_timing_paths -from $inputs -path_delay max -scenes ss \
-                  -group_path_count 100000 -endpoint_path_count 1] {
-    lappend pins [get_property $path endpoint]
-  }
-  foreach path [find_timing_paths -to [all_outputs] -path_delay max -scenes ss \
-                  -group_path_count 100000 -endpoint_path_count 20] {
-    lappend pins [get_property $path startpoint]
-  }
-  foreach pin $pins {
-    if {[catch {get_cells -of_objects $pin} cell] || ![llength $cell]} {
-      continue
-    }
-    set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
-    if {![llength $clock_pin]} {
-      continue
-    }
-    if {[catch {get_property $clock_pin clocks} clocks]} {
-      set clocks [get_property $clock_pin clock_domains]
-    }
-    if {[lsearch -exact [lmap clock $clocks {get_name $clock}] clk_core] >= 0} {
-      dict set flops [get_full_name $cell] 1
-    }
-  }
-  return [dict keys $flops]
-}
-
-proc top_arrival {flop} {
-  return [eco_ps [get_property [get_pins $flop/CLK] arrival_max_rise]]
-}
-
-proc top_port_mean {flops} {
-  set sum 0.0
-  foreach flop $flops {
-    set sum [expr {$sum + [top_arrival $flop]}]
-  }
-  return [expr {$sum / [llength $flops]}]
-}
-
-# A late port register's clock cells go to SLVT from the register upward;
-# a swap is kept if the register arrives earlier and setup at SS and hold
-# in each scene keep their worst (or their target).
+# A late port register's clock cells go to SLVT from the register upward,
+# and an early one's to RVT; a swap is kept if the register moves toward the
+# mean, the port registers below the cell stay within the target (or no
+# further than before), and setup at SS and hold in each scene keep their
+# worst (or their target).
 proc top_port_skew {} {
-  set flops [top_port_registers]
-  set mean [top_port_mean $flops]
-  set late {}
+  set flops $::top_port_flops
+  set mean [top_port_mean]
+  set ::top_mean $mean
+  set off {}
   foreach flop $flops {
-    if {[top_arrival $flop] - $mean > $::eco_skew_target} {
-      lappend late $flop
+    if {abs([top_arrival $flop] - $mean) > $::eco_skew_target} {
+      lappend off $flop
     }
   }
-  puts [format "ECO port registers: %d of clk_core, mean clock arrival %.1f ps, %d later than %.1f ps after it" \
-          [llength $flops] $mean [llength $late] $::eco_skew_target]
-  foreach flop $late {
+  puts [format "ECO port registers: %d of clk_core, mean clock arrival %.1f ps, %d further than %.1f ps from it" \
+          [llength $flops] $mean [llength $off] $::eco_skew_target]
+  # Worst setup may lose up to eco_skew_setup_loss over the whole step, for
+  # the setup passes that follow to take back: on run 20's database, each
+  # swap toward the mean of u_core_reset/_7_ cost 0.3 to 1.7 ps and was
+  # refused under a rule of no loss at all.
+  set setup_floor [expr {min([top_worst max ss] - $::eco_skew_setup_loss, $::eco_setup_target)}]
+  foreach flop $off {
     set arrival [top_arrival $flop]
+    set flavour [expr {$arrival > $mean ? "SL" : "R"}]
     foreach cell [top_clock_cells $flop 12] {
-      if {$arrival - $mean <= $::eco_skew_target} {
+      if {abs($arrival - $mean) <= $::eco_skew_target} {
         break
       }
       if {[top_flavour $cell] ne "L"} {
@@ -464,25 +463,29 @@ proc top_port_skew {} {
       set setup_before [top_worst max ss]
       set ss_before [top_worst min ss]
       set ff_before [top_worst min ff]
-      if {![top_swap $cell SL]} {
+      set port_before [top_port_before $cell]
+      if {![top_swap $cell $flavour]} {
         continue
       }
       set moved [top_arrival $flop]
-      if {$moved < $arrival && [top_worst max ss] >= min($setup_before, $::eco_setup_target)
+      if {abs($moved - $mean) < abs($arrival - $mean) && [top_port_guard $cell $port_before]
+          && [top_worst max ss] >= $setup_floor
           && [top_worst min ss] >= min($ss_before, $::eco_hold_target)
           && [top_worst min ff] >= min($ff_before, $::eco_hold_target)} {
         set arrival $moved
       } else {
-        puts [format "ECO port register %s: %s to SLVT gave %.1f ps, setup %.1f, hold ss %.1f, ff %.1f: undone" \
-                $flop $cell [expr {$moved - $mean}] [top_worst max ss] [top_worst min ss] [top_worst min ff]]
+        puts [format "ECO port register %s: %s to %s gave %+.1f ps, setup %.1f, hold ss %.1f, ff %.1f: undone" \
+                $flop $cell $flavour [expr {$moved - $mean}] [top_worst max ss] [top_worst min ss] [top_worst min ff]]
         top_revert $cell
       }
     }
-    puts [format "ECO port register %s now %.1f ps after the mean" $flop [expr {$arrival - $mean}]]
+    puts [format "ECO port register %s now %+.1f ps from the mean" $flop [expr {$arrival - $mean}]]
   }
-  set mean [top_port_mean $flops]
-  set worst [tcl::mathfunc::max {*}[lmap flop $flops {top_arrival $flop}]]
-  puts [format "ECO port registers: mean %.1f ps, latest %.1f ps after it" $mean [expr {$worst - $mean}]]
+  set mean [top_port_mean]
+  set ::top_mean $mean
+  set arrivals [lmap flop $flops {top_arrival $flop}]
+  puts [format "ECO port registers: mean %.1f ps, latest %+.1f ps and earliest %+.1f ps from it" $mean \
+          [expr {[tcl::mathfunc::max {*}$arrivals] - $mean}] [expr {[tcl::mathfunc::min {*}$arrivals] - $mean}]]
 }
 
 top_port_skew
@@ -518,11 +521,12 @@ proc top_hold_trial {endpoint scene cell flavour slack {kind data}} {
   set setup_before [top_worst max ss]
   set ss_before [top_worst min ss]
   set ff_before [top_worst min ff]
+  set port_before [top_port_before $cell]
   if {![top_swap $cell $flavour]} {
     return $slack
   }
   set gained [top_pin_slack $endpoint min $scene]
-  if {$gained > $slack && [top_worst max ss] >= min($setup_before, $::eco_setup_target)
+  if {$gained > $slack && [top_port_guard $cell $port_before] && [top_worst max ss] >= min($setup_before, $::eco_setup_target)
       && [top_worst min ss] >= min($ss_before, $::eco_hold_target)
       && [top_worst min ff] >= min($ff_before, $::eco_hold_target)} {
     return $gained
@@ -532,6 +536,7 @@ proc top_hold_trial {endpoint scene cell flavour slack {kind data}} {
 }
 
 proc top_hold_scene {scene} {
+  set ::top_mean [top_port_mean]
   set endpoints [top_endpoints min $scene $::eco_hold_target 2000]
   puts [format "ECO hold %s: %d endpoints under %.1f ps, worst %.1f ps" \
           $scene [llength $endpoints] $::eco_hold_target [top_worst min $scene]]

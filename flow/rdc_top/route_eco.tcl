@@ -10,10 +10,27 @@
 # whose far loads are fewer than two, gets its buffer half-way between the
 # driver and the far loads, so that each half of the wire is short; a fast
 # driver with a group of far loads gets it at their centre as before.
+#
+# Port registers: run 20's sign-off read the merge links' output registers
+# and an image port register 67 to 73 ps after the registers' mean clock
+# arrival at SS, and five port registers 48 to 55 ps before it (47.05 ps in
+# the limits). The late ones hang behind up to 14 balancing buffers of the
+# tree stage, and a threshold swap of one of them moves a register by 1 to
+# 3 ps. Here each port register later than port_move_limit after the mean
+# is hung higher on its own clock chain, at the first net whose arrival
+# puts it no later than port_move_goal after the mean, below the same clock
+# gate: its clock pin moves where it lies within reach of the net's driver
+# (port_move_reach for a driver of strength 4 or more, port_move_weak_reach
+# for a weaker one), else its own clock buffer's input, so that a long wire
+# keeps its buffer. Buffers left driving nothing are removed. A port
+# register earlier than port_early_limit before the mean gets a balancing
+# buffer of its own. Arrivals and the mean are read as the SDC's port
+# budgets read them (ports.tcl).
 
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/../common/reports.tcl
 source [file dirname [info script]]/closing.tcl
+source [file dirname [info script]]/ports.tcl
 
 set ::clock_tree_built 1
 load_stage 5_2_route
@@ -29,6 +46,23 @@ if {![info exists eco_data_buffer]} {
 }
 if {![info exists eco_clock_buffer]} {
   set eco_clock_buffer BUFx12f_ASAP7_75t_SL
+}
+if {![info exists port_move_limit]} {
+  set port_move_limit 40.0
+}
+if {![info exists port_move_goal]} {
+  set port_move_goal 20.0
+}
+if {![info exists port_move_reach]} {
+  set port_move_reach 100.0
+}
+if {![info exists port_move_weak_reach]} {
+  set port_move_weak_reach 20.0
+}
+# A port register earlier than this before the mean gets a balancing
+# buffer of its own ahead of its clock pin (about 19 ps at SS)
+if {![info exists port_early_limit]} {
+  set port_early_limit 45.0
 }
 
 set block [ord::get_db_block]
@@ -170,13 +204,128 @@ foreach net_name $clock_nets {
   }
 }
 
+# Port registers: each late one is hung higher on its own clock chain.
+# Arrivals are the latest over the loaded corners (SS).
+proc pin_ps {pin} {
+  return [port_ps [get_property $pin arrival_max_rise]]
+}
+
+# The net above a clock cell's input (A or CLK), or "" at a gate, a port or
+# a cell of another kind
+proc chain_input {inst_name} {
+  set master [get_name [get_lib_cells -of_objects [get_cells $inst_name]]]
+  if {![regexp {^BUF} $master]} {
+    return ""
+  }
+  set pin [get_pins -quiet $inst_name/A]
+  if {![llength $pin]} {
+    return ""
+  }
+  return [get_nets -of_objects $pin]
+}
+
+# Drive strength of a buffer, from its name (BUFx12f: 12)
+proc chain_strength {inst_name} {
+  set master [get_name [get_lib_cells -of_objects [get_cells $inst_name]]]
+  if {[regexp {^BUFx(\d+)} $master -> strength]} {
+    return $strength
+  }
+  return 0
+}
+
+set port_flops [top_port_registers]
+set port_mean  [top_port_mean $port_flops]
+set port_moves [dict create]
+set port_latest [top_port_latest $port_flops]
+puts [format "ECO port registers: %d, mean clock arrival %.1f ps, latest %.1f ps after it" \
+        [llength $port_flops] $port_mean $port_latest]
+foreach flop $port_flops {
+  set arrival [top_arrival $flop]
+  if {$arrival - $port_mean <= $port_move_limit} {
+    continue
+  }
+  set net    [get_nets -of_objects [get_pins $flop/CLK]]
+  set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+  if {$driver eq ""} {
+    puts "ECO port register $flop left alone: its clock net has no driving cell"
+    continue
+  }
+  # The part of the arrival below the net that a pin leaves stays about the
+  # same: the register's clock pin moves where it lies within reach of the
+  # new net's driver, else its own clock buffer's input, so that a long
+  # wire keeps its buffer.
+  set driver_cell [get_full_name [get_cells -of_objects $driver]]
+  set movers [list [list $flop/CLK [expr {$arrival - [pin_ps $driver]}] [eco_centre [list $flop]]]]
+  if {[chain_input $driver_cell] ne ""} {
+    lappend movers [list $driver_cell/A [expr {$arrival - [pin_ps [get_pins $driver_cell/A]]}] \
+                      [eco_centre [list $driver_cell]]]
+  }
+  set chosen ""
+  set cell $driver_cell
+  while {$chosen eq ""} {
+    set above [chain_input $cell]
+    if {$above eq ""} {
+      break
+    }
+    set above_driver [lindex [get_pins -quiet -of_objects $above -filter "direction == output"] 0]
+    if {$above_driver eq "" || [catch {get_cells -of_objects $above_driver} above_cell] || ![llength $above_cell]} {
+      break
+    }
+    set above_cell [get_full_name $above_cell]
+    lassign [eco_centre [list $above_cell]] dx dy
+    foreach mover $movers {
+      lassign $mover pin below location
+      lassign $location mx my
+      # A buffer's input cannot move onto the net that it already sits on
+      if {[get_full_name [get_nets -of_objects [get_pins $pin]]] eq [get_full_name $above]} {
+        continue
+      }
+      set estimate [expr {[pin_ps $above_driver] + $below}]
+      set distance [expr {abs($dx - $mx) + abs($dy - $my)}]
+      set reach [expr {[chain_strength $above_cell] >= 4 ? $port_move_reach : $port_move_weak_reach}]
+      if {[info exists ::port_move_verbose]} {
+        puts [format "  %s onto %s: %.1f um (reach %.1f), about %.1f ps" $pin [get_full_name $above] \
+                $distance $reach [expr {$estimate - $port_mean}]]
+      }
+      if {$distance <= $reach && $estimate - $port_mean <= $port_move_goal} {
+        set chosen [list $pin [get_full_name $above] $estimate]
+        break
+      }
+    }
+    set cell $above_cell
+  }
+  if {$chosen eq ""} {
+    puts [format "ECO port register %s left alone at %.1f ps after the mean: no net above it within reach" \
+            $flop [expr {$arrival - $port_mean}]]
+    continue
+  }
+  lassign $chosen pin above estimate
+  if {[dict exists $port_moves $pin]} {
+    continue
+  }
+  puts [format "ECO port register %s: %.1f ps after the mean on %s; %s about %.1f ps on %s" \
+          $flop [expr {$arrival - $port_mean}] [get_full_name $net] $pin [expr {$estimate - $port_mean}] $above]
+  dict set port_moves $pin $above
+}
+
+
+set port_early {}
+foreach flop $port_flops {
+  set arrival [top_arrival $flop]
+  if {$port_mean - $arrival > $port_early_limit} {
+    puts [format "ECO port register %s: %.1f ps before the mean, delayed by a %s" \
+            $flop [expr {$port_mean - $arrival}] $skew_buffer]
+    lappend port_early $flop
+  }
+}
+
 foreach edit $edits {
   lassign $edit kind net_name far
   puts [format "ECO: %s net %s, %d far loads, worst %.1f ps" $kind $net_name [llength $far] \
           [tcl::mathfunc::max {*}[lmap pin $far {eco_slew [get_pins $pin]}]]]
 }
 
-if {![llength $edits]} {
+if {![llength $edits] && ![dict size $port_moves] && ![llength $port_early]} {
   puts "ECO: nothing to mend"
   save_stage 5_3_eco
   exit
@@ -230,6 +379,68 @@ foreach edit $edits {
   }
   puts [format "ECO: %s_buffer (%s) at %.1f %.1f on %s" $name $master $x $y $net_name]
 }
+
+# Early port registers: a balancing buffer beside each, ahead of its clock
+foreach flop $port_early {
+  set iterm [sta::sta_to_db_pin [get_pins $flop/CLK]]
+  set net [$iterm getNet]
+  lassign [eco_centre [list $flop]] x y
+  set name port_[incr count]
+  insert_buffer -buffer_cell $skew_buffer -net [get_full_name [get_nets -of_objects [get_pins $flop/CLK]]] \
+    -load_pins   [get_pins $flop/CLK] \
+    -location    [list $x $y] \
+    -buffer_name ${name}_buffer \
+    -net_name    ${name}_net
+  set out [$iterm getNet]
+  set buffer ""
+  foreach other [$out getITerms] {
+    if {[$other isOutputSignal]} {
+      set buffer [$other getInst]
+    }
+  }
+  if {$buffer eq "" || [[$buffer getMaster] getName] ne $skew_buffer} {
+    error "ECO: no new $skew_buffer drives $flop/CLK"
+  }
+  $buffer rename ${name}_buffer
+  $out setSigType CLOCK
+  lappend new_insts ${name}_buffer
+  lappend touched $net $out
+  puts [format "ECO: %s_buffer (%s) at %.1f %.1f ahead of %s/CLK" $name $skew_buffer $x $y $flop]
+}
+
+# Port registers onto the nets chosen above; a buffer left driving nothing
+# goes, and the buffers above it that then drive nothing.
+set emptied {}
+dict for {pin above} $port_moves {
+  set iterm [sta::sta_to_db_pin [get_pins $pin]]
+  set old [$iterm getNet]
+  lappend touched $old [sta::sta_to_db_net [get_nets $above]]
+  $iterm disconnect
+  $iterm connect [sta::sta_to_db_net [get_nets $above]]
+  lappend emptied $old
+}
+set removed 0
+while {[llength $emptied]} {
+  set net [lindex $emptied 0]
+  set emptied [lrange $emptied 1 end]
+  if {[catch {$net getITerms} iterms] || [llength $iterms] != 1} {
+    continue
+  }
+  set driver [[lindex $iterms 0] getInst]
+  if {![regexp {^BUF} [[$driver getMaster] getName]]} {
+    continue
+  }
+  set input [[$driver findITerm A] getNet]
+  puts "ECO: [$driver getName] drives nothing and is removed"
+  set touched [lsearch -all -inline -not -exact $touched $net]
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  incr removed
+  if {$input ne "NULL"} {
+    lappend emptied $input
+  }
+}
+puts "ECO: [dict size $port_moves] port registers moved, $removed buffers removed"
 
 # Only the new buffers move: every other cell is locked around legalization.
 set held {}
@@ -285,6 +496,8 @@ if {[file exists $build_dir/reports/5_3_eco.drc]} {
 set file [open $build_dir/reports/5_3_eco.figures w]
 puts $file [format "%-22s %d" router_violations $violations]
 puts $file [format "%-22s %d" eco_buffers [llength $new_insts]]
+puts $file [format "%-22s %d" port_moves [dict size $port_moves]]
+puts $file [format "%-22s %d" port_delays [llength $port_early]]
 close $file
 puts [format "%-22s %d" router_violations $violations]
 save_stage 5_3_eco
