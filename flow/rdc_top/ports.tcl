@@ -46,6 +46,23 @@ proc top_port_registers {} {
   return [dict keys $flops]
 }
 
+# Registers of clk_core that a data input reaches, as a dict of names
+proc top_input_registers {} {
+  set inputs {}
+  foreach port [all_inputs] {
+    if {[get_name $port] ni {clk_core clk_axi scan_en scan_mode rst_core_n rst_axi_n}} {
+      lappend inputs $port
+    }
+  }
+  set flops [dict create]
+  foreach pin [get_fanout -flat -endpoints_only -from $inputs] {
+    if {![catch {get_cells -of_objects $pin} cell] && [llength $cell]} {
+      dict set flops [get_full_name $cell] 1
+    }
+  }
+  return $flops
+}
+
 # A register's clock arrival at SS in ps, midway between its early and late
 # arrival, as the SDC's port budgets (at_mean_arrival) measure it
 proc top_arrival {flop} {

@@ -24,8 +24,8 @@
 # for a weaker one), else its own clock buffer's input, so that a long wire
 # keeps its buffer. Buffers left driving nothing are removed. A port
 # register earlier than port_early_limit before the mean gets a balancing
-# buffer of its own. Arrivals and the mean are read as the SDC's port
-# budgets read them (ports.tcl).
+# buffer of its own, unless a data input reaches it. Arrivals and the mean
+# are read as the SDC's port budgets read them (ports.tcl).
 
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/../common/reports.tcl
@@ -309,10 +309,19 @@ foreach flop $port_flops {
 }
 
 
+# A register that a data input reaches keeps its clock: a later clock there
+# costs hold against the input's budget, which the final ECO's swaps cannot
+# buy back once its data cells are RVT (run 21: u_ingress/_50_ from ref_sos
+# missed hold at FF by 7.8 ps behind its balancing buffer, while sign-off
+# read it 11.0 ps before the mean at SS).
+set input_flops [top_input_registers]
 set port_early {}
 foreach flop $port_flops {
   set arrival [top_arrival $flop]
-  if {$port_mean - $arrival > $port_early_limit} {
+  if {$port_mean - $arrival > $port_early_limit && [dict exists $input_flops $flop]} {
+    puts [format "ECO port register %s: %.1f ps before the mean, left alone: a data input reaches it" \
+            $flop [expr {$port_mean - $arrival}]]
+  } elseif {$port_mean - $arrival > $port_early_limit} {
     puts [format "ECO port register %s: %.1f ps before the mean, delayed by a %s" \
             $flop [expr {$port_mean - $arrival}] $skew_buffer]
     lappend port_early $flop
