@@ -71,12 +71,15 @@ or run that covers it. Bench runs are named as in the verification plan
      - A0 repeaters the long top nets for 100 ps, and every captured input
        gets a designed data delay (specification, section 8).
      - open: the lane's port registers pass sign-off's port skew (40.7 ps
-       in run 14, signed off). At the top, the routed repeater stage and
-       the final stage's swaps of run 20 leave no data transition over
-       150 ps (148.2 ps at SS), and port skew stays over its limit on the
-       merge links' output registers, whose leaves lie behind chains of
-       balancing buffers (72.8 ps at SS on 9 of 889 registers; run 17:
-       90.8 ps, run 12: 307.4 ps). The B0 cell counts are still needed
+       in run 14, signed off). At the top, port skew passes at every
+       corner in run 22 (42.6 ps at SS; run 20: 72.8 ps, run 12: 307.4 ps)
+       once the routed repeater stage hangs the merge links' late output
+       registers higher on their balancing chains
+       (``runs/run21_top_port_skew.rst``); one lane output into a merge
+       link reads 152.3 ps of transition there, over the 150 ps limit
+       (run 21: 145.7 ps on the same net), and input hold misses by 0.9 ps
+       at FF (``runs/run22_top_signoff.rst``). The B0 cell counts are still
+       needed
    * - R7
      - A padded ``clk_axi`` root cannot track a wire-dominated ``clk_core``
        branch from SS to FF, about 95 ps of hold on every crossing bit.
@@ -91,7 +94,8 @@ or run that covers it. Bench runs are named as in the verification plan
        enable, with no regard to the hold of the registers it clocks
        (``runs/run17_top_signoff.rst``). The final stage's swaps (data cells
        to RVT, the shadow clock to SLVT) meet hold at SS, TT and FF in runs 18
-       to 20 (+0.4 ps at FF in run 20), so the bank is closed by the A0 ECO,
+       to 22 (+0.4 ps at FF in run 20; the FF misses of runs 21 and 22 lie
+       on input ports), so the bank is closed by the A0 ECO,
        not by the twin trunk alone
    * - R8
      - Clamped gain at lane seams gives a step of about 30 counts at all seven

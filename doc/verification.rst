@@ -217,7 +217,7 @@ grid validity after a register reset alone          not relied on, because those
                                                     set GRID_RESTART
 partial-strobe GEOMETRY write                       unwritten bytes hold legal values, so the
                                                     range check gives one answer
-THRESHOLDn for ``n >= FILTERS`` written while      ``OKAY`` or ``SLVERR``, because the register
+THRESHOLDn for ``n >= FILTERS`` written while       ``OKAY`` or ``SLVERR``, because the register
 COMMIT reads 1                                      also lies in the settings range of section
                                                     6.1, and nothing changes either way
 end of a reset after its port rises                 outputs are checked while the port is low,
@@ -469,8 +469,10 @@ flat cases                 a missing output folder and missing SPEF files fail
 On the routed top the checks were run on runs 18 and 20
 (``runs/run18_top_eco.rst``, ``runs/run19_top_route_eco.rst``), from the
 working trees of commits ``82fdcac`` and ``f9f3721``, with run 20's sign-off
-output as ``TOP_SIGNOFF`` and run 14's as ``LANE_SIGNOFF``. The results are
-listed below.
+output as ``TOP_SIGNOFF`` and run 14's as ``LANE_SIGNOFF``, and on runs 21
+and 22 (``runs/run21_top_port_skew.rst``, ``runs/run22_top_signoff.rst``)
+from the working trees of commits ``301bc51`` and ``f8607fd`` with their own
+sign-off outputs. The results are listed below.
 
 ========================== ==================================================
 Check or case              Result on the routed top
@@ -491,6 +493,23 @@ check_flat, run 20         3 passed, 7 failed: setup at SS -22.6 ps (the
                            fails in every session on 3,673 dummy loads of
                            the tree builder, as in run 12
 flat case unknown_cell     a cell type with no view fails every session
+check_scan stubs, 21, 22   66 passed, 0 failed on each
+check_regsim, runs 21, 22  5 passed, 0 failed on each
+check_flat, run 21         3 passed, 7 failed: setup at SS -24.0 ps, hold at
+                           FF -26.3 ps in func mode and -12.8 ps in shift
+                           mode, annotation as above
+check_flat, run 22         3 passed, 7 failed: setup at SS -24.0 ps (the
+                           same ``scan_in`` paths), hold at FF -19.6 ps in
+                           func mode and -6.1 ps in shift mode, hold at SS
+                           1.3 ps, annotation as above
+check_targets top, 21, 22  4 passed, 3 failed on each: SLVT 4.1%, channel
+                           8.03 um, IR 1.41% and 2.49% pass; clock
+                           transition 84.6 ps at SS at ``wire23491/A`` on
+                           run 22 (9 of 15,932 clock pins over 60 ps), the
+                           end of a 137 um trunk wire from ``wire23492``
+                           (24 fF, read on run 21), which the repeater
+                           stage did not take
+                           (why was not read); hold buffers 10.2%
 check_targets top, run 20  4 passed, 3 failed: SLVT 4.2%, widest channel
                            8.03 um, IR 1.41% top and 2.49% with the lane
                            pass; clock transition fails at every corner on
@@ -520,8 +539,9 @@ causes, read from their worst paths but not tested by a changed run:
   inputs, which ``scan_en`` = 0 leaves unselected. Flat timing derates the
   lane's inner clock and data cells by 5% each, where the lane's Liberty
   view gives one setup figure for its ``scan_in`` pin that the top does not
-  derate further. On run 18 the
-flat check had run with the RVT cells as black boxes, which the linker
+  derate further.
+
+On run 18 the flat check had run with the RVT cells as black boxes, which the linker
 allows, so its figures there mean nothing; the script now fails on any
 cell type without a view.
 

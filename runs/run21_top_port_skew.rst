@@ -15,17 +15,17 @@ clock arrival (``timing/func/SS/sta.tsv``). Read against the mean of all
 ``clk_core`` registers, which is the mean that the SDC's port budgets count
 from (``at_mean_arrival``), nine port registers lay beyond 47.05 ps:
 
-=================================================== ============
-Register                                            At SS
-=================================================== ============
-``u_merge/g_link[2].u_link/g_stage[1].u_stage/_140_`` +72.8 ps
-``u_merge/g_link[4].u_link/g_stage[0].u_stage/_140_`` +68.3 ps
-``u_ingress/u_img_port/_433_``                       +68.1 ps
-``u_merge/g_link[3].u_link/g_stage[1].u_stage/_140_`` +67.1 ps
-``u_core_reset/_7_``                                 -54.8 ps
-``u_boundary/_746_``, ``_797_``, ``_790_``           -54.0 ps
-``u_sequencer/_3230_``                               -48.3 ps
-=================================================== ============
+======================================================= ============
+Register                                                At SS
+======================================================= ============
+``u_merge/g_link[2].u_link/g_stage[1].u_stage/_140_``   +72.8 ps
+``u_merge/g_link[4].u_link/g_stage[0].u_stage/_140_``   +68.3 ps
+``u_ingress/u_img_port/_433_``                          +68.1 ps
+``u_merge/g_link[3].u_link/g_stage[1].u_stage/_140_``   +67.1 ps
+``u_core_reset/_7_``                                    -54.8 ps
+``u_boundary/_746_``, ``_797_``, ``_790_``              -54.0 ps
+``u_sequencer/_3230_``                                  -48.3 ps
+======================================================= ============
 
 The final ECO of run 20 had judged port registers by their latest arrival
 against the mean of the port registers alone (593.0 ps where sign-off's
@@ -92,8 +92,8 @@ DRC, LVS, routing           pass                   pass
 
 Port skew passes at every corner; the clocks check fails only on its
 pending row, which has nothing left to cover. Hold at FF now misses on
-``u_ingress/_49_`` and ``_50_``, the two delayed registers that the input
-``ref_sos`` reaches: their buffer made them 19 ps later, sign-off reads
+``u_ingress/_50_`` (-7.8 ps from ``ref_sos``) and ``_49_`` (-2.5 ps from
+``ref_sol``), the two delayed registers that data inputs reach: their buffer made them 19 ps later, sign-off reads
 ``_50_`` 11.0 ps before the mean at SS, and the path from the port is
 already RVT throughout (``hold34350``, ``wire7713``, ``wire44815``), so no
 swap can slow it. The flow's reading before the final ECO (56 ps early)

@@ -57,6 +57,7 @@ Run  Level   Stage        WNS (ps)   TNS (ps)   Hold   Overflow   DRC   Area (um
 19   top     sign-off     -0.9       -1.7       +0.4   0          0     9,091      run19_top_route_eco.rst
 20   top     sign-off     +7.5       0          +0.4   0          0     9,091      run19_top_route_eco.rst
 21   top     sign-off     +5.1       0          -7.8   0          0     9,091      run21_top_port_skew.rst
+22   top     sign-off     +0.8       0          -0.9   0          0     9,091      run22_top_signoff.rst
 ==== ======= ============ ========== ========== ====== ========== ===== ========== ==================================
 
 Area is the standard-cell area of the level without its macros (run 01
@@ -65,4 +66,4 @@ on the placement estimate, since the top's global-route stage only routes.
 Run 09 failed sign-off's equivalence check and is not used. Run 12's slack
 is sign-off's (setup at SS, hold at FF). Runs 13e to 13g and 15a to 15f are
 global routes read with the global route's parasitics in a session of their
-own. Runs 16 to 21 give sign-off's slack.
+own. Runs 16 to 22 give sign-off's slack.

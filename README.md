@@ -12,7 +12,7 @@ the SS corner.
 
 ![Routed top](runs/top_routed.png)
 
-The routed top of run 20 with its eight lanes (M3 and above, from its GDS;
+The routed top of run 22 with its eight lanes (M3 and above, from its GDS;
 the top's M7 to M9 supply straps cover most of it). `runs/lane_routed.png`
 shows the routed lane of run 14, `runs/top_place.png` the placed top of run
 04e.
@@ -25,29 +25,39 @@ shows the routed lane of run 14, `runs/top_place.png` the placed top of run
 extraction (one split data net, three long clock nets) and closed by a
 threshold-swap ECO on the new route.
 
-**The top `rdc_top` is not signed off.** Its whole `signoff run` on run 20
-(`build/signoff/rdc_top_run20`) ends `SIGNOFF OPEN`: 27 checks pass, and rtl, clocks and record are open
-with their rows in `signoff/pending`. Run 20 was built
-through detailed route by the flow of commit `e8bba84` (run 17), through its
-repeater stage by that of `8c1f9c5` and through its final stage by that of
-`f9f3721`; the placement stages have changed since (port buffers kept beside
-their pins, `99284e2`), so a clean rebuild at the current commit gives a
-database of its own. Run 20 is run 17's routed database with a routed repeater
-stage for three slow nets, routed again in full on its guides with no
-router violation, then filled, extracted and given the top's final ECO:
-threshold swaps among the kit's RVT, LVT and SLVT twins for setup, useful
-skew, port-register skew and hold at SS and FF, and M8 and M9 supply straps
-divided three and four times. Setup and hold at every corner in both modes,
-data and clock transition, IR drop, DRC, routing, LVS, equivalence and the
-gate-level testbench pass. Port-register skew misses on the merge links'
-output registers (72.8 ps at SS against 47.05 ps, 9 of 889 registers; 55.0
-ps at TT; met at FF). The RTL check fails although each
-database it was given is proved equal to the synthesized netlist: it passes the tree
-database and fails once the repair stage has moved buffers, so it is listed
+**The top `rdc_top` is not signed off.** Its whole `signoff run` on run 22
+(`build/signoff/rdc_top_run22`, `runs/run22_top_signoff.rst`) ends
+`SIGNOFF FAIL`: 25 checks pass; hold at FF misses by 0.9 ps on two
+endpoints from the inputs `ref_valid` and `ref_sos`, one data transition reads 152.3 ps
+against 150 ps (lane 7's output into a merge link's stage register), and
+the clocks check fails only on its pending row, which run 22 no longer
+needs and which is removed; rtl and record are open with their rows in
+`signoff/pending`. Run 22 was built through detailed route by the flow of
+commit `e8bba84` (run 17), and through its repeater stage and final stage
+by that of `f8607fd`; the placement stages have changed since (port
+buffers kept beside their pins, `99284e2`), so a clean rebuild at the
+current commit gives a database of its own. Run 22 is run 17's routed
+database with the routed repeater stage, which now also hangs the four
+late port registers higher on their balancing chains and gives two early
+ones a balancing buffer, routed again in full on its guides with no router
+violation, then filled, extracted and given the top's final ECO: threshold
+swaps among the kit's RVT, LVT and SLVT twins for setup, useful skew,
+port-register skew and hold at SS and FF, with every clock swap kept from
+taking port registers beyond 40 ps of their mean, and M8 and M9 supply
+straps divided three and four times. Port-register skew now passes at
+every corner (42.6 ps at SS against 47.05 ps; run 20: 72.8 ps); setup at
+every corner, hold at SS and TT, clock transition, IR drop, DRC, routing,
+LVS, equivalence and the gate-level testbench pass. Run 20
+(`runs/run19_top_route_eco.rst`) passed hold and transitions and missed
+port skew; run 21 met port skew and missed hold at FF by 7.8 ps
+(`runs/run21_top_port_skew.rst`). The RTL check fails although each
+database it was given is proved equal to the synthesized netlist: it passes
+the tree database and fails once the repair stage has moved buffers, and
+gives the same result with signoff 1.6d on runs 20 to 22, so it is listed
 as a fault of the command (`tool:` in `signoff/pending`,
 `runs/run17_top_signoff.rst`), and the project's own differential RTL and
 netlist simulation (`make check-regsim`) stands in for it and passes on
-run 20.
+runs 20 to 22.
 
 The RTL is frozen at commit `fb185c1` (specification, section 12). Each
 figure below names its run, listed in `runs/runs.rst` with its record.
@@ -67,19 +77,19 @@ figure below names its run, listed in `runs/runs.rst` with its record.
 | Lane power (TT workload)            | reported                 | 46.88 mW                          | 14             |
 | Lane utilization                    | 52%                      | 53.1% placed, 60.0% routed with repair and hold buffers | 05d, 14 |
 | Top setup at SS, placed             | within 47 ps             | -41.9 ps WNS, -139.6 ps TNS       | 04e            |
-| Top setup at SS, routed             | 0 ps                     | +7.5 ps (met; run 17 before the ECO: -72.9 ps) | 20, 17 |
-| Top hold at SS, TT and FF, routed   | 0 ps                     | +0.4 ps (met at every corner; run 17 before the ECO: -28.5 ps at FF on the crossing bank) | 20, 17 |
-| Top port-register skew              | 47.05 ps                 | 72.8 ps at SS, 9 of 889 registers over; 55.0 ps at TT; met at FF (missed; run 17: 90.8 ps) | 20, 17 |
-| Top data transition                 | 150 ps                   | 148.2 ps at SS (met; run 17: 7 pins over, up to 189.5 ps) | 19, 20, 17 |
-| Top clock transition                | 60 ps                    | 41.7 ps at TT on register clock pins (sign-off, met); 84.7 ps at SS on 9 inner tree pins (own targets check, missed) | 20 |
-| Top IR drop                         | 1.5%                     | VDD 1.404%, VSS 1.412% at lane 6 (met; run 17: 2.70% and 2.82%) | 20, 17 |
-| Top DRC, LVS, router violations     | clean                    | DRC (400 windows) and LVS clean, 0 router violations | 20 |
-| Top RTL against netlist             | matches                  | sign-off's check fails (tool, open); own differential simulation passes | 20 |
-| Top power (TT workload)             | reported                 | 398.98 mW, each lane at 46.88 mW | 20 |
+| Top setup at SS, routed             | 0 ps                     | +0.8 ps (met; run 20: +7.5 ps; run 17 before the ECO: -72.9 ps) | 22, 20, 17 |
+| Top hold at SS, TT and FF, routed   | 0 ps                     | +1.3 ps at SS, +2.0 ps at TT; -0.9 ps at FF on 2 endpoints from `ref_valid` and `ref_sos` (missed; run 20: +0.4 ps, met) | 22, 20 |
+| Top port-register skew              | 47.05 ps                 | 42.6 ps at SS, 30.9 ps at TT, 28.2 ps at FF (met; run 20: 72.8 ps at SS) | 22, 20 |
+| Top data transition                 | 150 ps                   | 152.3 ps at SS on 1 pin, a lane output into a merge link (missed; run 21: 145.7 ps on the same net) | 22, 21 |
+| Top clock transition                | 60 ps                    | 45.7 ps at TT on register clock pins (sign-off, met); 84.6 ps at SS on 9 inner tree pins (own targets check, missed) | 22 |
+| Top IR drop                         | 1.5%                     | VDD 1.404%, VSS 1.412% at lane 6 (met; run 17: 2.70% and 2.82%) | 22, 17 |
+| Top DRC, LVS, router violations     | clean                    | DRC (400 windows) and LVS clean, 0 router violations | 22 |
+| Top RTL against netlist             | matches                  | sign-off's check fails (tool, open); own differential simulation passes | 22 |
+| Top power (TT workload)             | reported                 | 398.93 mW, each lane at 46.88 mW | 22 |
 | Top channels                        | at most 10 um            | 8.0 um, one of them west of lane 0 | 15d           |
-| Vt mix, top                         | SLVT at most 35%         | 4.2% of cells SLVT (flow's count) | 20 |
+| Vt mix, top                         | SLVT at most 35%         | 4.1% of cells SLVT (own targets check) | 22 |
 | Lane cells (estimate 26,000)        | planned size             | 46,998 synthesized, 61,830 routed | 14             |
-| Top cells of its own (estimate 14,000) | planned size          | 27,945 synthesized, 59,973 routed | 01, 20 |
+| Top cells of its own (estimate 14,000) | planned size          | 27,945 synthesized, 59,972 routed | 01, 22 |
 | Die outlines                        | from 52% lane utilization | lane 112.212 x 158.220 um (17,754 um2), top 991.926 x 199.530 um (197,919 um2) | 05d, 15d |
 | B0 ECO (10 ps hold, 100 ps slew)    | within 4% of cells       | not built                         | open           |
 
@@ -99,26 +109,29 @@ the differential RTL and netlist simulation) each fail on their faulty
 cases; their results on the routed top are in `doc/verification.rst`,
 section 5.6.
 
-Open, all at the top (run 20): port-register skew at SS and TT (72.8 ps
-and 55.0 ps against 47.05 ps, on the merge links' output registers, which
-sit behind chains of balancing buffers that threshold swaps shorten by only
-a few picoseconds); the RTL check, a fault of the command with the own
+Open, all at the top (run 22): hold at FF, -0.9 ps and -0.4 ps on two
+endpoints from `ref_valid` and `ref_sos`, where the flow's own extraction read +0.2 ps, a few picoseconds
+kinder than sign-off's on port paths; one data transition, 152.3 ps at SS
+on lane 7's output into a merge link, which no threshold swap can speed and
+which the repeater stage did not take since the flow's extraction read it
+under 150 ps; the RTL check, a fault of the command with the own
 differential simulation standing in; the run record, written only once a
-whole run passes; and the own flat-timing check, which reads -22.6 ps of
-setup at SS from the top's `scan_in` ports into the lanes' first scan flops
-and -17.7 ps of hold at FF from input ports into `u_ingress`, neither seen
-by sign-off's hierarchical timing, causes not read; and the own targets
-check's clock transition, 84.7 ps at SS on 9 inner pins of the clock tree
-(sign-off reads the register clock pins only, at 41.7 ps). Hold buffers are
-10.2% of the top's cell area, over the 8% that B0 must keep. The B0 ECO is
-not built.
+whole run passes; the own flat-timing check, which reads -24.0 ps of setup
+at SS from the top's `scan_in` ports into the lanes' first scan flops and
+-19.6 ps of hold at FF from input ports into `u_ingress`, neither seen by
+sign-off's hierarchical timing (their causes as read from the paths are in
+`doc/verification.rst`, section 5.6); and the own targets check's clock
+transition, 84.6 ps at SS on 9 inner pins of the clock tree (sign-off reads
+the register clock pins only, at 45.7 ps). Hold buffers are 10.2% of the
+top's cell area, over the 8% that B0 must keep. The B0 ECO is not built.
 
 Known weaknesses: the flat-timing check counts outputs that drive no net
 (the tree builder's dummy loads) as unannotated drivers, so its annotation
 item fails in every session (runs/run12). The detailed router here cannot
 route a few changed nets alone on a routed block (runs/run08, run14), so
-a routed buffer ECO routes the whole block again on its guides (about two
-hours for the top at 8 threads). The top is repaired on the placement
+a routed buffer ECO routes the whole block again on its guides (1 h 14 min
+to 1 h 26 min for the top at 12 threads in runs 21 and 22), and a small
+change of its edits can route an untouched net slower (runs/run22). The top is repaired on the placement
 estimate, because repairs on the global route's parasitics did not work
 (runs/run10, run13, run15), and its routed hold is 25 to 30 ps worse than
 that estimate (runs/run16); the final stage's swaps make up the
