@@ -29,3 +29,8 @@ uncertainty_ns = [0.005, 0.028]
 [power]
 macro_mw.fakeram_256x64 = 2.0
 macro_mw.fakeregfile_64x64 = 1.0
+
+# Outline at RTL freeze, from 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 17760

@@ -81,3 +81,8 @@ min = 32.0
 figure = "throughput_gpixel_s"
 value = "bench_pixels_per_cycle / period_clk_core_ns"
 min = 34.0
+
+# Outline at RTL freeze: eight lanes in a row, channels and strips
+[[goal]]
+figure = "die_area_um2"
+max = 197920
