@@ -17,8 +17,9 @@ source $constraints/rdc_lane_macros.sdc
 # Mode
 # ----------------------------------------------------------------------------
 
-# Shift mode: every flop takes its scan input and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en stays free in this mode and is timed as an input on the scan
+# budget, so its tree to every scan flop and clock gate is checked at the
+# shift clock.
 
 # ----------------------------------------------------------------------------
 # Ports

@@ -43,9 +43,18 @@ Mode     scan_en   scan_mode   Effect on timing
 ======== ========= =========== ==============================================
 func     0         0           clock gates follow their enables, reset
                                synchronizers are in the path
-shift    1         1           scan inputs are selected, clock gates are open,
-                               reset synchronizers are bypassed
+shift    free      1           ``scan_en`` is timed as an input, reset
+                               synchronizers are bypassed
 ======== ========= =========== ==============================================
+
+In shift mode ``scan_en`` is left free and carries the scan budget (40% of
+the 5 ns shift period) like ``scan_in``. Its buffer tree to every scan flop
+and clock gate is then checked for setup and hold at the shift clock, which
+covers the switch between shift and capture. Both paths of each scan mux are
+timed at 5 ns in that mode. On run 22 (top) and run 14 (lane), with the
+sign-off extraction, the ``scan_en`` paths had at least 65.3 ps of hold slack
+at FF and 914.6 ps of setup slack at SS at the top, and 51.9 ps and 2,476.7 ps
+in the lane.
 
 The flow reads a third file per level in which both ports are left free.
 Hold repair then sees the shift paths, and no clock gate loses its clock.
@@ -156,7 +165,7 @@ domain or between the two clocks.
 ================================ ============ =====================================
 Exception                        Levels       Reason
 ================================ ============ =====================================
-case analysis on ``scan_en``     lane, top    selects the mode (section 2)
+case analysis on ``scan_en``     lane, top    selects func mode (section 2)
 case analysis on ``scan_mode``   top          selects the mode (section 2)
 ``set_max_delay`` from resets    top          asynchronous input (section 6)
 ``set_false_path -hold`` from    top          the synchronizer resolves either
