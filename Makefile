@@ -60,6 +60,8 @@ period_ps    = $(call design_field,$(1),period)
 # A stage runs when the hash of its input files' content and of its command
 # differs from the one in its stamp, or when its output is missing. Earlier
 # stages' stamps are among the inputs, so a change flows downstream.
+# Each stage's wall time and peak memory go to logs/STAGE.time and are
+# added to logs/stages.txt.
 # RESTAMP=1 accepts the outputs present as current. It serves only after an
 # edit that changes no stage's result, such as a comment or a bench file list.
 define stage
@@ -73,9 +75,11 @@ elif [ -n "$(RESTAMP)" ] && [ -f $(5) ]; then \
 else \
   echo "$(2) of $(notdir $(1)): running, log $$log"; \
   rm -f $$stamp; \
-  if ( $(4) ) > $$log 2>&1; then \
+  if /usr/bin/time -f "%e %M" -o $(1)/logs/$(2).time $(SHELL) -c '$(4)' > $$log 2>&1; then \
     echo $$sum > $$stamp; \
     grep -h . $(1)/reports/$(2).figures 2>/dev/null || true; \
+    awk '{ printf "%s of %s: %.1f min, %.1f GB peak\n", "$(2)", "$(notdir $(1))", $$1 / 60, $$2 / 1048576 }' \
+      $(1)/logs/$(2).time | tee -a $(1)/logs/stages.txt; \
   else \
     tail -n 40 $$log; echo "$(2) of $(notdir $(1)): FAILED"; exit 1; \
   fi; \
@@ -156,7 +160,7 @@ $(LANE)/5_2_route.stamp: $(LANE)/5_1_grt.stamp FORCE
 # incrementally (flow/common/route_eco.tcl)
 $(LANE)/5_3_eco.stamp: $(LANE)/5_2_route.stamp FORCE
 	$(call stage,$(LANE),5_3_eco,$< $(LANE_SDC) $(common_tcl) flow/rdc_lane/setup.tcl flow/rdc_lane/closing.tcl \
-	  flow/common/route_eco.tcl,\
+	  flow/common/route_eco.tcl flow/common/eco_route.tcl,\
 	  env $(lane_env) THREADS=$(LANE_ROUTE_THREADS) \
 	    $(OPENROAD) -no_init -no_splash -threads $(LANE_ROUTE_THREADS) -exit flow/common/route_eco.tcl,\
 	  $(LANE)/5_3_eco.odb)
@@ -184,12 +188,18 @@ $(LANE)/6_gds.stamp: $(LANE)/6_final.stamp FORCE
 # and the top's tree and every later stage read them too: the globally routed
 # lane's views gave 335.5 ps of register insertion against the routed lane's
 # 316.1 ps (run 14), and the top balances its tree to that figure.
+# The three sessions write separate files and run side by side.
 # $(call views,STAGE,VIEW_NAME)
 define views
+pids=""; \
 for corner in ss tt ff; do \
   env $(lane_env) FLOW_SDC=$(LANE_ABSTRACT_SDC) CORNERS=$$corner ABSTRACT_STAGE=$(1) VIEW_NAME=$(2) \
-    $(openroad) flow/abstract.tcl || exit 1; \
-done
+    $(openroad) flow/abstract.tcl > $(LANE)/logs/$(2)_$$corner.log 2>&1 & pids="$$pids $$!"; \
+done; \
+status=0; \
+for pid in $$pids; do wait $$pid || status=1; done; \
+cat $(LANE)/logs/$(2)_ss.log $(LANE)/logs/$(2)_tt.log $(LANE)/logs/$(2)_ff.log; \
+exit $$status
 endef
 
 $(LANE)/abstract_placed.stamp: $(LANE)/3_place.stamp FORCE
@@ -281,7 +291,7 @@ $(TOP)/5_2_route.stamp: $(TOP)/5_1_grt.stamp FORCE
 # (flow/rdc_top/route_eco.tcl)
 $(TOP)/5_3_eco.stamp: $(TOP)/5_2_route.stamp FORCE
 	$(call stage,$(TOP),5_3_eco,$< $(TOP_SDC) $(common_tcl) flow/rdc_top/setup.tcl flow/rdc_top/closing.tcl \
-	  flow/rdc_top/route_eco.tcl flow/rdc_top/ports.tcl,\
+	  flow/rdc_top/route_eco.tcl flow/rdc_top/ports.tcl flow/common/eco_route.tcl,\
 	  env $(top_env) THREADS=$(TOP_ROUTE_THREADS) \
 	    $(OPENROAD) -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit flow/rdc_top/route_eco.tcl,\
 	  $(TOP)/5_3_eco.odb)

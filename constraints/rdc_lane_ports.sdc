@@ -8,7 +8,8 @@
 # Loads and drivers
 # ----------------------------------------------------------------------------
 
-set_load 10 [all_outputs]
+# The longest output net in the top carries 17.7 fF of wire at SS (run 22)
+set_load 20 [all_outputs]
 
 # Timing views are written with rdc_views set, and without drivers, because
 # write_timing_model folds a driver's delay into every arc of the view.

@@ -74,9 +74,15 @@ Derate, cells and nets            0.95 early, 1.05 late
 Derate, SRAM macros               0.90 early, 1.10 late
 Maximum transition, data          150 ps
 Maximum transition, clock         60 ps
-Output load                       10 fF
+Output load, top                  10 fF
+Output load, lane                 20 fF
 Input driver                      ``BUFx4_ASAP7_75t_L``
 ================================= =========================================
+
+The lane's output load is that of its longest output net in the top, which
+carries 17.7 fF of wire at SS (run 22). Each lane output is driven by a
+``BUFx6f_ASAP7_75t_L``, so that the same master meets the transition limit in
+all eight placements.
 
 The SRAM derate is set on the library cells ``fakeram_256x64`` and
 ``fakeregfile_64x64``, whose views are typical only. It appears in the lane's

@@ -19,8 +19,10 @@ set skew_rounds          8
 set clock_slew_target    54.0
 set clock_split_buffer   BUFx8_ASAP7_75t_L
 
-# Transitions are repaired to the 150 ps limit
-set slew_margin          0
+# Transitions are repaired to 100 ps, a third under the 150 ps limit, so
+# that B0's limit holds without repeaters added on the routed lane: run 14
+# left 1,697 pins over 100 ps at SS.
+set slew_margin          34
 
 # Repair margins in ps
 set setup_margin         5

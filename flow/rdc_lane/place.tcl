@@ -36,7 +36,12 @@ load_stage 3_1_global_place
 estimate_parasitics -placement
 
 source [file dirname [info script]]/../common/fanout_tree.tcl
-buffer_ports -inputs -outputs
+buffer_ports -inputs
+
+# Each output drives the top's wire to a merge link or a neighbour lane, up to
+# 71 um from the pin. A BUFx2 there gave 152.3 ps at SS (run 22), so every
+# placement gets a driver sized for the longest of them.
+buffer_ports -outputs -buffer_cell BUFx6f_ASAP7_75t_L
 repair_design
 repair_timing -setup -skip_last_gasp -verbose
 

@@ -42,7 +42,11 @@ for {set round 1} {$round <= 3 && [snap_to_strips]} {incr round} {
 }
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -verbose
+
+# Setup repair swaps no pins. The rtl check failed on every database in
+# which it had swapped the like pins of u_sequencer/_3004_ (an OR5), while
+# each net there kept its value (run 22).
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_pin_swap -verbose
 
 # Clock gates whose enables still arrive late are clocked later, where their
 # registers' own paths leave room (gates.tcl), ahead of the hold repair that
@@ -54,7 +58,7 @@ if {[delay_late_gates $gate_skew_margin]} {
   estimate_parasitics -placement
 }
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent $hold_buffer_percent -verbose
-repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -verbose
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_pin_swap -verbose
 
 # Buffers that timing repair put on nets across the lane row stand in the
 # strips too; the two it left in run 15a were the worst transitions on the

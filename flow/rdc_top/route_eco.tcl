@@ -28,6 +28,7 @@
 # are read as the SDC's port budgets read them (ports.tcl).
 
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/../common/eco_route.tcl
 source [file dirname [info script]]/../common/reports.tcl
 source [file dirname [info script]]/closing.tcl
 source [file dirname [info script]]/ports.tcl
@@ -475,35 +476,12 @@ foreach net [lsort -unique $touched] {
 }
 global_route -end_incremental
 
-# This detailed router takes up every net that has guides, over the wires
-# that the net already has: with the touched nets' wires alone destroyed,
-# its first iteration ended with 1.5 million violations (runs/run08), and
-# with the other nets' guides removed as well, with 1.3 million (run 13).
-# Every signal net therefore loses its wires and keeps its guides, and the
-# whole block is detail-routed again on the updated guides.
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-    continue
-  }
-  odb::dbWire_destroy [$net getWire]
-  incr rerouted
-}
-puts "ECO: $rerouted nets to be routed again on their guides"
+lassign [route_eco_detail 5_3_eco] route_mode violations route_minutes
 
-detailed_route \
-  -output_drc           $build_dir/reports/5_3_eco.drc \
-  -droute_end_iter      64 \
-  -verbose 1
-
-set violations 0
-if {[file exists $build_dir/reports/5_3_eco.drc]} {
-  set file [open $build_dir/reports/5_3_eco.drc]
-  set violations [regexp -all -line {^\s*violation type:} [read $file]]
-  close $file
-}
 set file [open $build_dir/reports/5_3_eco.figures w]
 puts $file [format "%-22s %d" router_violations $violations]
+puts $file [format "%-22s %s" route_mode $route_mode]
+puts $file [format "%-22s %.1f" route_minutes $route_minutes]
 puts $file [format "%-22s %d" eco_buffers [llength $new_insts]]
 puts $file [format "%-22s %d" port_moves [dict size $port_moves]]
 puts $file [format "%-22s %d" port_delays [llength $port_early]]
