@@ -48,10 +48,11 @@ modes      = ["shift"]
 input_pct  = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 
+# Outputs carry the longest output net of the top (constraints, section 3)
 [[timing.port]]
 name    = "*"
 driver  = "BUFx4_ASAP7_75t_L"
-load_ff = 10.0
+load_ff = 20.0
 
 # ----------------------------------------------------------------------------
 # Macros
