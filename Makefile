@@ -102,10 +102,10 @@ $(KLAYOUT) -zz -rd box_file=$(1)/3_place.boxes -rd image_file=$(BUILD)/$(2).png 
 @echo "image: $(BUILD)/$(2).png"
 endef
 
-# $(call gds_picture,BLOCK_DIR,NAME,WIDTH): the final GDS drawn by KLayout, M3
-# and up, WIDTH pixels wide
+# $(call gds_picture,BLOCK_DIR,NAME,WIDTH,OPTIONS): the final GDS drawn by
+# KLayout, M3 and up, WIDTH pixels wide; OPTIONS are further -rd settings
 define gds_picture
-$(KLAYOUT) -zz -rd gds_file=$(1)/6_final.gds -rd image_file=$(BUILD)/$(2).png -rd image_width=$(3) \
+$(KLAYOUT) -zz -rd gds_file=$(1)/6_final.gds -rd image_file=$(BUILD)/$(2).png -rd image_width=$(3) $(4) \
   -r flow/common/gds_image.py > $(1)/logs/gds_image.log 2>&1
 @echo "image: $(BUILD)/$(2).png"
 endef
@@ -344,7 +344,7 @@ lane-routed-image: lane-gds
 	$(call gds_picture,$(LANE),rdc_lane_routed,900)
 
 top-routed-image: top-gds
-	$(call gds_picture,$(TOP),rdc_top_routed,1600)
+	$(call gds_picture,$(TOP),rdc_top_routed,1000,-rd levels=1 -rd max_metal=6)
 
 # ----------------------------------------------------------------------------
 # Continuous integration
