@@ -13,9 +13,9 @@
 #     the long wire is short.
 #
 # Every other cell is locked while the new buffers are legalized, and the
-# global router takes up the touched nets alone. Only the touched nets lose
-# their wires before the detailed route (eco_route.tcl). A database with
-# nothing to mend passes unchanged.
+# global router takes up the touched nets alone. The detailed router then
+# routes the block again on the updated guides (eco_route.tcl). A database
+# with nothing to mend passes unchanged.
 
 source [file dirname [info script]]/../$::env(DESIGN_NAME)/setup.tcl
 source [file dirname [info script]]/eco_route.tcl
