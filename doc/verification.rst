@@ -388,8 +388,21 @@ eight lanes, reads the top's SPEF and the lane's SPEF once for each instance
 ``rdc_top_shift.sdc`` with clocks propagated. The lanes' SRAM derates are
 read from ``rdc_lane_macros.sdc``, because the top's SDC does not read them.
 Each mode and corner gets its own session, as in sign-off. Setup is judged at
-SS, hold at SS and FF, and setup at FF is reported. Every driver must have
-parasitics. ``FLAT_HOLD_PS=10`` applies the hold uncertainty of B0.
+SS, hold at SS and FF, and setup at FF is reported. ``FLAT_HOLD_PS=10``
+applies the hold uncertainty of B0.
+
+The port budgets must count from the same register as in sign-off, where the
+lanes are macros and ``at_mean_arrival`` averages the top's registers alone.
+The script therefore disables the clock inputs inside every lane while the
+SDC is read and enables them again before timing. The mean it counted from is
+printed in the log.
+
+Every driver that reaches a load must have parasitics. The annotation is
+judged before the constraints are read, so a session that stops later still
+reports it. A driver that reaches no load (a dummy load of the tree builder,
+an unused SRAM read bit, a gate whose net has no sink) has nothing to
+annotate and is counted apart. The drivers that fail are listed in
+``MODE_CORNER.unannotated``.
 
 5.5 Netlist against RTL
 -----------------------
@@ -502,6 +515,12 @@ check_flat, run 22         3 passed, 7 failed: setup at SS -24.0 ps (the
                            same ``scan_in`` paths), hold at FF -19.6 ps in
                            func mode and -6.1 ps in shift mode, hold at SS
                            1.3 ps, annotation as above
+check_flat, run 22, top    7 passed, 3 failed: setup at SS -27.6 ps, hold at
+mean                       FF -5.0 ps in both modes, annotation passes in
+                           every session
+flat cases annotated,      a lane with open dummy loads passes the
+unannotated_net            annotation item in every session, and one top net
+                           left out of the SPEF fails it in every session
 check_targets top, 21, 22  4 passed, 3 failed on each: SLVT 4.1%, channel
                            8.03 um, IR 1.41% and 2.49% pass; clock
                            transition 84.6 ps at SS at ``wire23491/A`` on
@@ -521,25 +540,61 @@ check_targets top, run 20  4 passed, 3 failed: SLVT 4.2%, widest channel
                            B0's)
 ========================== ==================================================
 
-The flat hold and setup misses are not seen by sign-off's hierarchical
-timing, which passes setup and hold at every corner on run 20 with the
-lanes timed by their Liberty views. The flat reports of run 20 show two
-causes, read from their worst paths but not tested by a changed run:
+The check was then changed in two ways and run again on run 22's top with
+run 14's lanes (sign-off outputs ``rdc_top_run22`` and ``rdc_lane``, two
+threads). The port budgets now count from the top's own registers. In the
+flat session the mean of all registers had fallen to 343.6 ps at FF against
+362.3 ps in sign-off, which made every input port look 19 ps short of hold.
+It now counts from 613.3 ps at SS and 389.3 ps at FF, and at SS it picks
+the same register as sign-off (``u_merge/g_link[3].u_link/_1668_``, 658.6 ps
+late arrival). Outputs that reach no load are no longer counted, and the
+case ``unannotated_net`` shows that a net left out of the top's SPEF still
+fails the item. The figures are listed below.
 
-* Hold at FF on the input ports: the port budgets count from the mean
-  clock arrival of the clock's registers (``at_mean_arrival``). In the
-  flat session that mean takes in the lanes' registers as well, which
-  outnumber the top's eight to one and are clocked earlier, so the
-  budget's reference falls to 344.2 ps against 413.1 ps at
-  ``u_ingress/g_slice[0].u_ref_skid/_0850_`` (-11.8 ps from ``ref_data[6]``).
-  In the top's own timing the lanes are macros and are left out of the
-  mean.
-* Setup at SS on ``scan_in`` into the lanes' first scan flops (-22.1 ps
-  at ``g_lane[0].u_lane/_275_/SI``): these are func-mode paths into scan
-  inputs, which ``scan_en`` = 0 leaves unselected. Flat timing derates the
-  lane's inner clock and data cells by 5% each, where the lane's Liberty
-  view gives one setup figure for its ``scan_in`` pin that the top does not
-  derate further.
+========================== ================== ==================
+Item                       Before             After
+========================== ================== ==================
+Setup, func, SS            -24.0 ps           -27.6 ps
+Hold, func, SS             1.3 ps             1.3 ps
+Hold, func, FF             -19.6 ps           -5.0 ps
+Hold, shift, SS            not recorded       1.3 ps
+Hold, shift, FF            -6.1 ps            -5.0 ps
+Setup, shift, SS           not recorded       891.1 ps
+Annotation                 fails, 3,673       passes, 3,673
+                           drivers            drivers reach no load
+========================== ================== ==================
+
+Each remaining miss is real, and sign-off's hierarchical timing passes it
+because the lane's timing view leaves part of the lane out:
+
+* Setup at SS into the lanes (-24.0 ps from ``u_ingress/_51_`` through
+  ``beat_first`` into ``g_lane[0].u_lane/u_register/_17534_``, -27.6 ps
+  from ``scan_in[11]`` into ``g_lane[0].u_lane/_275_/SI``). The view's
+  setup and hold values come from ``write_timing_model``, which times the
+  lane without the 5% derates, and the top has no way to derate a check
+  value. Sign-off read +18.4 ps at ``beat_first``, 42.4 ps better than flat
+  timing, and the derates cost that path 41.2 ps. The abstract stage now
+  raises every setup and hold value by what the derates cost its port's
+  worst path (13.7 to 41.2 ps at SS, 8.7 to 24.0 ps at FF). Timed in
+  ``sta`` against these views with ``rdc_top_func.sdc`` and run 22's SPEF,
+  the top reads setup -22.8 ps at ``beat_first`` (flat -24.0 ps), -8.9 ps at
+  lane 0's ``scan_in[3]`` (sign-off +13.5 ps) and -16.7 ps at lane 7's
+  (sign-off +5.7 ps). Hold at FF stays at -0.3 ps in the same session with
+  either view.
+* The 18.7 ps left on the ``scan_in`` paths is input transition. The view's
+  checks are single values taken with no transition at the lane's inputs,
+  and the top's scan wires arrive at lane 0's ``scan_in[3]`` with 83 ps,
+  which slows the lane's first buffer by about 20 ps. This is not fixed.
+* Hold at FF (-5.0 ps in both modes, from ``halo_gain_east_out[2]`` of lane
+  0 into ``u_halo/_2871_``). Sign-off reads +6.5 ps. The view's clock to
+  output figure for that pin is 243.6 ps, which the top derates to 231.4 ps,
+  and the flat path takes 219.7 ps from the lane's clock pin. Why the view's
+  arc is longer than the path's shortest figure was not read.
+
+The views with the derated checks were written into a scratch folder, not
+into the build. The top's own sign-off was not run against them. The misses
+need a repair of the top's paths into the lanes, which its flow will see
+once it reads the new views.
 
 On run 18 the flat check had run with the RVT cells as black boxes, which the linker
 allows, so its figures there mean nothing; the script now fails on any

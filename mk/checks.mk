@@ -68,7 +68,7 @@ check-targets-top:
 # FLAT_HOLD_PS=10 times hold with the B0 uncertainty
 check-flat:
 	FLAT_TOP_OUT=$(TOP_SIGNOFF) FLAT_LANE_OUT=$(LANE_SIGNOFF) FLAT_REPORTS=$(CHECKS_DIR)/flat \
-	  FLAT_HOLD_UNCERTAINTY=$(FLAT_HOLD_PS) bash scripts/check_flat.sh
+	  FLAT_HOLD_UNCERTAINTY=$(FLAT_HOLD_PS) FLAT_THREADS=$(THREADS) bash scripts/check_flat.sh
 
 # ----------------------------------------------------------------------------
 # Netlist against RTL
@@ -96,7 +96,7 @@ check-targets-cases:
 	BUILD=$(BUILD) bash scripts/targets_cases.sh
 
 check-flat-cases:
-	BUILD=$(BUILD) bash scripts/flat_cases.sh
+	BUILD=$(BUILD) FLAT_THREADS=$(THREADS) bash scripts/flat_cases.sh
 
 check-regsim-cases:
 	BUILD=$(BUILD) REGSIM_STAGE=$(STAGE) bash scripts/regsim_cases.sh

@@ -29,22 +29,33 @@ fi
 
 # One session for each mode and corner, as sign-off times them. Setup is
 # judged at SS, hold at SS and FF.
+threads=${FLAT_THREADS:-4}
 for mode in func shift; do
     for corner in ss ff; do
         log=$out/${mode}_$corner.log
         FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_REPORTS=$out \
-            sta -no_init -no_splash -threads 4 -exit scripts/flat_timing.tcl > "$log" 2>&1
+            sta -no_init -no_splash -threads $threads -exit scripts/flat_timing.tcl > "$log" 2>&1
+
+        # The annotation is read before the constraints, so it is judged even
+        # when the session stops later.
+        line=$(grep '^ANNOTATION ' "$log")
+        if [ -n "$line" ]; then
+            read -r _ _ _ _ missing _ open _ first <<< "$line"
+            if [ "$missing" = 0 ]; then
+                note pass "flat/annotation/$mode/$corner: every driver has parasitics ($open outputs reach no load)"
+            else
+                note fail "flat/annotation/$mode/$corner: $missing drivers without parasitics, first $first"
+            fi
+        fi
+
         line=$(grep '^FLAT ' "$log")
         if [ -z "$line" ]; then
             note fail "flat/$mode/$corner: $(grep -m1 '^FAIL' "$log" | sed 's/^FAIL [^:]*: //') (see $log)"
             continue
         fi
-        read -r _ _ _ _ setup_wns _ setup_tns _ hold_wns _ hold_tns _ unannotated <<< "$line"
-
-        if [ "$unannotated" = 0 ]; then
-            note pass "flat/annotation/$mode/$corner: every driver has parasitics"
-        else
-            note fail "flat/annotation/$mode/$corner: $unannotated drivers without parasitics"
+        read -r _ _ _ _ setup_wns _ setup_tns _ hold_wns _ hold_tns <<< "$line"
+        if ! grep -q '^ANNOTATION ' "$log"; then
+            note fail "flat/annotation/$mode/$corner: no annotation figures in $log"
         fi
 
         text="worst $setup_wns ps, TNS $setup_tns ps"

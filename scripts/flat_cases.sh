@@ -61,6 +61,34 @@ status=$?
 expect unknown_cell "no view of 1 cell types"
 
 # ----------------------------------------------------------------------------
+# Annotation
+# ----------------------------------------------------------------------------
+
+# Stand-in outputs whose lanes hold a dummy clock load with an open output
+# and a gate whose output net has no load.
+# The annotation is judged before the constraints, which these netlists
+# cannot meet, so every session still fails as a whole.
+bash $cases/unannotated_net.sh $out/annotated complete
+FLAT_REPORTS=$out/annotated FLAT_TOP_OUT=$out/annotated/top FLAT_LANE_OUT=$out/annotated/lane \
+    bash scripts/check_flat.sh > $out/annotated.log 2>&1
+if [ "$(grep -c '^PASS flat/annotation/[a-z]*/[a-z]*: .*(16 outputs reach no load)' $out/annotated.log)" = 4 ]; then
+    note pass "annotated: $(grep -m1 '^PASS flat/annotation' $out/annotated.log)"
+else
+    note fail "annotated: the annotation item did not pass in every session, see $out/annotated.log"
+fi
+
+bash $cases/unannotated_net.sh $out/unannotated_net
+FLAT_REPORTS=$out/unannotated_net FLAT_TOP_OUT=$out/unannotated_net/top FLAT_LANE_OUT=$out/unannotated_net/lane \
+    bash scripts/check_flat.sh > $out/unannotated_net.log 2>&1
+status=$?
+if [ $status != 0 ] &&
+   [ "$(grep -c '^FAIL flat/annotation/[a-z]*/[a-z]*: 1 drivers without parasitics, first u_repeater/Y' $out/unannotated_net.log)" = 4 ]; then
+    note pass "unannotated_net: $(grep -m1 '^FAIL flat/annotation' $out/unannotated_net.log)"
+else
+    note fail "unannotated_net: the net left out did not fail the annotation item in every session, see $out/unannotated_net.log"
+fi
+
+# ----------------------------------------------------------------------------
 # Placed stand-in, on request
 # ----------------------------------------------------------------------------
 

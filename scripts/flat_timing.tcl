@@ -126,16 +126,109 @@ if {[catch {
 }
 
 # ----------------------------------------------------------------------------
+# Annotation
+# ----------------------------------------------------------------------------
+
+file mkdir $reports
+set prefix $reports/${mode}_$corner
+
+# The tree builder's dummy loads, the SRAMs' unused read bits and a few
+# gates whose output net has no load reach no other pin, so there is nothing
+# to annotate on them and they are not counted.
+report_parasitic_annotation -report_unannotated > $prefix.annotation
+set file [open $prefix.annotation]
+set lines [split [read $file] "\n"]
+close $file
+
+proc reaches_load {pin} {
+    foreach vertex [$pin vertices] {
+        set edges [$vertex out_edge_iterator]
+        while {[$edges has_next]} {
+            if {[[$edges next] role] eq "wire"} {
+                $edges finish
+                return 1
+            }
+        }
+        $edges finish
+    }
+    return 0
+}
+
+# A partially annotated driver is followed by its unannotated loads, each
+# indented one step further.
+set summary [dict create]
+set kind ""
+set missing {}
+set open 0
+foreach line $lines {
+    if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers\.$} $line -> count kind]} {
+        dict set summary $kind $count
+        continue
+    }
+    if {[string trim $line] eq "" || [string match "  *" $line]} {
+        continue
+    }
+    if {$kind eq "" || ![regexp {^ (\S+)$} $line -> name]} {
+        stop "unparsed line in $prefix.annotation: '$line'"
+    }
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+        stop "$prefix.annotation names a pin that is not in the design: '$name'"
+    }
+    if {$kind eq "unannotated" && ![reaches_load $pin]} {
+        incr open
+    } else {
+        lappend missing $name
+    }
+}
+if {[dict size $summary] != 2} {
+    stop "no annotation summary in $prefix.annotation"
+}
+set listed [expr {[llength $missing] + $open}]
+if {$listed != [tcl::mathop::+ {*}[dict values $summary]]} {
+    stop "$prefix.annotation lists $listed drivers, not the [join [dict values $summary] { and }] of its summary"
+}
+set file [open $prefix.unannotated w]
+puts -nonewline $file [join $missing "\n"]
+close $file
+puts [format "ANNOTATION %s %s missing %d open %d first %s" \
+    $mode $corner [llength $missing] $open [expr {[llength $missing] ? [lindex $missing 0] : "none"}]]
+
+# ----------------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------------
+
+# The port budgets count from the mean clock arrival of the top's own
+# registers, as in sign-off, where the lanes are macros (at_mean_arrival).
+# The clock is cut at every lane's clock input while the SDC is read, so
+# that the mean leaves the lanes' registers out.
+set lane_clocks {}
+foreach lane $lanes {
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet [get_full_name $lane]/clk_core]] {
+        if {![get_property $pin is_hierarchical] && [get_property $pin direction] eq "input"} {
+            lappend lane_clocks $pin
+        }
+    }
+}
+if {![llength $lane_clocks]} {
+    stop "no clock input found inside the lanes"
+}
 
 # The lanes' SRAM derates come from the lane's own file, which the top's SDC
 # does not read.
 set ::clock_tree_built 1
+set_disable_timing $lane_clocks
 if {[catch {
     read_sdc $root/constraints/rdc_top_$mode.sdc
-    source $root/constraints/rdc_lane_macros.sdc
+    foreach clock {clk_core clk_axi} {
+        puts [format "note: %s port budgets count from %.1f ps, the mean of the top's registers" \
+            $clock [mean_clock_arrival $clock]]
+    }
 } message]} {
+    stop "the constraints can't be read: $message"
+}
+unset_disable_timing $lane_clocks
+if {[catch {source $root/constraints/rdc_lane_macros.sdc} message]} {
     stop "the constraints can't be read: $message"
 }
 if {$hold_ps ne ""} {
@@ -146,17 +239,6 @@ if {$hold_ps ne ""} {
 # ----------------------------------------------------------------------------
 # Results
 # ----------------------------------------------------------------------------
-
-file mkdir $reports
-set prefix $reports/${mode}_$corner
-
-report_parasitic_annotation -report_unannotated > $prefix.annotation
-set file [open $prefix.annotation]
-set annotation [read $file]
-close $file
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
-    stop "no annotation summary in $prefix.annotation"
-}
 
 report_checks -path_delay max -group_path_count 10 -digits 1 -fields {slew capacitance input_pin} > $prefix.setup
 report_checks -path_delay min -group_path_count 10 -digits 1 -fields {slew capacitance input_pin} > $prefix.hold
@@ -171,5 +253,5 @@ foreach {name value} $figures {
         stop "unreadable $name '$value'"
     }
 }
-puts [format "FLAT %s %s setup_wns %.1f setup_tns %.1f hold_wns %.1f hold_tns %.1f unannotated %d" \
-    $mode $corner {*}[dict values $figures] $unannotated]
+puts [format "FLAT %s %s setup_wns %.1f setup_tns %.1f hold_wns %.1f hold_tns %.1f" \
+    $mode $corner {*}[dict values $figures]]
