@@ -160,19 +160,19 @@ $(LANE)/5_2_route.stamp: $(LANE)/5_1_grt.stamp FORCE
 # incrementally (flow/common/route_eco.tcl)
 $(LANE)/5_3_eco.stamp: $(LANE)/5_2_route.stamp FORCE
 	$(call stage,$(LANE),5_3_eco,$< $(LANE_SDC) $(common_tcl) flow/rdc_lane/setup.tcl flow/rdc_lane/closing.tcl \
-	  flow/common/route_eco.tcl flow/common/eco_route.tcl,\
+	  flow/common/route_eco.tcl flow/common/eco_route.tcl flow/common/parasitics.tcl,\
 	  env $(lane_env) THREADS=$(LANE_ROUTE_THREADS) \
 	    $(OPENROAD) -no_init -no_splash -threads $(LANE_ROUTE_THREADS) -exit flow/common/route_eco.tcl,\
 	  $(LANE)/5_3_eco.odb)
 
 $(LANE)/6_1_fill.stamp: $(LANE)/5_3_eco.stamp FORCE
-	$(call stage,$(LANE),6_1_fill,$< $(LANE_SDC) $(common_tcl) flow/rdc_lane/setup.tcl flow/common/fill.tcl,\
+	$(call stage,$(LANE),6_1_fill,$< $(LANE_SDC) $(common_tcl) flow/rdc_lane/setup.tcl flow/common/fill.tcl flow/common/parasitics.tcl,\
 	  env $(lane_env) FILL_FROM=5_3_eco $(openroad) flow/common/fill.tcl,\
 	  $(LANE)/6_1_fill.odb)
 
 # Threshold swaps on the routed database (flow/common/eco.tcl)
 $(LANE)/6_final.stamp: $(LANE)/6_1_fill.stamp FORCE
-	$(call stage,$(LANE),6_final,$< $(LANE_SDC) $(common_tcl) flow/rdc_lane/setup.tcl flow/common/eco.tcl \
+	$(call stage,$(LANE),6_final,$< $(LANE_SDC) $(common_tcl) flow/rdc_lane/setup.tcl flow/common/eco.tcl flow/common/parasitics.tcl flow/common/corner_figures.tcl \
 	  flow/rdc_lane/eco.tcl flow/rdc_lane/port_registers.tcl flow/common/clock.tcl,\
 	  env $(lane_env) $(openroad) flow/common/eco.tcl,\
 	  $(LANE)/6_final.odb)
@@ -291,18 +291,18 @@ $(TOP)/5_2_route.stamp: $(TOP)/5_1_grt.stamp FORCE
 # (flow/rdc_top/route_eco.tcl)
 $(TOP)/5_3_eco.stamp: $(TOP)/5_2_route.stamp FORCE
 	$(call stage,$(TOP),5_3_eco,$< $(TOP_SDC) $(common_tcl) flow/rdc_top/setup.tcl flow/rdc_top/closing.tcl \
-	  flow/rdc_top/route_eco.tcl flow/rdc_top/ports.tcl flow/common/eco_route.tcl,\
+	  flow/rdc_top/route_eco.tcl flow/rdc_top/ports.tcl flow/common/eco_route.tcl flow/common/parasitics.tcl,\
 	  env $(top_env) THREADS=$(TOP_ROUTE_THREADS) \
 	    $(OPENROAD) -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit flow/rdc_top/route_eco.tcl,\
 	  $(TOP)/5_3_eco.odb)
 
 $(TOP)/6_1_fill.stamp: $(TOP)/5_3_eco.stamp FORCE
-	$(call stage,$(TOP),6_1_fill,$< $(TOP_SDC) $(common_tcl) flow/rdc_top/setup.tcl flow/common/fill.tcl,\
+	$(call stage,$(TOP),6_1_fill,$< $(TOP_SDC) $(common_tcl) flow/rdc_top/setup.tcl flow/common/fill.tcl flow/common/parasitics.tcl,\
 	  env $(top_env) FILL_FROM=5_3_eco $(openroad) flow/common/fill.tcl,\
 	  $(TOP)/6_1_fill.odb)
 
 $(TOP)/6_final.stamp: $(TOP)/6_1_fill.stamp FORCE
-	$(call stage,$(TOP),6_final,$< $(TOP_SDC) $(common_tcl) flow/rdc_top/setup.tcl flow/common/eco.tcl flow/common/clock.tcl \
+	$(call stage,$(TOP),6_final,$< $(TOP_SDC) $(common_tcl) flow/rdc_top/setup.tcl flow/common/eco.tcl flow/common/clock.tcl flow/common/parasitics.tcl flow/common/corner_figures.tcl \
 	  flow/rdc_top/eco.tcl flow/rdc_top/grid.tcl flow/rdc_top/ports.tcl,\
 	  env $(top_env) $(openroad) flow/common/eco.tcl,\
 	  $(TOP)/6_final.odb)

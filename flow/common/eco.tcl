@@ -13,12 +13,11 @@
 source [file dirname [info script]]/../$::env(DESIGN_NAME)/setup.tcl
 source [file dirname [info script]]/reports.tcl
 source [file dirname [info script]]/clock.tcl
+source [file dirname [info script]]/parasitics.tcl
 
 set ::clock_tree_built 1
 load_stage 6_1_fill
-foreach corner $corners {
-  read_spef -corner $corner $build_dir/6_1_fill.spef
-}
+read_corner_parasitics 6_1_fill
 
 # Path slacks come in the SDC's unit (ps); a value in seconds is scaled.
 proc eco_ps {value} {
@@ -128,11 +127,27 @@ write_def $build_dir/6_final.def
 set physical_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
                     TAPCELL_ASAP7_75t_L}
 write_verilog -remove_cells $physical_cells $build_dir/6_final.v
-# No wire moved, so the extraction stands.
-file copy -force $build_dir/6_1_fill.spef $build_dir/6_final.spef
+
+# Extracted again, because a block's edits can add metal: the top's M8
+# straps (grid.tcl) raised the capacitance of 5,285 nets below them in run
+# 22, up to 2.4 fF on the clk_axi trunk, and the fill stage's extraction
+# read hold at FF 2.8 ps kinder on ref_valid than the final database does.
+extract_corner_parasitics 6_final
+
+# The lane's views and the hand-off read one file, the same at every corner
+file copy -force $build_dir/6_final_[lindex $corners 0].spef $build_dir/6_final.spef
 
 stage_figures 6_final
 hold_figures 6_final
+
+# A session of several corners picks one register for the port budgets'
+# reference at all of them, which read run 22's worst setup at SS 1.0 ps
+# kinder than a session of SS alone. The final figures are read again one
+# corner a session, as sign-off reads them.
+foreach corner $corners {
+  exec env CORNERS=$corner FIGURES_STAGE=6_final openroad -no_init -no_splash \
+    -threads $::env(THREADS) -exit [file dirname [info script]]/corner_figures.tcl >@ stdout 2>@ stderr
+}
 clock_figures 6_final
 stage_paths 6_final
 report_clock_skew > $build_dir/reports/6_final.skew

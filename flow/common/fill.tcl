@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file dirname [info script]]/../$::env(DESIGN_NAME)/setup.tcl
+source [file dirname [info script]]/parasitics.tcl
 
 # The routed stage to fill: a block with a routed ECO names it.
 set ::clock_tree_built 1
@@ -26,6 +27,4 @@ write_db $build_dir/6_1_fill.odb
 # Extraction
 # ----------------------------------------------------------------------------
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/6_1_fill.spef
+extract_corner_parasitics 6_1_fill 0

@@ -19,6 +19,7 @@
 
 source [file dirname [info script]]/../$::env(DESIGN_NAME)/setup.tcl
 source [file dirname [info script]]/eco_route.tcl
+source [file dirname [info script]]/parasitics.tcl
 source [file dirname [info script]]/reports.tcl
 source [file dirname [info script]]/../$::env(DESIGN_NAME)/closing.tcl
 
@@ -45,12 +46,7 @@ rename_net_named_insts
 # Extraction of the routed database, by which the edits are chosen
 # ----------------------------------------------------------------------------
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/5_3_eco.before.spef
-foreach corner $corners {
-  read_spef -corner $corner $build_dir/5_3_eco.before.spef
-}
+extract_corner_parasitics 5_3_eco.before
 
 # Worst transition at a pin over every loaded corner, in ps
 proc eco_slew {pin} {

@@ -29,6 +29,7 @@
 
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/../common/eco_route.tcl
+source [file dirname [info script]]/../common/parasitics.tcl
 source [file dirname [info script]]/../common/reports.tcl
 source [file dirname [info script]]/closing.tcl
 source [file dirname [info script]]/ports.tcl
@@ -73,12 +74,7 @@ rename_net_named_insts
 # Extraction of the routed database, by which the edits are chosen
 # ----------------------------------------------------------------------------
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/5_3_eco.before.spef
-foreach corner $corners {
-  read_spef -corner $corner $build_dir/5_3_eco.before.spef
-}
+extract_corner_parasitics 5_3_eco.before
 
 # Worst transition at a pin over every loaded corner, in ps
 proc eco_slew {pin} {
