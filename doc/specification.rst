@@ -388,16 +388,27 @@ its driver, until none is; where every leaf below a clock gate is early, the
 buffer goes ahead of the gate's clock pin instead, so that the gate, whose
 enable has to arrive before its own clock edge, is clocked later too. Each SRAM gets a clock buffer of its own beside its
 pins, driven from the parent of the nearest leaf buffer of its gated tree.
-At the top, each lane's clock pin is fed from the clock port by a buffer
-beside the pin. The top's own tree is delayed at its root until its
-registers meet the latest lane's registers (the lane's pin arrival plus its
-mean insertion), and earlier lanes' feeds are then delayed to the same mean.
+At the top, each lane's clock pin is fed by a buffer beside the pin, and the
+eight buffers hang from a balanced binary tree along the south strip, rooted
+at the clock port. The lanes stand at one pitch with the port between lanes 3
+and 4, so every lane is reached through the same SLVT buffers and the same
+wire, in equal pieces of at most 100 um. The top's own tree is delayed at
+its root until its registers meet the latest lane's registers (the lane's pin
+arrival plus its mean insertion), and earlier lanes' feeds are then delayed to
+the same mean. The repair stage delays the feeds again once the late clock
+gates have moved the top's mean. A feed made up with delay buffers beside the
+pin does not track the top's tree from SS to FF, for the reason given below
+for ``clk_axi``.
 Leaf drivers whose sinks see more than 54 ps at SS are enlarged, or, where
 the wire is slow, the late sinks are grouped into clusters at most 30 um wide
 and tall, each with a buffer of its own at its centre. The lane does this
 before its global route. The top does it in its tree stage ahead of the leaf
 balancing, since a split leaf comes later, and again before its timing
-repair, so that hold is repaired on the final clocks.
+repair, so that hold is repaired on the final clocks. The 60 ps limit holds
+at every clock pin, buffers and gates included. At the top a clock wire longer
+than 100 um along its route, or one whose far pins see more than 54 ps at SS,
+gets a repeater half-way along the route, on both sides of the slew repair
+and after the strips have moved buffers.
 
 A delay chain at the root of ``clk_axi`` cannot track a wire-dominated
 ``clk_core`` path across corners, because buffers speed up about twice as
@@ -424,7 +435,9 @@ placement. Chains stay within one clock domain and one level and hold at most
 the top's tree is built, each of its chains is regrouped by clock leaf within
 windows of 40 consecutive flops, so that few scan hops join two leaves; a
 chain keeps its flops, its ports and its synchronizer pairs, and the chain
-record is rewritten in the new order. Clock
+record is rewritten in the new order. Within a window the leaves, and the
+flops within a leaf, follow each other from the latest clock arrival to the
+earliest, so that a hop is captured no later than it is launched. Clock
 gates are instantiated through ``clock_gate`` on ``ICGx1`` cells with their
 test enable on ``scan_en``. They gate every pipeline stage by ``advance`` and
 every configuration register by its write, each enable ORed with the reset.
@@ -494,6 +507,8 @@ buses, configuration broadcast, flow control) are repeatered in A0 for 100 ps,
 because about 1,100 repeaters would be needed later against an allowance of
 about 560. Every captured input has the designed data delay of section 8, and
 free rows are kept beside SRAM pins and port registers for hold buffers.
+The top's A0 hold buffers are held under 6.0% of its cell area, so that the
+about 1.5 points of hold buffers that B0 adds leave the share under 8%.
 
 A0 is signed off at the base figures, but its flow repairs hold to 10 ps
 above the 5 ps uncertainty at SS and FF. Hold inside a block reads a few

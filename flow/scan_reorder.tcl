@@ -7,9 +7,11 @@
 # 6,415 of 8,112 hold misses at FF were scan hops (run 13), mostly between
 # leaves whose delays scale differently from SS to FF. Here each chain keeps
 # its flops, its ports and its synchronizer pairs, and its flops are
-# regrouped by the clock net on their clock pin: groups in the order of their
-# mean place along the old chain, each group's flops in their old order. A
-# hop then leaves a leaf only once per group.
+# regrouped by the clock net on their clock pin. A hop then leaves a leaf
+# only once per group. Groups follow each other from the latest mean clock
+# arrival to the earliest, and so do the flops within a group, so that a hop
+# is captured no later than it is launched and needs no hold buffer for
+# skew; only the first hop of each window runs from early to late.
 #
 # The chains are traced in the database, from each scan_in port to its
 # scan_out port, so that the result does not depend on an earlier chain
@@ -18,6 +20,16 @@
 
 set block [ord::get_db_block]
 set ::scan_buffers [dict create]
+estimate_parasitics -placement
+
+proc scan_arrival {flop} {
+  set arrival [get_property [sta::find_pin "[$flop getName]/CLK"] arrival_max_rise]
+  if {![string is double -strict $arrival]} {
+    error "scan reorder: no clock arrival at [$flop getName]/CLK"
+  }
+  return $arrival
+}
+
 if {![info exists ::scan_window]} {
   set ::scan_window 40
 }
@@ -134,7 +146,7 @@ foreach header $headers {
       lappend unit $next
       set skip 1
     }
-    lappend units [list $unit $index]
+    lappend units [list $unit $index [scan_arrival $flop]]
     incr index
   }
 
@@ -159,12 +171,12 @@ foreach header $headers {
     dict for {key members} $groups {
       set sum 0.0
       foreach unit $members {
-        set sum [expr {$sum + [lindex $unit 1]}]
+        set sum [expr {$sum + [lindex $unit 2]}]
       }
       lappend ranked [list $key [expr {$sum / [llength $members]}]]
     }
-    foreach entry [lsort -real -index 1 $ranked] {
-      foreach unit [dict get $groups [lindex $entry 0]] {
+    foreach entry [lsort -real -decreasing -index 1 $ranked] {
+      foreach unit [lsort -real -decreasing -index 2 [dict get $groups [lindex $entry 0]]] {
         lappend order {*}[lindex $unit 0]
       }
     }

@@ -59,9 +59,11 @@ foreach iterm [[$block findNet clk_core] getITerms] {
   }
 }
 
-# Each lane's feed leaves the clock port on a buffer of its own, and the
-# long wires of the feeds and of the tree are repeatered.
+# Each lane's feed ends on a buffer of its own beside the lane's pin, below
+# a balanced tree from the clock port (trunk.tcl), and the long wires of the
+# port's nets are repeatered.
 set lane_buffers [attach_block_clocks $lane_clocks]
+build_lane_feed clk_core $lane_buffers
 repair_clock_nets -max_wire_length $clock_wire_length
 detailed_placement
 if {[snap_to_strips]} {
@@ -77,7 +79,13 @@ estimate_parasitics -placement
 if {$clock_trunk} {
   balance_trunk $tap_nets
 }
+# Long clock wires are repeated on both sides of the slew repair, whose
+# split buffers stand at their sinks' centre, away from their driver.
+repeat_clock_wires $clock_wire_length
+detailed_placement
 repair_clock_slew
+detailed_placement
+repeat_clock_wires $clock_wire_length
 detailed_placement
 estimate_parasitics -placement
 
@@ -209,5 +217,14 @@ if {$gap > $skew_tolerance} {
 detailed_placement
 
 save_stage 4_1_tree
+estimate_parasitics -placement
+file delete $build_dir/reports/4_1_tree.figures
+clock_pin_figures 4_1_tree
+sta::worst_slack_cmd max
+foreach buffer $lane_buffers {
+  set times [::clock_arrival::at_vertex [lindex [[sta::find_pin [$buffer getName]/Y] vertices] 0] rise]
+  puts [format "Lane feed %s: %.1f ps at SS, %.1f ps at FF" [$buffer getName] \
+    [expr {[dict get $times clk_core ss] * 1e12}] [expr {[dict get $times clk_core ff] * 1e12}]]
+}
 report_checks -path_delay min -scenes ff -group_path_count 3 -digits 1 \
   -fields {slew capacitance fanout input_pin net} > $build_dir/reports/4_1_tree.hold_paths

@@ -39,6 +39,12 @@ proc gate_launch_slack {gate} {
   return $worst
 }
 
+# The bulk of a gate's delay is made of delay cells, which cost less area
+# a picosecond than BUFx2, and the rest of BUFx2 steps. The step is the
+# delay cell's at SS ahead of a gate's clock pin.
+set gate_delay_cell HB4xp67_ASAP7_75t_L
+set gate_delay_step 75.0
+
 proc delay_late_gates {margin} {
   estimate_parasitics -placement
   set plans {}
@@ -60,10 +66,17 @@ proc delay_late_gates {margin} {
     }
   }
   # Every decision is taken before any edit, as in the clock slew repair.
+  set buffer $::skew_buffer
   foreach plan $plans {
     lassign $plan name count enable launch
-    delay_pin $name CLK $count
-    puts [format "Late gate %s: enable %.1f ps, launch %.1f ps, %d delay buffers" $name $enable $launch $count]
+    set cells [expr {int($count * $::skew_step / $::gate_delay_step)}]
+    set steps [expr {$count - int(ceil($cells * $::gate_delay_step / $::skew_step))}]
+    set ::skew_buffer $::gate_delay_cell
+    delay_pin $name CLK $cells
+    set ::skew_buffer $buffer
+    delay_pin $name CLK [expr {max($steps, 0)}]
+    puts [format "Late gate %s: enable %.1f ps, launch %.1f ps, %d delay cells and %d delay buffers" \
+      $name $enable $launch $cells [expr {max($steps, 0)}]]
   }
   return [llength $plans]
 }

@@ -246,3 +246,244 @@ proc strip_crossings {} {
   }
   return $count
 }
+
+# ----------------------------------------------------------------------------
+# Clock wires
+# ----------------------------------------------------------------------------
+
+# A clock buffer moved into a strip can be left with a long wire into a
+# column. On run 22 the tree's wire23492, moved to the south strip at
+# x = 330 um, drove wire23491 in the channel at x = 247 um over 137 um, and
+# once routed its input read 84.6 ps at SS, the worst of nine clock pins
+# over 60 ps. repair_clock_nets repeats only the wire from the clock port to
+# a root buffer, and the clock slew repair reads only register clock pins,
+# so such a wire gets a repeater here, half-way along the route that the
+# router takes.
+
+# Nets of the clock network, from the clock ports through buffers,
+# inverters and clock gates, as the targets check walks them
+proc clock_network_nets {} {
+  set block [ord::get_db_block]
+  set pending {}
+  foreach name {clk_core clk_axi} {
+    set bterm [$block findBTerm $name]
+    if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+      lappend pending [$bterm getNet]
+    }
+  }
+  set nets {}
+  set seen [dict create]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV|CKINV|HB|ICG)} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] in {A CLK}} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+# The route of a wire from a driver to a load, as a list of points: along
+# the strip first from a driver in a strip, down or up the column first from
+# one in a column, and through the nearer strip between two columns
+proc clock_wire_route {xd yd xl yl} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set driver_column [strip_column $xd $yd]
+  set load_column   [strip_column $xl $yl]
+  if {$driver_column < 0} {
+    return [list [list $xd $yd] [list $xl $yd] [list $xl $yl]]
+  }
+  if {$load_column < 0 || $load_column == $driver_column} {
+    return [list [list $xd $yd] [list $xd $yl] [list $xl $yl]]
+  }
+  set middle [expr {($::strip_y0 + $::strip_y1) / 2.0}]
+  set strip_y [expr {($yd + $yl) / 2.0 < $middle ? $::strip_y0 - 2 * $dbu : $::strip_y1 + 2 * $dbu}]
+  return [list [list $xd $yd] [list $xd $strip_y] [list $xl $strip_y] [list $xl $yl]]
+}
+
+proc route_length {points} {
+  set length 0.0
+  foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+    set length [expr {$length + abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+  }
+  return $length
+}
+
+proc route_middle {points} {
+  set left [expr {[route_length $points] / 2.0}]
+  foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set step [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$step >= $left && $step > 0} {
+      set share [expr {$left / $step}]
+      return [list [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}]]
+    }
+    set left [expr {$left - $step}]
+  }
+  return [lindex $points end]
+}
+
+# Every clock net whose driver is more than limit (um, along the route) from
+# a load, or whose slowest load is over the clock slew target and more than
+# half of limit away, gets a repeater half-way to its far loads, which move
+# onto it. Rounds until none is; returns the count of repeaters.
+proc repeat_clock_wires {limit} {
+  set block  [ord::get_db_block]
+  set dbu    [$block getDbUnitsPerMicron]
+  strip_geometry
+  set total 0
+  for {set round 1} {$round <= 4} {incr round} {
+    estimate_parasitics -placement
+    # Every decision of a round is taken before any edit (EST-0104).
+    set plans {}
+    foreach net [clock_network_nets] {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      if {$driver eq "" || ![regexp {^(BUF|INV|HB|ICG)} [[[$driver getInst] getMaster] getName]]} {
+        continue
+      }
+      lassign [strip_iterm_xy $driver] xd yd
+      set loads {}
+      set farthest 0.0
+      set slowest 0.0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        lassign [strip_iterm_xy $iterm] xl yl
+        set distance [expr {[route_length [clock_wire_route $xd $yd $xl $yl]] / $dbu}]
+        set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set slew 0.0
+        foreach edge {rise fall} {
+          set value [get_property $pin slew_max_$edge]
+          if {[string is double -strict $value]} {
+            set slew [expr {max($slew, $value)}]
+          }
+        }
+        lappend loads [list $iterm $xl $yl $distance]
+        set farthest [expr {max($farthest, $distance)}]
+        set slowest  [expr {max($slowest, $slew)}]
+      }
+      if {$farthest <= $limit && ($slowest <= $::clock_slew_target || $farthest <= $limit / 2.0)} {
+        continue
+      }
+      # The far loads are taken side by side (west, east, south, north of
+      # the driver), since a repeater at the centre of loads on two sides
+      # would stand beside the driver and shorten nothing.
+      set master [[$driver getInst] getMaster]
+      if {![regexp {^BUF} [$master getName]]} {
+        set master [[ord::get_db] findMaster $::clock_split_buffer]
+      }
+      set sides [dict create]
+      foreach load $loads {
+        lassign $load iterm xl yl distance
+        if {$distance <= $farthest / 2.0} {
+          continue
+        }
+        set dx [expr {$xl - $xd}]
+        set dy [expr {$yl - $yd}]
+        set side [expr {abs($dx) >= abs($dy) ? ($dx < 0 ? "west" : "east") : ($dy < 0 ? "south" : "north")}]
+        dict lappend sides $side $load
+      }
+      dict for {side far} $sides {
+        set x [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]] / double([llength $far])}]
+        set y [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / double([llength $far])}]
+        set point [route_middle [clock_wire_route $xd $yd $x $y]]
+        if {abs([lindex $point 0] - $xd) + abs([lindex $point 1] - $yd) < $limit / 4.0 * $dbu} {
+          continue
+        }
+        lappend plans [list $net $master $point [lmap load $far {lindex $load 0}] $farthest $slowest]
+      }
+    }
+    foreach plan $plans {
+      lassign $plan net master point iterms farthest slowest
+      # Names go on from those of an earlier stage.
+      set name clkwire_[incr ::clock_wire_count]
+      while {[$block findInst ${name}_buffer] ne "NULL" || [$block findNet ${name}_net] ne "NULL"} {
+        set name clkwire_[incr ::clock_wire_count]
+      }
+      set buffer [odb::dbInst_create $block $master ${name}_buffer]
+      set output [odb::dbNet_create $block ${name}_net]
+      $output setSigType CLOCK
+      $buffer setLocation [expr {round([lindex $point 0])}] [expr {round([lindex $point 1])}]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $output
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $output
+      }
+      puts [format "Clock wire %s: %.1f um, %.1f ps at its slowest load, %d loads onto %s" \
+        [$net getName] $farthest $slowest [llength $iterms] [$buffer getName]]
+    }
+    incr total [llength $plans]
+    if {![llength $plans]} {
+      break
+    }
+  }
+  return $total
+}
+if {![info exists clock_wire_count]} {
+  set clock_wire_count 0
+}
+
+# Worst transition over every load pin of the clock network at the slow
+# corner, with the count over the clock slew target, for the stage figures
+proc clock_pin_figures {stage} {
+  set worst 0.0
+  set where ""
+  set over 0
+  set count 0
+  foreach net [clock_network_nets] {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      set slew 0.0
+      foreach edge {rise fall} {
+        set value [get_property [sta::find_pin $name] slew_max_$edge]
+        if {![string is double -strict $value]} {
+          error "clock_pin_figures: no transition at $name"
+        }
+        set slew [expr {max($slew, $value)}]
+      }
+      incr count
+      if {$slew > $::clock_slew_target} {
+        incr over
+      }
+      if {$slew > $worst} {
+        set worst $slew
+        set where $name
+      }
+    }
+  }
+  set lines [list [format "%-22s %.1f" clock_pin_slew_ps $worst] [format "%-22s %d" clock_pins_over $over]]
+  set file [open $::build_dir/reports/$stage.figures a]
+  foreach line $lines {
+    puts $line
+    puts $file $line
+  }
+  close $file
+  puts "Clock pins: $count, worst $where"
+}

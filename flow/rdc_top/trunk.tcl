@@ -217,3 +217,90 @@ proc balance_trunk {tap_nets} {
   set values [lmap one [tap_arrivals $tap_nets] {lindex $one 1}]
   puts [format "Trunk taps at %.1f to %.1f ps after balancing" [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
+
+# ----------------------------------------------------------------------------
+# Lane feeds
+# ----------------------------------------------------------------------------
+
+# Each lane's clock buffer hangs from a balanced binary tree along the south
+# strip, so that every lane is reached through the same buffers and the same
+# wire. Hung on the clock port's net, the feeds were repeated by
+# repair_clock_nets into one chain along the strip, and the lanes beside the
+# port made up the rest of their delay with delay buffers: those speed up
+# about twice as much as a wire from SS to FF, so on run 22's tree stage
+# lanes 3 and 4 stood at 387.7 ps at FF against 415 ps for lanes 0 and 7,
+# with all eight at 655 ps at SS.
+
+# The feed's buffers are SLVT, so that it comes in under the top's own
+# tree: with LVT buffers it reached the lane buffers at 451 ps at SS and
+# held the whole top back by 85 ps.
+set lane_feed_buffer BUFx16f_ASAP7_75t_SL
+
+# A wire of the feed from x0 to x1 at y, in equal pieces no longer than
+# the clock wire length. Left to repair_clock_nets, the feed's wires got
+# their repeaters at uneven places, and lanes 6 and 7 stood 27 ps ahead of
+# the others. Returns the net that reaches x1.
+proc lane_feed_wire {prefix x0 x1 y net} {
+  set dbu    [[ord::get_db_block] getDbUnitsPerMicron]
+  set pieces [expr {int(ceil(abs($x1 - $x0) / ($::clock_wire_length * $dbu)))}]
+  for {set piece 1} {$piece < $pieces} {incr piece} {
+    set net [trunk_inst ${prefix}_rep$piece $::lane_feed_buffer \
+      [expr {$x0 + ($x1 - $x0) * $piece / double($pieces)}] $y $net]
+  }
+  return $net
+}
+
+# A node at (x, y) over span drives the lane buffers below it, sorted by x
+proc lane_feed_node {prefix x y span net buffers} {
+  if {[llength $buffers] == 1} {
+    [[lindex $buffers 0] findITerm A] connect $net
+    return
+  }
+  set out  [trunk_inst $prefix $::lane_feed_buffer $x $y $net]
+  set half [expr {[llength $buffers] / 2}]
+  set parts [list [lrange $buffers 0 [expr {$half - 1}]] [lrange $buffers $half end]]
+  foreach side {0 1} part $parts {
+    set child_x [expr {$side ? $x + $span / 4.0 : $x - $span / 4.0}]
+    set wire [lane_feed_wire ${prefix}_$side $x $child_x $y $out]
+    lane_feed_node ${prefix}_$side $child_x $y [expr {$span / 2.0}] $wire $part
+  }
+}
+
+# The lane buffers' inputs leave the port's net for the tree's leaves. The
+# lanes stand at one pitch with the clock port between the middle two, so
+# the tree's nodes fall midway between lanes and every wire of a level has
+# the same length. Returns the tree's root buffer.
+proc build_lane_feed {port_net_name buffers} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set count [llength $buffers]
+  if {$count & ($count - 1)} {
+    error "build_lane_feed: $count lanes, not a power of two"
+  }
+  set ::trunk_insts {}
+  set sorted {}
+  foreach buffer $buffers {
+    [$buffer findITerm A] disconnect
+    set box [$buffer getBBox]
+    lappend sorted [list $buffer [expr {([$box xMin] + [$box xMax]) / 2.0}] [$box yMin]]
+  }
+  set sorted [lsort -real -index 1 $sorted]
+  set xs [lmap one $sorted {lindex $one 1}]
+  set ys [lmap one $sorted {lindex $one 2}]
+  set west [lindex $xs 0]
+  set east [lindex $xs end]
+  set centre [expr {($west + $east) / 2.0}]
+  set span   [expr {($east - $west) * $count / double($count - 1)}]
+  set y      [expr {[tcl::mathfunc::min {*}$ys] - 2 * $dbu}]
+  set root   [trunk_inst lane_feed $::lane_feed_buffer $centre $y [$block findNet $port_net_name]]
+  set half   [expr {$count / 2}]
+  set parts  [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+  foreach side {0 1} part $parts {
+    set child_x [expr {$side ? $centre + $span / 4.0 : $centre - $span / 4.0}]
+    set wire [lane_feed_wire lane_feed_$side $centre $child_x $y $root]
+    lane_feed_node lane_feed_$side $child_x $y [expr {$span / 2.0}] $wire [lmap one $part {lindex $one 0}]
+  }
+  puts [format "Lane feed: %d buffers over %.1f um, centre x %.1f um" [llength $::trunk_insts] \
+    [expr {$span / $dbu}] [expr {$centre / $dbu}]]
+  return [$block findInst lane_feed]
+}
