@@ -497,15 +497,17 @@ A0 is built and signed off on the base figures: 5 ps hold uncertainty and a
 150 ps data transition limit. B0 is a script on the routed A0 databases that
 meets 10 ps hold uncertainty and 100 ps data transition. It changes no
 function, gives up no setup at either level, and keeps SRAMs, pins, clock tree
-and power grid. It may touch at most 4% of the standard cells of a level
-(about 1,040 in a lane and 560 in the top), and hold buffers stay under 8% of
-cell area. A lane fix is made once in the lane master and is checked in all
+and power grid. It may touch at most 4% of the standard cells of a level,
+counted without fillers, taps and decaps (2,473 of the lane's 61,830 and
+2,399 of the top's 59,972 in runs 14 and 22), and hold buffers stay under 8%
+of cell area. A lane fix is made once in the lane master and is checked in all
 eight placements by flat timing at the top.
 
-What B0 needs is built into A0. The top's long transport nets (candidate
-buses, configuration broadcast, flow control) are repeatered in A0 for 100 ps,
-because about 1,100 repeaters would be needed later against an allowance of
-about 560. Every captured input has the designed data delay of section 8, and
+What B0 needs is built into A0. Both levels repair data transitions to
+100 ps before routing, and each lane output has a driver sized for its longest
+context in the top. On runs 14 and 22, where neither was yet done, B0 would
+touch about 2.0% of the lane's cells and 3.6% of the top's, most of them for
+transitions (run 23). Every captured input has the designed data delay of section 8, and
 free rows are kept beside SRAM pins and port registers for hold buffers.
 The top's A0 hold buffers are held under 6.0% of its cell area, so that the
 about 1.5 points of hold buffers that B0 adds leave the share under 8%.
