@@ -58,6 +58,12 @@ Run  Level   Stage        WNS (ps)   TNS (ps)   Hold   Overflow   DRC   Area (um
 20   top     sign-off     +7.5       0          +0.4   0          0     9,091      run19_top_route_eco.rst
 21   top     sign-off     +5.1       0          -7.8   0          0     9,091      run21_top_port_skew.rst
 22   top     sign-off     +0.8       0          -0.9   0          0     9,091      run22_top_signoff.rst
+23   both    B0 load      n/a        n/a        -5.9   n/a        n/a   n/a        run23_b0_load.rst
+24b  top     clock tree   -207.3     -3,541     -49.3  8          n/a   not read   run24_top_tree.rst
+25   top     final stage  +0.8       0          -0.9   n/a        n/a   9,091      run25_parasitics.rst
+27   top     routed ECO   stopped    stopped    n/a    0          2,117 n/a        run27_eco_route.rst
+28   lane    sign-off     +7.5       0          +2.3   0          0     8,901      run28_lane_rebuild.rst
+29   top     global route -383.1     -4,446     -36.2  0          n/a   8,861      run29_top_grt.rst
 ==== ======= ============ ========== ========== ====== ========== ===== ========== ==================================
 
 Area is the standard-cell area of the level without its macros (run 01
@@ -66,4 +72,8 @@ on the placement estimate, since the top's global-route stage only routes.
 Run 09 failed sign-off's equivalence check and is not used. Run 12's slack
 is sign-off's (setup at SS, hold at FF). Runs 13e to 13g and 15a to 15f are
 global routes read with the global route's parasitics in a session of their
-own. Runs 16 to 22 give sign-off's slack.
+own. Runs 16 to 22 give sign-off's slack. Run 23 gives the worst hold at FF with
+B0's 10 ps uncertainty on run 22's top. Run 25 re-times run 22 with the
+flow's corrected final-stage session. Run 27 is an ECO route stopped after
+its second iteration; its DRC column is the router's violations. Run 28 is
+the lane's sign-off from an empty build folder (clocks and record failed).
