@@ -20,14 +20,17 @@ between lanes and the east region (`make top-routed-image`).
 
 | Level and revision | Database | Sign-off |
 |--------------------|----------|----------|
-| `rdc_lane` A0      | run 14, commit `03250e7` | `SIGNOFF PASS`, recorded in `runs/signoff.csv`; not yet rebuilt by the current flow |
+| `rdc_lane` A0      | run 14, commit `03250e7` | `SIGNOFF PASS`, recorded in `runs/signoff.csv` |
+| `rdc_lane` A0      | run 28, current flow from an empty build folder, commit `345aa96` | `SIGNOFF FAIL` on port-register skew (61.2 ps) and the record |
 | `rdc_top` A0       | run 22, stages of commits `e8bba84` and `f8607fd` | `SIGNOFF FAIL`, not signed off |
 | `rdc_lane` B0      | not built from a final A0 | not run |
 | `rdc_top` B0       | not built from a final A0 | not run |
 
-Neither level has yet been rebuilt from one clean checkout by `make
-signoff`, so the figures below come from the runs named in each row, each
-listed in `runs/runs.rst` with its record. Every open item stands in
+Neither level has yet been signed off from one clean checkout by `make
+signoff`. The lane was rebuilt from empty by the current flow in run 28
+(2 h 21 min), and the top built on it to global route in run 29. The figures
+below come from the runs named in each row, each listed in `runs/runs.rst`
+with its record. Every open item stands in
 `signoff/pending` with its figure and cause, and in `doc/design_review.rst`.
 The RTL is frozen at commit `fb185c1`.
 
@@ -36,7 +39,8 @@ The RTL is frozen at commit `fb185c1`.
 | Clock, `clk_core`                   | 1.06 GHz at SS           | 0.941 ns in every SDC             | constraints |
 | Throughput                          | 32 pixels/cycle          | 32.000 pixels/cycle, 34.006 Gpixel/s | signoff bench |
 | Coverage (lines, branches)          | 90%                      | 99.8% and 99.5%                   | signoff coverage |
-| Lane setup at SS / hold at FF       | 0 ps                     | +3.8 ps / +1.7 ps                 | 14     |
+| Lane setup at SS / hold at FF       | 0 ps                     | +3.8 ps / +1.7 ps; +7.5 ps / +2.3 ps | 14, 28 |
+| Lane port-register skew at SS       | 47.05 ps                 | 40.7 ps; 61.2 ps (missed)         | 14, 28 |
 | Lane data / clock transition        | 150 ps / 60 ps           | 144.9 ps / 40.1 ps                | 14     |
 | Lane IR drop                        | 1.5%                     | VDD 1.08%, VSS 0.97%              | 14     |
 | Top setup at SS                     | 0 ps                     | +0.8 ps                           | 22     |
@@ -56,7 +60,8 @@ constraints of both modes (with `scan_en` timed in shift mode), the lane
 signed off, and the top routed, filled and streamed with every sign-off
 check passing but those in `signoff/pending`.
 
-Open: the top's hold at FF (-0.9 ps), one data transition (152.3 ps) and
+Open: the lane's port-register skew in the current flow (61.2 ps, behind a
+clock buffer of the routed ECO stage), the top's hold at FF (-0.9 ps), one data transition (152.3 ps) and
 clock transition on inner tree pins (84.6 ps), its hold-buffer share
 (10.2%), the sign-off RTL check (a fault of the command, shown in
 `runs/run22_top_signoff.rst`; `make check-regsim` stands in), flat timing
