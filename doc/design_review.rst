@@ -70,16 +70,16 @@ or run that covers it. Bench runs are named as in the verification plan
      - serious
      - A0 repeaters the long top nets for 100 ps, and every captured input
        gets a designed data delay (specification, section 8).
-     - open: the lane's port registers pass sign-off's port skew (40.7 ps
-       in run 14, signed off). At the top, port skew passes at every
-       corner in run 22 (42.6 ps at SS; run 20: 72.8 ps, run 12: 307.4 ps)
-       once the routed repeater stage hangs the merge links' late output
-       registers higher on their balancing chains
-       (``runs/run21_top_port_skew.rst``); one lane output into a merge
-       link reads 152.3 ps of transition there, over the 150 ps limit
-       (run 21: 145.7 ps on the same net), and input hold misses by 0.9 ps
-       at FF (``runs/run22_top_signoff.rst``). The B0 cell counts are still
-       needed
+     - open: counted on runs 14 and 22 with 10 ps of hold uncertainty and
+       a 100 ps limit (``runs/run23_b0_load.rst``), B0 would touch 2.0% of
+       the lane's cells and 3.6% of the top's, within 4%, but the top's hold
+       buffers (10.2%) exceed B0's 8% before any are added, and the
+       ``ref_valid`` port register misses hold by 5.9 ps with 14.0 ps of
+       setup room. The lane now repairs to 100 ps and drives its outputs
+       with ``BUFx6f`` (run 28). The top's tree stage brings its hold
+       buffers to 5.72% before routing (``runs/run24_top_tree.rst``), not
+       yet routed. The B0 ECO is written (``flow/b0``) and not yet run on a
+       final A0
    * - R7
      - A padded ``clk_axi`` root cannot track a wire-dominated ``clk_core``
        branch from SS to FF, about 95 ps of hold on every crossing bit.
