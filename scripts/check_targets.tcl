@@ -17,6 +17,7 @@ set targets {
     clock_slew_ps      60.0
     slvt_pct           35.0
     hold_area_pct      8.0
+    disturbed_pct      4.0
     ir_level_pct       1.5
     ir_total_pct       3.0
 }
@@ -76,26 +77,31 @@ if {$revision ni {A0 B0}} {
     result 0 run "TARGETS_REVISION must be A0 or B0, not '$revision'"
     finish
 }
+# B0 has build folders of its own and is judged against A0's database.
 set design  rdc_$level
-set db_path $build/$design/$stage.odb
-if {![file isfile $db_path]} {
-    result 0 run "no database at '$db_path'"
-    finish
+set suffix  [expr {$revision eq "B0" ? "_b0" : ""}]
+set db_path $build/$design$suffix/$stage.odb
+set a0_path $build/$design/$stage.odb
+foreach path [list $db_path $a0_path] {
+    if {![file isfile $path]} {
+        result 0 run "no database at '$path'"
+        finish
+    }
 }
 
 # The flow's own setup gives the views of ss, tt and ff
 set ::env(DESIGN_NAME) $design
-set ::env(BUILD_DIR)   $build/$design
-set ::env(FLOW_SDC)    $root/constraints/${design}_func.sdc
+set ::env(BUILD_DIR)   $build/$design$suffix
+set ::env(FLOW_SDC)    $root/constraints/${design}${suffix}_func.sdc
 set ::env(CORNERS)     "ss tt ff"
-set ::env(LANE_DIR)    $build/rdc_lane
+set ::env(LANE_DIR)    $build/rdc_lane$suffix
 # The top reads the lane's hand-off views, those written from its final stage.
 set ::env(LANE_VIEW)   rdc_lane
 set ::env(THREADS)     [setting THREADS 4]
 if {$level eq "top"} {
     foreach corner {ss tt ff} {
-        if {![file isfile $build/rdc_lane/rdc_lane_$corner.lib]} {
-            result 0 run "no lane view at '$build/rdc_lane/rdc_lane_$corner.lib'"
+        if {![file isfile $::env(LANE_DIR)/rdc_lane_$corner.lib]} {
+            result 0 run "no lane view at '$::env(LANE_DIR)/rdc_lane_$corner.lib'"
             finish
         }
     }
@@ -150,7 +156,9 @@ foreach inst [$block getInsts] {
     if {[string match *_ASAP7_75t_SL [$master getName]]} {
         incr slvt
     }
-    if {[string match $hold_names [$inst getName]] && [regexp {^(BUF|HB)} [$master getName]]} {
+    # Repair names its buffers in the scope of the net it splits.
+    if {[string match $hold_names [lindex [split [$inst getName] /] end]]
+        && [regexp {^(BUF|HB)} [$master getName]]} {
         incr holds
         set hold_area [expr {$hold_area + [area_of $master]}]
     }
@@ -171,6 +179,54 @@ if {$revision eq "B0"} {
     result [expr {$share < [target hold_area_pct]}] hold/area "$text (under [target hold_area_pct]% in B0)"
 } else {
     puts "INFO hold/area: $text (the [target hold_area_pct]% limit applies to B0)"
+}
+
+# ----------------------------------------------------------------------------
+# Disturbance
+# ----------------------------------------------------------------------------
+
+# Standard cells added, resized (a threshold swap too), moved or removed
+# since A0
+proc cell_places {block} {
+    set places [dict create]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[is_counted $master]} {
+            dict set places [$inst getName] [list [$master getName] {*}[$inst getLocation] [$inst getOrient]]
+        }
+    }
+    return $places
+}
+
+if {$revision eq "B0"} {
+    set a0_db [odb::dbDatabase_create]
+    if {[catch {odb::read_db $a0_db $a0_path} message]} {
+        result 0 disturbance "the A0 database can't be read: $message"
+    } else {
+        set before [cell_places [[$a0_db getChip] getBlock]]
+        set after  [cell_places $block]
+        set count [dict create added 0 resized 0 moved 0 removed 0]
+        dict for {name place} $after {
+            if {![dict exists $before $name]} {
+                dict incr count added
+            } elseif {[lindex [dict get $before $name] 0] ne [lindex $place 0]} {
+                dict incr count resized
+            } elseif {[dict get $before $name] ne $place} {
+                dict incr count moved
+            }
+        }
+        dict for {name place} $before {
+            if {![dict exists $after $name]} {
+                dict incr count removed
+            }
+        }
+        set disturbed [tcl::mathop::+ {*}[dict values $count]]
+        set limit [expr {[target disturbed_pct] / 100.0 * [dict size $before]}]
+        result [expr {[dict size $before] > 0 && $disturbed <= $limit}] disturbance \
+            [format "%d of %d standard cells (%d added, %d resized, %d moved, %d removed), at most %.0f (%.0f%%)" \
+                $disturbed [dict size $before] [dict get $count added] [dict get $count resized] \
+                [dict get $count moved] [dict get $count removed] $limit [target disturbed_pct]]
+    }
 }
 
 dict with sizes($level) {
@@ -347,12 +403,12 @@ proc ir_figure {path name} {
     return [list "" "$path holds no ir_drop_pct"]
 }
 
-lassign [ir_figure $ir_lane rdc_lane] lane_drop problem
+lassign [ir_figure $ir_lane rdc_lane$suffix] lane_drop problem
 if {$level eq "lane"} {
     result [expr {$problem eq "" && $lane_drop <= [target ir_level_pct]}] ir/lane \
         [expr {$problem ne "" ? $problem : [format "%.2f%% (at most %.1f%%)" $lane_drop [target ir_level_pct]]}]
 } else {
-    lassign [ir_figure $ir_top rdc_top] top_drop top_problem
+    lassign [ir_figure $ir_top rdc_top$suffix] top_drop top_problem
     result [expr {$top_problem eq "" && $top_drop <= [target ir_level_pct]}] ir/top \
         [expr {$top_problem ne "" ? $top_problem : [format "%.2f%% (at most %.1f%%)" $top_drop [target ir_level_pct]]}]
     set ok [expr {$problem eq "" && $top_problem eq ""}]

@@ -45,10 +45,17 @@ expect() {
 }
 
 # $1 case, $2 fault script: the placed lane with the fault, in a build folder
-# of its own
+# of its own. A B0 case ($3 = B0) puts it in the B0 folder, beside a link to
+# the lane as A0 reference.
 fault() {
-    mkdir -p $out/$1/rdc_lane
-    CASE_IN=$build/rdc_lane/$stage.odb CASE_DB=$out/$1/rdc_lane/$stage.odb \
+    local folder=rdc_lane
+    if [ "${3:-A0}" = B0 ]; then
+        folder=rdc_lane_b0
+        mkdir -p $out/$1/rdc_lane
+        ln -sf "$(realpath $build/rdc_lane/$stage.odb)" $out/$1/rdc_lane/$stage.odb
+    fi
+    mkdir -p $out/$1/$folder
+    CASE_IN=$build/rdc_lane/$stage.odb CASE_DB=$out/$1/$folder/$stage.odb \
         openroad -no_init -no_splash -exit $cases/$2 > $out/$1.build.log 2>&1
 }
 
@@ -77,11 +84,30 @@ else
     note fail "lane_slvt: the fault was not applied, see $out/lane_slvt.build.log"
 fi
 
-if fault lane_hold lane_hold.tcl; then
+if fault lane_hold lane_hold.tcl B0; then
     check lane_hold lane $out/lane_hold $stage B0 $cases/lane_ir.json none
     expect lane_hold hold/area
 else
     note fail "lane_hold: the fault was not applied, see $out/lane_hold.build.log"
+fi
+
+if fault lane_disturbed lane_disturbed.tcl B0; then
+    check lane_disturbed lane $out/lane_disturbed $stage B0 $cases/lane_ir.json none
+    expect lane_disturbed disturbance
+else
+    note fail "lane_disturbed: the fault was not applied, see $out/lane_disturbed.build.log"
+fi
+
+# The lane unchanged, judged as B0, disturbs nothing.
+if fault lane_same lane_same.tcl B0; then
+    check lane_same lane $out/lane_same $stage B0 $cases/lane_ir.json none
+    if grep -q '^PASS disturbance: 0 of' $out/lane_same.log; then
+        note pass "lane_same: $(grep '^PASS disturbance:' $out/lane_same.log)"
+    else
+        note fail "lane_same: $(grep 'disturbance' $out/lane_same.log | head -1)"
+    fi
+else
+    note fail "lane_same: the database was not written, see $out/lane_same.build.log"
 fi
 
 check lane_ir_high lane $build $stage A0 $cases/lane_ir_high.json none

@@ -1,0 +1,13 @@
+# ============================================================================
+# rdc_lane_b0_func.sdc : B0 lane constraints in functional mode
+# ============================================================================
+
+source [file dirname [info script]]/rdc_lane_func.sdc
+
+# ----------------------------------------------------------------------------
+# B0 margins
+# ----------------------------------------------------------------------------
+
+set_clock_uncertainty -hold 10 [all_clocks]
+set_max_transition 100 [current_design]
+set_max_transition -clock_path 60 [all_clocks]

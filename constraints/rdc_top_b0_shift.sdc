@@ -1,0 +1,13 @@
+# ============================================================================
+# rdc_top_b0_shift.sdc : B0 top constraints in scan shift mode
+# ============================================================================
+
+source [file dirname [info script]]/rdc_top_shift.sdc
+
+# ----------------------------------------------------------------------------
+# B0 margins
+# ----------------------------------------------------------------------------
+
+set_clock_uncertainty -hold 10 [all_clocks]
+set_max_transition 100 [current_design]
+set_max_transition -clock_path 60 [all_clocks]

@@ -1,0 +1,33 @@
+# ============================================================================
+# rdc_top.tcl : top settings of the B0 ECO
+# ============================================================================
+
+set disturbance_pct 4.0
+
+# Transition, with the buffer for nets that repair_design leaves
+set slew_margin     5
+set slew_buffer     BUFx4f_ASAP7_75t_L
+
+# Hold, in ps above the B0 uncertainty
+set hold_margin     2.0
+set setup_margin    1.0
+set hold_buffer_pct 1.5
+
+# Delay cells, as in the lane
+set hold_cells      {HB1xp67_ASAP7_75t_L}
+set delay_cell      HB1xp67_ASAP7_75t_L
+set delay_cell_ps   23.0
+
+# ----------------------------------------------------------------------------
+# RVT views
+# ----------------------------------------------------------------------------
+
+# A0's final ECO swapped cells to RVT (flow/rdc_top/eco.tcl).
+foreach corner $corners {
+  set kit_corner [string toupper $corner]
+  read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_RVT_${kit_corner}_nldm_211120.lib.gz
+  read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_RVT_${kit_corner}_nldm_220122.lib.gz
+  read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_RVT_${kit_corner}_nldm_211120.lib.gz
+  read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_RVT_${kit_corner}_nldm_211120.lib.gz
+  read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_RVT_${kit_corner}_nldm_220123.lib
+}
