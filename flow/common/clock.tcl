@@ -436,6 +436,132 @@ proc reassign_far_sinks {leaf_pattern far_limit} {
   return [llength $moves]
 }
 
+# A register that a slew split leaves more than limit (ps) after the mean
+# has its split buffer fed from whichever net of the same tree, within
+# reach (um), brings it nearest the mean with both of the buffer's pins
+# under the slew target. The buffer goes half-way between the new driver
+# and its registers. Each choice is a trial timed on the estimate.
+proc advance_split_registers {clock_name limit reach} {
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  sta::find_timing_cmd 1
+  set mean [register_mean $clock_name]
+  set moves 0
+  foreach inst [$block getInsts] {
+    if {![string match slew_*_buffer [$inst getName]]} {
+      continue
+    }
+    set out [[$inst findITerm Y] getNet]
+    set sinks {}
+    set x 0.0
+    set y 0.0
+    foreach iterm [$out getITerms] {
+      if {[$iterm isInputSignal] && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+        lappend sinks "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        lassign [inst_centre [$iterm getInst]] sx sy
+        set x [expr {$x + $sx}]
+        set y [expr {$y + $sy}]
+      }
+    }
+    if {![llength $sinks]} {
+      continue
+    }
+    set x [expr {$x / [llength $sinks]}]
+    set y [expr {$y / [llength $sinks]}]
+    set late [expr {[tcl::mathop::+ {*}[lmap pin $sinks {pin_arrival $pin}]] / [llength $sinks] - $mean}]
+    if {$late <= $limit} {
+      continue
+    }
+    set input [$inst findITerm A]
+    set home  [$input getNet]
+    set place [$inst getLocation]
+    set gate  [leaf_gate $home]
+    set best  [list $home $place $late]
+    # The six nearest drivers whose own output arrives 20 to 120 ps ahead
+    # of the mean are tried
+    set candidates {}
+    foreach other [$block getInsts] {
+      if {![string match clkbuf_* [$other getName]] || ![regexp {^BUF} [[$other getMaster] getName]]} {
+        continue
+      }
+      set net [[$other findITerm Y] getNet]
+      lassign [inst_centre $other] dx dy
+      set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+      if {$net eq "NULL" || $net eq $home || $distance > $reach || [leaf_gate $net] ne $gate} {
+        continue
+      }
+      set arrival [pin_arrival [$other getName]/Y]
+      if {$arrival < $mean - 120.0 || $arrival > $mean - 20.0} {
+        continue
+      }
+      lappend candidates [list $other $net $distance]
+    }
+    foreach candidate [lrange [lsort -real -index 2 $candidates] 0 5] {
+      lassign $candidate other net distance
+      lassign [inst_centre $other] dx dy
+      $input disconnect
+      $input connect $net
+      $inst setLocation [expr {round(($dx + $x) * 500)}] [expr {round(($dy + $y) * 500)}]
+      estimate_parasitics -placement
+      sta::find_timing_cmd 1
+      set trial [expr {[tcl::mathop::+ {*}[lmap pin $sinks {pin_arrival $pin}]] / [llength $sinks] - $mean}]
+      set slew [tcl::mathfunc::max [get_property [sta::find_pin [$inst getName]/A] slew_max] \
+                  {*}[lmap pin $sinks {get_property [sta::find_pin $pin] slew_max}]]
+      if {$slew <= $::clock_slew_target && abs($trial) < abs([lindex $best 2])} {
+        set best [list $net [$inst getLocation] $trial]
+      }
+    }
+    lassign $best net location trial
+    $input disconnect
+    $input connect $net
+    $inst setLocation {*}$location
+    if {$net ne $home} {
+      incr moves
+    }
+
+    # Still late: fed from the latest early net of the same tree beside the
+    # registers, behind as many skew buffers as make up the difference
+    if {$trial > $limit} {
+      set near {}
+      foreach other [$block getInsts] {
+        if {![regexp {^BUF} [[$other getMaster] getName]] || [string match slew_* [$other getName]]} {
+          continue
+        }
+        set net [[$other findITerm Y] getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+          continue
+        }
+        lassign [inst_centre $other] dx dy
+        set arrival [pin_arrival [$other getName]/Y]
+        if {abs($dx - $x) + abs($dy - $y) <= 25.0 && $arrival < $mean - 40.0 && [leaf_gate $net] eq $gate} {
+          lappend near [list $net $arrival]
+        }
+      }
+      if {[llength $near]} {
+        lassign [lindex [lsort -real -decreasing -index 1 $near] 0] net arrival
+        $input disconnect
+        $input connect $net
+        $inst setLocation [expr {round($x * 1000)}] [expr {round($y * 1000)}]
+        estimate_parasitics -placement
+        sta::find_timing_cmd 1
+        set early [expr {[tcl::mathop::+ {*}[lmap pin $sinks {pin_arrival $pin}]] / [llength $sinks] - $mean}]
+        set steps [expr {max(0, int(round(-$early / $::skew_step)))}]
+        delay_pin [$inst getName] A $steps
+        estimate_parasitics -placement
+        sta::find_timing_cmd 1
+        set trial [expr {[tcl::mathop::+ {*}[lmap pin $sinks {pin_arrival $pin}]] / [llength $sinks] - $mean}]
+        incr moves
+        puts [format "Split %s: on %s (%.1f ps early) behind %d skew buffers" [$inst getName] [$net getName] [expr {-$early}] $steps]
+      }
+    }
+    puts [format "Split %s: %.1f ps after the mean on %s, %.1f ps on %s" \
+      [$inst getName] $late [$home getName] $trial [$net getName]]
+  }
+  estimate_parasitics -placement
+  sta::find_timing_cmd 1
+  return $moves
+}
+
 # ----------------------------------------------------------------------------
 # Hardened blocks
 # ----------------------------------------------------------------------------
@@ -532,19 +658,99 @@ proc cluster_split {cluster} {
   return [list [lmap one $cluster {lindex $one 0}] [expr {$x / $count}] [expr {$y / $count}]]
 }
 
+# Every input pin on a clock net, from the clock ports through buffers,
+# inverters and clock gates: register and SRAM clock pins and the tree's own
+# buffer and gate inputs
+proc clock_network_pins {} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set bterm [$block findBTerm [get_full_name $source]]
+      if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+        lappend nets [$bterm getNet]
+      }
+    }
+  }
+  set seen [dict create]
+  set pins {}
+  while {[llength $nets]} {
+    set net  [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      lappend pins [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if {[regexp {^(BUF|INV|CKINV|HB|ICG)} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] in {A CLK}} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+# Settings, where a block's closing.tcl leaves them unset:
+#   clock_slew_all_pins   1 judges every clock network pin, 0 the register
+#                         clock pins only
+#   clock_slew_parasitics the estimate read, -placement or -global_routing;
+#                         on -global_routing the edits are routed
+#                         incrementally
 proc repair_clock_slew {} {
   if {![info exists ::clock_split_span]} {
     set ::clock_split_span 30.0
   }
+  # A split buffer whose sinks lie further than this (um) from the driver
+  # goes half-way to them, so that the wire ahead of it is cut as well
+  if {![info exists ::clock_split_reach]} {
+    set ::clock_split_reach inf
+  }
+  if {![info exists ::clock_slew_all_pins]} {
+    set ::clock_slew_all_pins 0
+  }
+  if {![info exists ::clock_slew_parasitics]} {
+    set ::clock_slew_parasitics -placement
+  }
+  set routed [expr {$::clock_slew_parasitics eq "-global_routing"}]
   set sizes {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-  for {set round 1} {$round <= 4} {incr round} {
-    estimate_parasitics -placement
+  if {![info exists ::clock_slew_rounds]} {
+    set ::clock_slew_rounds 4
+  }
+  for {set round 1} {$round <= $::clock_slew_rounds} {incr round} {
+    estimate_parasitics $::clock_slew_parasitics
+    # Slews read after edits made in odb stayed those of the round before
+    # until the timing was found again in full
+    sta::find_timing_cmd 1
     set late {}
-    foreach clock [all_clocks] {
-      foreach pin [get_pins -quiet -of_objects [all_registers -clock [get_name $clock] -edge_triggered] -filter "is_clock"] {
-        if {[get_property $pin slew_max_rise] > $::clock_slew_target} {
-          dict lappend late [get_full_name [get_nets -of_objects $pin]] $pin
+    if {$::clock_slew_all_pins} {
+      set judged [clock_network_pins]
+    } else {
+      set judged {}
+      foreach clock [all_clocks] {
+        lappend judged {*}[get_pins -quiet -of_objects [all_registers -clock [get_name $clock] -edge_triggered] -filter "is_clock"]
+      }
+    }
+    foreach pin $judged {
+      # Register-only repair reads the rising edge, as it always has at the
+      # top; the whole network is read on both edges.
+      set slew 0.0
+      foreach edge [expr {$::clock_slew_all_pins ? {rise fall} : {rise}}] {
+        set value [get_property $pin slew_max_$edge]
+        if {[string is double -strict $value]} {
+          set slew [expr {max($slew, $value)}]
         }
+      }
+      if {$slew > $::clock_slew_target} {
+        dict lappend late [get_full_name [get_nets -of_objects $pin]] $pin
       }
     }
     # Every decision of a round is taken before any edit, since a timing
@@ -554,6 +760,13 @@ proc repair_clock_slew {} {
     set splits  {}
     dict for {net_name pins} $late {
       set driver [lindex [get_pins -quiet -of_objects [get_nets $net_name] -filter "direction == output"] 0]
+      set worst [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
+      if {$driver eq ""} {
+        puts [format "Clock slew: %s, %d pins over, worst %.1f ps, no driving cell" $net_name [llength $pins] $worst]
+        continue
+      }
+      puts [format "Clock slew: %s, %d pins over, worst %.1f ps, driver %s (%s) at %.1f ps" $net_name [llength $pins] \
+        $worst [get_full_name $driver] [get_property [get_cells -of_objects $driver] ref_name] [get_property $driver slew_max]]
       if {$driver eq ""} {
         continue
       }
@@ -562,7 +775,16 @@ proc repair_clock_slew {} {
       # A split buffer that is still slow is stepped up, not split again.
       set slow_driver [expr {[get_property $driver slew_max_rise] > $::clock_slew_target / 2}]
       set split_driver [string match slew_* [$inst getName]]
-      if {($slow_driver || $split_driver) && $index >= 0 && $index < [llength $sizes] - 1} {
+      # Sinks beyond reach are split off again, since the wire is what is slow
+      lassign [inst_centre $inst] dx dy
+      set far_sinks 0
+      foreach pin $pins {
+        lassign [inst_centre [sta::sta_to_db_inst [get_cells -of_objects $pin]]] sx sy
+        if {abs($sx - $dx) + abs($sy - $dy) > $::clock_split_reach} {
+          set far_sinks 1
+        }
+      }
+      if {($slow_driver || $split_driver) && !$far_sinks && $index >= 0 && $index < [llength $sizes] - 1} {
         lappend resizes [list [$inst getName] [lindex $sizes [expr {$index + 1}]]]
         continue
       }
@@ -588,15 +810,32 @@ proc repair_clock_slew {} {
         }
       }
       lappend splits [cluster_split $cluster]
+      set count [llength $splits]
+      for {set index [expr {$count - 1}]} {$index >= 0} {incr index -1} {
+        lassign [lindex $splits $index] split_pins sx sy
+        if {[lindex $split_pins 0] ni $pins} {
+          break
+        }
+        if {abs($sx - $dx) + abs($sy - $dy) > $::clock_split_reach} {
+          lset splits $index [list $split_pins [expr {($sx + $dx) / 2}] [expr {($sy + $dy) / 2}]]
+        }
+      }
     }
     # The split buffers are made in the database, as the lane feeds are:
     # at the top, buffers from insert_buffer with several loads were left
     # without delay or transition by the timer.
     set block  [ord::get_db_block]
     set master [[ord::get_db] findMaster $::clock_split_buffer]
+    if {$routed && [llength $resizes] + [llength $splits] > 0} {
+      global_route -start_incremental
+    }
     foreach split $splits {
       lassign $split pins x y
-      set name   slew_[incr ::slew_buffer_count]
+      # Names go on from those of an earlier stage.
+      set name slew_[incr ::slew_buffer_count]
+      while {[$block findInst ${name}_buffer] ne "NULL" || [$block findNet ${name}_net] ne "NULL"} {
+        set name slew_[incr ::slew_buffer_count]
+      }
       set old    [sta::sta_to_db_net [get_nets -of_objects [lindex $pins 0]]]
       set buffer [odb::dbInst_create $block $master ${name}_buffer]
       set net    [odb::dbNet_create $block ${name}_net]
@@ -615,9 +854,13 @@ proc repair_clock_slew {} {
       lassign $resize inst_name master
       replace_cell [get_cells $inst_name] [lindex [get_lib_cells */$master] 0]
     }
-    puts "Clock slew round $round: [dict size $late] nets over $::clock_slew_target ps, [llength $resizes] resized, [llength $splits] split"
+    puts "Clock slew round $round ($::clock_slew_parasitics): [dict size $late] nets over $::clock_slew_target ps, [llength $resizes] resized, [llength $splits] split"
     if {[llength $resizes] + [llength $splits] == 0} {
       break
+    }
+    if {$routed} {
+      detailed_placement
+      global_route -end_incremental
     }
   }
 }

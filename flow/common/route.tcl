@@ -63,6 +63,15 @@ if {$step eq "global"} {
     global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_grt.repaired.rpt
     estimate_parasitics $grt_parasitics
   }
+
+  # Clock wires judged on the global route's layers, where a block asks for
+  # it: the placement estimate reads every clock wire on one layer.
+  if {[info exists grt_routed_clock_slew] && $grt_routed_clock_slew} {
+    set ::clock_slew_parasitics -global_routing
+    repair_clock_slew
+    set ::clock_slew_parasitics -placement
+    estimate_parasitics $grt_parasitics
+  }
   save_stage 5_1_grt
   write_guides $build_dir/5_1_grt.guide
 

@@ -18,6 +18,15 @@ set skew_rounds          8
 # Clock slew at the slow corner, under the 60 ps limit
 set clock_slew_target    54.0
 set clock_split_buffer   BUFx8_ASAP7_75t_L
+# The whole clock network is judged, and judged again on the global
+# route's parasitics, which follow the layers that each clock wire takes
+set clock_slew_all_pins  1
+set grt_routed_clock_slew 1
+set clock_split_reach    40.0
+set split_late_limit     20.0
+set split_reach          160.0
+# Delay of one skew buffer at SS, on the lane's leaf balancing chains
+set skew_step            19.0
 
 # Transitions are repaired to 100 ps, a third under the 150 ps limit, so
 # that B0's limit holds without repeaters added on the routed lane: run 14

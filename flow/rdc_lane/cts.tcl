@@ -28,7 +28,20 @@ clock_tree_synthesis {*}$balance \
 attach_macro_clocks $sram_clocks
 detailed_placement
 set_propagated_clock [all_clocks]
+
+# Every clock pin, the tree's own buffer and gate inputs and the SRAMs'
+# included, is brought under the slew target before the leaves are
+# balanced. The tree builder hangs two packer port registers on level nets
+# 106 and 125 um from their buffers (115.4 ps), where run 28's routed ECO
+# stage put a clock buffer ahead of one (61.2 ps of port skew) and routed
+# the block a second time.
+repair_clock_slew
+detailed_placement
 balance_leaves clk_core
+
+# The split buffers of far registers are fed again nearer the mean
+advance_split_registers clk_core $split_late_limit $split_reach
+detailed_placement
 
 # ----------------------------------------------------------------------------
 # Repair with the tree built
