@@ -9,9 +9,10 @@
 # its flops, its ports and its synchronizer pairs, and its flops are
 # regrouped by the clock net on their clock pin. A hop then leaves a leaf
 # only once per group. Groups follow each other from the latest mean clock
-# arrival to the earliest, and so do the flops within a group, so that a hop
-# is captured no later than it is launched and needs no hold buffer for
-# skew; only the first hop of each window runs from early to late.
+# arrival to the earliest, so that a hop between leaves is captured no later
+# than it is launched and needs no hold buffer for skew; only the first hop
+# of each window runs from early to late. The flops within a group keep
+# their order along the old chain, which follows their place.
 #
 # The chains are traced in the database, from each scan_in port to its
 # scan_out port, so that the result does not depend on an earlier chain
@@ -176,7 +177,7 @@ foreach header $headers {
       lappend ranked [list $key [expr {$sum / [llength $members]}]]
     }
     foreach entry [lsort -real -decreasing -index 1 $ranked] {
-      foreach unit [lsort -real -decreasing -index 2 [dict get $groups [lindex $entry 0]]] {
+      foreach unit [dict get $groups [lindex $entry 0]] {
         lappend order {*}[lindex $unit 0]
       }
     }

@@ -15,6 +15,14 @@ set clock_wire_length    100
 # A sink further than this from its leaf buffer (um, Manhattan) moves to a
 # nearer leaf: the tree's clusters are at most cts_cluster_diameter wide.
 set far_sink_limit       40.0
+# A leaf later than the median leaf by more than this (ps, SS) moves to a
+# net within reach (um) that brings it at most late_sink_early ahead of the
+# median, which leaf balancing then makes up. A register that late moves
+# only to a leaf within late_register_reach.
+set late_sink_limit      50.0
+set late_sink_reach      200.0
+set late_sink_early      150.0
+set late_register_reach  60.0
 # clk_core's upper levels built by the flow along the strips (trunk.tcl),
 # or by the tree builder
 set clock_trunk          0

@@ -90,6 +90,37 @@ detailed_placement
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Late leaves
+# ----------------------------------------------------------------------------
+
+# The tree builder can feed a group of sinks from a branch at the far end of
+# the die. The halo registers in the channels west of the clock port hung
+# below clkbuf_3_2_0_clk_core_regs at x = 724 um, behind up to 20 repeaters
+# along the north strip, and stood up to 407 ps after the registers' mean
+# (lane 0's reset register 523 ps). Leaf balancing only delays early leaves,
+# so a late leaf is hung on a nearby net of the same gated tree that brings
+# it near the median leaf, and balancing then makes up the rest. A register
+# still late after that moves onto the nearest punctual leaf.
+set lane_nets [lmap buffer $lane_buffers {[[$buffer findITerm Y] getNet] getName}]
+for {set round 1} {$round <= 2} {incr round} {
+  lassign [hang_late_sinks clk_core $lane_nets $late_sink_limit $late_sink_reach $late_sink_early \
+    $late_register_reach] leaf_moves register_moves
+  if {$leaf_moves + $register_moves == 0} {
+    break
+  }
+  detailed_placement
+  repeat_clock_wires $clock_wire_length
+  detailed_placement
+  # Every clock pin is judged here, the tree's own buffer inputs too: the
+  # moved leaves left repeaters on longer nets, and one input read 65.4 ps.
+  set clock_slew_all_pins 1
+  repair_clock_slew
+  set clock_slew_all_pins 0
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# ----------------------------------------------------------------------------
 # Lane insertion
 # ----------------------------------------------------------------------------
 
@@ -104,7 +135,6 @@ proc lane_arrivals {} {
 
 # The lanes' feeds are leaves of the tree too, but their registers lie a
 # lane's insertion further on, so they are left out.
-set lane_nets [lmap buffer $lane_buffers {[[$buffer findITerm Y] getNet] getName}]
 balance_leaves clk_core $lane_nets
 
 # Should a lane's registers come after the top's, the top's tree is delayed

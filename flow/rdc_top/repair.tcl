@@ -86,6 +86,149 @@ for {set round 1} {$round <= $skew_rounds} {incr round} {
   estimate_parasitics -placement
 }
 
+# Port registers and the core reset synchronizer that stand late are hung
+# on a nearby net of their own gated tree that reaches them nearer the port
+# budgets' mean. Leaf balancing only delays early leaves, and a late input
+# register misses hold at FF (run 24b: the reference port registers up to
+# 78.9 ps after the mean at SS, ref_valid short by 49.3 ps). The
+# synchronizer launches the core reset across the die into the worst setup
+# paths, so it must not stand late either.
+source [file dirname [info script]]/ports.tcl
+proc port_clocks {pin_name} {
+  if {[catch {get_property [get_pins $pin_name] clocks} clocks]} {
+    set clocks [get_property [get_pins $pin_name] clock_domains]
+  }
+  return [lsort -unique [lmap clock $clocks {get_name $clock}]]
+}
+# A register more than port_tree_limit after the mean (ps, SS) moves to a
+# net within reach (um) of the net's driver, BUFx8 and larger or weaker,
+# behind at most port_tree_steps balancing buffers, so that it lands within
+# port_tree_goal of the mean. A net nearby can be early or late by a whole
+# branch, hence the balancing buffers, about 19 ps a BUFx2 at SS.
+set port_tree_limit      20.0
+set port_tree_goal       10.0
+set port_tree_reach      50.0
+set port_tree_weak_reach 15.0
+set port_tree_steps      8
+set port_tree_step       19.0
+set port_mean [top_port_mean]
+set port_nets [dict create]
+foreach net [clock_network_nets] {
+  set driver ""
+  set lane_feed 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[regexp {^(block_clock|lane_feed)} [[$iterm getInst] getName]]} {
+      set lane_feed 1
+    }
+  }
+  if {$driver eq "" || $lane_feed || ![regexp {^BUFx(\d+)} [[$driver getMaster] getName]]} {
+    continue
+  }
+  if {[port_clocks [$driver getName]/Y] ne "clk_core"} {
+    continue
+  }
+  dict lappend port_nets [leaf_gate $net] [list $net $driver [pin_arrival [$driver getName]/Y]]
+}
+
+set port_flops [top_port_registers]
+foreach path [unit_paths reset_sync] {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $path/* [$inst getName]] && [string match SDF* [[$inst getMaster] getName]]
+        && [port_clocks [$inst getName]/CLK] eq "clk_core"} {
+      lappend port_flops [$inst getName]
+    }
+  }
+}
+set port_plans {}
+set port_left {}
+foreach flop [lsort -unique $port_flops] {
+  set iterm  [sta::sta_to_db_pin [get_pins $flop/CLK]]
+  set inst   [$iterm getInst]
+  set net    [$iterm getNet]
+  set late   [expr {[top_arrival $flop] - $port_mean}]
+  set driver ""
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver [$other getInst]
+    }
+  }
+  if {$late <= $port_tree_limit || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  set below [pin_arrival [$driver getName]/Y]
+  lassign [inst_centre $inst] x y
+  set best ""
+  set best_late $late
+  set best_steps 0
+  set gate [leaf_gate $net]
+  if {![dict exists $port_nets $gate]} {
+    puts [format "Port register %s: %.1f ps after the mean, no net of its tree" $flop $late]
+    continue
+  }
+  foreach candidate [dict get $port_nets $gate] {
+    lassign $candidate other_net other_driver arrival
+    lassign [inst_centre $other_driver] dx dy
+    regexp {^BUFx(\d+)} [[$other_driver getMaster] getName] -> strength
+    set reach [expr {$strength >= 8 ? $port_tree_reach : $port_tree_weak_reach}]
+    set estimate [expr {$late - $below + $arrival}]
+    set steps [expr {$estimate < 0 ? min(int(round(-$estimate / $port_tree_step)), $port_tree_steps) : 0}]
+    set estimate [expr {$estimate + $steps * $port_tree_step}]
+    if {$other_net eq $net || abs($dx - $x) + abs($dy - $y) > $reach || abs($estimate) > $port_tree_goal} {
+      continue
+    }
+    if {abs($estimate) + $steps < abs($best_late) + $best_steps} {
+      set best $other_net
+      set best_late $estimate
+      set best_steps $steps
+    }
+  }
+  if {$best eq ""} {
+    puts [format "Port register %s: %.1f ps after the mean, no net within reach" $flop $late]
+    continue
+  }
+  puts [format "Port register %s: %.1f ps after the mean on %s, about %+.1f ps on %s behind %d buffers" \
+    $flop $late [$net getName] $best_late [$best getName] $best_steps]
+  lappend port_plans [list $iterm $best $best_steps]
+  lappend port_left [$net getName]
+}
+
+# Every decision is taken before any edit, and the balancing buffers go in
+# once the estimate has seen the moves (EST-0104).
+foreach plan $port_plans {
+  lassign $plan iterm net steps
+  $iterm disconnect
+  $iterm connect $net
+}
+estimate_parasitics -placement
+foreach plan $port_plans {
+  lassign $plan iterm net steps
+  delay_pin [[$iterm getInst] getName] CLK $steps
+}
+set port_moves [llength $port_plans]
+
+# Buffers left driving nothing go, with their nets.
+foreach name [lsort -unique $port_left] {
+  set net [[ord::get_db_block] findNet $name]
+  while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [[lindex [$net getITerms] 0] isOutputSignal]} {
+    set driver [[lindex [$net getITerms] 0] getInst]
+    if {![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    set above [[$driver findITerm A] getNet]
+    puts "Port registers: [$driver getName] removed"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $above
+  }
+}
+if {$port_moves} {
+  detailed_placement
+  read_sdc $::flow_sdc
+  estimate_parasitics -placement
+}
+
 # Hold is repaired with the kit's delay cell HB2xp67, which gives a
 # picosecond for less area than a BUFx2 chain (18.7 ps at FF in 0.073 um2,
 # against 10.2 ps for BUFx2). HB4xp67 gives more still, but its 77 ps steps

@@ -304,3 +304,203 @@ proc build_lane_feed {port_net_name buffers} {
     [expr {$span / $dbu}] [expr {$centre / $dbu}]]
   return [$block findInst lane_feed]
 }
+
+# ----------------------------------------------------------------------------
+# Late leaves
+# ----------------------------------------------------------------------------
+
+# Buffers above the given nets that drive nothing once their loads have
+# moved are removed, up to the first net that still has a load.
+proc remove_idle_buffers {net_names} {
+  set block [ord::get_db_block]
+  set removed 0
+  foreach name [lsort -unique $net_names] {
+    set net [$block findNet $name]
+    while {$net ne "NULL" && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+      set driver [[lindex [$net getITerms] 0] getInst]
+      if {![[lindex [$net getITerms] 0] isOutputSignal] || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+        break
+      }
+      set above [[$driver findITerm A] getNet]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      incr removed
+      set net $above
+    }
+  }
+  return $removed
+}
+
+# Nets of the clock tree below root_net_name that a late leaf can hang on,
+# as {net driver gate x y}: buffer-driven nets, less those above the lane
+# feeds, which the lanes' balance depends on
+proc tree_nets {root_net_name skip_nets} {
+  set block [ord::get_db_block]
+  set above [dict create]
+  foreach name $skip_nets {
+    set net [$block findNet $name]
+    while {$net ne "NULL" && ![dict exists $above [$net getName]]} {
+      dict set above [$net getName] 1
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || [$driver findITerm A] eq "NULL"} {
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  set nets {}
+  set pending [list [$block findNet $root_net_name]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        continue
+      }
+      set inst [$iterm getInst]
+      set name [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV|HB)} $name] || ([string match ICG* $name] && [[$iterm getMTerm] getName] eq "CLK")} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+    if {$driver ne "" && [regexp {^BUF} [[$driver getMaster] getName]] && ![dict exists $above [$net getName]]} {
+      set gate [leaf_gate $net]
+      lappend nets [list $net $driver [expr {$gate eq "" ? "" : [$gate getName]}] {*}[inst_centre $driver]]
+    }
+  }
+  return $nets
+}
+
+# Leaves of the tree below root_net_name whose registers stand more than
+# limit (ps) after the median leaf move to the nearest net of the same gated
+# tree, within reach (um), that brings them to between early_limit before
+# and half of limit after the median; leaf balancing then delays the early
+# ones. Registers still that late move onto the nearest punctual leaf net
+# within register_reach. Returns the counts of leaves and registers moved.
+proc hang_late_sinks {root_net_name skip_nets limit reach early_limit register_reach} {
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  set leaves {}
+  foreach leaf [leaf_arrivals [$block findNet $root_net_name]] {
+    lassign $leaf net driver arrival
+    if {[$net getName] in $skip_nets} {
+      continue
+    }
+    set gate [leaf_gate $net]
+    lappend leaves [list $net $driver $arrival [expr {$gate eq "" ? "" : [$gate getName]}] {*}[inst_centre $driver]]
+  }
+  set arrivals [lsort -real [lmap leaf $leaves {lindex $leaf 2}]]
+  set median   [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+  set nets     {}
+  foreach entry [tree_nets $root_net_name $skip_nets] {
+    lappend nets [linsert $entry 2 [pin_arrival "[[lindex $entry 1] getName]/Y"]]
+  }
+
+  # Leaves, every decision ahead of any edit. A leaf driven by a clock gate
+  # moves with its gate, within the tree above the gate.
+  set plans {}
+  foreach leaf $leaves {
+    lassign $leaf net driver arrival gate x y
+    if {$arrival <= $median + $limit || ![regexp {^(BUF|ICG)} [[$driver getMaster] getName] -> kind]} {
+      continue
+    }
+    set input [$driver findITerm [expr {$kind eq "ICG" ? "CLK" : "A"}]]
+    set gate  [leaf_gate [$input getNet]]
+    set gate  [expr {$gate eq "" ? "" : [$gate getName]}]
+    set own   [expr {$arrival - [pin_arrival "[$driver getName]/[[$input getMTerm] getName]"]}]
+    set best ""
+    set best_distance $reach
+    foreach other $nets {
+      lassign $other other_net other_driver other_arrival other_gate other_x other_y
+      set estimate [expr {$other_arrival + $own}]
+      set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+      if {$other_gate eq $gate && $other_net ne $net && $other_driver ne $driver && $distance < $best_distance
+          && $estimate >= $median - $early_limit && $estimate <= $median + $limit / 2.0} {
+        set best          $other_net
+        set best_distance $distance
+        set best_estimate $estimate
+      }
+    }
+    if {$best eq ""} {
+      puts [format "Late leaf %s: %.1f ps, no net within %.0f um" [$driver getName] $arrival $reach]
+      continue
+    }
+    puts [format "Late leaf %s: %.1f ps against a median of %.1f ps, onto %s for about %.1f ps, %.1f um away" \
+      [$driver getName] $arrival $median [$best getName] $best_estimate $best_distance]
+    lappend plans [list $input $best]
+  }
+  set left {}
+  foreach plan $plans {
+    lassign $plan iterm net
+    lappend left [[$iterm getNet] getName]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  set removed [remove_idle_buffers $left]
+  set leaf_moves [llength $plans]
+
+  # Registers
+  estimate_parasitics -placement
+  set punctual {}
+  foreach leaf [leaf_arrivals [$block findNet $root_net_name]] {
+    lassign $leaf net driver arrival
+    if {[$net getName] ni $skip_nets && $arrival <= $median + $limit / 2.0} {
+      set gate [leaf_gate $net]
+      lappend punctual [list $net $arrival [expr {$gate eq "" ? "" : [$gate getName]}] {*}[inst_centre $driver]]
+    }
+  }
+  set plans {}
+  foreach pin [get_pins -quiet -of_objects [all_registers -clock $root_net_name -edge_triggered] -filter "is_clock"] {
+    if {[get_property [get_cells -of_objects $pin] is_macro]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || $arrival <= $median + $limit} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set gate  [leaf_gate [$iterm getNet]]
+    set gate  [expr {$gate eq "" ? "" : [$gate getName]}]
+    lassign [inst_centre [$iterm getInst]] x y
+    set best ""
+    set best_distance $register_reach
+    foreach other $punctual {
+      lassign $other other_net other_arrival other_gate other_x other_y
+      set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+      if {$other_gate eq $gate && $other_net ne [$iterm getNet] && $distance < $best_distance} {
+        set best          $other_net
+        set best_distance $distance
+        set best_arrival  $other_arrival
+      }
+    }
+    if {$best eq ""} {
+      puts [format "Late register %s: %.1f ps, no punctual leaf within %.0f um" [get_full_name $pin] $arrival $register_reach]
+      continue
+    }
+    puts [format "Late register %s: %.1f ps, onto %s at %.1f ps, %.1f um away" \
+      [get_full_name $pin] $arrival [$best getName] $best_arrival $best_distance]
+    lappend plans [list $iterm $best]
+  }
+  set left {}
+  foreach plan $plans {
+    lassign $plan iterm net
+    lappend left [[$iterm getNet] getName]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  incr removed [remove_idle_buffers $left]
+  puts [format "Late sinks: %d leaves and %d registers moved, %d buffers removed, median leaf %.1f ps" \
+    $leaf_moves [llength $plans] $removed $median]
+  return [list $leaf_moves [llength $plans]]
+}
