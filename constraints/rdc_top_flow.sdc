@@ -41,3 +41,18 @@ source $constraints/rdc_top_ports.sdc
 # and clock gate of the top cannot settle in 0.941 ns and are not required to.
 # Hold, slew and fanout repair still see them.
 set_false_path -setup -from [get_ports {scan_en scan_mode}]
+
+# ----------------------------------------------------------------------------
+# Reset bypass
+# ----------------------------------------------------------------------------
+
+# A reset port reaches the registers through its synchronizer's scan_mode
+# bypass only in shift mode, since func holds scan_mode at 0. That path is
+# bounded here at the shift mode's reset budget (0.60 of its 5 ns period),
+# as sign-off's shift mode bounds it, and not at the func period that the
+# port's own bound above would give it.
+set shift_reset_budget [expr {0.60 * 5000}]
+foreach {port unit} {rst_core_n u_core_reset rst_axi_n u_axi_reset} {
+    set bypass [get_pins -of_objects [get_cells $unit/*] -filter "direction == output"]
+    set_max_delay -ignore_clock_latency $shift_reset_budget -from [get_ports $port] -through $bypass
+}
