@@ -163,8 +163,10 @@ foreach edit $edits {
 }
 
 if {![llength $edits]} {
+  # The routed database goes on as it was saved: the extraction above has
+  # dropped the router's patch wires from the one in memory.
   puts "ECO: nothing to mend"
-  save_stage 5_3_eco
+  file copy -force $build_dir/5_2_route.odb $build_dir/5_3_eco.odb
   exit
 }
 
