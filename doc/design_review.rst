@@ -76,10 +76,12 @@ or run that covers it. Bench runs are named as in the verification plan
        buffers (10.2%) exceed B0's 8% before any are added, and the
        ``ref_valid`` port register misses hold by 5.9 ps with 14.0 ps of
        setup room. The lane now repairs to 100 ps and drives its outputs
-       with ``BUFx6f`` (run 28). The top's tree stage brings its hold
-       buffers to 5.72% before routing (``runs/run24_top_tree.rst``), not
-       yet routed. The B0 ECO is written (``flow/b0``) and not yet run on a
-       final A0
+       with ``BUFx6f`` (run 28) and repairs its clock slew before routing
+       (run 30). The top's tree stage brings its hold buffers to 5.72%
+       (``runs/run24_top_tree.rst``) and 5.32% with its late leaves moved
+       (``runs/run31_top_tree.rst``), not yet routed; on its global route's
+       parasitics it then misses hold at FF by 54.9 ps. The B0 ECO is
+       written (``flow/b0``) and not yet run on a final A0
    * - R7
      - A padded ``clk_axi`` root cannot track a wire-dominated ``clk_core``
        branch from SS to FF, about 95 ps of hold on every crossing bit.

@@ -20,17 +20,21 @@ between lanes and the east region (`make top-routed-image`).
 
 | Level and revision | Database | Sign-off |
 |--------------------|----------|----------|
-| `rdc_lane` A0      | run 14, commit `03250e7` | `SIGNOFF PASS`, recorded in `runs/signoff.csv` |
-| `rdc_lane` A0      | run 28, current flow from an empty build folder, commit `345aa96` | `SIGNOFF FAIL` on port-register skew (61.2 ps) and the record |
+| `rdc_lane` A0      | run 14, commit `03250e7` | `SIGNOFF PASS`, superseded by run 30 |
+| `rdc_lane` A0      | run 30, current flow from an empty build folder, commit `0c34084` | `SIGNOFF PASS`, recorded in `runs/signoff.csv` |
 | `rdc_top` A0       | run 22, stages of commits `e8bba84` and `f8607fd` | `SIGNOFF FAIL`, not signed off |
+| `rdc_top` A0       | run 31, current flow to global route on run 30's lane | not routed |
 | `rdc_lane` B0      | not built from a final A0 | not run |
 | `rdc_top` B0       | not built from a final A0 | not run |
 
-Neither level has yet been signed off from one clean checkout by `make
-signoff`. The lane was rebuilt from empty by the current flow in run 28
-(2 h 21 min), and the top built on it to global route in run 29. The figures
-below come from the runs named in each row, each listed in `runs/runs.rst`
-with its record. Every open item stands in
+The lane is signed off on the current flow: run 30 rebuilt it from an
+empty build folder, and every stage input of that build is the content of
+commit `0c34084`. Neither level has yet been signed off by one `make
+signoff` from a clean checkout. The lane was rebuilt from empty by the current flow in run 30
+(1 h 40 min), with its clock slew repaired before routing, so that its
+routed ECO stage had nothing to mend. The top was built on it to global
+route (run 31). The figures below come from the runs named in each row,
+each listed in `runs/runs.rst` with its record. Every open item stands in
 `signoff/pending` with its figure and cause, and in `doc/design_review.rst`.
 The RTL is frozen at commit `fb185c1`.
 
@@ -39,35 +43,39 @@ The RTL is frozen at commit `fb185c1`.
 | Clock, `clk_core`                   | 1.06 GHz at SS           | 0.941 ns in every SDC             | constraints |
 | Throughput                          | 32 pixels/cycle          | 32.000 pixels/cycle, 34.006 Gpixel/s | signoff bench |
 | Coverage (lines, branches)          | 90%                      | 99.8% and 99.5%                   | signoff coverage |
-| Lane setup at SS / hold at FF       | 0 ps                     | +3.8 ps / +1.7 ps; +7.5 ps / +2.3 ps | 14, 28 |
-| Lane port-register skew at SS       | 47.05 ps                 | 40.7 ps; 61.2 ps (missed)         | 14, 28 |
-| Lane data / clock transition        | 150 ps / 60 ps           | 144.9 ps / 40.1 ps                | 14     |
-| Lane IR drop                        | 1.5%                     | VDD 1.08%, VSS 0.97%              | 14     |
+| Lane setup at SS / hold at FF       | 0 ps                     | +3.5 ps / +1.6 ps                        | 30     |
+| Lane port-register skew at SS       | 47.05 ps                 | 35.6 ps                         | 30     |
+| Lane data / clock transition        | 150 ps / 60 ps           | 148.4 ps at FF, 137.3 ps at SS / 46.5 ps                         | 30     |
+| Lane IR drop                        | 1.5%                     | VDD 1.08%, VSS 0.97%                           | 30     |
+| Lane DRC and LVS                    | clean                    | clean, 0 router violations                          | 30     |
 | Top setup at SS                     | 0 ps                     | +0.8 ps                           | 22     |
 | Top hold at SS / FF                 | 0 ps                     | +1.3 ps / -0.9 ps (missed, 2 endpoints) | 22 |
 | Top port-register skew              | 47.05 ps                 | 42.6 ps at SS                     | 22     |
 | Top data transition                 | 150 ps                   | 152.3 ps on 1 pin (missed)        | 22     |
-| Top clock transition, every clock pin | 60 ps                  | 84.6 ps on 9 inner tree pins (missed, own check) | 22 |
+| Top clock transition, every clock pin | 60 ps                  | 84.6 ps on 9 inner tree pins (missed, own check); 54.8 ps at the tree stage | 22, 31 |
 | Top IR drop                         | 1.5%                     | VDD 1.404%, VSS 1.412%            | 22     |
-| DRC, LVS, router violations         | clean                    | clean at both levels              | 14, 22 |
-| Top hold buffers                    | under 8% in B0           | 10.2% of cell area (missed)       | 22     |
+| Top DRC, LVS, router violations     | clean                    | clean                             | 22     |
+| Top hold buffers                    | 6.0% in A0, under 8% in B0 | 10.2% of cell area (missed); 5.32% at the tree stage | 22, 31 |
 | B0 load on A0 (10 ps hold, 100 ps)  | at most 4% of cells      | lane 2.0%, top 3.6% estimated     | 23     |
-| Die area, lane / top                | 17,760 / 197,920 um2     | 17,754 / 197,919 um2              | 14, 22 |
+| Die area, lane / top                | 17,760 / 197,920 um2     | 17,754 / 197,919 um2              | 30, 22 |
 
 Closed: the specification, interface, review and integration notes
 (`doc/`), the RTL of both levels, the testbench, coverage and mutants in CI,
-constraints of both modes (with `scan_en` timed in shift mode), the lane
-signed off, and the top routed, filled and streamed with every sign-off
-check passing but those in `signoff/pending`.
+constraints of both modes (with `scan_en` timed in shift mode), the lane's
+port-register skew and clock slew in the current flow, and the top routed,
+filled and streamed in run 22 with every sign-off check passing but those in
+`signoff/pending`.
 
-Open: the lane's port-register skew in the current flow (61.2 ps, behind a
-clock buffer of the routed ECO stage), the top's hold at FF (-0.9 ps), one data transition (152.3 ps) and
-clock transition on inner tree pins (84.6 ps), its hold-buffer share
-(10.2%), the sign-off RTL check (a fault of the command, shown in
+Open: the top on the current flow (within 17 ps of setup but
+-54.9 ps of hold at FF on its global route's parasitics, run 31), the top's
+hold at FF, data transition and clock transition of run 22, the sign-off
+RTL check at the top (a fault of the command, shown in
 `runs/run22_top_signoff.rst`; `make check-regsim` stands in), flat timing
 across the hierarchy (setup -27.6 ps at SS into the lanes, hold -5.0 ps at
-FF), a rebuild of both levels from one clean checkout, and B0. History and
-causes are in `runs/`.
+FF), the estimate's RC against the routed extraction at the top, a rebuild
+of both levels from one clean checkout, and B0, whose scripts and sign-off
+configurations are written (`flow/b0`, `signoff/rdc_*_b0.toml`) but not
+yet run on a final A0. History and causes are in `runs/`.
 
 ## Tools
 
@@ -97,7 +105,8 @@ failed` after 22 minutes at low priority beside a sign-off run.
 `build/<block>/` and runs again only when the content of its inputs changes.
 After the detailed route, `5_3_eco` adds buffers for transitions that only
 the routed extraction shows and, if it adds any, routes the block again on
-its guides (the router here cannot route an ECO's nets alone, run 27)
+its guides (the router here cannot route an ECO's nets alone, run 27); with
+nothing to mend it passes the routed database on unchanged
 (`flow/common/route_eco.tcl` for the lane, `flow/rdc_top/route_eco.tcl` for
 the top). The final stage comes in two: `6_1_fill` places fillers and
 extracts the routed database, and `6_final` runs the block's threshold-swap
