@@ -80,7 +80,7 @@ or run that covers it. Bench runs are named as in the verification plan
        (run 30). The top's tree stage brings its hold buffers to 5.72%
        (``runs/run24_top_tree.rst``) and 5.32% with its late leaves moved
        (``runs/run31_top_tree.rst``), not yet routed; on its global route's
-       parasitics it then misses hold at FF by 54.9 ps. The B0 ECO is
+       parasitics it then misses hold at FF by 9.0 ps on 32 endpoints. The B0 ECO is
        written (``flow/b0``) and not yet run on a final A0
    * - R7
      - A padded ``clk_axi`` root cannot track a wire-dominated ``clk_core``

@@ -93,14 +93,26 @@ Worst clock pin, 4_cts            54.8 ps (1 over the 54 ps target)
 clk_core mean / latest register   694.9 / 862.1 ps
 Setup WNS / TNS at SS, 5_1_grt    -226.2 / -2,612.2 ps
 Hold WNS / TNS at FF, 5_1_grt     -15.5 / -1,207.2 ps
+Routed setup WNS / TNS at SS      -78.4 / -389.2 ps (25 endpoints)
+Routed hold WNS / TNS at FF       -9.0 / -95.3 ps (32 endpoints)
+Routed data transition            4 pins over the limit
 ================================= ====================
+
+The routed figures come from ``scripts/grt_timing.tcl`` on the same
+database. The worst setup endpoints are ``u_flow/_60_`` and ``_58_``
+(-78.4 ps) on the core reset, then ``u_flow/_68_`` (-34.6 ps),
+``u_merge/_1569_`` (-21.7 ps) and ``u_sequencer/_3251_`` (-20.5 ps). On the
+routed lane's views hold at FF is 45.9 ps better than on the tree-stage
+views of section 2.
 
 5. Left open
 ============
 
-On the routed parasitics the top is within 17 ps of setup (61 endpoints,
-all in ``ref_skid``), but hold at FF misses by 54.9 ps on 1,409 endpoints,
-the worst at lane 0's ``halo_gain_east_in`` pins. The placement estimate
+On the routed lane's views the top's global route misses setup by 78.4 ps
+on the core reset into ``u_flow`` and hold at FF by 9.0 ps on 32
+endpoints. On the tree-stage views it was within 17 ps of setup (61
+endpoints, all in ``ref_skid``) and missed hold at FF by 54.9 ps on 1,409
+endpoints, the worst at lane 0's ``halo_gain_east_in`` pins. The placement estimate
 reads long top nets about 40% slower than the global route does, so the
 tree stage repairs setup that is not there and leaves hold that is. The
 next step is the repair on the global route's parasitics (review finding

@@ -65,7 +65,7 @@ Run  Level   Stage        WNS (ps)   TNS (ps)   Hold   Overflow   DRC   Area (um
 28   lane    sign-off     +7.5       0          +2.3   0          0     8,901      run28_lane_rebuild.rst
 29   top     global route -383.1     -4,446     -36.2  0          n/a   8,861      run29_top_grt.rst
 30   lane    sign-off     +3.5       0          +1.6   0          0     8,896      run30_lane_rebuild.rst
-31   top     global route -16.5      -338       -54.9  0          n/a   not read   run31_top_tree.rst
+31   top     global route -78.4      -389       -9.0   0          n/a   not read   run31_top_tree.rst
 ==== ======= ============ ========== ========== ====== ========== ===== ========== ==================================
 
 Area is the standard-cell area of the level without its macros (run 01
@@ -81,4 +81,4 @@ its second iteration; its DRC column is the router's violations. Run 28 is
 the lane's sign-off from an empty build folder (clocks and record failed).
 Run 30 is the lane's rebuild with the clock slew repair before routing.
 Run 31 reads the top's global route on its own parasitics, in a session of
-its own, on lane views written from the lane's tree stage.
+its own, on run 30's routed lane views.

@@ -66,8 +66,8 @@ port-register skew and clock slew in the current flow, and the top routed,
 filled and streamed in run 22 with every sign-off check passing but those in
 `signoff/pending`.
 
-Open: the top on the current flow (within 17 ps of setup but
--54.9 ps of hold at FF on its global route's parasitics, run 31), the top's
+Open: the top on the current flow (on its global route's parasitics
+-78.4 ps of setup on the core reset and -9.0 ps of hold at FF, run 31), the top's
 hold at FF, data transition and clock transition of run 22, the sign-off
 RTL check at the top (a fault of the command, shown in
 `runs/run22_top_signoff.rst`; `make check-regsim` stands in), flat timing
