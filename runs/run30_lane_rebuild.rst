@@ -114,7 +114,23 @@ Power (TT workload)                46.88 mW       46.11 mW       46.09 mW
 Mutants killed                     not read       not read       96.7%
 ================================== ============== ============== ==============
 
-4. Not checked
+4. Own checks
+=============
+
+The lane's own checks on this database both pass. ``make check-scan-lane``
+shifts each of the six chains through the final netlist::
+
+    PASS chain5/shift: scan_in[5] reaches scan_out[5] after exactly 1833 edges (inverted) on clk_core
+    check_scan lane: 13 passed, 0 failed
+
+``make check-targets-lane`` reads every clock pin on the sign-off
+extraction::
+
+    PASS clock/transition/ss: worst 52.1 ps at u_register/_19007_/CLK, 0 of 12716 clock pins over 60 ps (extracted parasitics)
+    INFO hold/area: 6671 buffers named hold*, 486.3 um2, 5.47% of 8895.8 um2 of cells (the 8.0% limit applies to B0)
+    check_targets lane: 6 passed, 0 failed
+
+5. Not checked
 ==============
 
 The B0 load was not counted again on this database, and flat timing was not
