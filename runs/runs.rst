@@ -66,6 +66,7 @@ Run  Level   Stage        WNS (ps)   TNS (ps)   Hold   Overflow   DRC   Area (um
 29   top     global route -383.1     -4,446     -36.2  0          n/a   8,861      run29_top_grt.rst
 30   lane    sign-off     +3.5       0          +1.6   0          0     8,896      run30_lane_rebuild.rst
 31   top     global route -78.4      -389       -9.0   0          n/a   not read   run31_top_tree.rst
+32   lane    B0 edits     +3.5       0          +3.0   n/a        n/a   not read   run32_lane_b0.rst
 ==== ======= ============ ========== ========== ====== ========== ===== ========== ==================================
 
 Area is the standard-cell area of the level without its macros (run 01
@@ -81,4 +82,5 @@ its second iteration; its DRC column is the router's violations. Run 28 is
 the lane's sign-off from an empty build folder (clocks and record failed).
 Run 30 is the lane's rebuild with the clock slew repair before routing.
 Run 31 reads the top's global route on its own parasitics, in a session of
-its own, on run 30's routed lane views.
+its own, on run 30's routed lane views. Run 32 gives the B0 edit session's
+slack on the placement estimate, hold with B0's 10 ps of uncertainty.

@@ -24,30 +24,29 @@ between lanes and the east region (`make top-routed-image`).
 | `rdc_lane` A0      | run 30, current flow from an empty build folder, commit `0c34084` | `SIGNOFF PASS`, recorded in `runs/signoff.csv` |
 | `rdc_top` A0       | run 22, stages of commits `e8bba84` and `f8607fd` | `SIGNOFF FAIL`, not signed off |
 | `rdc_top` A0       | run 31, current flow to global route on run 30's lane | not routed |
-| `rdc_lane` B0      | not built from a final A0 | not run |
+| `rdc_lane` B0      | run 32, the ECO on run 30 (694 cells, 1.15%) | not run |
 | `rdc_top` B0       | not built from a final A0 | not run |
 
-The lane is signed off on the current flow: run 30 rebuilt it from an
-empty build folder, and every stage input of that build is the content of
-commit `0c34084`. Neither level has yet been signed off by one `make
-signoff` from a clean checkout. The lane was rebuilt from empty by the current flow in run 30
-(1 h 40 min), with its clock slew repaired before routing, so that its
-routed ECO stage had nothing to mend. The top was built on it to global
-route (run 31). The figures below come from the runs named in each row,
-each listed in `runs/runs.rst` with its record. Every open item stands in
-`signoff/pending` with its figure and cause, and in `doc/design_review.rst`.
-The RTL is frozen at commit `fb185c1`.
+The lane is signed off on the current flow. Run 30 rebuilt it from an empty
+build folder in 1 h 40 min, with its clock slew repaired before routing so
+that its routed ECO stage had nothing to mend, and every stage input of that
+build is the content of commit `0c34084`. The top was built on it to global
+route (run 31). Neither level has yet been signed off by one `make signoff`
+from a clean checkout. The figures below come from the runs named in each
+row, each listed in `runs/runs.rst` with its record. Every open item stands
+in `signoff/pending` with its figure and cause, and in
+`doc/design_review.rst`. The RTL is frozen at commit `fb185c1`.
 
 | Target                              | Specification            | A0 measured                       | Run    |
 |-------------------------------------|--------------------------|-----------------------------------|--------|
 | Clock, `clk_core`                   | 1.06 GHz at SS           | 0.941 ns in every SDC             | constraints |
 | Throughput                          | 32 pixels/cycle          | 32.000 pixels/cycle, 34.006 Gpixel/s | signoff bench |
 | Coverage (lines, branches)          | 90%                      | 99.8% and 99.5%                   | signoff coverage |
-| Lane setup at SS / hold at FF       | 0 ps                     | +3.5 ps / +1.6 ps                        | 30     |
-| Lane port-register skew at SS       | 47.05 ps                 | 35.6 ps                         | 30     |
-| Lane data / clock transition        | 150 ps / 60 ps           | 148.4 ps at FF, 137.3 ps at SS / 46.5 ps                         | 30     |
-| Lane IR drop                        | 1.5%                     | VDD 1.08%, VSS 0.97%                           | 30     |
-| Lane DRC and LVS                    | clean                    | clean, 0 router violations                          | 30     |
+| Lane setup at SS / hold at FF       | 0 ps                     | +3.5 ps / +1.6 ps                 | 30     |
+| Lane port-register skew at SS       | 47.05 ps                 | 35.6 ps                           | 30     |
+| Lane data / clock transition        | 150 ps / 60 ps           | 148.4 ps (FF) / 52.1 ps (SS, every clock pin) | 30 |
+| Lane IR drop                        | 1.5%                     | VDD 1.08%, VSS 0.97%              | 30     |
+| Lane DRC, LVS, router violations    | clean                    | clean                             | 30     |
 | Top setup at SS                     | 0 ps                     | +0.8 ps                           | 22     |
 | Top hold at SS / FF                 | 0 ps                     | +1.3 ps / -0.9 ps (missed, 2 endpoints) | 22 |
 | Top port-register skew              | 47.05 ps                 | 42.6 ps at SS                     | 22     |
@@ -73,9 +72,9 @@ RTL check at the top (a fault of the command, shown in
 `runs/run22_top_signoff.rst`; `make check-regsim` stands in), flat timing
 across the hierarchy (setup -27.6 ps at SS into the lanes, hold -5.0 ps at
 FF), the estimate's RC against the routed extraction at the top, a rebuild
-of both levels from one clean checkout, and B0, whose scripts and sign-off
-configurations are written (`flow/b0`, `signoff/rdc_*_b0.toml`) but not
-yet run on a final A0. History and causes are in `runs/`.
+of both levels from one clean checkout, and B0 (the lane's ECO on run 30 is run 32; the
+top's is not run, and B0's route takes the whole block again rather than
+the touched nets alone). History and causes are in `runs/`.
 
 ## Tools
 
