@@ -10,7 +10,7 @@ LANE_B0_SDC      ?= constraints/rdc_lane_b0_flow.sdc
 TOP_B0_SDC       ?= constraints/rdc_top_b0_flow.sdc
 B0_ROUTE_THREADS ?= 6
 
-b0_tcl     = $(common_tcl) flow/common/parasitics.tcl flow/common/eco_route.tcl flow/b0/eco.tcl \
+b0_tcl     = $(common_tcl) flow/common/parasitics.tcl flow/common/eco_route.tcl flow/b0/eco.tcl flow/b0/route_touched.tcl \
              flow/b0/mode_figures.tcl
 lane_b0_env = DESIGN_NAME=rdc_lane BUILD_DIR=$(LANE_B0) FLOW_SDC=$(LANE_B0_SDC) THREADS=$(THREADS) \
               CORNERS="$(CORNERS)" B0_FROM=$(LANE)/6_final.odb

@@ -6,6 +6,7 @@ source [file dirname [info script]]/../$::env(DESIGN_NAME)/setup.tcl
 source [file dirname [info script]]/../common/reports.tcl
 source [file dirname [info script]]/../common/parasitics.tcl
 source [file dirname [info script]]/../common/eco_route.tcl
+source [file dirname [info script]]/route_touched.tcl
 source [file dirname [info script]]/$design_name.tcl
 
 # The edits (B0_STEP edit), the detailed route (route) and the extraction
@@ -391,7 +392,19 @@ if {$step eq "route"} {
     error "B0: $unguided nets of the edited database have no route guides"
   }
 
-  lassign [route_eco_detail 6_final] route_mode violations route_minutes
+  # Only the nets that the edits touched are routed (eco_route.tcl), with
+  # the wires over the placed ECO cells taken up as well.
+  set eco_cells {}
+  set file [open $build_dir/reports/6_final.disturbed]
+  foreach line [split [read $file] "\n"] {
+    set space [string first " " $line]
+    if {[string range $line 0 [expr {$space - 1}]] in {added resized moved}} {
+      lappend eco_cells [string range $line [expr {$space + 1}] end]
+    }
+  }
+  close $file
+  lassign [route_eco_touched 6_final $eco_cells] route_mode violations route_minutes
+  figure route_mode $route_mode
   figure route_minutes [format %.1f $route_minutes]
   figure router_violations $violations
 

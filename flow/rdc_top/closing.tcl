@@ -60,6 +60,24 @@ set slew_margin          34
 # the strips and channels and the estimate does not see the detour.
 set max_wire_length      80
 
+# Flops clocked from the head of their leaf's skew chain (repair.tcl): the
+# core reset synchronizer's output flop
+set early_launch_flops   {u_core_reset/_7_}
+
+# The placement estimate's signal wires. Against the global route's
+# parasitics, on the 20% of register data pins that the latest arrivals
+# reach, the platform's average read +5.9 ps late in the mean (rms 20.6 ps)
+# after the tree stage's repair, and M4's values -0.6 ps (rms 19.2 ps), the
+# closest of the platform's layers and mixes (scripts/rc_calibrate.tcl,
+# runs/run33_top_rc.rst). The top's estimate therefore takes M4's values.
+if {[info commands set_kit_parasitics] eq ""} {
+  rename set_parasitics set_kit_parasitics
+}
+proc set_parasitics {} {
+  set_kit_parasitics
+  set_wire_rc -signal -layer M4
+}
+
 # Repair margins in ps
 set setup_margin         5
 set hold_margin          10

@@ -24,6 +24,53 @@ detailed_placement
 repeat_clock_wires $clock_wire_length
 detailed_placement
 
+# The core reset leaves its synchronizer's output flop for every top
+# register with a synchronous reset, across the die: on the global route's
+# parasitics that data path took 884 ps over about 20 repeaters, and leaf
+# balancing had delayed the flop's leaf by seven skew buffers to the
+# registers' mean, so the reset reached u_flow's lane registers 70.9 ps late
+# (runs/run33_top_rc.rst). Each flop named in early_launch_flops is clocked
+# from the head of its leaf's skew chain instead, ahead of the leaf buffer,
+# and launches about 190 ps earlier; hold repair below covers the reset's
+# near loads, and its path from the first synchronizer flop gains the same
+# hold margin.
+proc early_launch {flop} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $flop]
+  if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} {
+    error "early launch: no flop $flop"
+  }
+  set iterm [$inst findITerm CLK]
+  set leaf [net_driver [$iterm getNet]]
+  if {$leaf eq "NULL" || [$leaf findITerm A] eq "NULL"} {
+    error "early launch: $flop has no leaf buffer"
+  }
+  set net [[$leaf findITerm A] getNet]
+  set skipped 1
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![string match skew_* [$driver getName]] || [$driver findITerm A] eq "NULL"} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+    incr skipped
+  }
+  $iterm disconnect
+  $iterm connect $net
+  puts "Early launch: $flop moved from [[[$leaf findITerm Y] getNet] getName] to [$net getName], $skipped clock cells ahead"
+}
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+foreach flop $early_launch_flops {
+  early_launch $flop
+}
+
 # The port budgets' reference is chosen when the SDC is read, at the mean
 # clock arrival; each clock edit here is followed by a new reading, or the
 # hold repair works to a stale mean (run 15e: the skid buffers' port inputs

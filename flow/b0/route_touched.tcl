@@ -1,0 +1,147 @@
+# ============================================================================
+# route_touched.tcl : detailed route of the nets that an ECO touched
+# ============================================================================
+
+# The caller has destroyed the wires of every net whose pins changed or
+# moved and ended the incremental global route. Only those nets are routed,
+# with the wires of each other net that has a shape on M1 to M3 over a
+# placed ECO cell destroyed as well: on the routed top (run 27) a route that
+# kept every other wire left 2,117 spacing violations on M1 and M2 through
+# two iterations of 30 minutes, where new cells sat under wires that the
+# router kept. Where the router stops on DRT-1231 (a pin without access
+# point), that pin's net loses its wires too and the route runs again, up to
+# eco_route_rounds times. The whole-block route of A0's routed ECO stage
+# stays in flow/common/eco_route.tcl.
+
+if {![info exists eco_route_rounds]} {
+  set eco_route_rounds 4
+}
+
+proc eco_route_count_violations {drc_file} {
+  set violations 0
+  if {[file exists $drc_file]} {
+    set file [open $drc_file]
+    set violations [regexp -all -line {^\s*violation type:} [read $file]]
+    close $file
+  }
+  return $violations
+}
+
+# Nets with a wire shape on the given layers over any of the given
+# instances' outlines, widened by margin (dbu). The instances are bucketed
+# on a grid so that each wire shape is tested against its neighbours only.
+proc eco_nets_over_cells {inst_names layers margin} {
+  set block [ord::get_db_block]
+  set bucket [expr {10 * [$block getDbUnitsPerMicron]}]
+  set boxes [dict create]
+  foreach name $inst_names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "ECO route: no instance $name"
+    }
+    set box [$inst getBBox]
+    set rect [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                   [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    for {set i [expr {[lindex $rect 0] / $bucket}]} {$i <= [lindex $rect 2] / $bucket} {incr i} {
+      for {set j [expr {[lindex $rect 1] / $bucket}]} {$j <= [lindex $rect 3] / $bucket} {incr j} {
+        dict lappend boxes "$i,$j" $rect
+      }
+    }
+  }
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set itr  [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set ps   [odb::dbWirePathShape]
+    $itr begin [$net getWire]
+    set hit 0
+    while {!$hit && [$itr getNextPath $path]} {
+      while {[$itr getNextShape $ps]} {
+        set layer [odb::dbWirePathShape_layer_get $ps]
+        if {$layer eq "NULL" || [$layer getName] ni $layers} {
+          continue
+        }
+        set shape [odb::dbWirePathShape_shape_get $ps]
+        set x0 [$shape xMin]; set y0 [$shape yMin]; set x1 [$shape xMax]; set y1 [$shape yMax]
+        for {set i [expr {$x0 / $bucket}]} {!$hit && $i <= $x1 / $bucket} {incr i} {
+          for {set j [expr {$y0 / $bucket}]} {!$hit && $j <= $y1 / $bucket} {incr j} {
+            if {![dict exists $boxes "$i,$j"]} {
+              continue
+            }
+            foreach rect [dict get $boxes "$i,$j"] {
+              lassign $rect a0 b0 a1 b1
+              if {$x0 < $a1 && $x1 > $a0 && $y0 < $b1 && $y1 > $b0} {
+                set hit 1
+                break
+              }
+            }
+          }
+        }
+        if {$hit} {
+          break
+        }
+      }
+    }
+    if {$hit} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+
+# $stage names the DRC report; $cells are the ECO's placed cells (added,
+# resized or moved).
+proc route_eco_touched {stage cells} {
+  set block [ord::get_db_block]
+  set drc_file $::build_dir/reports/$stage.drc
+  file delete -force $drc_file
+  set started [clock seconds]
+
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+      incr unrouted
+    }
+  }
+  set over [eco_nets_over_cells $cells {M1 M2 M3} 0]
+  foreach net $over {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts [format "ECO: %d touched nets without wires, %d more nets over %d ECO cells lose theirs" \
+          $unrouted [llength $over] [llength $cells]]
+  set rerouted [expr {$unrouted + [llength $over]}]
+
+  for {set round 1} {$round <= $::eco_route_rounds} {incr round} {
+    if {![catch {detailed_route -output_drc $drc_file -droute_end_iter 64 -verbose 1} message]} {
+      set violations [eco_route_count_violations $drc_file]
+      set minutes [expr {([clock seconds] - $started) / 60.0}]
+      puts [format "ECO: detailed route of %d nets in %d rounds, %.1f min, %d violations" \
+              $rerouted $round $minutes $violations]
+      return [list touched $violations $minutes]
+    }
+    if {![regexp {DRT-1231\].*Pin (\S+) does not have access point} $message -> pin_name]} {
+      error "ECO route: detailed route stopped: $message"
+    }
+    # The pin's instance and terminal, with the escapes the router prints
+    set pin_name [string map {\\ ""} $pin_name]
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "ECO route: DRT-1231 on $pin_name, whose instance is not found"
+    }
+    set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      error "ECO route: DRT-1231 on $pin_name, whose net has no wires to take up"
+    }
+    puts "ECO: round $round stopped on DRT-1231 at $pin_name; its net [$net getName] is routed again"
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+  error "ECO route: DRT-1231 in each of $::eco_route_rounds rounds"
+}
