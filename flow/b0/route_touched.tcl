@@ -4,7 +4,7 @@
 
 # The caller has destroyed the wires of every net whose pins changed or
 # moved and ended the incremental global route. Only those nets are routed,
-# with the wires of each other net that has a shape on M1 to M3 over a
+# with the wires of each other net that has a shape on M1 or M2 over a
 # placed ECO cell destroyed as well: on the routed top (run 27) a route that
 # kept every other wire left 2,117 spacing violations on M1 and M2 through
 # two iterations of 30 minutes, where new cells sat under wires that the
@@ -106,7 +106,7 @@ proc route_eco_touched {stage cells} {
       incr unrouted
     }
   }
-  set over [eco_nets_over_cells $cells {M1 M2 M3} 0]
+  set over [eco_nets_over_cells $cells {M1 M2} 0]
   foreach net $over {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
