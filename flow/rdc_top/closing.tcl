@@ -69,13 +69,19 @@ set early_launch_flops   {u_core_reset/_7_}
 # reach, the platform's average read +5.9 ps late in the mean (rms 20.6 ps)
 # after the tree stage's repair, and M4's values -0.6 ps (rms 19.2 ps), the
 # closest of the platform's layers and mixes (scripts/rc_calibrate.tcl,
-# runs/run33_top_rc.rst). The top's estimate therefore takes M4's values.
+# runs/run33_top_rc.rst). The top's estimate therefore takes M4's values
+# from the repair stage on. The tree stage keeps the platform's: built with
+# M4's, its median leaf came 112 ps later and its leaves spread over 606 ps
+# against 480 ps (run 33), and cts.tcl clears signal_wire_layer.
+set signal_wire_layer    M4
 if {[info commands set_kit_parasitics] eq ""} {
   rename set_parasitics set_kit_parasitics
 }
 proc set_parasitics {} {
   set_kit_parasitics
-  set_wire_rc -signal -layer M4
+  if {[info exists ::signal_wire_layer]} {
+    set_wire_rc -signal -layer $::signal_wire_layer
+  }
 }
 
 # Repair margins in ps

@@ -7,6 +7,10 @@ source [file dirname [info script]]/../common/reports.tcl
 source [file dirname [info script]]/../common/clock.tcl
 source [file dirname [info script]]/closing.tcl
 
+# The tree is built and balanced on the platform's signal wire estimate
+# (closing.tcl)
+unset ::signal_wire_layer
+
 load_stage 3_place
 estimate_parasitics -placement
 set block [ord::get_db_block]
