@@ -9,13 +9,17 @@ TOP_B0           := $(BUILD)/rdc_top_b0
 LANE_B0_SDC      ?= constraints/rdc_lane_b0_flow.sdc
 TOP_B0_SDC       ?= constraints/rdc_top_b0_flow.sdc
 B0_ROUTE_THREADS ?= 6
+# whole: every signal net routed again on its guides; touched: only the
+# nets that the ECO touched (flow/b0/route_touched.tcl, open: run 34)
+B0_ROUTE_MODE    ?= whole
 
 b0_tcl     = $(common_tcl) flow/common/parasitics.tcl flow/common/eco_route.tcl flow/b0/eco.tcl flow/b0/route_touched.tcl \
              flow/b0/mode_figures.tcl
 lane_b0_env = DESIGN_NAME=rdc_lane BUILD_DIR=$(LANE_B0) FLOW_SDC=$(LANE_B0_SDC) THREADS=$(THREADS) \
-              CORNERS="$(CORNERS)" B0_FROM=$(LANE)/6_final.odb
+              CORNERS="$(CORNERS)" B0_FROM=$(LANE)/6_final.odb B0_ROUTE_MODE=$(B0_ROUTE_MODE)
 top_b0_env  = DESIGN_NAME=rdc_top BUILD_DIR=$(TOP_B0) FLOW_SDC=$(TOP_B0_SDC) THREADS=$(THREADS) \
-              CORNERS="$(CORNERS)" B0_FROM=$(TOP)/6_final.odb LANE_DIR=$(LANE_B0) LANE_VIEW=rdc_lane
+              CORNERS="$(CORNERS)" B0_FROM=$(TOP)/6_final.odb LANE_DIR=$(LANE_B0) LANE_VIEW=rdc_lane \
+              B0_ROUTE_MODE=$(B0_ROUTE_MODE)
 TOP_B0_LEFS = $(KIT_LEFS) $(KIT_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(LANE_B0)/rdc_lane.lef
 
 # $(call b0_sessions,ENV): the edits, the detailed route at its own thread

@@ -392,18 +392,27 @@ if {$step eq "route"} {
     error "B0: $unguided nets of the edited database have no route guides"
   }
 
-  # Only the nets that the edits touched are routed (eco_route.tcl), with
-  # the wires over the placed ECO cells taken up as well.
-  set eco_cells {}
-  set file [open $build_dir/reports/6_final.disturbed]
-  foreach line [split [read $file] "\n"] {
-    set space [string first " " $line]
-    if {[string range $line 0 [expr {$space - 1}]] in {added resized moved}} {
-      lappend eco_cells [string range $line [expr {$space + 1}] end]
+  # The route takes every signal net again from its guides (whole), as A0's
+  # routed ECO stage does. The touched mode (route_touched.tcl) routes only
+  # the nets that the edits touched and those with wires on M1 or M2 over an
+  # ECO cell; on run 30's lane it read 525,989 violations 30% into its
+  # first iteration and 832,365 at 60% (2,366 nets, run 34), and was
+  # stopped. B0_ROUTE_MODE=touched selects it.
+  set route_mode [expr {[info exists ::env(B0_ROUTE_MODE)] ? $::env(B0_ROUTE_MODE) : "whole"}]
+  if {$route_mode eq "touched"} {
+    set eco_cells {}
+    set file [open $build_dir/reports/6_final.disturbed]
+    foreach line [split [read $file] "\n"] {
+      set space [string first " " $line]
+      if {[string range $line 0 [expr {$space - 1}]] in {added resized moved}} {
+        lappend eco_cells [string range $line [expr {$space + 1}] end]
+      }
     }
+    close $file
+    lassign [route_eco_touched 6_final $eco_cells] route_mode violations route_minutes
+  } else {
+    lassign [route_eco_detail 6_final] route_mode violations route_minutes
   }
-  close $file
-  lassign [route_eco_touched 6_final $eco_cells] route_mode violations route_minutes
   figure route_mode $route_mode
   figure route_minutes [format %.1f $route_minutes]
   figure router_violations $violations
