@@ -92,8 +92,53 @@ of the stage. On the tree stage's database and the placement estimate::
     u_flow/_58_/D   before -87.87 (VIOLATED)   after 83.14 (MET)
     scan_out[3]     hold at FF after the move -18.57 (VIOLATED), left to the stage's hold repair
 
-3. Not done here
-================
+3. The flow's build on the routed lane's views
+==============================================
 
-The scratch folder's stages were not run again with the change; the
-flow's own build of the top, on the routed lane's views, is the next run.
+The top's tree, repair and global-route stages were then run on this
+build's routed lane views (run 34; insertion 303.2 ps at SS), 4 threads,
+twice. "Global route" figures are ``scripts/grt_timing.tcl``'s, on the
+global route's own parasitics in a session of its own; the stages' own
+figures are on the placement estimate.
+
+* A (commit ``bb7d677``): M4's signal RC in every stage, the tree stage
+  included.
+* B (commit ``7d17114``): the tree stage on the platform's signal RC, M4's
+  from the repair stage on. This is the flow's build: its databases were
+  written by the committed scripts in a scratch folder and taken into the
+  build folder with ``RESTAMP=1``.
+
+================================= ==================== ==================== ====================
+Figure                            Run 31 (``80511e1``) A                    B
+================================= ==================== ==================== ====================
+Tree stage: median leaf           not read             664.2 ps             551.6 ps
+clk_core mean / latest register   694.9 / 862.1 ps     776.4 / 1,081.8 ps   686.3 / 857.0 ps
+Early launch, clock cells skipped n/a                  4                    8
+Hold buffers inserted, 4_cts      6,766                7,860                6,454
+Setup WNS at SS, 4_cts estimate   -226.2 ps            -112.8 ps            -96.9 ps
+Hold WNS at FF, 4_cts estimate    -13.0 ps             -25.7 ps             -15.6 ps
+Worst clock pin, 4_cts            54.8 ps              54.3 ps              54.2 ps
+Global route setup WNS / TNS      -78.4 / -389 ps      -27.3 / -1,742 ps    -37.4 / -1,676 ps
+  endpoints below 0               25                   194                  194
+Global route hold WNS at FF       -9.0 ps (32)         -21.7 ps (47)        +1.6 ps (0)
+Global route transition misses    4                    0                    4
+================================= ==================== ==================== ====================
+
+With M4's RC in the tree stage the tree builder and the leaf balancing
+gave a tree whose median leaf came 112 ps later and whose registers spread
+over 607 ps against 477 ps, and hold at FF on the global route missed by
+21.7 ps. The clock wire setting was the same in both (M5, read back with
+``est::wire_clk_resistance``); the tree stage's use of the signal setting
+was not traced further. B keeps the platform's RC for the tree stage
+(``flow/rdc_top/cts.tcl`` clears ``signal_wire_layer``).
+
+B meets hold at FF on the global route's parasitics, which run 31 missed
+by 9.0 ps on 32 endpoints. The core reset into ``u_flow`` no longer limits
+setup. The worst setup endpoints on B's global route are the image skid's
+pin gate in slice 0 (``u_ingress/g_slice[0].u_img_skid/u_pin_gate/u_icg/ENA``,
+-37.4 ps: its enable comes from ``u_ingress/u_img_port/_432_`` over a
+787 ps data path to a gate clocked 211 ps before the launching register),
+then ``u_merge/_1574_`` (-31.3 ps), ``_1564_`` (-28.8 ps), ``_1526_``
+(-26.3 ps) and ``_1539_`` (-25.0 ps); 194 endpoints miss, -8.6 ps each on
+average. B was routed (``make top-gds``) with these misses left to the
+routed extraction and the final stage's threshold swaps.
