@@ -276,9 +276,13 @@ $(TOP)/4_cts.stamp: $(TOP)/4_1_tree.stamp FORCE
 	  env $(top_env) $(openroad) flow/rdc_top/repair.tcl,\
 	  $(TOP)/4_cts.odb)
 
+# The global route, then repeaters on the data nets that it makes slow, in a
+# session of its own (flow/rdc_top/grt_slew.tcl)
 $(TOP)/5_1_grt.stamp: $(TOP)/4_cts.stamp FORCE
-	$(call stage,$(TOP),5_1_grt,$< $(TOP_SDC) $(common_tcl) flow/rdc_top/setup.tcl flow/rdc_top/closing.tcl flow/common/route.tcl flow/common/clock.tcl,\
-	  env $(top_env) ROUTE_STEP=global $(openroad) flow/common/route.tcl,\
+	$(call stage,$(TOP),5_1_grt,$< $(TOP_SDC) $(common_tcl) flow/rdc_top/setup.tcl flow/rdc_top/closing.tcl flow/common/route.tcl flow/common/clock.tcl \
+	  flow/rdc_top/grt_slew.tcl,\
+	  env $(top_env) ROUTE_STEP=global $(openroad) flow/common/route.tcl && \
+	  env $(top_env) $(openroad) flow/rdc_top/grt_slew.tcl >> $(TOP)/logs/5_1_grt.slew.log 2>&1,\
 	  $(TOP)/5_1_grt.odb)
 
 $(TOP)/5_2_route.stamp: $(TOP)/5_1_grt.stamp FORCE
