@@ -67,6 +67,9 @@ Run  Level   Stage        WNS (ps)   TNS (ps)   Hold   Overflow   DRC   Area (um
 30   lane    sign-off     +3.5       0          +1.6   0          0     8,896      run30_lane_rebuild.rst
 31   top     global route -78.4      -389       -9.0   0          n/a   not read   run31_top_tree.rst
 32   lane    B0 edits     +3.5       0          +3.0   n/a        n/a   not read   run32_lane_b0.rst
+33a  top     global route -27.3      -1,742     -21.7  0          n/a   not read   run33_top_rc.rst
+33b  top     global route -37.4      -1,676     +1.6   0          n/a   not read   run33_top_rc.rst
+34   lane    sign-off     +3.5       0          +1.6   0          0     8,896      run34_lane_rebuild_b0_route.rst
 ==== ======= ============ ========== ========== ====== ========== ===== ========== ==================================
 
 Area is the standard-cell area of the level without its macros (run 01
@@ -84,3 +87,7 @@ Run 30 is the lane's rebuild with the clock slew repair before routing.
 Run 31 reads the top's global route on its own parasitics, in a session of
 its own, on run 30's routed lane views. Run 32 gives the B0 edit session's
 slack on the placement estimate, hold with B0's 10 ps of uncertainty.
+Runs 33a and 33b read the top's global route on its own parasitics: 33a
+with M4's signal RC in the tree stage, 33b (the flow's build) with the
+platform's there and M4's from the repair stage on. Run 34 is the lane
+rebuilt from an empty build folder and signed off.

@@ -18,63 +18,66 @@ between lanes and the east region (`make top-routed-image`).
 
 ## Status
 
+Figures come from the runs named, each with its record in `runs/` and a row
+in `runs/runs.rst`; the history of earlier runs is there too.
+
 | Level and revision | Database | Sign-off |
 |--------------------|----------|----------|
-| `rdc_lane` A0      | run 14, commit `03250e7` | `SIGNOFF PASS`, superseded by run 30 |
-| `rdc_lane` A0      | run 30, current flow from an empty build folder, commit `0c34084` | `SIGNOFF PASS`, recorded in `runs/signoff.csv` |
-| `rdc_top` A0       | run 22, stages of commits `e8bba84` and `f8607fd` | `SIGNOFF FAIL`, not signed off |
-| `rdc_top` A0       | run 31, current flow to global route on run 30's lane | not routed |
-| `rdc_lane` B0      | run 32, the ECO on run 30 (694 cells, 1.15%) | not run |
-| `rdc_top` B0       | not built from a final A0 | not run |
+| `rdc_lane` A0 | run 34: built from an empty build folder; every lane stage input as at commit `604ed0c` and unchanged since | `SIGNOFF PASS`, 29 passed, recorded in `runs/signoff.csv` |
+| `rdc_top` A0 | run 35: the current flow on run 34's lane, routed | not yet signed off on the current flow; run 22 (stages of commits `e8bba84` and `f8607fd`) ended `SIGNOFF FAIL` |
+| `rdc_lane` B0 | the ECO on run 34 (694 cells, 1.15%), routed again whole | not signed off |
+| `rdc_top` B0 | not built | not run |
 
-The lane is signed off on the current flow. Run 30 rebuilt it from an empty
-build folder in 1 h 40 min, with its clock slew repaired before routing so
-that its routed ECO stage had nothing to mend, and every stage input of that
-build is the content of commit `0c34084`. The top was built on it to global
-route (run 31). Neither level has yet been signed off by one `make signoff`
-from a clean checkout. The figures below come from the runs named in each
-row, each listed in `runs/runs.rst` with its record. Every open item stands
-in `signoff/pending` with its figure and cause, and in
-`doc/design_review.rst`. The RTL is frozen at commit `fb185c1`.
+Closed:
 
-| Target                              | Specification            | A0 measured                       | Run    |
+* the specification, interface, constraints, verification and integration
+  notes (`doc/`), the frozen RTL of both levels (commit `fb185c1`), the
+  testbench, coverage and mutants in CI;
+* the lane: signed off from an empty build folder (run 34), its scan shift
+  (13 passed) and targets (6 passed: every clock pin 48.0 ps at FF, IR
+  1.08%) checks on that build;
+* the top's estimate against its global route (run 33): M4's signal RC from
+  the repair stage on, the core reset launched from the head of its leaf's
+  skew chain, and repeaters for data nets that the global route makes slow
+  (42 loads over 130 ps) before the detailed route. On its global route's
+  parasitics the top then meets hold at FF (+1.6 ps) and misses setup by
+  37.4 ps on 194 endpoints (run 33b), left to the routed extraction and the
+  final stage's threshold swaps.
+
+Open (each in `signoff/pending` with its figure and cause, and in
+`doc/design_review.rst`):
+
+* the top A0 on the current flow: run 35 is routed, not yet signed off;
+  `signoff/pending` still holds run 22's rows;
+* flat timing across the hierarchy, the top's scan shift and targets on the
+  current flow, the B0 load counted on the final A0 databases;
+* the sign-off RTL check at the top (a fault of the command, shown in
+  `runs/run22_top_signoff.rst`; `make check-regsim` stands in);
+* B0: the lane's ECO is routed by a whole route on its guides, since the
+  router diverged on the touched nets alone (run 34: 832,365 violations at
+  60% of its first iteration); the top's B0 is not built;
+* one `make signoff` from a clean checkout of one commit, which has not
+  been run end to end.
+
+| Target                              | Specification            | Measured                          | Run    |
 |-------------------------------------|--------------------------|-----------------------------------|--------|
 | Clock, `clk_core`                   | 1.06 GHz at SS           | 0.941 ns in every SDC             | constraints |
-| Throughput                          | 32 pixels/cycle          | 32.000 pixels/cycle, 34.006 Gpixel/s | signoff bench |
-| Coverage (lines, branches)          | 90%                      | 99.8% and 99.5%                   | signoff coverage |
-| Lane setup at SS / hold at FF       | 0 ps                     | +3.5 ps / +1.6 ps                 | 30     |
-| Lane port-register skew at SS       | 47.05 ps                 | 35.6 ps                           | 30     |
-| Lane data / clock transition        | 150 ps / 60 ps           | 148.4 ps (FF) / 52.1 ps (SS, every clock pin) | 30 |
-| Lane IR drop                        | 1.5%                     | VDD 1.08%, VSS 0.97%              | 30     |
-| Lane DRC, LVS, router violations    | clean                    | clean                             | 30     |
-| Top setup at SS                     | 0 ps                     | +0.8 ps                           | 22     |
-| Top hold at SS / FF                 | 0 ps                     | +1.3 ps / -0.9 ps (missed, 2 endpoints) | 22 |
-| Top port-register skew              | 47.05 ps                 | 42.6 ps at SS                     | 22     |
+| Throughput                          | 32 pixels/cycle          | 32.000 pixels/cycle, 34.006 Gpixel/s | sign-off bench, run 34 |
+| Coverage (lines, branches)          | 90%                      | 99.8% and 99.5%                   | sign-off coverage |
+| Lane setup at SS / hold at FF       | 0 ps                     | +3.5 ps / +1.6 ps                 | 34     |
+| Lane port-register skew at SS       | 47.05 ps                 | 35.6 ps                           | 30 (same database as 34) |
+| Lane data / clock transition        | 150 ps / 60 ps           | 148.4 ps (FF) / 52.1 ps (SS, every clock pin) | 30 (same database as 34) |
+| Lane IR drop                        | 1.5%                     | 1.08%                             | 34     |
+| Lane DRC, LVS, router violations    | clean                    | clean                             | 34     |
+| Lane cells / power                  | n/a                      | 60,266 cells, 8,895.8 um2, 46.09 mW | 34   |
+| Top setup at SS / hold at FF        | 0 ps                     | global route: -37.4 ps / +1.6 ps (run 33b); routed: not yet read | 33b |
+| Top setup / hold, last sign-off     | 0 ps                     | +0.8 ps / -0.9 ps at FF (2 endpoints, missed) | 22 |
 | Top data transition                 | 150 ps                   | 152.3 ps on 1 pin (missed)        | 22     |
-| Top clock transition, every clock pin | 60 ps                  | 84.6 ps on 9 inner tree pins (missed, own check); 54.8 ps at the tree stage | 22, 31 |
+| Top clock transition, every clock pin | 60 ps                  | 54.2 ps at the tree stage; 84.6 ps on 9 inner pins in run 22 (missed) | 33b, 22 |
 | Top IR drop                         | 1.5%                     | VDD 1.404%, VSS 1.412%            | 22     |
-| Top DRC, LVS, router violations     | clean                    | clean                             | 22     |
-| Top hold buffers                    | 6.0% in A0, under 8% in B0 | 10.2% of cell area (missed); 5.32% at the tree stage | 22, 31 |
-| B0 load on A0 (10 ps hold, 100 ps)  | at most 4% of cells      | lane 2.0%, top 3.6% estimated     | 23     |
-| Die area, lane / top                | 17,760 / 197,920 um2     | 17,754 / 197,919 um2              | 30, 22 |
-
-Closed: the specification, interface, review and integration notes
-(`doc/`), the RTL of both levels, the testbench, coverage and mutants in CI,
-constraints of both modes (with `scan_en` timed in shift mode), the lane's
-port-register skew and clock slew in the current flow, and the top routed,
-filled and streamed in run 22 with every sign-off check passing but those in
-`signoff/pending`.
-
-Open: the top on the current flow (on its global route's parasitics
--78.4 ps of setup on the core reset and -9.0 ps of hold at FF, run 31), the top's
-hold at FF, data transition and clock transition of run 22, the sign-off
-RTL check at the top (a fault of the command, shown in
-`runs/run22_top_signoff.rst`; `make check-regsim` stands in), flat timing
-across the hierarchy (setup -27.6 ps at SS into the lanes, hold -5.0 ps at
-FF), the estimate's RC against the routed extraction at the top, a rebuild
-of both levels from one clean checkout, and B0 (the lane's ECO on run 30 is run 32; the
-top's is not run, and B0's route takes the whole block again rather than
-the touched nets alone). History and causes are in `runs/`.
+| Top hold buffers                    | 6.0% in A0, under 8% in B0 | 6,454 inserted at the tree stage; 10.2% of cell area in run 22 (missed) | 33b, 22 |
+| B0 load on A0 (10 ps hold, 100 ps)  | at most 4% of cells      | lane 694 cells (1.15%); top not counted on the current flow | 34 |
+| Die area, lane / top                | 17,754.2 / 197,919 um2   | 17,754 / 197,919 um2              | 34, 22 |
 
 ## Tools
 
@@ -102,9 +105,11 @@ failed` after 22 minutes at low priority beside a sign-off run.
 
 `build/` may be a link to a cache folder. Each stage saves a database under
 `build/<block>/` and runs again only when the content of its inputs changes.
-After the detailed route, `5_3_eco` adds buffers for transitions that only
+The top's global-route stage ends with a session that puts a buffer
+half-way to each data load that the global route's parasitics read over
+130 ps (`flow/rdc_top/grt_slew.tcl`). After the detailed route, `5_3_eco` adds buffers for transitions that only
 the routed extraction shows and, if it adds any, routes the block again on
-its guides (the router here cannot route an ECO's nets alone, run 27); with
+its guides (the router here has not routed an ECO's nets alone, runs 27 and 34); with
 nothing to mend it passes the routed database on unchanged
 (`flow/common/route_eco.tcl` for the lane, `flow/rdc_top/route_eco.tcl` for
 the top). The final stage comes in two: `6_1_fill` places fillers and
