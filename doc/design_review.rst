@@ -79,9 +79,15 @@ or run that covers it. Bench runs are named as in the verification plan
        with ``BUFx6f`` (run 28) and repairs its clock slew before routing
        (run 30). The top's tree stage brings its hold buffers to 5.72%
        (``runs/run24_top_tree.rst``) and 5.32% with its late leaves moved
-       (``runs/run31_top_tree.rst``), not yet routed; on its global route's
-       parasitics it then misses hold at FF by 9.0 ps on 32 endpoints. The B0 ECO is
-       written (``flow/b0``) and not yet run on a final A0
+       (``runs/run31_top_tree.rst``). With the repair stage on M4's wire RC,
+       which tracks the global route, the top's global route meets hold at
+       FF (+1.6 ps) with 6,454 hold buffers (``runs/run33_top_rc.rst``), and
+       data loads that the global route reads over 130 ps get a buffer
+       before the detailed route. On the rebuilt lane (run 34) the B0 edits
+       touch 694 cells (1.15%) for 27 hold endpoints and 1,256 pins over
+       100 ps; the router diverged on the touched nets alone, so B0 routes
+       the whole lane again on its guides. The top's B0 load is not yet
+       counted on a final A0 of the current flow
    * - R7
      - A padded ``clk_axi`` root cannot track a wire-dominated ``clk_core``
        branch from SS to FF, about 95 ps of hold on every crossing bit.
