@@ -77,3 +77,41 @@ lose their vias on reading was not established.
 B0's route therefore stays the whole block on its guides
 (``B0_ROUTE_MODE=whole``, the default in ``mk/b0.mk``), and routing only
 the touched nets stays open.
+
+3. B0 with the whole route
+==========================
+
+With ``B0_ROUTE_MODE=whole`` (commit ``809da7e``) the B0 stage ran again on
+the same A0 lane: the same edits (694 cells), then every signal net routed
+again on its guides at 6 threads beside the top's route::
+
+    ECO: 60053 nets to be routed again on their guides
+    [INFO DRT-0199]   Number of violations = 1160.     (after the 3rd iteration)
+    [INFO DRT-0199]   Number of violations = 4.        (4th and 5th)
+    [INFO DRT-0199]   Number of violations = 0.        (6th, stubborn tiles)
+    ECO: detailed route of 60053 nets, 129.4 min, 0 violations
+
+The extraction session's figures of the routed B0 lane, with B0's SDC
+(10 ps of hold uncertainty, 100 ps data transition), against A0's:
+
+=============================== ============= =============
+Figure                          A0 (run 34)   B0 routed
+=============================== ============= =============
+Setup WNS / TNS at SS           +3.5 / 0 ps   -18.8 / -144.9 ps
+Hold WNS at SS                  +9.4 ps       +1.5 ps
+Hold WNS / TNS at FF            -3.4 / -42.8  -4.5 / -19.0 ps
+Hold endpoints at FF            27            9
+Pins over 100 ps                1,256         12
+Hold buffers, share of area     n/a           5.52%
+Standard cells                  60,266        60,944
+=============================== ============= =============
+
+The route of every net gave up 22.3 ps of setup at SS that the A0 route
+had, and left 9 hold endpoints and 12 transition pins that the edits had
+met on the A0 wires' extraction. The session then stopped, since the final
+session's stage figures wrote ``6_final.figures`` anew and the check of the
+router's violations found no line; the ECO's own figures now go to
+``6_final.b0_figures`` (fixed after this run). The B0 lane was therefore
+not streamed, and neither its views nor its sign-off (``signoff/rdc_lane_b0.toml``)
+were run. B0's lane stays open: a route that keeps A0's wires is needed to
+keep A0's setup, which is what the touched mode of section 2 aims at.

@@ -19,7 +19,10 @@ set physical_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL
                     TAPCELL_ASAP7_75t_L}
 set ::clock_tree_built 1
 file mkdir $build_dir/reports
-set figures_file $build_dir/reports/6_final.figures
+# The ECO's own figures; the final session's stage figures (reports.tcl)
+# write 6_final.figures anew, which took the route's lines with them on
+# run 34's lane.
+set figures_file $build_dir/reports/6_final.b0_figures
 
 proc figure {name value} {
   set line [format "%-26s %s" $name $value]
