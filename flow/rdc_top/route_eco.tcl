@@ -168,10 +168,22 @@ foreach net_name [dict keys $data_nets] {
     continue
   }
   set far {}
+  set worst 0.0
   foreach pin [get_pins -of_objects $net -filter "direction == input"] {
     if {[eco_slew $pin] > $eco_data_slew_limit - $eco_data_slew_window} {
       lappend far [get_full_name $pin]
     }
+    set worst [expr {max($worst, [eco_slew $pin])}]
+  }
+  # A driver with a faster threshold twin is left to the final stage's
+  # swap (flow/rdc_top/eco.tcl), which needs no new wire: a buffer here
+  # costs a route of the whole top (run 35: one net at 153.4 ps, driven by
+  # a BUFx24 in LVT, would have sent 54,770 nets to the router again).
+  set master [get_property [get_cells -of_objects $driver] ref_name]
+  if {[regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} twin] && [llength [get_lib_cells -quiet */$twin]]} {
+    puts [format "ECO: data net %s at %.1f ps left to the final stage's swap of %s to %s" \
+            $net_name $worst $master $twin]
+    continue
   }
   if {[eco_slew $driver] > $eco_data_slew_limit - $eco_data_slew_window || [llength $far] < 2} {
     lappend edits [list split $net_name $far]
