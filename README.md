@@ -24,7 +24,7 @@ in `runs/runs.rst`; the history of earlier runs is there too.
 | Level and revision | Database | Sign-off |
 |--------------------|----------|----------|
 | `rdc_lane` A0 | run 34: built from an empty build folder; every lane stage input as at commit `604ed0c` and unchanged since | `SIGNOFF PASS`, 29 passed, recorded in `runs/signoff.csv` |
-| `rdc_top` A0 | run 35: the current flow on run 34's lane, routed | not yet signed off on the current flow; run 22 (stages of commits `e8bba84` and `f8607fd`) ended `SIGNOFF FAIL` |
+| `rdc_top` A0 | run 35: the current flow on run 34's lane, to GDS, commit `193f6e1` | not signed off: on the final stage's extraction hold at FF misses by 7.8 ps, data transition by 2.5 ps and clock transition reads 67.2 ps; run 22 (stages of commits `e8bba84` and `f8607fd`) ended `SIGNOFF FAIL` |
 | `rdc_lane` B0 | the ECO on run 34 (694 cells, 1.15%), routed again whole | not signed off |
 | `rdc_top` B0 | not built | not run |
 
@@ -42,13 +42,18 @@ Closed:
   (42 loads over 130 ps) before the detailed route. On its global route's
   parasitics the top then meets hold at FF (+1.6 ps) and misses setup by
   37.4 ps on 194 endpoints (run 33b), left to the routed extraction and the
-  final stage's threshold swaps.
+  final stage's threshold swaps;
+* the top to GDS by the current flow without a second route (run 35): the
+  routed ECO stage leaves a slow net with a faster driver twin to the final
+  stage, whose swaps meet setup (+3.8 ps at SS) and hold at SS.
 
 Open (each in `signoff/pending` with its figure and cause, and in
 `doc/design_review.rst`):
 
-* the top A0 on the current flow: run 35 is routed, not yet signed off;
-  `signoff/pending` still holds run 22's rows;
+* the top A0 on the current flow (run 35, final stage's extraction): hold
+  at FF -7.8 ps on `u_halo` into lane 2's halo inputs, data transition
+  152.5 ps on 6 loads of one lane-7 merge-link net, clock transition
+  67.2 ps at SS; `signoff/pending` still holds run 22's sign-off rows;
 * flat timing across the hierarchy, the top's scan shift and targets on the
   current flow, the B0 load counted on the final A0 databases;
 * the sign-off RTL check at the top (a fault of the command, shown in
@@ -70,10 +75,10 @@ Open (each in `signoff/pending` with its figure and cause, and in
 | Lane IR drop                        | 1.5%                     | 1.08%                             | 34     |
 | Lane DRC, LVS, router violations    | clean                    | clean                             | 34     |
 | Lane cells / power                  | n/a                      | 60,266 cells, 8,895.8 um2, 46.09 mW | 34   |
-| Top setup at SS / hold at FF        | 0 ps                     | global route: -37.4 ps / +1.6 ps (run 33b); routed: not yet read | 33b |
+| Top setup at SS / hold at FF        | 0 ps                     | +3.8 ps / -7.8 ps (missed), final stage's extraction | 35 |
 | Top setup / hold, last sign-off     | 0 ps                     | +0.8 ps / -0.9 ps at FF (2 endpoints, missed) | 22 |
-| Top data transition                 | 150 ps                   | 152.3 ps on 1 pin (missed)        | 22     |
-| Top clock transition, every clock pin | 60 ps                  | 54.2 ps at the tree stage; 84.6 ps on 9 inner pins in run 22 (missed) | 33b, 22 |
+| Top data transition                 | 150 ps                   | 152.5 ps on 6 pins (missed); 152.3 ps on 1 pin in run 22 | 35, 22 |
+| Top clock transition, every clock pin | 60 ps                  | 67.2 ps at SS (missed); 54.2 ps at the tree stage | 35, 33b |
 | Top IR drop                         | 1.5%                     | VDD 1.404%, VSS 1.412%            | 22     |
 | Top hold buffers                    | 6.0% in A0, under 8% in B0 | 6,454 inserted at the tree stage; 10.2% of cell area in run 22 (missed) | 33b, 22 |
 | B0 load on A0 (10 ps hold, 100 ps)  | at most 4% of cells      | lane 694 cells (1.15%); top not counted on the current flow | 34 |
