@@ -24,7 +24,7 @@ in `runs/runs.rst`; the history of earlier runs is there too.
 | Level and revision | Database | Sign-off |
 |--------------------|----------|----------|
 | `rdc_lane` A0 | run 34: built from an empty build folder; every lane stage input as at commit `604ed0c` and unchanged since | `SIGNOFF PASS`, 29 passed, recorded in `runs/signoff.csv` |
-| `rdc_top` A0 | run 35: the current flow on run 34's lane, to GDS, commit `193f6e1` | not signed off: on the final stage's extraction hold at FF misses by 7.8 ps, data transition by 2.5 ps and clock transition reads 67.2 ps; run 22 (stages of commits `e8bba84` and `f8607fd`) ended `SIGNOFF FAIL` |
+| `rdc_top` A0 | run 35: the current flow on run 34's lane, to GDS, commit `193f6e1` | not signed off: sign-off reads hold at FF -7.8 ps (34 endpoints) and data transition 152.5 ps (6 pins), both in `signoff/pending` |
 | `rdc_lane` B0 | the ECO on run 34 (694 cells, 1.15%), routed again whole | not signed off |
 | `rdc_top` B0 | not built | not run |
 
@@ -45,7 +45,9 @@ Closed:
   final stage's threshold swaps;
 * the top to GDS by the current flow without a second route (run 35): the
   routed ECO stage leaves a slow net with a faster driver twin to the final
-  stage, whose swaps meet setup (+3.8 ps at SS) and hold at SS.
+  stage, whose swaps meet setup (+3.8 ps at SS) and hold at SS; sign-off's
+  RTL check, DRC, LVS, equivalence, crossings and gate simulation pass on
+  it, and `make check-regsim` passes (5 passed).
 
 Open (each in `signoff/pending` with its figure and cause, and in
 `doc/design_review.rst`):
@@ -53,11 +55,9 @@ Open (each in `signoff/pending` with its figure and cause, and in
 * the top A0 on the current flow (run 35, final stage's extraction): hold
   at FF -7.8 ps on `u_halo` into lane 2's halo inputs, data transition
   152.5 ps on 6 loads of one lane-7 merge-link net, clock transition
-  67.2 ps at SS; `signoff/pending` still holds run 22's sign-off rows;
+  67.2 ps at SS on the flow's reading over all clock pins;
 * flat timing across the hierarchy, the top's scan shift and targets on the
   current flow, the B0 load counted on the final A0 databases;
-* the sign-off RTL check at the top (a fault of the command, shown in
-  `runs/run22_top_signoff.rst`; `make check-regsim` stands in);
 * B0: the lane's ECO is routed by a whole route on its guides, since the
   router diverged on the touched nets alone (run 34: 832,365 violations at
   60% of its first iteration); the top's B0 is not built;
