@@ -103,5 +103,54 @@ clock transition figure is the flow's over all clock pins.
 4. Sign-off
 ===========
 
-``make signoff-top SIGNOFF_JOBS=12`` was started on this database; its
-result is given below where it ended within the session.
+``make signoff-top SIGNOFF_JOBS=12`` (``signoff run signoff/rdc_top.toml
+-j 12``) on this database, 58 minutes (drc 41 min, routing 58 min of
+wall time from the start)::
+
+    PASS  rtl          7 of 7 items passed, 767 s
+    PASS  lvs          7 of 7 items passed, 1014 s
+    OPEN  electrical   11 of 13 items passed, 1517 s
+            fail slew/func/FF: 6 pins over; worst u_merge/g_link[7].u_link/_0769_/B 0.1525 ns (at most 0.15)
+    OPEN  slack        28 of 30 items passed, 1520 s
+            fail hold/func/FF: -0.007769 ns (at least 0), u_halo/_2428_/QN to g_lane[2].u_lane/halo_diff_in[7]; 34 of 26186 endpoints miss, by 0.1009 ns in all
+    PASS  drc          3 of 3 items passed, 2458 s
+    FAIL  clocks       14 of 16 items passed, 2736 s
+            fail slew/func/TT: 62.884 ps (at most 60), u_core_reset/_6_/CLK; 5 of 11784 pins over
+    PASS  ir           2 of 2 items passed, 2982 s
+    FAIL  routing      5 of 6 items passed, 3486 s
+            fail rules/Corner_Spacing/M3: 1 in .../routing/violations.txt: net13953 and scan_en_tree_1_749 at 874.935 188.127 um
+    PASS  levels       1 of 1 items passed, 0 s
+    figures: ... cell_area_um2=8688 wire_length_um=7.863e+05 power_mw=392.41 period_ns=0.941
+      setup_slack_ns=0.003732 hold_slack_ns=-0.007769 timed_endpoints=64676 exceptions=7
+      excepted_endpoints=1304 max_delays_ns=5.823 throughput_gpixel_s=34.006
+    SIGNOFF FAIL rdc_top (not signed off): 25 passed; failed: routing, clocks; open: slack, electrical, record; not applicable: frozen, antenna, rebuilt, faults
+
+IR drop: VDD 1.380%, VSS 1.387% (at most 1.5%), at lane 6. The open items
+were matched against run 22's pending rows, which this run's rows have
+since replaced.
+
+Against the flow: setup at SS +3.7 ps against the final stage's +3.8 ps,
+hold at FF -7.77 ps against -7.8 ps, and the same six transition pins, so
+the final stage's session, with one SPEF a corner, reads as sign-off does
+(review finding 4). The clock transition misses lie on register clock pins
+in sign-off's TT table (62.9 ps) and SS table (67.0 ps); the flow reads SS
+and FF only, and its 67.2 ps at SS is the same miss.
+
+The sign-off RTL check, which failed at the top from the setup-repair
+stage on in runs 16 to 22 (a ``tool:`` row), passes on this database: the
+top's setup repair swaps no pins since commit ``f18f28b``, and this is the
+first top built to sign-off since. ``make check-regsim`` passes on it too
+(5 passed: 216 lane inputs, 2,528 bits, compared at every ``clk_core``
+edge).
+
+5. Left open
+============
+
+* hold at FF on ``u_halo`` into lane 2's halo inputs (-7.8 ps, 34
+  endpoints): the final stage's threshold swaps ran out there;
+* data transition on the lane-7 merge link's ``net21258`` (152.5 ps);
+* clock transition on five register clock pins (62.9 ps at TT);
+* one M3 corner-spacing violation that the router did not report;
+* the own checks on this database other than ``check-regsim``: targets,
+  flat timing and the B0 load were not run, and the top's scan shift
+  check (netlist lanes) had not ended when this record was written.

@@ -24,7 +24,7 @@ in `runs/runs.rst`; the history of earlier runs is there too.
 | Level and revision | Database | Sign-off |
 |--------------------|----------|----------|
 | `rdc_lane` A0 | run 34: built from an empty build folder; every lane stage input as at commit `604ed0c` and unchanged since | `SIGNOFF PASS`, 29 passed, recorded in `runs/signoff.csv` |
-| `rdc_top` A0 | run 35: the current flow on run 34's lane, to GDS, commit `193f6e1` | not signed off: sign-off reads hold at FF -7.8 ps (34 endpoints) and data transition 152.5 ps (6 pins), both in `signoff/pending` |
+| `rdc_top` A0 | run 35: the current flow on run 34's lane, to GDS, commit `193f6e1` | `SIGNOFF FAIL`, 25 passed: hold at FF -7.8 ps (34 endpoints), data transition 152.5 ps (6 pins), clock transition 62.9 ps at TT (5 pins), one M3 spacing violation; each in `signoff/pending` |
 | `rdc_lane` B0 | the ECO on run 34 (694 cells, 1.15%), routed again whole | not signed off |
 | `rdc_top` B0 | not built | not run |
 
@@ -52,10 +52,10 @@ Closed:
 Open (each in `signoff/pending` with its figure and cause, and in
 `doc/design_review.rst`):
 
-* the top A0 on the current flow (run 35, final stage's extraction): hold
-  at FF -7.8 ps on `u_halo` into lane 2's halo inputs, data transition
-  152.5 ps on 6 loads of one lane-7 merge-link net, clock transition
-  67.2 ps at SS on the flow's reading over all clock pins;
+* the top A0 on the current flow (run 35's sign-off): hold at FF -7.8 ps
+  on `u_halo` into lane 2's halo inputs, data transition 152.5 ps on 6
+  loads of one lane-7 merge-link net, clock transition 62.9 ps at TT on 5
+  register clock pins, and one M3 corner-spacing violation;
 * flat timing across the hierarchy, the top's scan shift and targets on the
   current flow, the B0 load counted on the final A0 databases;
 * B0: the lane's ECO is routed by a whole route on its guides, since the
@@ -75,14 +75,16 @@ Open (each in `signoff/pending` with its figure and cause, and in
 | Lane IR drop                        | 1.5%                     | 1.08%                             | 34     |
 | Lane DRC, LVS, router violations    | clean                    | clean                             | 34     |
 | Lane cells / power                  | n/a                      | 60,266 cells, 8,895.8 um2, 46.09 mW | 34   |
-| Top setup at SS / hold at FF        | 0 ps                     | +3.8 ps / -7.8 ps (missed), final stage's extraction | 35 |
-| Top setup / hold, last sign-off     | 0 ps                     | +0.8 ps / -0.9 ps at FF (2 endpoints, missed) | 22 |
-| Top data transition                 | 150 ps                   | 152.5 ps on 6 pins (missed); 152.3 ps on 1 pin in run 22 | 35, 22 |
-| Top clock transition, every clock pin | 60 ps                  | 67.2 ps at SS (missed); 54.2 ps at the tree stage | 35, 33b |
-| Top IR drop                         | 1.5%                     | VDD 1.404%, VSS 1.412%            | 22     |
+| Top setup at SS / hold at FF        | 0 ps                     | +3.7 ps / -7.8 ps (missed, 34 endpoints) | 35 |
+| Top data transition                 | 150 ps                   | 152.5 ps on 6 pins at FF (missed) | 35     |
+| Top clock transition                | 60 ps                    | 62.9 ps at TT on 5 register clock pins (missed); 54.2 ps at the tree stage | 35, 33b |
+| Top IR drop                         | 1.5%                     | VDD 1.380%, VSS 1.387%            | 35     |
+| Top DRC, LVS                        | clean                    | clean                             | 35     |
+| Top routing rules                   | clean                    | 1 M3 corner-spacing violation (missed) | 35 |
+| Top cells / power                   | n/a                      | 53,633 cells, 8,688.0 um2, 392.41 mW | 35 |
 | Top hold buffers                    | 6.0% in A0, under 8% in B0 | 6,454 inserted at the tree stage; 10.2% of cell area in run 22 (missed) | 33b, 22 |
 | B0 load on A0 (10 ps hold, 100 ps)  | at most 4% of cells      | lane 694 cells (1.15%); top not counted on the current flow | 34 |
-| Die area, lane / top                | 17,754.2 / 197,919 um2   | 17,754 / 197,919 um2              | 34, 22 |
+| Die area, lane / top                | 17,754.2 / 197,919 um2   | 17,754 / 197,920 um2              | 34, 35 |
 
 ## Tools
 
