@@ -168,3 +168,25 @@ or run that covers it. Bench runs are named as in the verification plan
        captured input gets a designed data delay for 30 ps of late skew and
        the 10 ps margin at FF.
      - open: the port-register skew and the designed input delay need the clock tree
+
+2. Open sign-off items
+======================
+
+The items below stand in ``signoff/pending`` with the same figures, from
+the top's sign-off of run 35 (``runs/run35_top_route.rst``). The lane is
+signed off (run 34).
+
+* Hold at FF, -7.8 ps on 34 endpoints, from ``u_halo``'s registers into
+  lane 2's ``halo_diff_in`` and ``halo_gain_west_in`` pins, where the final
+  stage's threshold swaps ran out.
+* Data transition, 152.5 ps at FF on six loads of one net in the lane-7
+  merge link (``net21258``), after its driver went to SLVT; a buffer there
+  costs a second route of the whole top.
+* Clock transition, 62.9 ps at TT on five register clock pins
+  (``u_core_reset/_6_``, ``u_boundary/_734_`` to ``_738_``), cause not
+  traced.
+* One M3 corner-spacing violation between ``net13953`` and
+  ``scan_en_tree_1_749`` that the router did not report.
+* The own flat-timing and targets checks stand on run 22 in
+  ``signoff/pending`` until they are run on run 35; B0 at both levels is
+  not signed off (R6).
