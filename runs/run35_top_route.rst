@@ -151,6 +151,10 @@ edge).
 * data transition on the lane-7 merge link's ``net21258`` (152.5 ps);
 * clock transition on five register clock pins (62.9 ps at TT);
 * one M3 corner-spacing violation that the router did not report;
-* the own checks on this database other than ``check-regsim``: targets,
-  flat timing and the B0 load were not run, and the top's scan shift
-  check (netlist lanes) had not ended when this record was written.
+* own checks on this database: ``check-regsim`` (5 passed) and the top's
+  scan shift with netlist lanes (``check_scan top: 114 passed, 0 failed``)
+  pass; the targets check fails on the clock transition pins of sign-off's
+  clocks row (``FAIL clock/transition/ss: worst 67.2 ps at
+  u_core_reset/_6_/CLK, 8 of 16199 clock pins over 60 ps``) and passes
+  SLVT share, channels and IR (1.39%, 2.47% with the lane's); flat timing
+  and the B0 load were not finished in the session.

@@ -47,7 +47,8 @@ Closed:
   routed ECO stage leaves a slow net with a faster driver twin to the final
   stage, whose swaps meet setup (+3.8 ps at SS) and hold at SS; sign-off's
   RTL check, DRC, LVS, equivalence, crossings and gate simulation pass on
-  it, and `make check-regsim` passes (5 passed).
+  it, and `make check-regsim` (5 passed) and the top's scan shift through
+  all 56 chains with netlist lanes (114 passed) pass.
 
 Open (each in `signoff/pending` with its figure and cause, and in
 `doc/design_review.rst`):
@@ -56,8 +57,9 @@ Open (each in `signoff/pending` with its figure and cause, and in
   on `u_halo` into lane 2's halo inputs, data transition 152.5 ps on 6
   loads of one lane-7 merge-link net, clock transition 62.9 ps at TT on 5
   register clock pins, and one M3 corner-spacing violation;
-* flat timing across the hierarchy, the top's scan shift and targets on the
-  current flow, the B0 load counted on the final A0 databases;
+* flat timing across the hierarchy on run 35, the top's targets check
+  (clock transition, as in sign-off), the B0 load counted on the top's
+  final A0;
 * B0: the lane's ECO is routed by a whole route on its guides, since the
   router diverged on the touched nets alone (run 34: 832,365 violations at
   60% of its first iteration); the top's B0 is not built;
