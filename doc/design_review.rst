@@ -187,6 +187,6 @@ signed off (run 34).
   traced.
 * One M3 corner-spacing violation between ``net13953`` and
   ``scan_en_tree_1_749`` that the router did not report.
-* The own flat-timing and targets checks stand on run 22 in
-  ``signoff/pending`` until they are run on run 35; B0 at both levels is
+* The own flat-timing (hold -5.9 ps at FF) and targets (clock transition)
+  checks fail on run 35 as listed in ``signoff/pending``; B0 at both levels is
   not signed off (R6).

@@ -156,5 +156,9 @@ edge).
   pass; the targets check fails on the clock transition pins of sign-off's
   clocks row (``FAIL clock/transition/ss: worst 67.2 ps at
   u_core_reset/_6_/CLK, 8 of 16199 clock pins over 60 ps``) and passes
-  SLVT share, channels and IR (1.39%, 2.47% with the lane's); flat timing
-  and the B0 load were not finished in the session.
+  SLVT share, channels and IR (1.39%, 2.47% with the lane's);
+* flat timing with run 34's lanes (``make check-flat``): ``check_flat: 6
+  passed, 4 failed``; setup met at SS (+1.4 ps in func, 637.7 ps in
+  shift), annotation passes in every mode and corner, hold -1.7 ps at SS
+  and -5.9 ps at FF (TNS -47.6 ps) in both modes;
+* the B0 load on this top was not counted.

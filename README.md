@@ -57,9 +57,9 @@ Open (each in `signoff/pending` with its figure and cause, and in
   on `u_halo` into lane 2's halo inputs, data transition 152.5 ps on 6
   loads of one lane-7 merge-link net, clock transition 62.9 ps at TT on 5
   register clock pins, and one M3 corner-spacing violation;
-* flat timing across the hierarchy on run 35, the top's targets check
-  (clock transition, as in sign-off), the B0 load counted on the top's
-  final A0;
+* flat timing across the hierarchy on run 35: setup met at SS, hold -5.9 ps
+  at FF and -1.7 ps at SS; the top's targets check (clock transition, as
+  in sign-off); the B0 load counted on the top's final A0;
 * B0: the lane's ECO is routed by a whole route on its guides, since the
   router diverged on the touched nets alone (run 34: 832,365 violations at
   60% of its first iteration); the top's B0 is not built;
