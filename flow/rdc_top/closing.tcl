@@ -50,6 +50,9 @@ set gate_skew_margin     20.0
 # Clock slew at the slow corner, under the 60 ps limit
 set clock_slew_target    54.0
 set clock_split_buffer   BUFx8_ASAP7_75t_L
+# Register clock pins further than this (um) from their leaf buffer get a
+# buffer of their own beside them in the tree stage (cts.tcl).
+set clock_sink_reach     25.0
 
 # Transitions are repaired to 100 ps, a third under the 150 ps limit, so
 # that the long transport nets already meet B0's limit in A0.
@@ -59,6 +62,13 @@ set slew_margin          34
 # next took 515 ps (run 13e), since the top's nets cross the lane row only in
 # the strips and channels and the estimate does not see the detour.
 set max_wire_length      80
+# Data nets are split above this many loads in the repair stage; 41 nets had
+# more in run 35.
+set top_max_fanout       32
+# Data loads over this on the global route's parasitics get a repeater in
+# the global-route stage's slew session (grt_slew.tcl): 153 loads on 17 nets
+# in run 35's global route, against 41 over 130 ps
+set grt_slew_limit       115.0
 
 # Flops clocked from the head of their leaf's skew chain (repair.tcl): the
 # core reset synchronizer's output flop
@@ -88,6 +98,12 @@ proc set_parasitics {} {
 set setup_margin         5
 set hold_margin          10
 set hold_buffer_percent  60
+# The SDC's hold uncertainty (ps), and what the repair stage adds to it at
+# each lane's clock pin, lanes 0 to 7 (repair.tcl): the routed clock's lead
+# at the top's registers over each lane's pin in run 35, 0 to 27 ps, with
+# at least 15 ps
+set hold_uncertainty     5.0
+set lane_hold_extra      {22 22 30 30 15 15 15 15}
 
 # At global route the top is not repaired again: on the global route's
 # parasitics repair_design stopped on EST-0104 (inconsistent parasitics

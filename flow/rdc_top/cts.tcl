@@ -125,6 +125,87 @@ for {set round 1} {$round <= 2} {incr round} {
 }
 
 # ----------------------------------------------------------------------------
+# Far sinks
+# ----------------------------------------------------------------------------
+
+# A register clock pin far from its leaf buffer gets a buffer of its own
+# beside it, with the other far pins of that leaf within clock_split_span.
+# Run 35's leaf clknet_leaf_28_clk_core_regs fed 33 halo registers around
+# its buffer and five more 28 to 53 um away (u_core_reset/_6_ and four
+# u_boundary registers): the placement estimate read 43 to 48 ps there, the
+# routed extraction 67 ps at SS, over the 60 ps limit; on every other leaf
+# the two stayed within 6 ps (runs/run36_top_closure.rst). Balancing below
+# counts the new buffers.
+proc split_far_sinks {reach} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::clock_split_buffer]
+  set far [dict create]
+  foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock"] {
+    set net [get_nets -of_objects $pin]
+    set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+    if {$driver eq ""} {
+      continue
+    }
+    # Lanes and SRAMs are fed beside their pin.
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    lassign [inst_centre $inst] x y
+    lassign [inst_centre [sta::sta_to_db_inst [get_cells -of_objects $driver]]] dx dy
+    if {abs($x - $dx) + abs($y - $dy) > $reach} {
+      dict lappend far [get_full_name $net] [list $pin $x $y]
+    }
+  }
+  set count 0
+  dict for {net_name items} $far {
+    set cluster {}
+    set clusters {}
+    foreach item [lsort -real -index 1 $items] {
+      set trial [linsert $cluster end $item]
+      set xs [lmap one $trial {lindex $one 1}]
+      set ys [lmap one $trial {lindex $one 2}]
+      if {[llength $cluster] > 0 && ([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > $::clock_split_span
+          || [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] > $::clock_split_span)} {
+        lappend clusters [cluster_split $cluster]
+        set cluster [list $item]
+      } else {
+        set cluster $trial
+      }
+    }
+    lappend clusters [cluster_split $cluster]
+    foreach split $clusters {
+      lassign $split pins x y
+      set name far_[incr count]
+      set old    [sta::sta_to_db_net [get_nets -of_objects [lindex $pins 0]]]
+      set buffer [odb::dbInst_create $block $master ${name}_buffer]
+      set net    [odb::dbNet_create $block ${name}_net]
+      $net setSigType CLOCK
+      $buffer setLocation [expr {round($x * 1000)}] [expr {round($y * 1000)}]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $old
+      [$buffer findITerm Y] connect $net
+      foreach pin $pins {
+        set iterm [sta::sta_to_db_pin $pin]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      puts [format "Far sinks: %d pins of %s on %s at (%.1f, %.1f)" [llength $pins] $net_name ${name}_buffer $x $y]
+    }
+  }
+  puts "Far sinks: $count buffers for register clock pins over $reach um from their driver"
+  return $count
+}
+if {[split_far_sinks $clock_sink_reach]} {
+  detailed_placement
+  set clock_slew_all_pins 1
+  repair_clock_slew
+  set clock_slew_all_pins 0
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# ----------------------------------------------------------------------------
 # Lane insertion
 # ----------------------------------------------------------------------------
 

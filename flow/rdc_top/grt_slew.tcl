@@ -11,7 +11,7 @@
 # them. A buffer after the detailed route costs a whole route of the block
 # (the router here cannot route an ECO's nets alone, run 34), so each data
 # load over grt_slew_limit on the global route's parasitics gets a buffer
-# half-way between its driver and itself here, before the detailed route.
+# here, before the detailed route.
 
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/../common/reports.tcl
@@ -24,6 +24,12 @@ if {![info exists grt_slew_limit]} {
 }
 if {![info exists grt_slew_buffer]} {
   set grt_slew_buffer BUFx6f_ASAP7_75t_SL
+}
+if {![info exists grt_slew_cluster_buffer]} {
+  set grt_slew_cluster_buffer BUFx12f_ASAP7_75t_SL
+}
+if {![info exists grt_slew_span]} {
+  set grt_slew_span 30.0
 }
 set ::clock_tree_built 1
 load_stage 5_1_grt
@@ -68,11 +74,22 @@ global_route -start_incremental
 # insert_buffer legalizes each buffer, and the legalizer stops on SIGFPE
 # unless it has placed once in the session.
 detailed_placement
-set count 0
+
+# The slow loads of each net are grouped from west to east into clusters no
+# wider or taller than grt_slew_span (um). A lone load gets a buffer half-way
+# from its driver, which cuts a long wire in two; a cluster of several gets
+# one at its centre, so that the driver sees one pin in place of the
+# cluster's wire and pins. Run 35 gave each slow load a buffer of its own,
+# and left lane 7's merge-link net (29 far loads, all under the limit here)
+# to read 153.4 ps once routed.
+set by_net [dict create]
 foreach item $loads {
-  lassign $item name slew
-  set load [sta::sta_to_db_pin [get_pins $name]]
-  set net [$load getNet]
+  set load [sta::sta_to_db_pin [get_pins [lindex $item 0]]]
+  dict lappend by_net [[$load getNet] getName] $item
+}
+set count 0
+dict for {net_name items} $by_net {
+  set net [$block findNet $net_name]
   set driver ""
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -80,18 +97,49 @@ foreach item $loads {
     }
   }
   if {$driver eq ""} {
-    puts "GRT slew: $name at $slew ps has no driving cell, left"
+    puts "GRT slew: $net_name has no driving cell, [llength $items] loads left"
     continue
   }
   lassign [iterm_point $driver] dx dy
-  lassign [iterm_point $load] lx ly
-  set x [expr {($dx + $lx) / 2.0 / $dbu}]
-  set y [expr {($dy + $ly) / 2.0 / $dbu}]
-  incr count
-  insert_buffer -buffer_cell $grt_slew_buffer -load_pins [get_pins $name] \
-    -location [list $x $y] -buffer_name grt_slew_${count}_buffer -net_name grt_slew_${count}_net
-  puts [format "GRT slew: %s at %.1f ps, driver %s, buffer at (%.1f, %.1f)" \
-          $name $slew [[$driver getInst] getName] $x $y]
+  set placed {}
+  foreach item $items {
+    lassign [iterm_point [sta::sta_to_db_pin [get_pins [lindex $item 0]]]] lx ly
+    lappend placed [list {*}$item $lx $ly]
+  }
+  set clusters {}
+  set cluster {}
+  foreach item [lsort -integer -index 2 $placed] {
+    set trial [linsert $cluster end $item]
+    set xs [lmap one $trial {lindex $one 2}]
+    set ys [lmap one $trial {lindex $one 3}]
+    if {[llength $cluster] > 0 && ([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > $grt_slew_span * $dbu
+        || [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] > $grt_slew_span * $dbu)} {
+      lappend clusters $cluster
+      set cluster [list $item]
+    } else {
+      set cluster $trial
+    }
+  }
+  lappend clusters $cluster
+  foreach cluster $clusters {
+    set n [llength $cluster]
+    set cx [expr {[tcl::mathop::+ {*}[lmap one $cluster {lindex $one 2}]] / double($n)}]
+    set cy [expr {[tcl::mathop::+ {*}[lmap one $cluster {lindex $one 3}]] / double($n)}]
+    if {$n == 1} {
+      set x [expr {($dx + $cx) / 2.0 / $dbu}]
+      set y [expr {($dy + $cy) / 2.0 / $dbu}]
+      set cell $grt_slew_buffer
+    } else {
+      set x [expr {$cx / $dbu}]
+      set y [expr {$cy / $dbu}]
+      set cell $grt_slew_cluster_buffer
+    }
+    incr count
+    insert_buffer -buffer_cell $cell -load_pins [get_pins [lmap one $cluster {lindex $one 0}]] \
+      -location [list $x $y] -buffer_name grt_slew_${count}_buffer -net_name grt_slew_${count}_net
+    puts [format "GRT slew: %s, %d loads up to %.1f ps, driver %s, %s at (%.1f, %.1f)" $net_name $n \
+            [tcl::mathfunc::max {*}[lmap one $cluster {lindex $one 1}]] [[$driver getInst] getName] $cell $x $y]
+  }
 }
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_grt.slew.rpt

@@ -78,6 +78,11 @@ foreach flop $early_launch_flops {
 read_sdc $::flow_sdc
 estimate_parasitics -placement
 
+# Data nets of more than top_max_fanout loads are split: run 35's lane-7
+# merge-link select net (one BUFx24 to 48 OA21 inputs in 19 by 8 um) read
+# 74 ps on the global route's parasitics and 153.4 ps routed, over 77 um of
+# M2 to M4 with 231 vias (runs/run36_top_closure.rst).
+set_max_fanout $top_max_fanout [current_design]
 # Every scan hop from a flop's output into the next flop's scan input needs
 # hold buffers, more than the resizer's default share of the cell count.
 repair_design -slew_margin $slew_margin -max_wire_length $max_wire_length
@@ -283,10 +288,26 @@ if {$port_moves} {
 # for fast buffers and undid the hold repair (run 24a, -64.2 ps at FF). The
 # delay cells are barred from every other repair, since their pins are as
 # hard to reach as the other xp cells'.
+#
+# The placement estimate reads the top's register clocks 25.4 ps later than
+# the routed extraction does at FF (run 35, mean over 11,484 clk_core
+# register pins; the halo registers 35.4 ps), and the lanes' clock pins,
+# behind their feeds, only 0 to 26 ps later, so a top register's path into a
+# lane loses that difference once routed: lane 2's halo inputs read +17.2 ps
+# here and -10.2 ps routed, before the final stage's swaps. The lanes' clock
+# pins carry a hold uncertainty raised by lane_hold_extra (ps, lanes 0 to 7)
+# for this repair only (runs/run36_top_closure.rst).
+set lane_clock_pins {}
+foreach index {0 1 2 3 4 5 6 7} extra $lane_hold_extra {
+  set pin [get_pins "g_lane\\\[$index\\\].u_lane/clk_core"]
+  lappend lane_clock_pins $pin
+  set_clock_uncertainty -hold [expr {$hold_uncertainty + $extra}] $pin
+}
 set hold_cells HB2xp67_ASAP7_75t_L
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent $hold_buffer_percent -verbose
 set_dont_use $hold_cells
+unset_clock_uncertainty -hold $lane_clock_pins
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_pin_swap -verbose
 
 # Buffers that timing repair put on nets across the lane row stand in the
