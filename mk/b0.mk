@@ -9,9 +9,10 @@ TOP_B0           := $(BUILD)/rdc_top_b0
 LANE_B0_SDC      ?= constraints/rdc_lane_b0_flow.sdc
 TOP_B0_SDC       ?= constraints/rdc_top_b0_flow.sdc
 B0_ROUTE_THREADS ?= 6
-# whole: every signal net routed again on its guides; touched: only the
-# nets that the ECO touched (flow/b0/route_touched.tcl, open: run 34)
-B0_ROUTE_MODE    ?= whole
+# touched: only the nets that the ECO touched, with every other net held
+# (flow/b0/route_touched.tcl); whole: every signal net routed again on its
+# guides, which gave up 22.3 ps of setup on the lane (run 34)
+B0_ROUTE_MODE    ?= touched
 
 b0_tcl     = $(common_tcl) flow/common/parasitics.tcl flow/common/eco_route.tcl flow/b0/eco.tcl flow/b0/route_touched.tcl \
              flow/b0/mode_figures.tcl

@@ -395,13 +395,12 @@ if {$step eq "route"} {
     error "B0: $unguided nets of the edited database have no route guides"
   }
 
-  # The route takes every signal net again from its guides (whole), as A0's
-  # routed ECO stage does. The touched mode (route_touched.tcl) routes only
-  # the nets that the edits touched and those with wires on M1 or M2 over an
-  # ECO cell; on run 30's lane it read 525,989 violations 30% into its
-  # first iteration and 832,365 at 60% (2,366 nets, run 34), and was
-  # stopped. B0_ROUTE_MODE=touched selects it.
-  set route_mode [expr {[info exists ::env(B0_ROUTE_MODE)] ? $::env(B0_ROUTE_MODE) : "whole"}]
+  # The route takes only the nets that the edits touched and those with
+  # wires on M1 or M2 over an ECO cell, with every other net held as it was
+  # (touched, route_touched.tcl), or every signal net again from its guides
+  # (whole), as A0's routed ECO stage does; on the lane the whole route gave
+  # up 22.3 ps of setup at SS (run 34). B0_ROUTE_MODE selects it.
+  set route_mode [expr {[info exists ::env(B0_ROUTE_MODE)] ? $::env(B0_ROUTE_MODE) : "touched"}]
   if {$route_mode eq "touched"} {
     set eco_cells {}
     set file [open $build_dir/reports/6_final.disturbed]

@@ -8,10 +8,20 @@
 # placed ECO cell destroyed as well: on the routed top (run 27) a route that
 # kept every other wire left 2,117 spacing violations on M1 and M2 through
 # two iterations of 30 minutes, where new cells sat under wires that the
-# router kept. Where the router stops on DRT-1231 (a pin without access
-# point), that pin's net loses its wires too and the route runs again, up to
-# eco_route_rounds times. The whole-block route of A0's routed ECO stage
-# stays in flow/common/eco_route.tcl.
+# router kept.
+#
+# Every other net is held: its wire is detached from it, its shapes are
+# copied to special wires of the net, which the router takes as fixed, and
+# after the route the special wires go and the wire is attached again, as it
+# was, without its route guides. A router that read the kept wires as its own (run 34 and run 36 on
+# the B0 lane) printed "Error2: bp.y() >= ep.y()" on their zero-length
+# segments, counted 1,331,920 violations in its first iteration, and
+# stopped on "checkConnectivity break, net rst_core_n".
+#
+# Where the router stops on DRT-1231 (a pin without access point), that
+# pin's net is released (a held net loses its wire) and the route runs
+# again, up to eco_route_rounds times. The whole-block route of A0's routed
+# ECO stage stays in flow/common/eco_route.tcl.
 
 if {![info exists eco_route_rounds]} {
   set eco_route_rounds 4
@@ -94,6 +104,47 @@ proc eco_nets_over_cells {inst_names layers margin} {
 
 # $stage names the DRC report; $cells are the ECO's placed cells (added,
 # resized or moved).
+# Holds a routed net: its wire is detached and its shapes become special
+# wires of the net. Returns the detached wire.
+proc eco_hold_net {net} {
+  set wire  [$net getWire]
+  set swire [odb::dbSWire_create $net ROUTED]
+  set itr  [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set ps   [odb::dbWirePathShape]
+  $itr begin $wire
+  while {[$itr getNextPath $path]} {
+    while {[$itr getNextShape $ps]} {
+      set shape [odb::dbWirePathShape_shape_get $ps]
+      if {[$shape isVia]} {
+        set point [odb::dbWirePathShape_point_get $ps]
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        odb::dbSBox_create $swire $via [$point x] [$point y] NONE
+      } elseif {[$shape xMin] < [$shape xMax] && [$shape yMin] < [$shape yMax]} {
+        odb::dbSBox_create $swire [odb::dbWirePathShape_layer_get $ps] \
+          [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      }
+    }
+  }
+  $wire detach
+  # The router reads a special net's guides as unconnected (DRT-0218).
+  $net clearGuides
+  $net setSpecial
+  return $wire
+}
+
+# Gives a held net its wire back
+proc eco_release_net {net wire} {
+  foreach swire [$net getSWires] {
+    odb::dbSWire_destroy $swire
+  }
+  $net clearSpecial
+  $wire attach $net
+}
+
 proc route_eco_touched {stage cells} {
   set block [ord::get_db_block]
   set drc_file $::build_dir/reports/$stage.drc
@@ -116,8 +167,20 @@ proc route_eco_touched {stage cells} {
           $unrouted [llength $over] [llength $cells]]
   set rerouted [expr {$unrouted + [llength $over]}]
 
+  set held [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    dict set held [$net getName] [list $net [eco_hold_net $net]]
+  }
+  puts [format "ECO: %d nets held with their wires" [dict size $held]]
+
   for {set round 1} {$round <= $::eco_route_rounds} {incr round} {
     if {![catch {detailed_route -output_drc $drc_file -droute_end_iter 64 -verbose 1} message]} {
+      dict for {name item} $held {
+        eco_release_net {*}$item
+      }
       set violations [eco_route_count_violations $drc_file]
       set minutes [expr {([clock seconds] - $started) / 60.0}]
       puts [format "ECO: detailed route of %d nets in %d rounds, %.1f min, %d violations" \
@@ -136,10 +199,12 @@ proc route_eco_touched {stage cells} {
     }
     set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-      error "ECO route: DRT-1231 on $pin_name, whose net has no wires to take up"
+    if {$net eq "NULL" || ![dict exists $held [$net getName]]} {
+      error "ECO route: DRT-1231 on $pin_name, whose net has no held wires to take up"
     }
     puts "ECO: round $round stopped on DRT-1231 at $pin_name; its net [$net getName] is routed again"
+    eco_release_net {*}[dict get $held [$net getName]]
+    dict unset held [$net getName]
     odb::dbWire_destroy [$net getWire]
     incr rerouted
   }
