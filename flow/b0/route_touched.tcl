@@ -26,6 +26,42 @@
 if {![info exists eco_route_rounds]} {
   set eco_route_rounds 4
 }
+# The router cannot move a held wire, so a violation against one stays:
+# on the B0 lane's edits it read 14 violations after its third iteration
+# and 8 still in its 43rd (run 36). A round ends after this many
+# iterations, and each held net that its report names is then released and
+# routed in the next round.
+if {![info exists eco_route_iterations]} {
+  set eco_route_iterations 16
+}
+
+# Nets that the router's report names, from its srcs lines ("net:NAME" or
+# a bare name; a pin's net for "iterm:INST/PIN")
+proc eco_route_report_nets {drc_file} {
+  set block [ord::get_db_block]
+  set names {}
+  if {![file exists $drc_file]} {
+    return $names
+  }
+  set file [open $drc_file]
+  foreach line [split [read $file] "\n"] {
+    if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+      continue
+    }
+    foreach source [regexp -all -inline {\S+} $sources] {
+      if {[regexp {^iterm:(.*)/([^/]+)$} $source -> inst_name term]} {
+        set inst [$block findInst $inst_name]
+        if {$inst ne "NULL" && [$inst findITerm $term] ne "NULL" && [[$inst findITerm $term] getNet] ne "NULL"} {
+          lappend names [[[$inst findITerm $term] getNet] getName]
+        }
+      } elseif {[regexp {^(?:net:)?([^:]+)$} $source -> name]} {
+        lappend names $name
+      }
+    }
+  }
+  close $file
+  return [lsort -unique $names]
+}
 
 proc eco_route_count_violations {drc_file} {
   set violations 0
@@ -177,11 +213,28 @@ proc route_eco_touched {stage cells} {
   puts [format "ECO: %d nets held with their wires" [dict size $held]]
 
   for {set round 1} {$round <= $::eco_route_rounds} {incr round} {
-    if {![catch {detailed_route -output_drc $drc_file -droute_end_iter 64 -verbose 1} message]} {
+    if {![catch {detailed_route -output_drc $drc_file -droute_end_iter $::eco_route_iterations -verbose 1} message]} {
+      set violations [eco_route_count_violations $drc_file]
+      set released 0
+      if {$violations > 0 && $round < $::eco_route_rounds} {
+        foreach name [eco_route_report_nets $drc_file] {
+          if {[dict exists $held $name]} {
+            set net [lindex [dict get $held $name] 0]
+            eco_release_net {*}[dict get $held $name]
+            dict unset held $name
+            odb::dbWire_destroy [$net getWire]
+            incr released
+            incr rerouted
+          }
+        }
+      }
+      if {$released > 0} {
+        puts "ECO: round $round left $violations violations; $released held nets named in them are routed again"
+        continue
+      }
       dict for {name item} $held {
         eco_release_net {*}$item
       }
-      set violations [eco_route_count_violations $drc_file]
       set minutes [expr {([clock seconds] - $started) / 60.0}]
       puts [format "ECO: detailed route of %d nets in %d rounds, %.1f min, %d violations" \
               $rerouted $round $minutes $violations]
@@ -208,5 +261,8 @@ proc route_eco_touched {stage cells} {
     odb::dbWire_destroy [$net getWire]
     incr rerouted
   }
-  error "ECO route: DRT-1231 in each of $::eco_route_rounds rounds"
+  dict for {name item} $held {
+    eco_release_net {*}$item
+  }
+  error "ECO route: stopped on DRT-1231 in the last of $::eco_route_rounds rounds"
 }
