@@ -37,6 +37,14 @@ set eco_hold_target  2.0
 set eco_slew_target  146.0
 # A data cell goes to RVT only if the setup slack through it is at least this
 set eco_rvt_room     10.0
+# An SLVT data cell goes back to LVT for hold where the setup slack through
+# it is at least eco_lvt_room, and keeps at least eco_hold_setup_floor after
+# the swap. Run 36 left one hold endpoint at -0.8 ps at FF whose data cells,
+# SLVT from the setup passes, had 8.3 ps of setup room: under eco_rvt_room
+# and too little for the setup target of 8 ps after any swap. Sign-off's
+# setup read within 0.1 ps of this session's in run 35.
+set eco_lvt_room     4.0
+set eco_hold_setup_floor 3.0
 # Port registers stay within this of their mean clock arrival (47.05 ps in
 # the limits)
 set eco_skew_target  40.0
@@ -508,11 +516,12 @@ top_setup_passes "setup after clock swaps"
 # worst hold of each scene is no worse.
 proc top_hold_trial {endpoint scene cell flavour slack {kind data}} {
   if {$kind eq "data"} {
-    if {![top_swap $cell R]} {
+    if {![top_swap $cell $flavour]} {
       return $slack
     }
     set gained [top_pin_slack $endpoint min $scene]
-    if {$gained > $slack && [top_cell_setup $cell] >= $::eco_setup_target} {
+    set floor [expr {$flavour eq "L" ? $::eco_hold_setup_floor : $::eco_setup_target}]
+    if {$gained > $slack && [top_cell_setup $cell] >= $floor} {
       return $gained
     }
     top_revert $cell
@@ -548,20 +557,19 @@ proc top_hold_scene {scene} {
       continue
     }
     set start $slack
-    # Data cells to RVT, the one with most setup room first
+    # Data cells from LVT to RVT, or from SLVT back to LVT, the one with
+    # most setup room first
     set trials {}
     foreach item [top_path_cells $endpoint min $scene] {
       set cell [lindex $item 0]
-      if {[top_flavour $cell] eq "R"} {
-        continue
-      }
       set room [top_cell_setup $cell]
-      if {$room >= $::eco_rvt_room} {
-        lappend trials [list $cell $room]
+      switch -- [top_flavour $cell] {
+        L  { if {$room >= $::eco_rvt_room} { lappend trials [list $cell $room R] } }
+        SL { if {$room >= $::eco_lvt_room} { lappend trials [list $cell $room L] } }
       }
     }
     foreach trial [lsort -real -decreasing -index 1 $trials] {
-      set slack [top_hold_trial $endpoint $scene [lindex $trial 0] R $slack data]
+      set slack [top_hold_trial $endpoint $scene [lindex $trial 0] [lindex $trial 2] $slack data]
       if {$slack >= $::eco_hold_target} {
         break
       }
