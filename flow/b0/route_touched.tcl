@@ -18,6 +18,14 @@
 # segments, counted 1,331,920 violations in its first iteration, and
 # stopped on "checkConnectivity break, net rst_core_n".
 #
+# Held so on the B0 lane's edits (run 36, 6 threads), 2,366 nets routed
+# from 3,714 violations after the first iteration to 1 after the seventh and
+# stayed there to the sixteenth, in 26 minutes with pin access; the router
+# then crashed while writing its access points back (SIGSEGV in
+# dbITerm::setAccessPoint, from io::Writer::updateDbAccessPoints), so the
+# touched route does not yet end. With -no_pin_access after pin_access on
+# the unheld database it read 525,997 violations again and was stopped.
+#
 # Where the router stops on DRT-1231 (a pin without access point), that
 # pin's net is released (a held net loses its wire) and the route runs
 # again, up to eco_route_rounds times. The whole-block route of A0's routed
