@@ -22,9 +22,13 @@
 # from 3,714 violations after the first iteration to 1 after the seventh and
 # stayed there to the sixteenth, in 26 minutes with pin access; the router
 # then crashed while writing its access points back (SIGSEGV in
-# dbITerm::setAccessPoint, from io::Writer::updateDbAccessPoints), so the
-# touched route does not yet end. With -no_pin_access after pin_access on
-# the unheld database it read 525,997 violations again and was stopped.
+# dbITerm::setAccessPoint, from io::Writer::updateDbAccessPoints). The
+# access points that A0's route stored in the database are therefore
+# destroyed ahead of the route: so, in a scratch session on the same
+# edits, six iterations ended at 1 violation in 37.7 minutes (4 threads)
+# and the router wrote its database back (run 36). With -no_pin_access
+# after pin_access on the unheld database it read 525,997 violations
+# again and was stopped.
 #
 # Where the router stops on DRT-1231 (a pin without access point), that
 # pin's net is released (a held net loses its wire) and the route runs
@@ -210,6 +214,13 @@ proc route_eco_touched {stage cells} {
   puts [format "ECO: %d touched nets without wires, %d more nets over %d ECO cells lose theirs" \
           $unrouted [llength $over] [llength $cells]]
   set rerouted [expr {$unrouted + [llength $over]}]
+
+  set access_points 0
+  foreach access_point [$block getAccessPoints] {
+    odb::dbAccessPoint_destroy $access_point
+    incr access_points
+  }
+  puts "ECO: $access_points stored access points destroyed"
 
   set held [dict create]
   foreach net [$block getNets] {
