@@ -172,21 +172,24 @@ or run that covers it. Bench runs are named as in the verification plan
 2. Open sign-off items
 ======================
 
-The items below stand in ``signoff/pending`` with the same figures, from
-the top's sign-off of run 35 (``runs/run35_top_route.rst``). The lane is
-signed off (run 34).
+The items below stand in ``signoff/pending`` with the same figures. Both
+levels of A0 pass their sign-off checks: the lane in run 34, the top in run
+36 (``runs/run36_top_closure.rst``), where the top's hold at FF (+0.3 ps),
+data transition (142.6 ps at worst), clock transition (43.2 ps at TT) and
+routing rules pass, and its flat timing (10 passed) and targets (7 passed)
+checks pass too.
 
-* Hold at FF, -7.8 ps on 34 endpoints, from ``u_halo``'s registers into
-  lane 2's ``halo_diff_in`` and ``halo_gain_west_in`` pins, where the final
-  stage's threshold swaps ran out.
-* Data transition, 152.5 ps at FF on six loads of one net in the lane-7
-  merge link (``net21258``), after its driver went to SLVT; a buffer there
-  costs a second route of the whole top.
-* Clock transition, 62.9 ps at TT on five register clock pins
-  (``u_core_reset/_6_``, ``u_boundary/_734_`` to ``_738_``), cause not
-  traced.
-* One M3 corner-spacing violation between ``net13953`` and
-  ``scan_en_tree_1_749`` that the router did not report.
-* The own flat-timing (hold -5.9 ps at FF) and targets (clock transition)
-  checks fail on run 35 as listed in ``signoff/pending``; B0 at both levels is
-  not signed off (R6).
+* The top's hold buffers are 6.07% of its cell area in run 36, over the
+  A0 target of 6.0% that section 13 of the specification sets for B0's
+  room; the repair stage's raised hold uncertainty at the lanes' clock pins
+  added about 1,200 of them.
+* B0 at both levels (R6): the route of the touched nets alone, with every
+  other net held as fixed wires, converges on the lane; the router crashed
+  in the B0 stage while writing its pin access points back, and wrote its
+  database in a scratch session once A0's stored access points were
+  destroyed. Neither B0 level is built to sign-off.
+* B0's load on the final A0 databases fits 4% at both levels (lane 1.07%,
+  top 2.25%), but five of the top's B0 hold endpoints at FF have no setup
+  room at SS for a delay cell.
+* One ``make signoff`` from a clean checkout has not been run end to end;
+  run 36's top was built in two steps at two commits.

@@ -160,3 +160,162 @@ clk_core clock pins, worst slew   52.6 ps at SS          67.2 ps at SS
 Cells / cell area                 55,046 / 8,799.5 um2   53,633 / 8,688.0 um2
 SLVT share of cells               6.0%                   6.9%
 ================================= ====================== ======================
+
+6. B0: the lane's route of the touched nets alone
+=================================================
+
+Run 34 had stopped B0's touched-net route on the lane at 832,365
+violations. Its B0 edit database (``6_1_edits.odb``, 694 cells, 2,366
+nets without wires) was routed again in scratch sessions with the
+committed scripts, and then by the B0 stage (``make lane-b0-gds``,
+commits ``f5c5cf9`` and ``45119fb``):
+
+* Kept wires, router's own pin access (as in run 34), one iteration: the
+  router printed ``Error2: bp.y() >= ep.y()`` on zero-length segments of
+  the kept wires, counted 1,331,920 violations at the end of its first
+  iteration and stopped on ``Error: checkConnectivity break, net
+  rst_core_n``. The kept wires are misread, not the new ones.
+* Every other net held: its wire detached, its shapes copied to special
+  wires of the net, its route guides cleared (the router read a special
+  net's guides as unconnected, ``DRT-0218``). The 2,366 nets routed from
+  1,098 violations at 30% of the first iteration to 14 after the third,
+  and then stood at 1 to 8 up to the 43rd (stubborn tiles); stopped there.
+* The B0 stage with rounds of 16 iterations, 6 threads: 3,714 violations
+  after the first iteration, then 468, 232, 27, 14, 14 and 1 from the
+  seventh; 25.9 min for the route with its pin access (3,114 pins). The
+  router then crashed at its end, before any report or database was
+  written::
+
+      Signal 11 received
+       2# odb::dbITerm::setAccessPoint(odb::dbMPin*, odb::dbAccessPoint*)
+       3# drt::io::Writer::updateDbAccessPoints(odb::dbBlock*, odb::dbTech*)
+       4# drt::io::Writer::updateDb(...)
+       5# drt::TritonRoute::endFR()
+
+* ``pin_access`` on the unheld database, then the held route with
+  ``-no_pin_access``: 525,997 violations at 30% of the first iteration,
+  as with kept wires; stopped.
+
+The B0 stage therefore fails in its route session. The held route is
+correct up to the router's write-back; the ECO notes of ``signoff help
+closing`` route such a hold in a scratch session read from DEF, where the
+database's stored access points play no part, and splice the new wires
+back. That is not yet written.
+
+5. Sign-off and own checks
+==========================
+
+``make signoff-top SIGNOFF_JOBS=9`` on this database, 66 minutes, with run
+35's pending rows still in place::
+
+    FAIL  electrical   13 of 14 items passed
+            fail pending/*: nothing fails under the pending row rdc_top:electrical: remove the row
+    FAIL  slack        30 of 31 items passed
+            fail pending/*: nothing fails under the pending row rdc_top:slack: remove the row
+    FAIL  clocks       16 of 17 items passed
+            fail pending/*: nothing fails under the pending row rdc_top:clocks: remove the row
+    FAIL  routing      6 of 7 items passed
+            fail pending/*: nothing fails under the pending row rdc_top:routing: remove the row
+    OPEN  record       0 of 1 items passed
+    figures: ... cell_area_um2=8799.5 wire_length_um=7.8914e+05 power_mw=392.77 period_ns=0.941
+      setup_slack_ns=0.005748 hold_slack_ns=0.000261 timed_endpoints=64676 exceptions=7
+      excepted_endpoints=1304 max_delays_ns=5.823 throughput_gpixel_s=34.006
+    SIGNOFF FAIL rdc_top (not signed off): 25 passed; failed: routing, slack, clocks, electrical; open: record
+
+Every other check passed (lock, size, design, structure, equiv, bench,
+coverage, placement, gatesim, rtl, mutants, power, grid, parasitics,
+corners, lvs, macros, crossings, ir, exceptions, constrained, sdc, drc,
+levels, goals). The items behind the four rows, from ``report.json``::
+
+    hold/func/FF     0.000261 ns, u_ingress/u_img_port/_432_/QN to u_ingress/u_img_port/_425_/D
+    setup/func/SS    0.005748 ns, ref_data[124] to u_ingress/g_slice[3].u_ref_skid/_0848_/D
+    slew/func/SS     0 pins over; worst u_merge/g_link[5].u_link/_1080_/D 0.1426 ns
+    slew/func/TT     (clocks) 43.231 ps, u_halo/_2882_/CLK; 0 of 11784 pins over
+    port_skew/func/SS/clk_core  0.036858 ns (at most 0.04705)
+    drop/VDD 1.3803 %, drop/VSS 1.3876 %
+    rules            0 violations
+
+Against the flow's final figures: setup at SS +5.7 ps against +5.7 ps, hold
+at FF +0.26 ps against +0.3 ps. The pending rows of the top were then
+removed, and the run repeated with ``--record`` (section 7).
+
+Own checks on this database, with the sign-off folder of the first run:
+
+* ``make check-flat``: 10 passed, 0 failed; setup +5.7 ps at SS in func,
+  hold +2.0 ps at SS and +0.3 ps at FF in both modes, annotation passes
+  (3,688 outputs reach no load).
+* ``make check-targets-top``: 7 passed, 0 failed; every clock pin under
+  60 ps (55.6 ps at SS at ``lane_feed_0_rep1/A``, 16,338 pins), SLVT 6.0%,
+  widest channel 8.03 um, IR 1.39% top and 2.47% with the lane. Its
+  information line on hold buffers::
+
+      INFO hold/area: 7329 buffers named hold*, 534.3 um2, 6.07% of 8799.5 um2 of cells (the 8.0% limit applies to B0)
+
+  6.07% misses the A0 target of 6.0% (specification, section 13); run 35
+  had 6,122 (5.14%). The lanes' raised hold uncertainty in the repair stage
+  added about 1,200.
+* ``make check-regsim``: 5 passed, 0 failed.
+
+7. Sign-off with the record
+===========================
+
+With the top's rows gone from ``signoff/pending`` (commit ``2a27075``),
+``signoff run signoff/rdc_top.toml -j 12 --record`` on the same database,
+71 minutes::
+
+    PASS  slack        30 of 30 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  drc          3 of 3 items passed
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    figures: ... cell_area_um2=8799.5 wire_length_um=7.8914e+05 power_mw=392.77 period_ns=0.941
+      setup_slack_ns=0.005748 hold_slack_ns=0.000261 timed_endpoints=64676 ...
+    SIGNOFF PASS rdc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+``runs/signoff.csv`` holds its rows. ``make check-scan-top`` with netlist
+lanes on this database: 114 passed, 0 failed (56 of 56 chains simulated).
+
+8. Review findings on this run
+==============================
+
+* Finding 3 (routed hold against the estimate): the gap was the clock, not
+  the data wires; the estimate reads the top's registers 25.4 ps late at FF
+  and the lanes' pins 0 to 26 ps late (section 1). It is covered by the
+  repair stage's raised hold uncertainty at the lane pins, calibrated on run
+  35, not by a new clock RC; the final stage had only swaps left to do, and
+  the routed ECO stage nothing.
+* Finding 5 (data transition on lane outputs): the lane-7 merge net was a
+  48-load select net, split now above 32 loads; worst data transition
+  142.6 ps at sign-off.
+* Finding 6 (clock transition on every clock pin): 55.6 ps at SS worst over
+  all 16,338 clock pins on the routed extraction (targets check), 43.2 ps
+  at TT on register pins at sign-off.
+* Finding 9 (runtime): one detailed route of the top, 79.9 min at 12
+  threads; the routed ECO stage found nothing to mend.
+* Finding 2 (hold buffers): 6.07% of the top's cell area, over the A0
+  target of 6.0% (``signoff/pending``).
+
+9. B0 load on the final A0 databases
+====================================
+
+``make b0-load`` on run 34's lane and run 36's top, with the sign-off
+parasitics of run 36's first sign-off run (``build/b0_load/summary.txt``)::
+
+    PASS b0/lane/load: 644 cells touched (186 added or resized, 458 displaced), 1.07% of 60266 (at most 4%)
+    PASS b0/lane/setup_room: 0 hold endpoints without setup room at SS for their delay cells
+    PASS b0/lane/clock: 0 clock nets over 60 ps, on the frozen tree
+    PASS b0/top/load: 1238 cells touched (359 added or resized, 879 displaced), 2.25% of 55046 (at most 4%)
+    FAIL b0/top/setup_room: 5 hold endpoints without setup room at SS for their delay cells
+    PASS b0/top/clock: 0 clock nets over 60 ps, on the frozen tree
+
+The five endpoints are port inputs of ``u_ingress`` (``g_slice[0].u_ref_skid``
+``_0848_``, ``_0850_``, ``_0859_``, ``_0865_`` and ``u_ref_port/_407_``),
+0 to 2.7 ps short of B0's hold at FF with 10.7 to 20.0 ps of setup at SS.
+Flat timing over the eight placements: 323 hold misses at FF (worst
+-4.74 ps) and 414 pins over 100 ps at FF, 11 nets over in some placements
+only. This run's hold-area lines (lane 4.96%, top 4.68% after the ECO)
+counted only hold buffers whose full name starts with ``hold``; the targets
+check counts those in a module's scope too (6.07% on the top), and
+``scripts/b0_load.tcl`` now counts as it does. Its rerun is section 10.

@@ -71,6 +71,7 @@ Run  Level   Stage        WNS (ps)   TNS (ps)   Hold   Overflow   DRC   Area (um
 33b  top     global route -37.4      -1,676     +1.6   0          n/a   not read   run33_top_rc.rst
 34   lane    sign-off     +3.5       0          +1.6   0          0     8,896      run34_lane_rebuild_b0_route.rst
 35   top     final stage  +3.8       0          -7.8   0          0     8,688      run35_top_route.rst
+36   top     sign-off     +5.7       0          +0.3   0          0     8,800      run36_top_closure.rst
 ==== ======= ============ ========== ========== ====== ========== ===== ========== ==================================
 
 Area is the standard-cell area of the level without its macros (run 01
@@ -93,4 +94,6 @@ with M4's signal RC in the tree stage, 33b (the flow's build) with the
 platform's there and M4's from the repair stage on. Run 34 is the lane
 rebuilt from an empty build folder and signed off. Run 35 is the top routed
 by the current flow on run 34's lane, read on the final stage's own
-extraction; its DRC column is the router's violations.
+extraction; its DRC column is the router's violations. Run 36 is the top
+rebuilt from its tree stage on run 34's lane with the fixes traced on run
+35, read at sign-off.

@@ -458,7 +458,10 @@ if {$step eq "level"} {
         }
         incr cells
         set cell_area [expr {$cell_area + $area}]
-        if {[string match hold* [$inst getName]] && [regexp {^(BUF|HB)} $name]} {
+        # Repair names its buffers in the scope of the net it splits, as the
+        # targets check counts them; the full name alone left out those
+        # inside a module's scope (4.68% against 6.07% on run 36's top).
+        if {[string match hold* [lindex [split [$inst getName] /] end]] && [regexp {^(BUF|HB)} $name]} {
             incr hold_count
             set hold_area [expr {$hold_area + $area}]
         }

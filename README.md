@@ -12,9 +12,9 @@ the SS corner.
 
 ![Routed top](runs/top_routed.png)
 
-The routed top of run 35: each lane drawn as its outline, with the top's own
-M3 to M6 wires in the strips north and south of the lane row, the channels
-between lanes and the east region (`make top-routed-image`).
+The routed top of run 36: each lane drawn as its outline and contents, with
+the top's own M3 to M6 wires in the strips north and south of the lane row,
+the channels between lanes and the east region (`make top-routed-image`).
 
 ## Status
 
@@ -24,8 +24,8 @@ in `runs/runs.rst`; the history of earlier runs is there too.
 | Level and revision | Database | Sign-off |
 |--------------------|----------|----------|
 | `rdc_lane` A0 | run 34: built from an empty build folder; every lane stage input as at commit `604ed0c` and unchanged since | `SIGNOFF PASS`, 29 passed, recorded in `runs/signoff.csv` |
-| `rdc_top` A0 | run 35: the current flow on run 34's lane, to GDS, commit `193f6e1` | `SIGNOFF FAIL`, 25 passed: hold at FF -7.8 ps (34 endpoints), data transition 152.5 ps (6 pins), clock transition 62.9 ps at TT (5 pins), one M3 spacing violation; each in `signoff/pending` |
-| `rdc_lane` B0 | the ECO on run 34 (694 cells, 1.15%), routed again whole | not signed off |
+| `rdc_top` A0 | run 36: every stage's inputs as at commit `b5cd361`, on run 34's lane; the tree stage on built at `4d603b0` and the final stage at `b5cd361` | `SIGNOFF PASS`, 29 passed, recorded in `runs/signoff.csv` |
+| `rdc_lane` B0 | the ECO on run 34 (694 cells, 1.15%); its route of the touched nets alone crashed in the B0 stage, and wrote its database in a scratch session once A0's stored access points were destroyed (run 36) | not signed off |
 | `rdc_top` B0 | not built | not run |
 
 Closed:
@@ -36,35 +36,33 @@ Closed:
 * the lane: signed off from an empty build folder (run 34), its scan shift
   (13 passed) and targets (6 passed: every clock pin 48.0 ps at FF, IR
   1.08%) checks on that build;
-* the top's estimate against its global route (run 33): M4's signal RC from
-  the repair stage on, the core reset launched from the head of its leaf's
-  skew chain, and repeaters for data nets that the global route makes slow
-  (42 loads over 130 ps) before the detailed route. On its global route's
-  parasitics the top then meets hold at FF (+1.6 ps) and misses setup by
-  37.4 ps on 194 endpoints (run 33b), left to the routed extraction and the
-  final stage's threshold swaps;
-* the top to GDS by the current flow without a second route (run 35): the
-  routed ECO stage leaves a slow net with a faster driver twin to the final
-  stage, whose swaps meet setup (+3.8 ps at SS) and hold at SS; sign-off's
-  RTL check, DRC, LVS, equivalence, crossings and gate simulation pass on
-  it, and `make check-regsim` (5 passed) and the top's scan shift through
-  all 56 chains with netlist lanes (114 passed) pass.
+* the top A0 (run 36): signed off on one detailed route, after which the
+  routed ECO stage had nothing to mend; setup +5.7 ps at SS, hold +0.3 ps at FF, every
+  data transition under 150 ps and every clock pin under 60 ps. Flat timing
+  across the hierarchy (10 passed: setup +5.7 ps, hold +0.3 ps at FF in
+  both modes), the targets check (7 passed), the top's scan shift through
+  all 56 chains with netlist lanes (114 passed) and `make check-regsim`
+  (5 passed) pass on it.
 
 Open (each in `signoff/pending` with its figure and cause, and in
 `doc/design_review.rst`):
 
-* the top A0 on the current flow (run 35's sign-off): hold at FF -7.8 ps
-  on `u_halo` into lane 2's halo inputs, data transition 152.5 ps on 6
-  loads of one lane-7 merge-link net, clock transition 62.9 ps at TT on 5
-  register clock pins, and one M3 corner-spacing violation;
-* flat timing across the hierarchy on run 35: setup met at SS, hold -5.9 ps
-  at FF and -1.7 ps at SS; the top's targets check (clock transition, as
-  in sign-off); the B0 load counted on the top's final A0;
-* B0: the lane's ECO is routed by a whole route on its guides, since the
-  router diverged on the touched nets alone (run 34: 832,365 violations at
-  60% of its first iteration); the top's B0 is not built;
+* B0 at both levels: the lane's route of the touched nets alone holds every
+  other net as fixed wires and converges (1 violation from its seventh
+  iteration); in the B0 stage the router crashed while writing its pin
+  access points back, and with A0's stored access points destroyed first
+  (commit `9b4e1e6`) a scratch route on the same edits wrote its database
+  (run 36). The B0 stage has not been run to its end with that fix; the
+  top's B0 is not built, nor the B0 hand-off;
+* the top's hold buffers, 6.07% of its cell area against the A0 target of
+  6.0% (run 36);
+* B0's load counted on the final A0 databases fits (lane 1.07%, top 2.25%
+  of their cells against 4%), but five of the top's B0 hold endpoints at
+  FF (port inputs of `u_ingress`) have no setup room for a delay cell
+  (`make b0-load`, run 36);
 * one `make signoff` from a clean checkout of one commit, which has not
-  been run end to end.
+  been run end to end; the top of run 36 was built in two steps (the tree
+  stage on at `4d603b0`, the final stage again at `b5cd361`).
 
 | Target                              | Specification            | Measured                          | Run    |
 |-------------------------------------|--------------------------|-----------------------------------|--------|
@@ -77,16 +75,17 @@ Open (each in `signoff/pending` with its figure and cause, and in
 | Lane IR drop                        | 1.5%                     | 1.08%                             | 34     |
 | Lane DRC, LVS, router violations    | clean                    | clean                             | 34     |
 | Lane cells / power                  | n/a                      | 60,266 cells, 8,895.8 um2, 46.09 mW | 34   |
-| Top setup at SS / hold at FF        | 0 ps                     | +3.7 ps / -7.8 ps (missed, 34 endpoints) | 35 |
-| Top data transition                 | 150 ps                   | 152.5 ps on 6 pins at FF (missed) | 35     |
-| Top clock transition                | 60 ps                    | 62.9 ps at TT on 5 register clock pins (missed); 54.2 ps at the tree stage | 35, 33b |
-| Top IR drop                         | 1.5%                     | VDD 1.380%, VSS 1.387%            | 35     |
-| Top DRC, LVS                        | clean                    | clean                             | 35     |
-| Top routing rules                   | clean                    | 1 M3 corner-spacing violation (missed) | 35 |
-| Top cells / power                   | n/a                      | 53,633 cells, 8,688.0 um2, 392.41 mW | 35 |
-| Top hold buffers                    | 6.0% in A0, under 8% in B0 | 6,454 inserted at the tree stage; 10.2% of cell area in run 22 (missed) | 33b, 22 |
-| B0 load on A0 (10 ps hold, 100 ps)  | at most 4% of cells      | lane 694 cells (1.15%); top not counted on the current flow | 34 |
-| Die area, lane / top                | 17,754.2 / 197,919 um2   | 17,754 / 197,920 um2              | 34, 35 |
+| Top setup at SS / hold at FF        | 0 ps                     | +5.7 ps / +0.3 ps                 | 36     |
+| Flat timing, both modes, SS and FF  | 0 ps                     | setup +5.7 ps, hold +0.3 ps (10 passed) | 36 |
+| Top data transition                 | 150 ps                   | 142.6 ps (SS)                     | 36     |
+| Top clock transition                | 60 ps                    | 43.2 ps at TT on register clock pins; 55.6 ps at SS on every clock pin | 36 |
+| Top IR drop                         | 1.5%                     | VDD 1.380%, VSS 1.388%            | 36     |
+| Top DRC, LVS                        | clean                    | clean                             | 36     |
+| Top routing rules                   | clean                    | clean                             | 36     |
+| Top cells / power                   | n/a                      | 55,046 cells, 8,799.5 um2, 392.77 mW | 36 |
+| Top hold buffers                    | 6.0% in A0, under 8% in B0 | 6.07% of cell area (missed in A0) | 36     |
+| B0 load on A0 (10 ps hold, 100 ps)  | at most 4% of cells      | lane 644 cells (1.07%), top 1,238 cells (2.25%), estimated; 5 top hold endpoints without setup room | 36 |
+| Die area, lane / top                | 17,754.2 / 197,919 um2   | 17,754 / 197,920 um2              | 34, 36 |
 
 ## Tools
 
@@ -114,11 +113,11 @@ failed` after 22 minutes at low priority beside a sign-off run.
 
 `build/` may be a link to a cache folder. Each stage saves a database under
 `build/<block>/` and runs again only when the content of its inputs changes.
-The top's global-route stage ends with a session that puts a buffer
-half-way to each data load that the global route's parasitics read over
-130 ps (`flow/rdc_top/grt_slew.tcl`). After the detailed route, `5_3_eco` adds buffers for transitions that only
+The top's global-route stage ends with a session that gives the data
+loads that the global route's parasitics read over 115 ps a repeater, one
+for each cluster of a net's slow loads (`flow/rdc_top/grt_slew.tcl`). After the detailed route, `5_3_eco` adds buffers for transitions that only
 the routed extraction shows and, if it adds any, routes the block again on
-its guides (the router here has not routed an ECO's nets alone, runs 27 and 34); with
+its guides; with
 nothing to mend it passes the routed database on unchanged
 (`flow/common/route_eco.tcl` for the lane, `flow/rdc_top/route_eco.tcl` for
 the top). The final stage comes in two: `6_1_fill` places fillers and
