@@ -319,3 +319,16 @@ only. This run's hold-area lines (lane 4.96%, top 4.68% after the ECO)
 counted only hold buffers whose full name starts with ``hold``; the targets
 check counts those in a module's scope too (6.07% on the top), and
 ``scripts/b0_load.tcl`` now counts as it does. Its rerun is section 10.
+
+10. B0 load, counted again
+==========================
+
+``make b0-load`` again with ``scripts/b0_load.tcl`` counting hold buffers
+in module scopes, on the same databases and parasitics: every figure of
+section 9 repeated, and the hold-area lines read::
+
+    PASS b0/lane/hold_area: hold buffers 488.3 um2 after the ECO, 5.49% of cell area (under 8%)
+    PASS b0/top/hold_area: hold buffers 544.3 um2 after the ECO, 6.18% of cell area (under 8%)
+    b0_load: 7 passed, 1 failed
+
+The one failure is ``b0/top/setup_room`` of section 9.
