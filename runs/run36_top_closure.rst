@@ -332,3 +332,47 @@ section 9 repeated, and the hold-area lines read::
     b0_load: 7 passed, 1 failed
 
 The one failure is ``b0/top/setup_room`` of section 9.
+
+11. B0 lane: the touched route with the access points destroyed
+================================================================
+
+The B0 stage's route and final sessions were run again by hand on the B0
+edit database of section 6 (the edit session's script unchanged), at
+commit ``9b4e1e6``, 6 threads for the route::
+
+    ECO: 1111 touched nets without wires, 1255 more nets over 694 ECO cells lose theirs
+    ECO: 12995 stored access points destroyed
+    ECO: 58798 nets held with their wires
+    ECO: round 1 left 1 violations; 1 held nets named in them are routed again
+    ECO: detailed route of 2367 nets in 2 rounds, 58.0 min, 1 violations
+
+58.8 min and 17.9 GB for the session. The router wrote its database back in
+both rounds. One short stayed through the second round's 16 iterations::
+
+    violation type: Short
+        srcs: net:u_background/_00370_ net:u_background/net7133
+        bbox = (71.9280, 96.9930) - (71.9460, 97.1020) on Layer M3
+
+The final session extracted the result and stopped, as it must, on the
+router's violation (``B0 detailed route left '1' violations``). Its figures
+(``reports/6_final.b0_figures``), B0's SDC (10 ps hold uncertainty, 100 ps
+data transition):
+
+=============================== ============= ================ ==============
+Figure                          A0 (run 34)   B0, whole route  B0, touched
+=============================== ============= ================ ==============
+Setup worst / TNS at SS         +3.5 / 0 ps   -18.8 / -144.9   -14.9 / -101.3
+Hold worst at SS                +9.4 ps       +1.5 ps          +0.5 ps
+Hold worst / TNS at FF          -3.4 / -42.8  -4.5 / -19.0     -4.7 / -19.0
+Hold endpoints at FF            27            9                8
+Pins over 100 ps                1,256         12               8
+Hold buffers, share of area     n/a           5.52%            5.52%
+Route                           n/a           129.4 min        58.0 min
+=============================== ============= ================ ==============
+
+Routing only the touched nets keeps 3.9 ps of the setup that the whole
+route gave up, not the rest: most of B0's setup loss at SS comes with the
+edits and their new wires, which the edit session read on A0's extraction
+with estimates for the new wires (+3.5 ps there). The B0 lane stays open:
+one short, setup -14.9 ps at SS, hold -4.7 ps at FF on 8 endpoints and 8
+transition pins over 100 ps.
