@@ -25,7 +25,7 @@ in `runs/runs.rst`; the history of earlier runs is there too.
 |--------------------|----------|----------|
 | `rdc_lane` A0 | run 34: built from an empty build folder; every lane stage input as at commit `604ed0c` and unchanged since | `SIGNOFF PASS`, 29 passed, recorded in `runs/signoff.csv` |
 | `rdc_top` A0 | run 36: every stage's inputs as at commit `b5cd361`, on run 34's lane; the tree stage on built at `4d603b0` and the final stage at `b5cd361` | `SIGNOFF PASS`, 29 passed, recorded in `runs/signoff.csv` |
-| `rdc_lane` B0 | the ECO on run 34 (694 cells, 1.15%); its route of the touched nets alone crashed in the B0 stage, and wrote its database in a scratch session once A0's stored access points were destroyed (run 36) | not signed off |
+| `rdc_lane` B0 | the ECO on run 34 (694 cells, 1.15%), its touched nets routed alone in 58.0 min with one M3 short left; setup -14.9 ps at SS, hold -4.7 ps at FF (run 36) | not signed off |
 | `rdc_top` B0 | not built | not run |
 
 Closed:
@@ -47,13 +47,13 @@ Closed:
 Open (each in `signoff/pending` with its figure and cause, and in
 `doc/design_review.rst`):
 
-* B0 at both levels: the lane's route of the touched nets alone holds every
-  other net as fixed wires and converges (1 violation from its seventh
-  iteration); in the B0 stage the router crashed while writing its pin
-  access points back, and with A0's stored access points destroyed first
-  (commit `9b4e1e6`) a scratch route on the same edits wrote its database
-  (run 36). The B0 stage has not been run to its end with that fix; the
-  top's B0 is not built, nor the B0 hand-off;
+* B0 at both levels: the lane's route of the touched nets alone, with
+  every other net held as fixed wires and A0's stored access points
+  destroyed (commit `9b4e1e6`), runs to its end in 58.0 min but leaves one
+  M3 short, and the routed B0 lane misses setup at SS (-14.9 ps), hold at
+  FF (-4.7 ps, 8 endpoints) and 8 transition pins at B0's figures (run 36,
+  stage sessions run by hand); the top's B0 is not built, nor the B0
+  hand-off;
 * the top's hold buffers, 6.07% of its cell area against the A0 target of
   6.0% (run 36);
 * B0's load counted on the final A0 databases fits (lane 1.07%, top 2.25%
