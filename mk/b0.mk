@@ -24,16 +24,21 @@ top_b0_env  = DESIGN_NAME=rdc_top BUILD_DIR=$(TOP_B0) FLOW_SDC=$(TOP_B0_SDC) THR
 TOP_B0_LEFS = $(KIT_LEFS) $(KIT_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(LANE_B0)/rdc_lane.lef
 
 # $(call b0_sessions,ENV): the edits, the detailed route at its own thread
-# count, then extraction and figures, each in a session of its own
-b0_sessions = env $(1) B0_STEP=edit $(openroad) flow/b0/eco.tcl && \
-  env $(1) B0_STEP=route $(OPENROAD) -no_init -no_splash -threads $(B0_ROUTE_THREADS) -exit flow/b0/eco.tcl && \
-  env $(1) B0_STEP=final $(openroad) flow/b0/eco.tcl
+# count, then extraction and figures, each in a session of its own. They run
+# at a lower priority, so that A0's stages keep their pace beside them in
+# make signoff.
+b0_sessions = nice -n 10 env $(1) B0_STEP=edit $(openroad) flow/b0/eco.tcl && \
+  nice -n 10 env $(1) B0_STEP=route $(OPENROAD) -no_init -no_splash -threads $(B0_ROUTE_THREADS) -exit flow/b0/eco.tcl && \
+  nice -n 10 env $(1) B0_STEP=final $(openroad) flow/b0/eco.tcl
 
 # ----------------------------------------------------------------------------
 # Lane
 # ----------------------------------------------------------------------------
 
-$(LANE_B0)/6_final.stamp: $(LANE)/6_final.stamp FORCE
+# B0_AFTER names a stamp that the B0 lane waits for without depending on it
+# (make signoff gives the A0 top's detailed route)
+B0_AFTER ?=
+$(LANE_B0)/6_final.stamp: $(LANE)/6_final.stamp FORCE | $(B0_AFTER)
 	$(call stage,$(LANE_B0),6_final,$(LANE)/6_final.odb $(LANE_B0_SDC) constraints/rdc_lane_flow.sdc \
 	  constraints/rdc_lane_b0_func.sdc constraints/rdc_lane_b0_shift.sdc flow/rdc_lane/setup.tcl \
 	  flow/b0/rdc_lane.tcl $(b0_tcl),\

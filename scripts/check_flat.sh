@@ -29,12 +29,24 @@ fi
 
 # One session for each mode and corner, as sign-off times them. Setup is
 # judged at SS, hold at SS and FF.
+# The four sessions run side by side; each is judged once all have ended.
 threads=${FLAT_THREADS:-4}
+pids=""
 for mode in func shift; do
     for corner in ss ff; do
         log=$out/${mode}_$corner.log
         FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_REPORTS=$out \
-            sta -no_init -no_splash -threads $threads -exit scripts/flat_timing.tcl > "$log" 2>&1
+            sta -no_init -no_splash -threads $threads -exit scripts/flat_timing.tcl > "$log" 2>&1 &
+        pids="$pids $!"
+    done
+done
+for pid in $pids; do
+    wait "$pid"
+done
+
+for mode in func shift; do
+    for corner in ss ff; do
+        log=$out/${mode}_$corner.log
 
         # The annotation is read before the constraints, so it is judged even
         # when the session stops later.
