@@ -14,7 +14,7 @@ B0_ROUTE_THREADS ?= 6
 # guides, which gave up 22.3 ps of setup on the lane (run 34)
 B0_ROUTE_MODE    ?= touched
 
-b0_tcl     = $(common_tcl) flow/common/parasitics.tcl flow/common/eco_route.tcl flow/b0/eco.tcl flow/b0/route_touched.tcl \
+b0_tcl     = $(common_tcl) flow/common/parasitics.tcl flow/common/eco_route.tcl flow/b0/eco.tcl flow/b0/route_touched.tcl flow/b0/swaps.tcl \
              flow/b0/mode_figures.tcl
 lane_b0_env = DESIGN_NAME=rdc_lane BUILD_DIR=$(LANE_B0) FLOW_SDC=$(LANE_B0_SDC) THREADS=$(THREADS) \
               CORNERS="$(CORNERS)" B0_FROM=$(LANE)/6_final.odb B0_ROUTE_MODE=$(B0_ROUTE_MODE)
@@ -23,13 +23,21 @@ top_b0_env  = DESIGN_NAME=rdc_top BUILD_DIR=$(TOP_B0) FLOW_SDC=$(TOP_B0_SDC) THR
               B0_ROUTE_MODE=$(B0_ROUTE_MODE)
 TOP_B0_LEFS = $(KIT_LEFS) $(KIT_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(LANE_B0)/rdc_lane.lef
 
-# $(call b0_sessions,ENV): the edits, the detailed route at its own thread
+# $(call b0_sessions,ENV,DIR): the edits, the detailed route at its own thread
 # count, then extraction and figures, each in a session of its own. They run
 # at a lower priority, so that A0's stages keep their pace beside them in
 # make signoff.
+# Where the first final session leaves transition misses that it mends with
+# new buffers, it writes reports/6_final.mend, and the route and final
+# sessions run a second round on them.
 b0_sessions = nice -n 10 env $(1) B0_STEP=edit $(openroad) flow/b0/eco.tcl && \
   nice -n 10 env $(1) B0_STEP=route $(OPENROAD) -no_init -no_splash -threads $(B0_ROUTE_THREADS) -exit flow/b0/eco.tcl && \
-  nice -n 10 env $(1) B0_STEP=final $(openroad) flow/b0/eco.tcl
+  nice -n 10 env $(1) B0_STEP=final $(openroad) flow/b0/eco.tcl && \
+  if [ -f $(2)/reports/6_final.mend ]; then \
+    nice -n 10 env $(1) B0_STEP=route B0_ROUND=2 $(OPENROAD) -no_init -no_splash -threads $(B0_ROUTE_THREADS) -exit \
+      flow/b0/eco.tcl && \
+    nice -n 10 env $(1) B0_STEP=final B0_ROUND=2 $(openroad) flow/b0/eco.tcl; \
+  fi
 
 # ----------------------------------------------------------------------------
 # Lane
@@ -42,7 +50,7 @@ $(LANE_B0)/6_final.stamp: $(LANE)/6_final.stamp FORCE | $(B0_AFTER)
 	$(call stage,$(LANE_B0),6_final,$(LANE)/6_final.odb $(LANE_B0_SDC) constraints/rdc_lane_flow.sdc \
 	  constraints/rdc_lane_b0_func.sdc constraints/rdc_lane_b0_shift.sdc flow/rdc_lane/setup.tcl \
 	  flow/b0/rdc_lane.tcl $(b0_tcl),\
-	  $(call b0_sessions,$(lane_b0_env)),\
+	  $(call b0_sessions,$(lane_b0_env),$(LANE_B0)),\
 	  $(LANE_B0)/6_final.odb)
 
 $(LANE_B0)/6_gds.stamp: $(LANE_B0)/6_final.stamp FORCE
@@ -77,7 +85,7 @@ $(TOP_B0)/6_final.stamp: $(TOP)/6_final.stamp $(LANE_B0)/abstract.stamp FORCE
 	$(call stage,$(TOP_B0),6_final,$(TOP)/6_final.odb $(LANE_B0)/abstract.stamp $(TOP_B0_SDC) \
 	  constraints/rdc_top_flow.sdc constraints/rdc_top_b0_func.sdc constraints/rdc_top_b0_shift.sdc \
 	  flow/rdc_top/setup.tcl flow/b0/rdc_top.tcl $(b0_tcl),\
-	  $(call b0_sessions,$(top_b0_env)),\
+	  $(call b0_sessions,$(top_b0_env),$(TOP_B0)),\
 	  $(TOP_B0)/6_final.odb)
 
 $(TOP_B0)/6_gds.stamp: $(TOP_B0)/6_final.stamp $(LANE_B0)/6_gds.stamp FORCE

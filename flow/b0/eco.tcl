@@ -62,67 +62,12 @@ proc b0_hold_endpoints {target} {
   return $endpoints
 }
 
-if {$step eq "edit"} {
-  # --------------------------------------------------------------------------
-  # A0 database and its extraction
-  # --------------------------------------------------------------------------
-
-  file delete $figures_file
-  read_db $a0_db
-  read_sdc $flow_sdc
-  set_parasitics
-  set_routing
-  set_dont_use $dont_use_cells
-  extract_corner_parasitics b0_start
+# Nets over the transition limit that repair_design leaves, or that the
+# routed extraction shows, get a buffer of their own (named PREFIX_N). The
+# buffer's nets are returned.
+proc b0_slew_buffers {prefix} {
   set block [ord::get_db_block]
-
-  foreach corner $corners {
-    foreach delay {max min} {
-      lassign [b0_slack $corner $delay] worst total
-      set check [expr {$delay eq "max" ? "setup" : "hold"}]
-      figure ${check}_worst_${corner}_a0_ps [format %.1f $worst]
-      figure ${check}_tns_${corner}_a0_ps [format %.1f $total]
-      set worst_before($check,$corner) $worst
-    }
-  }
-  figure slew_pins_a0 [sta::max_slew_violation_count]
-  figure hold_endpoints_a0 [llength [b0_hold_endpoints 0]]
-
-  # --------------------------------------------------------------------------
-  # Cells before the edits
-  # --------------------------------------------------------------------------
-
-  remove_fillers
-
-  # Standard cells as the stage figures count them, with master and place
-  proc b0_cells {} {
-    set cells [dict create]
-    foreach inst [$::block getInsts] {
-      set master [$inst getMaster]
-      if {[$master isBlock] || [$master isFiller] || [$master getType] eq "CORE_WELLTAP"} {
-        continue
-      }
-      dict set cells [$inst getName] [list [$master getName] {*}[$inst getLocation] [$inst getOrient]]
-    }
-    return $cells
-  }
-
-  set a0_cells [b0_cells]
-  set cell_limit [expr {int(floor($disturbance_pct / 100.0 * [dict size $a0_cells]))}]
-  figure cells_a0 [dict size $a0_cells]
-  figure disturbance_limit $cell_limit
-
-  global_route -start_incremental
-
-  # --------------------------------------------------------------------------
-  # Transition
-  # --------------------------------------------------------------------------
-
-  # repair_design reads the routed extraction and warns with EST-0027 that it
-  # estimates new wires. Clock nets are left to the frozen tree.
-  repair_design -slew_margin $slew_margin
-  figure slew_pins_after_repair [sta::max_slew_violation_count]
-
+  set added {}
   # repair_design leaves nets whose driver it may not size: scan flops and tie
   # cells are barred from repair, and a port net can end just over the limit.
   # Such a net gets a buffer of its own, beside a driver that is itself over
@@ -188,15 +133,93 @@ if {$step eq "edit"} {
       set where [list [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]]
     }
     set location [lmap value $where {expr {double($value) / $dbu}}]
-    set name slew_b0_[incr count]
-    if {[catch {insert_buffer -buffer_cell $slew_buffer -net $net_name -load_pins $loads \
+    set name ${prefix}_[incr count]
+    if {[catch {insert_buffer -buffer_cell [expr {[llength $loads] > $::slew_buffer_big_loads ? $::slew_buffer_big : $::slew_buffer}] -net $net_name -load_pins $loads \
                   -location $location -buffer_name $name -net_name ${name}_net} message]} {
       puts "B0 transition: $net_name left, $message"
       continue
     }
-    puts [format "B0 transition: %s, %d loads, %s %s at %.1f %.1f" $net_name [llength $loads] $slew_buffer \
+    lappend added $name
+    puts [format "B0 transition: %s, %d loads, %s %s at %.1f %.1f" $net_name [llength $loads] \
+            [expr {[llength $loads] > $::slew_buffer_big_loads ? $::slew_buffer_big : $::slew_buffer}] \
             $name {*}$location]
   }
+
+  return $added
+}
+
+if {$step eq "edit"} {
+  # --------------------------------------------------------------------------
+  # A0 database and its extraction
+  # --------------------------------------------------------------------------
+
+  file delete $figures_file $build_dir/reports/6_final.mend
+  read_db $a0_db
+  read_sdc $flow_sdc
+  set_parasitics
+  set_routing
+  set_dont_use $dont_use_cells
+  extract_corner_parasitics b0_start
+  set block [ord::get_db_block]
+
+  # Every net that an edit touches is estimated again from placement. With
+  # no estimate source, a net whose far load went to a new buffer kept its
+  # A0 extraction (u_register/_00065_ kept 5.3 fF of wire for 0.4), so hold
+  # repair read the scan hop on it 12 ps slower than it is, and the routed
+  # B0 lane missed hold by 4.7 ps on such hops. Untouched nets keep the
+  # extraction: the repairs estimate only the nets they change (a probe's
+  # hold repair left a 14.5 fF net of A0 as it was).
+  est::set_parasitics_src placement
+
+  foreach corner $corners {
+    foreach delay {max min} {
+      lassign [b0_slack $corner $delay] worst total
+      set check [expr {$delay eq "max" ? "setup" : "hold"}]
+      figure ${check}_worst_${corner}_a0_ps [format %.1f $worst]
+      figure ${check}_tns_${corner}_a0_ps [format %.1f $total]
+      set worst_before($check,$corner) $worst
+    }
+  }
+  figure slew_pins_a0 [sta::max_slew_violation_count]
+  figure hold_endpoints_a0 [llength [b0_hold_endpoints 0]]
+
+  # --------------------------------------------------------------------------
+  # Cells before the edits
+  # --------------------------------------------------------------------------
+
+  remove_fillers
+
+  # Standard cells as the stage figures count them, with master and place
+  proc b0_cells {} {
+    set cells [dict create]
+    foreach inst [$::block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master isFiller] || [$master getType] eq "CORE_WELLTAP"} {
+        continue
+      }
+      dict set cells [$inst getName] [list [$master getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    return $cells
+  }
+
+  set a0_cells [b0_cells]
+  set cell_limit [expr {int(floor($disturbance_pct / 100.0 * [dict size $a0_cells]))}]
+  figure cells_a0 [dict size $a0_cells]
+  figure disturbance_limit $cell_limit
+
+  global_route -start_incremental
+
+  # --------------------------------------------------------------------------
+  # Transition
+  # --------------------------------------------------------------------------
+
+  # repair_design reads the routed extraction and warns with EST-0027 that it
+  # estimates new wires. Clock nets are left to the frozen tree.
+  repair_design -slew_margin $slew_margin
+  figure slew_pins_after_repair [sta::max_slew_violation_count]
+
+  # repair_design leaves nets whose driver it may not size (b0_slew_buffers)
+  b0_slew_buffers slew_b0
   figure slew_pins_after_buffers [sta::max_slew_violation_count]
   report_check_types -max_slew -violators
 
@@ -380,14 +403,21 @@ if {$step eq "route"} {
   # Detailed route
   # --------------------------------------------------------------------------
 
-  load_stage 6_1_edits
+  # Round 2 routes the mend of the final session (below) on 6_2_mend
+  set round [expr {[info exists ::env(B0_ROUND)] ? $::env(B0_ROUND) : 1}]
+  set suffix [expr {$round > 1 ? "_mend" : ""}]
+  load_stage [expr {$round > 1 ? "6_2_mend" : "6_1_edits"}]
   set block [ord::get_db_block]
 
   # The detailed route takes every signal net from its guides, which the edit
   # session's incremental global route left in the database.
+  # A routed net may have none: the route of round 1 clears the guides of
+  # the nets it holds, and gives a net that it routes again guides from its
+  # own wire (route_touched.tcl).
   set unguided 0
   foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getITermCount] + [$net getBTermCount] > 1 && ![llength [$net getGuides]]} {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1
+        && ![llength [$net getGuides]]} {
       incr unguided
     }
   }
@@ -403,7 +433,7 @@ if {$step eq "route"} {
   set route_mode [expr {[info exists ::env(B0_ROUTE_MODE)] ? $::env(B0_ROUTE_MODE) : "touched"}]
   if {$route_mode eq "touched"} {
     set eco_cells {}
-    set file [open $build_dir/reports/6_final.disturbed]
+    set file [open $build_dir/reports/[expr {$round > 1 ? "6_final.mend" : "6_final.disturbed"}]]
     foreach line [split [read $file] "\n"] {
       set space [string first " " $line]
       if {[string range $line 0 [expr {$space - 1}]] in {added resized moved}} {
@@ -415,9 +445,9 @@ if {$step eq "route"} {
   } else {
     lassign [route_eco_detail 6_final] route_mode violations route_minutes
   }
-  figure route_mode $route_mode
-  figure route_minutes [format %.1f $route_minutes]
-  figure router_violations $violations
+  figure route_mode$suffix $route_mode
+  figure route_minutes$suffix [format %.1f $route_minutes]
+  figure router_violations$suffix $violations
 
   # --------------------------------------------------------------------------
   # Fill and final database
@@ -443,6 +473,132 @@ load_stage 6_final
 set block [ord::get_db_block]
 extract_corner_parasitics 6_final
 file copy -force $build_dir/6_final_[lindex $corners 0].spef $build_dir/6_final.spef
+
+# ----------------------------------------------------------------------------
+# Threshold swaps
+# ----------------------------------------------------------------------------
+
+# Setup and hold on the routed extraction, by swaps that need no route
+# (swaps.tcl). Each swapped cell of A0 counts as resized in the disturbance.
+source [file dirname [info script]]/swaps.tcl
+set round  [expr {[info exists ::env(B0_ROUND)] ? $::env(B0_ROUND) : 1}]
+set suffix [expr {$round > 1 ? "_mend" : ""}]
+set swapped [b0_threshold_swaps $corners [lindex $corners 0] $b0_setup_target $b0_hold_target]
+figure cells_swapped_routed$suffix $swapped
+
+# Every cell that B0 added, resized or moved, as the disturbance file lists
+# it, once each; the file also takes the swaps and the mend's buffers
+proc b0_disturbed_names {} {
+  set file [open $::build_dir/reports/6_final.disturbed]
+  set names {}
+  foreach line [split [read $file] "\n"] {
+    if {[llength $line] == 2} {
+      lappend names [lindex $line 1]
+    }
+  }
+  close $file
+  return [lsort -unique $names]
+}
+
+proc b0_disturbance_limit {} {
+  set file [open $::figures_file]
+  set text [read $file]
+  close $file
+  return [lindex [regexp -inline -line {^disturbance_limit\s+(\d+)$} $text] 1]
+}
+
+if {$swapped > 0} {
+  set listed [b0_disturbed_names]
+  set file [open $build_dir/reports/6_final.disturbed a]
+  dict for {name master} $::b0_swaps {
+    if {$name ni $listed} {
+      puts $file "resized $name"
+    }
+  }
+  close $file
+  write_db  $build_dir/6_final.odb
+  write_def $build_dir/6_final.def
+  write_verilog -remove_cells $physical_cells $build_dir/6_final.v
+}
+set disturbed [llength [b0_disturbed_names]]
+figure cells_disturbed_final$suffix $disturbed
+if {$disturbed > [b0_disturbance_limit]} {
+  error "B0 disturbs $disturbed standard cells after its swaps, over [b0_disturbance_limit]"
+}
+
+# ----------------------------------------------------------------------------
+# Mend
+# ----------------------------------------------------------------------------
+
+# Transition misses that the routed extraction shows and no swap mends: on
+# the B0 lane of run 37, nets over the ECO cells whose M1 and M2 wires were
+# routed again came out more resistive (a 48-load net of u_packer read 116
+# ps at its far loads, 90 on A0, for the same capacitance). In the first
+# final session each such net gets a buffer at its slow loads
+# (b0_slew_buffers), the new cells are placed with every other cell locked,
+# their nets lose their wires and are routed again in a second round of the
+# route and final sessions (B0_ROUND=2), which make runs when
+# reports/6_final.mend exists.
+set slew_count [sta::max_slew_violation_count]
+figure slew_pins_routed$suffix $slew_count
+if {$round == 1 && $slew_count > 0} {
+  remove_fillers
+  global_route -start_incremental
+  # insert_buffer appends a number to each name, so the new cells are those
+  # not present before
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+  }
+  b0_slew_buffers slew_b0m
+  set mended {}
+  set held {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      lappend mended [$inst getName]
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  set file [open $build_dir/reports/6_final.disturbed a]
+  set mend [open $build_dir/reports/6_final.mend w]
+  set touched [dict create]
+  foreach name $mended {
+    puts $file "added $name"
+    puts $mend "added $name"
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  close $file
+  close $mend
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  figure cells_mended [llength $mended]
+  figure nets_mended [dict size $touched]
+  set disturbed [llength [b0_disturbed_names]]
+  if {$disturbed > [b0_disturbance_limit]} {
+    error "B0 disturbs $disturbed standard cells with its mend, over [b0_disturbance_limit]"
+  }
+  if {[llength $mended]} {
+    save_stage 6_2_mend
+    exit
+  }
+  file delete $build_dir/reports/6_final.mend
+}
 
 # ----------------------------------------------------------------------------
 # Figures
@@ -505,8 +661,15 @@ foreach session $sessions {
 }
 
 set file [open $figures_file]
-set violations [lindex [regexp -inline -line {^router_violations\s+(\d+)$} [read $file]] 1]
+set text [read $file]
 close $file
+set violations [lindex [regexp -inline -line {^router_violations\s+(\d+)$} $text] 1]
 if {$violations eq "" || $violations != 0} {
   error "B0 detailed route left '$violations' violations"
+}
+if {$round > 1} {
+  set violations [lindex [regexp -inline -line {^router_violations_mend\s+(\d+)$} $text] 1]
+  if {$violations eq "" || $violations != 0} {
+    error "B0 detailed route of the mend left '$violations' violations"
+  }
 }

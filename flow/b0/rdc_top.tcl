@@ -7,11 +7,18 @@ set disturbance_pct 4.0
 # Transition, with the buffer for nets that repair_design leaves
 set slew_margin     5
 set slew_buffer     BUFx4f_ASAP7_75t_L
+# and for a net of more loads than slew_buffer_big_loads
+set slew_buffer_big BUFx6f_ASAP7_75t_L
+set slew_buffer_big_loads 12
 
 # Hold, in ps above the B0 uncertainty
 set hold_margin     2.0
 set setup_margin    1.0
 set hold_buffer_pct 1.5
+
+# Targets of the threshold swaps on the routed extraction (swaps.tcl), in ps
+set b0_setup_target 3.0
+set b0_hold_target  2.0
 
 # Delay cells, as in the lane
 set hold_cells      {HB1xp67_ASAP7_75t_L}

@@ -46,6 +46,10 @@ if {![info exists eco_route_rounds]} {
 if {![info exists eco_route_iterations]} {
   set eco_route_iterations 16
 }
+# Held nets this close to a violation between routed nets are released
+if {![info exists eco_route_release_um]} {
+  set eco_route_release_um 1.5
+}
 
 # Nets that the router's report names, from its srcs lines ("net:NAME" or
 # a bare name; a pin's net for "iterm:INST/PIN")
@@ -73,6 +77,60 @@ proc eco_route_report_nets {drc_file} {
   }
   close $file
   return [lsort -unique $names]
+}
+
+# The router's violation boxes, in dbu, from its bbox lines
+proc eco_route_violation_boxes {drc_file} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set boxes {}
+  if {![file exists $drc_file]} {
+    return $boxes
+  }
+  set file [open $drc_file]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+      lappend boxes [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]
+    }
+  }
+  close $file
+  return $boxes
+}
+
+# Held nets with a shape within margin (dbu) of any of the boxes
+proc eco_held_nets_near {held boxes margin} {
+  set near {}
+  if {![llength $boxes]} {
+    return $near
+  }
+  set wide [lmap box $boxes {
+    lassign $box x0 y0 x1 y1
+    list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]
+  }]
+  dict for {name item} $held {
+    set hit 0
+    foreach swire [[lindex $item 0] getSWires] {
+      foreach sbox [$swire getWires] {
+        set x0 [$sbox xMin]; set y0 [$sbox yMin]; set x1 [$sbox xMax]; set y1 [$sbox yMax]
+        foreach box $wide {
+          lassign $box a0 b0 a1 b1
+          if {$x0 <= $a1 && $x1 >= $a0 && $y0 <= $b1 && $y1 >= $b0} {
+            set hit 1
+            break
+          }
+        }
+        if {$hit} {
+          break
+        }
+      }
+      if {$hit} {
+        break
+      }
+    }
+    if {$hit} {
+      lappend near $name
+    }
+  }
+  return $near
 }
 
 proc eco_route_count_violations {drc_file} {
@@ -184,6 +242,68 @@ proc eco_hold_net {net} {
   return $wire
 }
 
+# Route guides for a net from its own wire, one gcell-aligned box for each
+# segment and two for each via, so that the net can be routed again in its
+# old corridor once the wire is destroyed. A held net had its guides cleared
+# (eco_hold_net); released and destroyed without them, the router left it
+# unrouted (run 36: u_background/_00370_ open in the B0 lane).
+proc eco_guides_from_wire {net} {
+  set block [ord::get_db_block]
+  set grid  [$block getGCellGrid]
+  set xs [$grid getGridX]
+  set ys [$grid getGridY]
+  set step_x [expr {[lindex $xs 1] - [lindex $xs 0]}]
+  set step_y [expr {[lindex $ys 1] - [lindex $ys 0]}]
+  set x_origin [lindex $xs 0]
+  set y_origin [lindex $ys 0]
+  set boxes [dict create]
+  set itr  [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set ps   [odb::dbWirePathShape]
+  $itr begin [$net getWire]
+  while {[$itr getNextPath $path]} {
+    while {[$itr getNextShape $ps]} {
+      set shape [odb::dbWirePathShape_shape_get $ps]
+      set x0 [$shape xMin]; set y0 [$shape yMin]; set x1 [$shape xMax]; set y1 [$shape yMax]
+      set gx0 [expr {$x_origin + (($x0 - $x_origin) / $step_x) * $step_x}]
+      set gy0 [expr {$y_origin + (($y0 - $y_origin) / $step_y) * $step_y}]
+      set gx1 [expr {$x_origin + (($x1 - $x_origin + $step_x - 1) / $step_x) * $step_x}]
+      set gy1 [expr {$y_origin + (($y1 - $y_origin + $step_y - 1) / $step_y) * $step_y}]
+      if {$gx1 == $gx0} { incr gx1 $step_x }
+      if {$gy1 == $gy0} { incr gy1 $step_y }
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set bottom [$via getBottomLayer]
+        set top    [$via getTopLayer]
+        dict set boxes [list [$bottom getName] $gx0 $gy0 $gx1 $gy1] [list $bottom $top]
+        dict set boxes [list [$top getName] $gx0 $gy0 $gx1 $gy1] [list $top $bottom]
+      } else {
+        set layer [odb::dbWirePathShape_layer_get $ps]
+        set key [list [$layer getName] $gx0 $gy0 $gx1 $gy1]
+        if {![dict exists $boxes $key]} {
+          dict set boxes $key [list $layer $layer]
+        }
+      }
+    }
+  }
+  dict for {key layers} $boxes {
+    lassign $key name gx0 gy0 gx1 gy1
+    odb::dbGuide_create $net [lindex $layers 0] [lindex $layers 1] [odb::new_Rect $gx0 $gy0 $gx1 $gy1] 0
+  }
+  return [dict size $boxes]
+}
+
+# A held net given back to the router: its wire back, guides from that
+# wire, then the wire destroyed
+proc eco_reroute_held_net {net wire} {
+  eco_release_net $net $wire
+  eco_guides_from_wire $net
+  odb::dbWire_destroy [$net getWire]
+}
+
 # Gives a held net its wire back
 proc eco_release_net {net wire} {
   foreach swire [$net getSWires] {
@@ -208,6 +328,9 @@ proc route_eco_touched {stage cells} {
   set over [eco_nets_over_cells $cells {M1 M2} 0]
   foreach net $over {
     if {[$net getWire] ne "NULL"} {
+      if {![llength [$net getGuides]]} {
+        eco_guides_from_wire $net
+      }
       odb::dbWire_destroy [$net getWire]
     }
   }
@@ -236,12 +359,25 @@ proc route_eco_touched {stage cells} {
       set violations [eco_route_count_violations $drc_file]
       set released 0
       if {$violations > 0 && $round < $::eco_route_rounds} {
-        foreach name [eco_route_report_nets $drc_file] {
+        set names [eco_route_report_nets $drc_file]
+        set named 0
+        foreach name $names {
           if {[dict exists $held $name]} {
-            set net [lindex [dict get $held $name] 0]
-            eco_release_net {*}[dict get $held $name]
+            incr named
+          }
+        }
+        # A violation between routed nets alone can be boxed in by held
+        # wires round it (run 36: one M3 short of two touched nets left
+        # after a second round): the held nets near it are released too.
+        if {$named == 0} {
+          set names [eco_held_nets_near $held [eco_route_violation_boxes $drc_file] \
+                       [expr {round($::eco_route_release_um * [$block getDbUnitsPerMicron])}]]
+          puts "ECO: round $round left $violations violations between routed nets; [llength $names] held nets within $::eco_route_release_um um of them"
+        }
+        foreach name $names {
+          if {[dict exists $held $name]} {
+            eco_reroute_held_net {*}[dict get $held $name]
             dict unset held $name
-            odb::dbWire_destroy [$net getWire]
             incr released
             incr rerouted
           }
@@ -254,6 +390,16 @@ proc route_eco_touched {stage cells} {
       dict for {name item} $held {
         eco_release_net {*}$item
       }
+      # A signal net left without a wire is an open: it counts as a violation
+      set unrouted 0
+      foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
+            && [$net getITermCount] + [$net getBTermCount] > 1} {
+          puts "ECO: [$net getName] is left without a wire"
+          incr unrouted
+        }
+      }
+      incr violations $unrouted
       set minutes [expr {([clock seconds] - $started) / 60.0}]
       puts [format "ECO: detailed route of %d nets in %d rounds, %.1f min, %d violations" \
               $rerouted $round $minutes $violations]
@@ -275,9 +421,8 @@ proc route_eco_touched {stage cells} {
       error "ECO route: DRT-1231 on $pin_name, whose net has no held wires to take up"
     }
     puts "ECO: round $round stopped on DRT-1231 at $pin_name; its net [$net getName] is routed again"
-    eco_release_net {*}[dict get $held [$net getName]]
+    eco_reroute_held_net {*}[dict get $held [$net getName]]
     dict unset held [$net getName]
-    odb::dbWire_destroy [$net getWire]
     incr rerouted
   }
   dict for {name item} $held {

@@ -130,9 +130,17 @@ time and peak memory go to `build/<block>/logs/stages.txt`.
     make lane-routed-image top-routed-image   # pictures of the final GDS
     make lane-abstract    # routed lane's LEF and Liberty (SS, TT, FF), one corner a session
     make top-gds          # rdc_top with eight lanes, to GDS
-    make signoff          # both levels to GDS, both sign-off runs, the own checks
+    make signoff          # A0 and B0 of both levels to GDS, the four sign-off runs, the own checks
     make handoff          # A0 and B0 hand-off views under build/handoff (doc/integration.rst)
     make -k checks        # scan shift, four-state reset, targets, flat timing, RTL against netlist
+
+`make signoff` is one make over a graph of steps (`mk/signoff.mk`): each
+sign-off run and own check starts once its inputs are built, A0's checks
+beside the top's sign-off run, and B0's sessions at a lower priority beside
+A0, its lane once the A0 top is routed. A failing step does not stop the
+others; the steps' verdicts go to `build/signoff/steps.txt`, and the wall
+times of A0 (to its last check) and of the whole pass to
+`build/signoff/wall_time.txt`.
 
 The own checks and their faulty cases are listed in `doc/verification.rst`,
 section 5 (`make checks-cases`).
