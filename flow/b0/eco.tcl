@@ -17,6 +17,7 @@ set step   $::env(B0_STEP)
 set a0_db  $::env(B0_FROM)
 set physical_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
                     TAPCELL_ASAP7_75t_L}
+set physical_cells [lsort -unique [concat $physical_cells $b0_fillers]]
 set ::clock_tree_built 1
 file mkdir $build_dir/reports
 # The ECO's own figures; the final session's stage figures (reports.tcl)
@@ -448,12 +449,14 @@ if {$step eq "route"} {
   figure route_mode$suffix $route_mode
   figure route_minutes$suffix [format %.1f $route_minutes]
   figure router_violations$suffix $violations
+  # The routed database, before fill, so that a later step can start here
+  write_db $build_dir/6_1_routed$suffix.odb
 
   # --------------------------------------------------------------------------
   # Fill and final database
   # --------------------------------------------------------------------------
 
-  filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+  filler_placement $b0_fillers
   check_placement -verbose
   global_connect
   rename_net_named_insts
@@ -471,6 +474,8 @@ if {$step eq "route"} {
 
 load_stage 6_final
 set block [ord::get_db_block]
+# B0 keeps A0's scan chains; the own scan check reads them beside B0's netlist
+file copy -force [file dirname $a0_db]/scan_chains.txt $build_dir/scan_chains.txt
 extract_corner_parasitics 6_final
 file copy -force $build_dir/6_final_[lindex $corners 0].spef $build_dir/6_final.spef
 

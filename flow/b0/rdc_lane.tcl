@@ -4,6 +4,9 @@
 
 set disturbance_pct 4.0
 
+# Fillers after the route
+set b0_fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
 # Transition, with the buffer for nets that repair_design leaves
 set slew_margin     5
 set slew_buffer     BUFx4f_ASAP7_75t_L

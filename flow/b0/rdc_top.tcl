@@ -4,6 +4,10 @@
 
 set disturbance_pct 4.0
 
+# Fillers after the route: the RVT cells of A0's final swaps need RVT fillers beside them
+# (DPL-0050 without them)
+set b0_fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+
 # Transition, with the buffer for nets that repair_design leaves
 set slew_margin     5
 set slew_buffer     BUFx4f_ASAP7_75t_L

@@ -30,12 +30,10 @@ proc b0s_ps {value} {
   return $value
 }
 
+# Worst slack of a corner over every path group (find_timing_paths gives the
+# first group's path first: at the top, the reset's max_delay at +888 ps)
 proc b0s_worst {delay corner} {
-  set paths [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1]
-  if {[llength $paths] == 0} {
-    return 1e3
-  }
-  return [b0s_ps [get_property [lindex $paths 0] slack]]
+  return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $delay]]
 }
 
 proc b0s_pin_slack {pin delay corner} {

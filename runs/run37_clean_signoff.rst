@@ -1,0 +1,107 @@
+.. ==========================================================================
+.. run37_clean_signoff.rst : one make signoff from a clean checkout, and the
+.. B0 ECO traced and mended on run 34's lane and run 36's top
+.. ==========================================================================
+
+================================================================
+Run 37: a clean ``make signoff``, and B0 traced on both levels
+================================================================
+
+Two things ran side by side. ``make signoff`` ran from a clean clone of
+commit ``3f28eb9`` into an empty build folder (run 37a, sections 1 to 3).
+On the build folder of runs 34 and 36, the B0 stage was traced and mended
+at both levels (run 37b, sections 4 to 7), with its sessions started by
+make where stated and by hand where stated.
+
+4. B0 lane: causes of run 36's misses
+=====================================
+
+Run 36's routed B0 lane missed hold at FF (-4.7 ps on 8 scan hops), setup
+at SS (-14.9 ps) and one M3 short. Each was read on its databases.
+
+Hold. ``u_register/_19013_/QN`` to ``u_detect/_13626_/SI`` (a scan hop)
+read +11.5 ps on A0 and -4.7 ps routed in B0, with the same clocks within
+1.6 ps. The hop's net had a second, far load (``u_register/_09200_``, 30 um
+away), which the transition repair moved to a new buffer. The edit session
+had no estimate source, so the shortened net kept its A0 extraction (5.3 fF
+of wire; 0.4 fF once estimated) and hold repair read the hop 12 ps slower
+than it is. A probe on A0's lane: after ``insert_buffer`` on the net,
+``report_net`` still read 5.34 fF of wire; with ``est::set_parasitics_src
+placement`` and the net estimated again, 0.36 fF, and the hop -2.6 ps.
+
+Setup. The worst path (``_287_`` to ``u_register/_18307_``) ran through a
+new repeater of the transition repair (``u_register/wire16972``) whose
+routed net read 25.2 ps of wire delay and 81 ps at its far load: the new
+nets are routed round the held ones. The edit session's estimate read the
+path at +3.5 ps.
+
+Short. The router's report named ``u_background/_00370_`` and
+``u_background/net7133``; the first had been held, was released after
+round 1 with its wire destroyed, and had no guides left (the hold clears
+them), so round 2 left it unrouted: run 36's B0 lane had one open net as
+well as the short (a scan of its database: ``unrouted nets: 1``).
+
+5. B0 fixes (commit ``e7c367d``)
+================================
+
+* The edit session sets the estimate source to placement once the A0
+  extraction is read, so that each net an edit touches is estimated again
+  and every other net keeps its extraction (a probe's hold repair left a
+  14.5 fF net of A0 as it was).
+* The final session swaps threshold flavours on the routed extraction
+  (``flow/b0/swaps.tcl``): on endpoints under 3 ps at SS, the data cell of
+  largest stage delay goes one flavour faster, pass after pass; then on hold
+  paths under the target, setup swaps are undone and path cells tried
+  slower, each kept only if setup and hold stay at their targets. Clock
+  cells are never swapped.
+* Transition misses that only the routed extraction shows are mended in a
+  second round: the first final session buffers them
+  (``b0_slew_buffers``), places the buffers with every other cell locked,
+  and writes ``6_2_mend.odb``; make then runs the route and final sessions
+  again on the new cells' nets alone.
+* A held net that the route releases gets guides from its own wire before
+  the wire is destroyed, as does a net over an ECO cell that has none; held
+  nets within 1.5 um of a violation between routed nets are released; a
+  signal net left without a wire counts as a router violation.
+
+6. B0 lane
+==========
+
+``make lane-b0`` ran the edit, route and first final sessions (38.4 min,
+17.5 GB). The mend round was then run by hand, the first final session
+again and the route and final sessions of round 2 (``B0_ROUND=2``), with the
+scripts of commit ``e7c367d``, and the stage's outputs accepted as current
+(``RESTAMP=1``). Lines of the sessions::
+
+    B0 edits: setup at ss 1.0 ps, 0.0 ps total
+    B0 edits: hold at ff 3.0 ps, 0.0 ps total
+    ECO: 1145 touched nets without wires, 1335 more nets over 720 ECO cells lose theirs
+    ECO: detailed route of 2480 nets in 1 rounds, 31.5 min, 0 violations
+    B0 swaps: before, setup ss -11.1 ps, hold 0.9 ps
+    B0 swaps: after, setup ss 3.5 ps, hold 0.9 ps, 13 cells swapped
+    B0 transition: u_packer/net8179, 38 loads, BUFx6f_ASAP7_75t_L slew_b0m_1 at 91.6 4.9
+    B0 transition: u_background/_02200_, 2 loads, BUFx4f_ASAP7_75t_L slew_b0m_2 at 66.8 156.9
+    B0 transition: u_packer/net8928, 12 loads, BUFx4f_ASAP7_75t_L slew_b0m_3 at 67.3 9.8
+    B0 transition: u_detect/_01064_, 4 loads, BUFx4f_ASAP7_75t_L slew_b0m_4 at 49.5 55.9
+    ECO: 8 touched nets without wires, 8 more nets over 4 ECO cells lose theirs
+    ECO: detailed route of 16 nets in 1 rounds, 5.3 min, 0 violations
+
+The 58 pins over 100 ps after round 1 lay mostly on two nets of
+``u_packer`` (48 and 34 loads) whose M1 and M2 wires crossed ECO cells and
+were routed again: ``u_packer/net8179`` read 9.6 fF of wire against 9.3 on
+A0, and 115.7 ps at its far loads against 90.0. Swapping the four drivers
+faster alone left 34 pins (a probe), so they were buffered.
+
+Figures of the final session (``reports/6_final.b0_figures``), B0's SDC:
+
+=============================== ============= ================ ==============
+Figure                          A0 (run 34)   B0, run 36       B0, run 37b
+=============================== ============= ================ ==============
+Setup worst / TNS at SS         +3.5 / 0 ps   -14.9 / -101.3   +3.5 / 0 ps
+Hold worst at SS                +9.4 ps       +0.5 ps          +6.3 ps
+Hold worst / TNS at FF          -3.4 / -42.8  -4.7 / -19.0     +0.9 / 0 ps
+Pins over 100 ps                1,256         8                0
+Router violations               n/a           1 (and 1 open)   0
+Cells disturbed (4% = 2,410)    n/a           694              737 (1.22%)
+Hold buffers, share of area     n/a           5.52%            5.52%
+=============================== ============= ================ ==============
