@@ -173,23 +173,22 @@ or run that covers it. Bench runs are named as in the verification plan
 ======================
 
 The items below stand in ``signoff/pending`` with the same figures. Both
-levels of A0 pass their sign-off checks: the lane in run 34, the top in run
-36 (``runs/run36_top_closure.rst``), where the top's hold at FF (+0.3 ps),
-data transition (142.6 ps at worst), clock transition (43.2 ps at TT) and
-routing rules pass, and its flat timing (10 passed) and targets (7 passed)
-checks pass too.
+levels of A0 were built and signed off by one ``make signoff`` from a clean
+clone of commit ``3f28eb9`` into an empty build folder (run 37a,
+``runs/run37_clean_signoff.rst``).
 
-* The top's hold buffers are 6.07% of its cell area in run 36, over the
-  A0 target of 6.0% that section 13 of the specification sets for B0's
-  room; the repair stage's raised hold uncertainty at the lanes' clock pins
-  added about 1,200 of them.
-* B0 at both levels (R6): the route of the touched nets alone, with every
-  other net held as fixed wires, converges on the lane; the router crashed
-  in the B0 stage while writing its pin access points back, and wrote its
-  database in a scratch session once A0's stored access points were
-  destroyed. Neither B0 level is built to sign-off.
-* B0's load on the final A0 databases fits 4% at both levels (lane 1.07%,
-  top 2.25%), but five of the top's B0 hold endpoints at FF have no setup
-  room at SS for a delay cell.
-* One ``make signoff`` from a clean checkout has not been run end to end;
-  run 36's top was built in two steps at two commits.
+* The top's hold buffers exceed the A0 target of 6.0% of cell area that
+  section 13 of the specification sets for B0's room (run 36: 6.07%); the
+  repair stage's raised hold uncertainty at the lanes' clock pins added
+  about 1,200 of them.
+* B0 (R6). The lane's B0 meets B0's timing on the routed extraction (setup
+  +3.5 ps at SS, hold +0.9 ps at FF with 10 ps, no data pin over 100 ps,
+  737 cells disturbed, run 37b), but its sign-off run fails on layout: the
+  route of the touched nets, with every other net held as special wires,
+  leaves corner-spacing and via-enclosure violations that the router did
+  not report, and 10 database shapes missing from the GDS; the nets it
+  routes again include clock nets whose M1 or M2 wires crossed ECO cells.
+  The B0 top misses hold at FF on two port inputs whose registers the
+  frozen A0 tree clocks about 60 ps after the port budgets' reference
+  (-5.3 and -1.2 ps), and 4 data pins at up to 101.7 ps; its sign-off run
+  was not made. No B0 figure comes from a clean ``make signoff``.

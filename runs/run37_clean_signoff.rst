@@ -105,3 +105,101 @@ Router violations               n/a           1 (and 1 open)   0
 Cells disturbed (4% = 2,410)    n/a           694              737 (1.22%)
 Hold buffers, share of area     n/a           5.52%            5.52%
 =============================== ============= ================ ==============
+
+7. B0 top
+=========
+
+``make top-b0`` ran the edit session on run 36's top and the B0 lane of
+section 6 (its views, ``make lane-b0-abstract``); its route session stopped
+after the route on the fillers (``DPL-0050 No fillers found for RVTN``:
+A0's final swaps left RVT cells, and the fill took LVT and SLVT fillers
+only). The route and final sessions then ran by hand with the fixes of
+commit ``6d45ba0`` (RVT fillers; swaps judged on the worst slack over every
+path group), and the stage's outputs were accepted as current. Lines of the
+sessions::
+
+    B0 edits: setup at ss -59.7 ps, -60.9 ps total
+    B0 edits: hold at ff -3.3 ps, -8.7 ps total
+    ECO: 1536 touched nets without wires, 1953 more nets over 854 ECO cells lose theirs
+    ECO: detailed route of 3489 nets in 1 rounds, 58.2 min, 0 violations
+    B0 swaps: before, setup ss -8.1 ps, hold -5.3 ps
+    B0 swaps: after, setup ss 3.1 ps, hold -5.3 ps, 43 cells swapped
+    cells_mended               7
+    ECO: detailed route of 46 nets in 1 rounds, 8.0 min, 0 violations
+    B0 swaps: before, setup ss -6.4 ps, hold -5.3 ps
+    B0 swaps: after, setup ss 3.1 ps, hold -5.3 ps, 4 cells swapped
+
+The edit session's -59.7 ps at SS is its placement estimate of the nets
+that it touched; the routed extraction read -8.1 ps before the swaps (a
+probe of the edit database on A0's extraction alone read -2.1 ps, on
+``u_ingress/g_slice[0].u_ref_skid/_1105_/D``).
+
+Figures of the last final session (``reports/6_final.b0_figures``), B0's
+SDC, both modes alike:
+
+=============================== ============= ==============================
+Figure                          A0 (run 36)   B0, run 37b
+=============================== ============= ==============================
+Setup worst / TNS at SS         +6.1 / 0 ps   +3.1 / 0 ps
+Hold worst at SS                -3.0 ps       +2.8 ps
+Hold worst / TNS at FF          -4.7 / -183.5 -5.3 / -6.6 ps (2 endpoints)
+Pins over 100 ps                1,020         4 (101.7 ps at worst)
+Router violations               n/a           0
+Cells disturbed (4% = 2,201)    n/a           905 (1.64%)
+Hold buffers, share of area     6.07%         6.22%
+=============================== ============= ==============================
+
+The two hold misses are port inputs whose registers the A0 tree clocks
+late against the port budgets' reference (360.2 ps at FF)::
+
+    ref_valid -> u_ingress/u_ref_port/_407_/D    -5.3 ps  (capture clock 417.6 ps; data through
+                                                          two HB2xp67 and a BUFx2, all RVT)
+    cand_ready -> u_merge/_1548_/D               -1.2 ps  (capture clock 421.2 ps)
+
+Every data cell of the first path is RVT already, and the edit session left
+it with 12.7 ps of setup at SS, under the 23 ps that a delay cell costs; on
+the second each slower swap that gained hold cost setup (``u_merge/_0925_``:
++1.3 ps of hold for -4.1 ps of setup, undone). The clock tree is frozen in
+B0, so these two stay open. The four transition pins, 100.3 to 101.7 ps,
+are loads of one net in ``u_merge/g_link[3].u_link`` after the mend.
+
+8. B0 lane sign-off
+===================
+
+``signoff run signoff/rdc_lane_b0.toml -j 4 --record`` on the B0 lane of
+section 6 (its GDS and views by ``make lane-b0-gds lane-b0-abstract``)::
+
+    SIGNOFF FAIL rdc_lane_b0 (not signed off): 26 passed; failed: routing, drc, lvs;
+      not applicable: antenna, rebuilt, levels, faults, record
+    PASS  frozen       6 of 6 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    FAIL  lvs          6 of 7 items passed
+            fail gds/wires: 10 wires, vias or pins of the database are missing from the GDS:
+              on M2 at 98.616 26.955 um, on M2 at 60.996 31.203 um, ... and 5 more
+    FAIL  routing      5 of 15 items passed
+            fail rules/Corner_Spacing/M2: 476, M3: 2973, M4: 650, M5: 33
+            fail rules/Lef58EolKeepOut/M2: 3, rules/Metal_Spacing/M2: 1
+    FAIL  drc          2 of 7 items passed
+            fail rule/M2.S.6: 127, rule/M3.S.6: 670, rule/V1.M2.EN.2: 12326, rule/V1.S.3: 6
+              (the deck ran on 39 of the die's 192 windows)
+
+The record check wrote the 13 B0 lane figures to ``runs/signoff.csv``.
+Timing, transition and the frozen items pass at B0's figures; the layout
+fails. The router had reported 0 violations, with every net that it did
+not route held as special wires; how many of the markers lie against held
+wires was not counted. A scan of both databases within 0.06 um of four
+drc markers found, beside nets that the route left as they were, nets that
+it had routed again, clock nets among them, because their M1 or M2 wires
+crossed an ECO cell::
+
+    clknet_3_6_0_u_packer/g_entry[3].entry_clock     73 wire shapes on A0, 93 on B0
+    clknet_3_6_0_u_packer/g_entry[19].entry_clock    70 on A0, 92 on B0
+    clknet_leaf_3_u_background/row_a_clock          130 on A0, 134 on B0
+
+A clock net routed again breaks the frozen tree's wiring, though not its
+cells, which ``[frozen]`` compares. The B0 lane's layout stays open (rows
+``rdc_lane_b0:drc:*``, ``rdc_lane_b0:routing:rules/*`` and
+``rdc_lane_b0:lvs:gds/wires`` in ``signoff/pending``; with them, a rerun
+of the lvs check alone read ``OPEN``). The B0 top's sign-off run was
+started after it and stopped, since its route is the same kind.

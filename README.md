@@ -12,80 +12,75 @@ the SS corner.
 
 ![Routed top](runs/top_routed.png)
 
-The routed top of run 36: each lane drawn as its outline and contents, with
+The routed top of run 37a: each lane drawn as its outline and contents, with
 the top's own M3 to M6 wires in the strips north and south of the lane row,
 the channels between lanes and the east region (`make top-routed-image`).
 
 ## Status
 
-Figures come from the runs named, each with its record in `runs/` and a row
-in `runs/runs.rst`; the history of earlier runs is there too.
+A0's figures come from run 37a: one `make signoff` from a clean clone of
+commit `3f28eb9` into an empty build folder, which built both levels to
+GDS, ran both sign-off runs and the own checks (`runs/run37_clean_signoff.rst`).
+B0's figures come from run 37b, the B0 stage on the databases of runs 34 and
+36 (the same A0 lane netlist as run 37a), with part of its sessions run by
+hand. The history of earlier runs is in `runs/`, with a row each in
+`runs/runs.rst`.
 
 | Level and revision | Database | Sign-off |
 |--------------------|----------|----------|
-| `rdc_lane` A0 | run 34: built from an empty build folder; every lane stage input as at commit `604ed0c` and unchanged since | `SIGNOFF PASS`, 29 passed, recorded in `runs/signoff.csv` |
-| `rdc_top` A0 | run 36: every stage's inputs as at commit `b5cd361`, on run 34's lane; the tree stage on built at `4d603b0` and the final stage at `b5cd361` | `SIGNOFF PASS`, 29 passed, recorded in `runs/signoff.csv` |
-| `rdc_lane` B0 | the ECO on run 34 (694 cells, 1.15%), its touched nets routed alone in 58.0 min with one M3 short left; setup -14.9 ps at SS, hold -4.7 ps at FF (run 36) | not signed off |
-| `rdc_top` B0 | not built | not run |
+| `rdc_lane` A0 | run 37a | `SIGNOFF PASS`, 28 passed (the lock check is N/A without the lock folder) |
+| `rdc_top` A0 | run 37a | TOP_VERDICT |
+| `rdc_lane` B0 | run 37b, on run 34's lane | `SIGNOFF FAIL`: layout (drc, routing rules, GDS shapes); timing, transition and frozen items pass |
+| `rdc_top` B0 | run 37b, on run 36's top | not run; its flow figures miss hold at FF and 4 transition pins |
 
 Closed:
 
 * the specification, interface, constraints, verification and integration
   notes (`doc/`), the frozen RTL of both levels (commit `fb185c1`), the
   testbench, coverage and mutants in CI;
-* the lane: signed off from an empty build folder (run 34), its scan shift
-  (13 passed) and targets (6 passed: every clock pin 48.0 ps at FF, IR
-  1.08%) checks on that build;
-* the top A0 (run 36): signed off on one detailed route, after which the
-  routed ECO stage had nothing to mend; setup +5.7 ps at SS, hold +0.3 ps at FF, every
-  data transition under 150 ps and every clock pin under 60 ps. Flat timing
-  across the hierarchy (10 passed: setup +5.7 ps, hold +0.3 ps at FF in
-  both modes), the targets check (7 passed), the top's scan shift through
-  all 56 chains with netlist lanes (114 passed) and `make check-regsim`
-  (5 passed) pass on it.
+* A0 of both levels from one clean `make signoff` (run 37a)TOP_CLOSED;
+* B0's timing on the lane: the routed B0 lane reads setup +3.5 ps at SS,
+  hold +0.9 ps at FF with B0's 10 ps, no data pin over 100 ps and 737 cells
+  disturbed (1.22%), and its sign-off slack, electrical and frozen checks
+  pass (run 37b).
 
 Open (each in `signoff/pending` with its figure and cause, and in
 `doc/design_review.rst`):
 
-* B0 at both levels: the lane's route of the touched nets alone, with
-  every other net held as fixed wires and A0's stored access points
-  destroyed (commit `9b4e1e6`), runs to its end in 58.0 min but leaves one
-  M3 short, and the routed B0 lane misses setup at SS (-14.9 ps), hold at
-  FF (-4.7 ps, 8 endpoints) and 8 transition pins at B0's figures (run 36,
-  stage sessions run by hand); the top's B0 is not built, nor the B0
-  hand-off;
-* the top's hold buffers, 6.07% of its cell area against the A0 target of
-  6.0% (run 36);
-* B0's load counted on the final A0 databases fits (lane 1.07%, top 2.25%
-  of their cells against 4%), but five of the top's B0 hold endpoints at
-  FF (port inputs of `u_ingress`) have no setup room for a delay cell
-  (`make b0-load`, run 36);
-* one `make signoff` from a clean checkout of one commit, which has not
-  been run end to end; the top of run 36 was built in two steps (the tree
-  stage on at `4d603b0`, the final stage again at `b5cd361`).
+* the top's hold buffers, TOP_HOLD_BUFFERS of its cell area against the A0 target of 6.0%;
+* the wall time of A0 in `make signoff`, A0_WALL, over the 6 hours asked,
+  with the B0 sessions of run 37b running beside it on the same machine;
+* B0's layout: the route of the touched nets, with every other net held as
+  special wires, leaves corner-spacing and via-enclosure violations that the
+  router does not report, and routes again the clock nets whose M1 or M2
+  wires cross ECO cells; the B0 lane fails sign-off on them (run 37b);
+* the B0 top: hold at FF on two port inputs whose registers the frozen A0
+  tree clocks about 60 ps after the port budgets' reference (-5.3 and
+  -1.2 ps), and 4 data pins at up to 101.7 ps; its sign-off run was not made;
+* B0 in one clean `make signoff` (its steps in run 37a were stopped), the B0
+  hand-off (`make handoff-b0`) and release 1.0.
 
 | Target                              | Specification            | Measured                          | Run    |
 |-------------------------------------|--------------------------|-----------------------------------|--------|
 | Clock, `clk_core`                   | 1.06 GHz at SS           | 0.941 ns in every SDC             | constraints |
-| Throughput                          | 32 pixels/cycle          | 32.000 pixels/cycle, 34.006 Gpixel/s | sign-off bench, run 34 |
-| Coverage (lines, branches)          | 90%                      | 99.8% and 99.5%                   | sign-off coverage |
-| Lane setup at SS / hold at FF       | 0 ps                     | +3.5 ps / +1.6 ps                 | 34     |
-| Lane port-register skew at SS       | 47.05 ps                 | 35.6 ps                           | 30 (same database as 34) |
-| Lane data / clock transition        | 150 ps / 60 ps           | 148.4 ps (FF) / 52.1 ps (SS, every clock pin) | 30 (same database as 34) |
-| Lane IR drop                        | 1.5%                     | 1.08%                             | 34     |
-| Lane DRC, LVS, router violations    | clean                    | clean                             | 34     |
-| Lane cells / power                  | n/a                      | 60,266 cells, 8,895.8 um2, 46.09 mW | 34   |
-| Top setup at SS / hold at FF        | 0 ps                     | +5.7 ps / +0.3 ps                 | 36     |
-| Flat timing, both modes, SS and FF  | 0 ps                     | setup +5.7 ps, hold +0.3 ps (10 passed) | 36 |
-| Top data transition                 | 150 ps                   | 142.6 ps (SS)                     | 36     |
-| Top clock transition                | 60 ps                    | 43.2 ps at TT on register clock pins; 55.6 ps at SS on every clock pin | 36 |
-| Top IR drop                         | 1.5%                     | VDD 1.380%, VSS 1.388%            | 36     |
-| Top DRC, LVS                        | clean                    | clean                             | 36     |
-| Top routing rules                   | clean                    | clean                             | 36     |
-| Top cells / power                   | n/a                      | 55,046 cells, 8,799.5 um2, 392.77 mW | 36 |
-| Top hold buffers                    | 6.0% in A0, under 8% in B0 | 6.07% of cell area (missed in A0) | 36     |
-| B0 load on A0 (10 ps hold, 100 ps)  | at most 4% of cells      | lane 644 cells (1.07%), top 1,238 cells (2.25%), estimated; 5 top hold endpoints without setup room | 36 |
-| Die area, lane / top                | 17,754.2 / 197,919 um2   | 17,754 / 197,920 um2              | 34, 36 |
+| Throughput                          | 32 pixels/cycle          | 32.000 pixels/cycle, 34.006 Gpixel/s | sign-off bench, 37a |
+| Coverage (lines, branches)          | 90%                      | 100% and 100% (lane), TOP_COVERAGE (top) | 37a |
+| Lane setup at SS / hold at FF       | 0 ps                     | +3.5 ps / +1.6 ps                 | 37a    |
+| Lane port-register skew at SS       | 47.05 ps                 | 35.6 ps                           | 37a    |
+| Lane clock transition               | 60 ps                    | 46.5 ps                           | 37a    |
+| Lane IR drop                        | 1.5%                     | 1.08%                             | 37a    |
+| Lane DRC, LVS, router violations    | clean                    | clean                             | 37a    |
+| Lane cells / power                  | n/a                      | 60,266 cells, 8,895.8 um2, 46.09 mW | 37a  |
+TOP_ROWS
+| Die area, lane / top                | 17,754.2 / 197,919 um2   | 17,754 / TOP_DIE um2              | 37a    |
+| B0 lane setup at SS / hold at FF    | 0 ps, with 10 ps hold uncertainty | +3.5 ps / +0.9 ps        | 37b    |
+| B0 lane data transition             | 100 ps                   | no pin over                       | 37b    |
+| B0 lane cells disturbed             | at most 4%               | 737 (1.22%)                       | 37b    |
+| B0 lane hold buffers                | under 8%                 | 5.52%                             | 37b    |
+| B0 lane layout                      | clean                    | fails: M2/M3 corner spacing, V1 enclosure, 10 shapes missing from the GDS | 37b |
+| B0 top setup at SS / hold at FF     | 0 ps, with 10 ps hold uncertainty | +3.1 ps / -5.3 ps (2 endpoints) | 37b |
+| B0 top data transition              | 100 ps                   | 101.7 ps (4 pins)                 | 37b    |
+| B0 top cells disturbed / hold buffers | 4% / 8%                | 905 (1.64%) / 6.22%               | 37b    |
 
 ## Tools
 
