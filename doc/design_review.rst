@@ -181,6 +181,8 @@ clone of commit ``3f28eb9`` into an empty build folder (run 37a,
   section 13 of the specification sets for B0's room (run 36: 6.07%); the
   repair stage's raised hold uncertainty at the lanes' clock pins added
   about 1,200 of them.
+* ``make signoff`` judged A0 in 6 h 23 min in run 37a, over the 6 hours
+  asked, with B0's sessions running beside it on the same machine.
 * B0 (R6). The lane's B0 meets B0's timing on the routed extraction (setup
   +3.5 ps at SS, hold +0.9 ps at FF with 10 ps, no data pin over 100 ps,
   737 cells disturbed, run 37b), but its sign-off run fails on layout: the

@@ -26,15 +26,17 @@ below.
 ========= ========== ============== ===================================================
 Level     Revision   Database       Sign-off
 ========= ========== ============== ===================================================
-rdc_lane  A0         run 14         SIGNOFF PASS
-rdc_top   A0         run 22         SIGNOFF FAIL, not signed off; the misses are in
-                                    section 11
-rdc_lane  B0         not built      not run
-rdc_top   B0         not built      not run
+rdc_lane  A0         run 37a        SIGNOFF PASS
+rdc_top   A0         run 37a        SIGNOFF PASS
+rdc_lane  B0         run 37b        SIGNOFF FAIL on layout (section 11); timing,
+                                    transition and the frozen items pass
+rdc_top   B0         run 37b        not run; the flow's figures miss hold at FF on two
+                                    port inputs and 4 transition pins (section 11)
 ========= ========== ============== ===================================================
 
-The A0 top is handed off from its best routed database, run 22, with its
-open items.
+Run 37a is one ``make signoff`` from a clean checkout into an empty build
+folder. Run 37b is the B0 ECO on the A0 databases of runs 34 and 36, whose
+lane netlist equals run 37a's. 
 
 2. Views
 ========
@@ -408,33 +410,42 @@ Hold buffers                    n/a                          under 8% of cell ar
 Function and setup              n/a                          unchanged, no setup given up
 =============================== ============================ ===================================
 
-A count of B0's repairs on the A0 databases (run 23) touches 1,258 lane
-cells (2.0%) and 2,136 top cells (3.6%), but leaves the top's hold buffers at
-10.35% of its cell area. No B0 database existed when this hand-off was
-written, so ``build/handoff/B0`` was not written.
+B0 is a scripted stage on each level's routed A0 database
+(``flow/b0/eco.tcl``): transition repair and hold buffers on the A0
+extraction, with each touched net estimated again; a detailed route of the
+touched nets alone; threshold swaps on the routed extraction for the setup
+that the new wires cost; and a second round for transition misses that only
+the routed extraction shows. On run 37b it met B0's timing on the lane
+(setup +3.5 ps at SS, hold +0.9 ps at FF, no data pin over 100 ps, 737
+cells or 1.22% disturbed, hold buffers 5.52% of cell area), but its layout
+fails sign-off, and the top misses hold on two port inputs (section 11).
+``build/handoff/B0`` was not written.
 
 10. Timing summary
 ==================
 
-``make handoff-a0`` reads each level's sign-off timing in both modes at
-every corner. Its summary for A0 is listed below (lane run 14, top run 22).
-The top's figures rest on the lanes' views and the lane's on the SRAMs'
-typical-only views, so all of them are estimates.
+The summary below is that of ``scripts/handoff_summary.tcl``, which
+``make handoff-a0`` runs, read on the sign-off runs of run 37a (lane and
+top). The top's figures rest on the lanes' views and the lane's on the
+SRAMs' typical-only views, so all of them are estimates.
 
 ====== ====== ====== ============ ============ ============
 Level  Mode   Corner Setup WNS    Hold WNS     Hold TNS
 ====== ====== ====== ============ ============ ============
-lane   func   SS     +3.8 ps      +10.8 ps     0
-lane   func   FF     +293.1 ps    +1.7 ps      0
-lane   shift  FF     +2602.1 ps   +1.7 ps      0
-top    func   SS     +0.8 ps      +1.3 ps      0
-top    func   TT     +86.8 ps     +2.0 ps      0
-top    func   FF     +126.0 ps    -0.9 ps      -1.3 ps
-top    shift  FF     +2476.1 ps   -0.9 ps      -1.3 ps
+lane   func   SS     +3.5 ps      +14.4 ps     0
+lane   func   TT     +214.4 ps    +7.0 ps      0
+lane   func   FF     +314.3 ps    +1.6 ps      0
+lane   shift  FF     +2623.3 ps   +1.6 ps      0
+top    func   SS     +3.5 ps      +2.5 ps      0
+top    func   TT     +90.4 ps     +2.4 ps      0
+top    func   FF     +134.2 ps    +0.1 ps      0
+top    shift  SS     +609.4 ps    +2.5 ps      0
+top    shift  FF     +1493.0 ps   +0.1 ps      0
 ====== ====== ====== ============ ============ ============
 
-Setup TNS is 0 everywhere. Every mode and corner of both levels is in
-``reports/summary.txt``.
+Setup TNS is 0 everywhere. The static drop is 1.08% (VDD) and 0.97% (VSS)
+in the lane and 1.38% and 1.39% at the top. The hand-off views themselves
+(``make handoff-a0``) were not written from run 37a.
 
 11. Open items
 ==============
@@ -445,31 +456,26 @@ gave its figure.
 ==== ==================================== =================================================== =======
 No.  Item                                 Figure                                              Run
 ==== ==================================== =================================================== =======
-1    Top hold at FF, both modes           -0.9 ps from ``ref_valid`` to                       22
-                                          ``u_ingress/u_ref_port/_407_/D`` and -0.4 ps
-                                          from ``ref_sos`` to ``u_ingress/_50_/D``,
-                                          2 of 26,186 endpoints
-2    Top data transition                  152.3 ps at SS against 150 ps on one pin, the D     22
-                                          input of ``_175_`` in the first stage of
-                                          ``u_merge/g_link[7]``, driven by lane 7's output
-3    Top RTL check                        a fault of the sign-off command; the project's      22
-                                          netlist-against-RTL simulation stands in and
-                                          passes
-4    Top run record                       no record row until a whole top run passes          22
-5    Flat timing of the top and its       setup -24.0 ps at SS (``scan_in`` into the lanes'   22
-     lanes                                first scan flops), hold -19.6 ps at FF in func
-                                          and -6.1 ps in shift
-6    Clock transition on inner tree pins  84.6 ps at SS at ``wire23491/A``, 9 of 15,932       22
-                                          clock pins over 60 ps
-7    Top hold buffers                     10.2% of cell area on A0 and 10.35% after B0's      22, 23
-                                          counted repairs, against B0's 8%
-8    B0 of both levels                    not built and not signed off                        n/a
-9    Check values of the timing views     the lane's views (run 14) and the top's hand-off    14, 22
-                                          views carry setup and hold values without the
-                                          5% OCV derate
+1    Top hold buffers, A0                 6.07% of cell area against the A0 target of 6.0%    37a
+                                          that leaves B0 room under 8%
+2    B0 lane layout                       M2.S.6 (127), M3.S.6 (670), V1.M2.EN.2 (12,326)     37b
+                                          and V1.S.3 (6) in 39 sampled windows; the router's
+                                          corner spacing on M2 to M5 (4,132); 10 M2 shapes
+                                          of the database missing from the GDS
+3    B0 top hold at FF, both modes        -5.3 ps from ``ref_valid`` to                       37b
+                                          ``u_ingress/u_ref_port/_407_/D`` and -1.2 ps from
+                                          ``cand_ready`` to ``u_merge/_1548_/D``, whose
+                                          registers the frozen A0 tree clocks 57 and 61 ps
+                                          after the port budgets' reference
+4    B0 top data transition               4 pins of one net in ``u_merge/g_link[3].u_link``   37b
+                                          at up to 101.7 ps against 100 ps
+5    B0 sign-off and hand-off             the B0 top's sign-off run, ``make handoff-b0`` and  n/a
+                                          B0 in one clean ``make signoff`` were not made
+6    Check values of the top's views      the top's hand-off views carry setup and hold       n/a
+                                          values without the 5% OCV derate; the lane's are
+                                          raised by the derates' cost
 ==== ==================================== =================================================== =======
 
-Items 1 to 4 are sign-off's, items 5 to 7 the project's own checks, and
-item 9 concerns the views alone. The sign-off timing of items 1 and 2 and
-the flat timing of item 5 rest on the lanes' views or the SRAMs' typical-only
-views and are estimates.
+Item 1 is the project's own target; items 2 to 4 are B0's sign-off and flow
+figures; item 6 concerns the views alone. The B0 figures rest on the lanes'
+views and the SRAMs' typical-only views, as A0's do.

@@ -13,6 +13,95 @@ On the build folder of runs 34 and 36, the B0 stage was traced and mended
 at both levels (run 37b, sections 4 to 7), with its sessions started by
 make where stated and by hand where stated.
 
+1. The clean pass (run 37a)
+===========================
+
+``git clone`` of the project at commit ``3f28eb9`` into a new folder, its
+``build`` a link to an empty folder, then ``make signoff`` at 17:57. The
+graph of steps (``mk/signoff.mk``) wrote its verdicts to
+``build/signoff/steps.txt``::
+
+    PASS signoff rdc_lane
+    PASS A0 lane checks
+    PASS signoff rdc_top
+    PASS A0 top checks
+    PASS A0 checks of both levels
+    make signoff, A0 (both levels, sign-off runs and own checks): 6 h 23 min
+
+The B0 steps did not run to an end: the B0 lane's stage started once the
+A0 top was routed and was stopped by hand, since the B0 scripts of
+``3f28eb9`` carry the faults of section 4 and its B0 could not have ended
+within the session; ``make signoff`` therefore ended with an error.
+
+Stage times and peak memory (``logs/stages.txt`` of each level)::
+
+    rdc_lane  synth 0.9, floorplan 0.2, global place 2.9, place 2.5, placed views 3.0,
+              cts 12.4, grt 17.7, route 81.8 (20.7 GB), eco 1.7, fill 0.9, final 4.9,
+              gds 0.2, views 4.7 min
+    rdc_top   synth 0.3, floorplan 0.3, global place 3.1, place 4.6, tree 10.6, cts 13.0,
+              grt 16.1, route 102.1 (19.1 GB), eco 2.2, fill 1.5, final 10.9, gds 0.6 min
+    sign-off  rdc_lane 38.5 min (-j 4), rdc_top 86 min (-j 12); the top's scan shift
+              check 94 min beside it
+
+The top's route took 102.1 min against run 36's 79.9: the B0 top's route of
+run 37b (6 threads, 17 GB) ran beside it for its first hour. The A0 pass
+missed the 6 hours by 23 minutes.
+
+The lane is the same as run 34's: every stage's figures, the netlist and
+the lane's Liberty views compare equal (``cmp``), and the first detailed
+route iteration read 14,393 violations in both. The top is not quite run
+36's: its tree stage's figures are equal, but its clock tree stage's TNS
+differs by 0.9 ps (one endpoint's required time by 0.23 ps), and its
+detailed route read 20,262 violations after the first iteration against
+20,391. The cause was not traced.
+
+2. Sign-off
+===========
+
+::
+
+    SIGNOFF PASS rdc_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rdc_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    PASS  record       17 of 17 items passed
+
+The lock check is not applicable in the clean clone, which has no lock
+folder beside it. The record check compared each level's figures with
+``runs/signoff.csv`` and passed at both levels, so the file was not
+written again.
+
+=============================== ===================== =====================
+Figure                          rdc_lane              rdc_top
+=============================== ===================== =====================
+Setup at SS                     +3.5 ps               +3.5 ps (``scan_in[40]`` into lane 5)
+Hold at FF                      +1.6 ps               +0.1 ps (``ref_valid`` to ``u_ingress/u_ref_port/_407_/D``)
+Data transition                 under 150 ps          138.7 ps at SS
+Clock transition                46.5 ps               43.1 ps
+IR drop                         1.08%                 1.388%
+Cells / area / power            60,266 / 8,895.8 um2  55,045 / 8,799.3 um2
+                                / 46.09 mW            / 392.75 mW
+DRC, LVS, routing rules         clean                 clean
+=============================== ===================== =====================
+
+3. Own checks
+=============
+
+::
+
+    check_scan lane: 13 passed, 0 failed
+    check_targets lane: 6 passed, 0 failed
+    check_regsim top: 5 passed, 0 failed
+    PASS fourstate: every control output is known from the third edge of each reset on
+    check_scan top: 114 passed, 0 failed
+    check_targets top: 7 passed, 0 failed
+    INFO hold/area: 7329 buffers named hold*, 534.3 um2, 6.07% of 8799.3 um2 of cells
+    check_flat: 10 passed, 0 failed
+      flat/setup/func/ss: worst 2.1 ps; flat/hold/func/ff: worst 0.1 ps; flat/hold/shift/ff: worst 0.1 ps
+
+The top's hold buffers stay at 6.07% of its cell area, over the A0 target
+of 6.0% (``top_hold_buffers`` in ``signoff/pending``). The B0 load was not
+counted again on run 37a's top; run 36's count stands (lane 1.07%, top
+2.25% of cells).
+
 4. B0 lane: causes of run 36's misses
 =====================================
 

@@ -72,6 +72,10 @@ Run  Level   Stage        WNS (ps)   TNS (ps)   Hold   Overflow   DRC   Area (um
 34   lane    sign-off     +3.5       0          +1.6   0          0     8,896      run34_lane_rebuild_b0_route.rst
 35   top     final stage  +3.8       0          -7.8   0          0     8,688      run35_top_route.rst
 36   top     sign-off     +5.7       0          +0.3   0          0     8,800      run36_top_closure.rst
+37a  lane    sign-off     +3.5       0          +1.6   0          0     8,896      run37_clean_signoff.rst
+37a  top     sign-off     +3.5       0          +0.1   0          0     8,799      run37_clean_signoff.rst
+37b  lane    B0 sign-off  +3.5       0          +0.9   0          fail  8,958      run37_clean_signoff.rst
+37b  top     B0 final     +3.1       0          -5.3   0          n/a   n/a        run37_clean_signoff.rst
 ==== ======= ============ ========== ========== ====== ========== ===== ========== ==================================
 
 Area is the standard-cell area of the level without its macros (run 01
@@ -97,3 +101,9 @@ by the current flow on run 34's lane, read on the final stage's own
 extraction; its DRC column is the router's violations. Run 36 is the top
 rebuilt from its tree stage on run 34's lane with the fixes traced on run
 35, read at sign-off.
+
+Run 37a is one ``make signoff`` from a clean clone of commit ``3f28eb9``
+into an empty build folder, read at sign-off. Run 37b is the B0 ECO on the
+databases of runs 34 and 36, read with B0's figures (10 ps hold
+uncertainty): the lane at sign-off, whose DRC failed, and the top on its
+final session's own extraction.

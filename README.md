@@ -29,7 +29,7 @@ hand. The history of earlier runs is in `runs/`, with a row each in
 | Level and revision | Database | Sign-off |
 |--------------------|----------|----------|
 | `rdc_lane` A0 | run 37a | `SIGNOFF PASS`, 28 passed (the lock check is N/A without the lock folder) |
-| `rdc_top` A0 | run 37a | TOP_VERDICT |
+| `rdc_top` A0 | run 37a, on run 37a's lane | `SIGNOFF PASS`, 29 passed (the lock check is N/A without the lock folder) |
 | `rdc_lane` B0 | run 37b, on run 34's lane | `SIGNOFF FAIL`: layout (drc, routing rules, GDS shapes); timing, transition and frozen items pass |
 | `rdc_top` B0 | run 37b, on run 36's top | not run; its flow figures miss hold at FF and 4 transition pins |
 
@@ -38,7 +38,15 @@ Closed:
 * the specification, interface, constraints, verification and integration
   notes (`doc/`), the frozen RTL of both levels (commit `fb185c1`), the
   testbench, coverage and mutants in CI;
-* A0 of both levels from one clean `make signoff` (run 37a)TOP_CLOSED;
+* A0 of both levels from one clean `make signoff` (run 37a): the lane
+  (setup +3.5 ps at SS, hold +1.6 ps at FF) and the top (setup +3.5 ps,
+  hold +0.1 ps at FF, every data transition under 150 ps and every clock
+  pin under 60 ps) pass sign-off and the record check, with the lane's
+  scan shift (13 passed) and targets (6 passed), the top's
+  `make check-regsim` (5 passed), the four-state reset check, the top's scan shift through
+  all 56 chains with netlist lanes (114 passed), its targets (7 passed) and
+  flat timing across the hierarchy (10 passed: setup +2.1 ps at SS, hold
+  +0.1 ps at FF in both modes);
 * B0's timing on the lane: the routed B0 lane reads setup +3.5 ps at SS,
   hold +0.9 ps at FF with B0's 10 ps, no data pin over 100 ps and 737 cells
   disturbed (1.22%), and its sign-off slack, electrical and frozen checks
@@ -47,9 +55,12 @@ Closed:
 Open (each in `signoff/pending` with its figure and cause, and in
 `doc/design_review.rst`):
 
-* the top's hold buffers, TOP_HOLD_BUFFERS of its cell area against the A0 target of 6.0%;
-* the wall time of A0 in `make signoff`, A0_WALL, over the 6 hours asked,
-  with the B0 sessions of run 37b running beside it on the same machine;
+* the top's hold buffers, 6.07% of its cell area (7,329 cells, 534.3 um2)
+  against the A0 target of 6.0%, as in run 36 (run 37a);
+* the wall time of A0 in `make signoff`, 6 h 23 min (build/signoff/wall_time.txt
+  of run 37a) against the 6 hours asked, with the B0 sessions of run 37b
+  beside it on the same machine (the top's detailed route took 102.1 min
+  against 79.9 in run 36);
 * B0's layout: the route of the touched nets, with every other net held as
   special wires, leaves corner-spacing and via-enclosure violations that the
   router does not report, and routes again the clock nets whose M1 or M2
@@ -64,15 +75,24 @@ Open (each in `signoff/pending` with its figure and cause, and in
 |-------------------------------------|--------------------------|-----------------------------------|--------|
 | Clock, `clk_core`                   | 1.06 GHz at SS           | 0.941 ns in every SDC             | constraints |
 | Throughput                          | 32 pixels/cycle          | 32.000 pixels/cycle, 34.006 Gpixel/s | sign-off bench, 37a |
-| Coverage (lines, branches)          | 90%                      | 100% and 100% (lane), TOP_COVERAGE (top) | 37a |
+| Coverage (lines, branches)          | 90%                      | 100% and 100% (lane bench), 99.8% and 99.5% (top bench) | 37a |
 | Lane setup at SS / hold at FF       | 0 ps                     | +3.5 ps / +1.6 ps                 | 37a    |
 | Lane port-register skew at SS       | 47.05 ps                 | 35.6 ps                           | 37a    |
 | Lane clock transition               | 60 ps                    | 46.5 ps                           | 37a    |
 | Lane IR drop                        | 1.5%                     | 1.08%                             | 37a    |
 | Lane DRC, LVS, router violations    | clean                    | clean                             | 37a    |
 | Lane cells / power                  | n/a                      | 60,266 cells, 8,895.8 um2, 46.09 mW | 37a  |
-TOP_ROWS
-| Die area, lane / top                | 17,754.2 / 197,919 um2   | 17,754 / TOP_DIE um2              | 37a    |
+| Top setup at SS / hold at FF        | 0 ps                     | +3.5 ps / +0.1 ps                 | 37a    |
+| Top data transition                 | 150 ps                   | 138.7 ps (SS)                     | 37a    |
+| Top clock transition                | 60 ps                    | 43.1 ps                           | 37a    |
+| Top IR drop                         | 1.5%                     | 1.388%                            | 37a    |
+| Top DRC, LVS, routing rules         | clean                    | clean                             | 37a    |
+| Top cells / power                   | n/a                      | 55,045 cells, 8,799.3 um2, 392.75 mW | 37a |
+| Top hold buffers                    | 6.0% in A0, under 8% in B0 | 6.07% of cell area (missed in A0) | 37a    |
+| Flat timing, both modes, SS and FF  | 0 ps                     | setup +2.1 ps, hold +0.1 ps (10 passed) | 37a    |
+| B0 load on A0 (10 ps hold, 100 ps)  | at most 4% of cells      | lane 644 cells (1.07%), top 1,238 cells (2.25%), estimated | 36 |
+| `make signoff` wall time, A0        | 6 h                      | 6 h 23 min (missed)               | 37a    |
+| Die area, lane / top                | 17,754.2 / 197,919 um2   | 17,754 / 197,919 um2              | 37a    |
 | B0 lane setup at SS / hold at FF    | 0 ps, with 10 ps hold uncertainty | +3.5 ps / +0.9 ps        | 37b    |
 | B0 lane data transition             | 100 ps                   | no pin over                       | 37b    |
 | B0 lane cells disturbed             | at most 4%               | 737 (1.22%)                       | 37b    |
