@@ -292,3 +292,23 @@ cells, which ``[frozen]`` compares. The B0 lane's layout stays open (rows
 ``rdc_lane_b0:lvs:gds/wires`` in ``signoff/pending``; with them, a rerun
 of the lvs check alone read ``OPEN``). The B0 top's sign-off run was
 started after it and stopped, since its route is the same kind.
+
+9. What B0 still needs
+======================
+
+From sections 7 and 8, in the order that they block sign-off:
+
+* The route of the touched nets must not route clock nets again: an ECO
+  cell under a clock net's M1 or M2 wire should be placed elsewhere before
+  legalisation, or the wire kept and the cell moved, since the tree is
+  frozen.
+* The route's result must be judged by the rules of routed nets once every
+  held net is a routed net again; the router's count with held special
+  wires (0) missed 4,132 corner-spacing markers. The 10 M2 shapes of the
+  database that the GDS lacks were not traced.
+* The B0 top's two late port registers need hold that the data side cannot
+  give within setup. Their cause is A0's tree, which clocks them 57 and
+  61 ps after the port budgets' reference where the review's finding S6
+  plans for 30 ps; with the tree frozen in B0 they stay open.
+* B0 in one clean ``make signoff``, the B0 sign-off run of the top and
+  ``make handoff-b0`` follow once the lane's layout passes.
