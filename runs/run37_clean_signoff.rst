@@ -98,9 +98,23 @@ DRC, LVS, routing rules         clean                 clean
       flat/setup/func/ss: worst 2.1 ps; flat/hold/func/ff: worst 0.1 ps; flat/hold/shift/ff: worst 0.1 ps
 
 The top's hold buffers stay at 6.07% of its cell area, over the A0 target
-of 6.0% (``top_hold_buffers`` in ``signoff/pending``). The B0 load was not
-counted again on run 37a's top; run 36's count stands (lane 1.07%, top
-2.25% of cells).
+of 6.0% (``top_hold_buffers`` in ``signoff/pending``).
+
+``make b0-load`` on run 37a's final databases and sign-off parasitics (B0's
+10 ps hold uncertainty and 100 ps data transition, both modes, SS and FF,
+lane, top and flat), after the pass::
+
+    PASS b0/lane/load: 648 cells touched (187 added or resized, 461 displaced), 1.08% of 60266 (at most 4%)
+    PASS b0/lane/hold_area: hold buffers 488.3 um2 after the ECO, 5.49% of cell area (under 8%)
+    PASS b0/lane/setup_room: 0 hold endpoints without setup room at SS for their delay cells
+    PASS b0/top/load: 1219 cells touched (343 added or resized, 876 displaced), 2.21% of 55045 (at most 4%)
+    PASS b0/top/hold_area: hold buffers 544.0 um2 after the ECO, 6.18% of cell area (under 8%)
+    FAIL b0/top/setup_room: 2 hold endpoints without setup room at SS for their delay cells
+      u_ingress/g_slice[2].u_ref_skid/_0850_/D (0.1 ps at FF, setup 19.6 ps)
+      u_ingress/g_slice[2].u_ref_skid/_0860_/D (0.1 ps at FF, setup 18.3 ps)
+
+B0's load fits 4% of each level's cells; the endpoints without setup room
+are port inputs of ``u_ingress``, as on run 36 (five there).
 
 4. B0 lane: causes of run 36's misses
 =====================================

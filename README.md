@@ -90,7 +90,7 @@ Open (each in `signoff/pending` with its figure and cause, and in
 | Top cells / power                   | n/a                      | 55,045 cells, 8,799.3 um2, 392.75 mW | 37a |
 | Top hold buffers                    | 6.0% in A0, under 8% in B0 | 6.07% of cell area (missed in A0) | 37a    |
 | Flat timing, both modes, SS and FF  | 0 ps                     | setup +2.1 ps, hold +0.1 ps (10 passed) | 37a    |
-| B0 load on A0 (10 ps hold, 100 ps)  | at most 4% of cells      | lane 644 cells (1.07%), top 1,238 cells (2.25%), estimated | 36 |
+| B0 load on A0 (10 ps hold, 100 ps)  | at most 4% of cells      | lane 648 cells (1.08%), top 1,219 cells (2.21%), estimated; 2 top hold endpoints without setup room | 37a |
 | `make signoff` wall time, A0        | 6 h                      | 6 h 23 min (missed)               | 37a    |
 | Die area, lane / top                | 17,754.2 / 197,919 um2   | 17,754 / 197,919 um2              | 37a    |
 | B0 lane setup at SS / hold at FF    | 0 ps, with 10 ps hold uncertainty | +3.5 ps / +0.9 ps        | 37b    |
