@@ -8,7 +8,6 @@ module rdc_boundary
   input  logic                  clk_core,
   input  logic                  clk_axi,
   input  logic                  rst_core_n,
-  input  logic                  rst_lane_n,
   input  logic                  scan_en,
 
   // Settings and commit, clk_axi
@@ -106,8 +105,10 @@ module rdc_boundary
     end
   end
 
+  // Core reset for the register file, from the synchronizer alone, so a
+  // COMMIT written as the reset ends is kept for the first normal edge
   always_ff @(posedge clk_core) begin
-    core_in_reset <= !(rst_core_n && rst_lane_n);
+    core_in_reset <= !rst_core_n;
   end
 
   // clk_axi capture, free-running so that it tracks through a clk_axi reset

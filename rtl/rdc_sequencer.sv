@@ -10,6 +10,7 @@ module rdc_sequencer
   input  logic                               scan_en,
 
   // Boundary bank
+  input  logic                               commit,
   input  logic                               commit_seen,
   input  logic                               ack_published,
   output logic                               take,
@@ -79,20 +80,26 @@ module rdc_sequencer
   logic [15:0]       line_count;
   logic              expect_sol;
   logic              expect_sos;
+  logic              load;
   logic              middle_load;
   logic              lane_load;
   logic              middle_clk;
   logic [CONFIG-1:0] settings;
   logic [CONFIG-1:0] middle;
 
-  // Commit handshake; a new swath is taken only once the previous
-  // acknowledge has been seen low on the clk_axi side
-  assign take = state == IDLE && commit_seen && !ack && !ack_published;
+  // Commit handshake. A swath is taken while COMMIT reads 1 both live and
+  // one edge late, so a register reset that clears COMMIT and the settings
+  // at a clk_axi edge stops the take at the next clk_core edge; a new swath
+  // is taken only once the previous acknowledge has been seen low on the
+  // clk_axi side. The acknowledge and every STATUS field change at the LOAD
+  // edge, one edge after the shadow copy, so each published word is whole.
+  assign take = state == IDLE && commit && commit_seen && !ack && !ack_published;
+  assign load = state == LOAD;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ack <= 1'b0;
-    end else if (take) begin
+    end else if (load) begin
       ack <= 1'b1;
     end else if (!commit_seen) begin
       ack <= 1'b0;
@@ -124,12 +131,12 @@ module rdc_sequencer
       case (state)
         IDLE: begin
           if (take) begin
-            running <= 1'b1;
-            state   <= LOAD;
+            state <= LOAD;
           end
         end
 
         LOAD: begin
+          running    <= 1'b1;
           grid_seed  <= seed_next;
           grid_valid <= !seed_next;
           beats      <= 23'(shadow_block_rows) << (5'(shadow_block_shift) + 5'($clog2(LINE_BEATS)));
@@ -184,7 +191,7 @@ module rdc_sequencer
       sos_error  <= 1'b0;
       beat_count <= '0;
       line_count <= '0;
-    end else if (take) begin
+    end else if (load) begin
       sol_error  <= 1'b0;
       sos_error  <= 1'b0;
       beat_count <= '0;
