@@ -27,11 +27,14 @@ clk_axi     1.882 ns       5.0 ns           AXI4-Lite slave and register file
 =========== ============== ================ =========================================
 
 Each domain has its own active-low reset, listed in the next table. Both edges
-of each reset are synchronized to its clock by a plain two-flop synchronizer,
-so a reset takes effect at the third edge of its clock after the port falls.
-From that edge every register of the domain holds its reset value. ``scan_mode`` bypasses
-both synchronizers. The minimum length covers the synchronizer, the reset
-pipeline to the lanes and the longest handshake.
+of each reset are synchronized to its clock by a plain two-flop synchronizer.
+The edges of that clock are numbered from the last one before the port falls
+or rises, which is edge 0 of the fall or of the rise. A reset takes effect at
+edge 3 of the fall, and from that edge every register of the domain holds its
+reset value (the lanes' registers from edge 6, which no port shows). Edge 2 of
+the rise is the last edge in reset and edge 3 the first normal edge. ``scan_mode`` bypasses both synchronizers. The minimum length
+covers the synchronizer, the reset pipeline to the lanes and the longest
+handshake.
 
 ============ =========== ======================= ==================================
 Port         Clock       Minimum low time        Effect
@@ -58,7 +61,8 @@ shift    1         1           every flip-flop is on a scan chain, every clock
 
 All data interfaces use valid/ready. A transfer takes place at a rising edge of
 its clock where both valid and ready are 1. Valid never falls, and data never
-changes, while valid is 1 and ready is 0.
+changes, while valid is 1 and ready is 0, except from the edge at which a reset
+of the port's domain takes effect (section 8).
 
 3.1 Image input (south edge, ``clk_core``)
 ------------------------------------------
@@ -190,9 +194,10 @@ Bits          Field
 [63:48]       difference ``E`` at the centre, signed
 ============= ======================================================================
 
-The records of one lane leave in raster order (by line, then by column). The
-order between records of different lanes is free. Every record of a swath
-leaves ``cand_data`` before that swath is reported done.
+The records of lane ``k`` (window centres ``256k + 1`` to ``256k + 256``) leave
+in raster order (by line, then by column). The order between records of
+different lanes is free. Every record of a swath leaves ``cand_data`` before
+that swath is reported done.
 
 6. Register map
 ===============
@@ -239,12 +244,12 @@ THRESHOLDn  0xF_FFFF (n < FILTERS)
 Each of the following gets ``SLVERR`` and changes nothing: an address whose
 bits [1:0] are not 0, an address outside the map, a write to ID or STATUS, a
 write to a settings register (0x010 to 0x03C) while COMMIT reads 1, and a
-GEOMETRY write with BLOCK_SHIFT outside 4 to 10 or BLOCK_ROWS outside 1 to 64.
-A read of an unmapped address returns 0. Byte strobes apply to every writable
-register. Writing 0 to COMMIT has no effect. THRESHOLDn for n at or above
-FILTERS (2 in this build) reads 0 and ignores writes, with ``OKAY``, except
-while COMMIT reads 1, when a write to it gets ``SLVERR`` like every settings
-register.
+GEOMETRY write whose value after the byte strobes has BLOCK_SHIFT outside 4 to
+10 or BLOCK_ROWS outside 1 to 64. A read that gets ``SLVERR`` returns 0. Byte
+strobes apply to every writable register. Writing 0 to COMMIT has no effect.
+THRESHOLDn for n at or above FILTERS (2 in this build) reads 0 and ignores
+writes, with ``OKAY``, except while COMMIT reads 1, when a write to it gets
+``SLVERR`` like every settings register.
 
 A write takes effect at the second ``clk_axi`` edge after the later of its
 address and data handshakes. A read whose address handshake comes before that
@@ -261,10 +266,17 @@ Case                                            Outcome
 =============================================== ===================================================
 write and read of one register in one cycle     the read returns the value before the write
 read accepted one cycle after the write         the read returns the value before the write
+read accepted from two cycles after the write   the read returns the new value
 address and data of a write in different cycles the write takes place when both have arrived
 COMMIT written while a swath runs               the commit waits; the next swath starts when the
                                                 running one is done
-COMMIT written during a core reset              ignored, COMMIT stays 0
+COMMIT written during a core reset              ignored, COMMIT reads 0 after the reset. A
+                                                write counts as during the reset when its
+                                                later handshake is from ``clk_core`` edge -3
+                                                of the fall of ``rst_core_n`` to edge 1 of its
+                                                rise (section 1)
+COMMIT written as a core reset ends             the swath starts when the write's later
+                                                handshake is at edge 2 of the rise or later
 COMMIT written while COMMIT reads 1             no effect, one swath starts
 settings written while COMMIT reads 1           ``SLVERR``, the staged value is kept
 settings written while a swath runs             staged for the next swath; the running swath
@@ -279,21 +291,28 @@ both resets at once                             every register returns to its re
 7.1 Normal operation
 --------------------
 
-The host writes the settings, then writes COMMIT. When no swath is running
-and COMMIT is 1, the sequencer copies every settings register into its shadow
-copy in one cycle, clears COMMIT and sets RUNNING. Only then do ``img_ready``
-and ``ref_ready`` rise. A swath has ``L = BLOCK_ROWS << BLOCK_SHIFT`` lines,
-so each port accepts exactly ``64 L`` beats. After the last beat both ready
-outputs stay low. The lanes are then stepped on empty beats until every
+The host writes the settings, then writes COMMIT. When no swath is running and
+COMMIT is 1, the sequencer copies every settings register into its shadow copy
+in one cycle. RUNNING is set at the next edge, together with the new swath's
+marker bits and GRID_VALID. The sequencer then clears COMMIT, and ``img_ready``
+and ``ref_ready`` rise. A STATUS read returns the fields as they stood just
+after the ``clk_core`` edge 2 cycles before its address handshake, or 3 cycles
+before when edge 3 of the last core reset's rise was not a ``clk_axi`` edge. A
+CONTROL read whose address handshake is at or after the edge at which the
+readies rise returns COMMIT 0. A swath has ``L = BLOCK_ROWS << BLOCK_SHIFT``
+lines, so each port accepts exactly ``64 L`` beats. After the last beat both
+ready outputs stay low. The lanes are then stepped on empty beats until every
 pipeline, every grid update, every candidate FIFO, the merge and the output
 register are empty. The sequencer then clears RUNNING and increments
-SWATHS_DONE. The host may write COMMIT for the next swath while the current
-one runs, so the gap between swaths is the drain and the commit alone.
+SWATHS_DONE. The host may write COMMIT for the next swath while the current one
+runs, so the gap between swaths is the drain and the commit alone. Records
+carry no swath number. A host that must assign records to swaths writes the
+next COMMIT only after STATUS shows the previous swath done.
 
 The grid is valid for a swath when the previous swath finished with the same
-BLOCK_SHIFT and BLOCK_ROWS, no reset came between them and GRID_RESTART is 0.
-Otherwise the swath seeds every cell from G0. STATUS.GRID_VALID shows whether
-the running (or last) swath read the grid.
+BLOCK_SHIFT and BLOCK_ROWS, no core reset came between them and GRID_RESTART is
+0. Otherwise the swath seeds every cell from G0. STATUS.GRID_VALID shows
+whether the running (or last) swath read the grid.
 
 7.2 Marker checks
 -----------------
@@ -316,17 +335,18 @@ and the grid becomes invalid. ``img_ready``, ``ref_ready`` and ``cand_valid``
 are 0 from the third ``clk_core`` edge after the port falls until a new swath
 starts. A transfer completed at that third edge itself is lost with the
 abandoned swath, because the logic that took it is reset at the same edge. Both sources must restart at a swath's first beat, and the host starts
-that swath with a new COMMIT. The AXI slave keeps working. While the core is
-in reset COMMIT reads 0 and STATUS reads 0.
+that swath with a new COMMIT. The AXI slave keeps working. A STATUS or CONTROL
+read whose address handshake is from edge 4 of the fall of ``rst_core_n`` to
+edge 3 of its rise returns 0.
 
 8.2 Register reset alone
 ------------------------
 
-``rst_axi_n`` returns the slave and every register to its reset value and
-clears COMMIT. No AXI ready or valid output is 1 from the third ``clk_axi``
-edge after the port falls until the reset has ended. An address or data
-handshake completed at that third edge gets no response. A running swath goes
-on with its shadow copy of the settings.
+``rst_axi_n`` returns the slave and every RW register to its reset value and
+clears COMMIT. STATUS keeps showing the core. No AXI ready or valid output is 1
+from the third ``clk_axi`` edge after the port falls until the reset has ended.
+An address or data handshake completed at that third edge gets no response. A
+running swath goes on with its shadow copy of the settings.
 
 9. Lane partition ports
 =======================

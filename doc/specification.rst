@@ -482,7 +482,11 @@ Each lane takes 4 pixels a step, so 8 lanes take 32 pixels a cycle, or
 measured over each swath from its first to its last image transfer, with the
 candidate output always ready. The drain and the commit fall between swaths,
 outside the figure. The output carries one record a cycle, so sustained rate
-holds while fewer than one pixel in 32 gives a record.
+holds while fewer than one pixel in 32 gives a record. Records above that rate
+wait in the lane FIFOs. A lane with no record waiting absorbs a burst of 21
+records, even when every lane takes such a burst at once. A longer burst can
+stall the inputs, as a line of records along a feature edge does whatever the
+average density.
 
 12. RTL freeze
 ==============
