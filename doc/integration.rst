@@ -62,8 +62,11 @@ File                             Content
 ``LEVEL_ss.lib``, TT, FF         timing model, one session a corner
 ``rdc_lane.insertion``           the lane's mean register insertion at SS (ps)
 ``rdc_top_ss.clocks``, TT, FF    mean clock arrivals and the slack between the two clocks (section 4)
-``sdc/``                         the sign-off SDC of each mode and every file that they source
+``sdc/ss/``, TT, FF              the sign-off SDC of each mode and every file that they source, as
+                                 read at that corner, with nothing from the sign-off installation
 ``reports/summary.txt``          setup and hold by mode and corner, and the IR drop, of both levels
+``reports/clocks.txt``           clock arrivals, budget references and the slack between the clocks
+                                 at SS, TT and FF (section 4)
 ``reports/*_ir_*.log``           the static IR reports of each level's sign-off run
 ``SHA256SUMS``                   a checksum of every file above
 ================================ ======================================================================
@@ -88,10 +91,27 @@ Every top view is an estimate in the sense that it rests on the lanes'
 views, and the lanes' timing rests on the SRAMs' typical-only Liberty with a
 10% derate.
 
-The port files of both levels take the register nearest the mean clock
-arrival as the reference of every budget, through ``at_mean_arrival`` of
-the sign-off installation's ``sdc.tcl``, which they source. The reference
-is found when the SDC is read on the block's own netlist.
+The port files of both levels count every budget from the register nearest
+the mean clock arrival, which ``at_mean_arrival`` of the sign-off
+installation's ``sdc.tcl`` picks when sign-off reads the SDC on the layout.
+The hand-off reads each mode's SDC in the same way on the final database,
+in one session for each mode and corner, and stops unless the sign-off run
+of that database records the same register. The register can differ
+between corners, so the SDC files are written for each corner. In them the
+port files name the register by ``-reference_pin`` and no longer source
+``sdc.tcl``, and the clocks are propagated without the flow's
+``clock_tree_built`` variable. Each file names the constraints file it was
+written from. B0's folders also hold the A0 mode files, which the B0 mode
+files source.
+
+A timer reads a delivered mode file (for example
+``sdc/ss/rdc_top_func.sdc``) on the delivered netlist and views with
+nothing from outside its folder. The hand-off fails when a delivered file
+sources a file that its folder lacks, by any path, when sta gives an error
+or a warning while it reads a mode file on the netlist, or when the
+constraints that sta reads back differ from those that the sign-off SDC
+gives on the database.
+``make handoff-cases`` runs these checks on small good and faulty files.
 
 3. Floorplan and pins
 =====================

@@ -45,6 +45,7 @@ ci:
 	@$(call ci_step,lane_rtl,signoff run signoff/rdc_lane.toml --only $(RTL_CHECKS) --out $(CI_DIR)/lane_rtl)
 	@$(call ci_step,top_rtl,signoff run signoff/rdc_top.toml --only $(RTL_CHECKS) --out $(CI_DIR)/top_rtl)
 	@$(call ci_step,floorplan_cases,$(MAKE) --no-print-directory check-floorplan-cases)
+	@$(call ci_step,handoff_cases,$(MAKE) --no-print-directory handoff-cases)
 
 	@$(call ci_step,lane_global,$(MAKE) --no-print-directory ci-place)
 	@$(call ci_step,lane_place,$(MAKE) --no-print-directory lane-place)
