@@ -90,8 +90,10 @@ AXI4-Lite            ``BRESP``, ``RRESP`` and read data are compared with a
                      model of the register map at the handshake edge. B and R
                      come only for an outstanding request. Valid and data hold
                      until the handshake.
-CONTROL              COMMIT reads 0 with nothing committed, 1 while the swath
-                     before it still runs and 0 once its own swath has started.
+CONTROL              COMMIT reads 0 with nothing committed, 1 from the edge at
+                     which the write takes effect while the swath before it
+                     still runs, and 0 from the edge at which the readies of
+                     its own swath rise.
 STATUS               SWATHS_DONE never counts a swath before its last record
                      has left, and never trails a swath that another has
                      followed. RUNNING, GRID_VALID and the marker bits are
@@ -103,8 +105,9 @@ Resets               ``img_ready``, ``ref_ready`` and ``cand_valid`` are 0 from
                      until a new COMMIT. ``axi_awready``, ``axi_wready``,
                      ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` are 0
                      from the third ``clk_axi`` edge after ``rst_axi_n`` falls
-                     while it is low. CONTROL and STATUS read 0 during a core
-                     reset.
+                     to the second after it rises. CONTROL and STATUS read 0
+                     from edge 4 of the fall of ``rst_core_n`` to edge 3 of
+                     its rise.
 ==================== ===========================================================
 
 The register model takes a write at the edge of its later handshake and
@@ -124,10 +127,9 @@ the first two ``clk_core`` edges after ``rst_core_n`` falls, and the sources
 go on offering beats up to the third edge, so a beat taken there belongs to
 the abandoned swath. The next swath is checked from its first beat, which
 shows a beat that was kept.
-The specification leaves the latency of the status words open, so the
-testbench allows them to trail the core by 12 ``clk_core`` cycles, and it
-pauses the CONTROL and STATUS checks for 24 ``clk_core`` cycles after each
-reset edge.
+A STATUS read is compared with the swaths as they stood at the latency that
+the interface specification gives in section 7.1, and each swath counts as
+loaded from the edge at which its readies rise.
 
 2. Runs
 =======
@@ -149,14 +151,23 @@ reset_core        5      core reset of 16 cycles in mid-swath, then beats,      
                          after it and the swath again from its first beat with
                          a new COMMIT; a 48-cycle reset with a COMMIT written
                          inside it; a reset 0 to 23 cycles after each COMMIT
-                         request; a COMMIT in the first register cycle after
-                         the reset; a beat taken at the third edge
+                         request; a COMMIT with its write handshake at each
+                         edge from -3 to 6 of the rise of ``rst_core_n`` and
+                         CONTROL read where it takes effect, which is ignored
+                         up to edge 1 and from edge 2 starts its swath with
+                         no second COMMIT; a beat taken at the third edge
 reset_axi         7      register reset of 8 cycles in mid-swath with responses R2
                          held back and a COMMIT pending, which must be lost;
                          the first access after it; a reset 0 to 23 cycles
                          after each COMMIT request; a write and a read first
                          offered at the first, second and third edge, one
-                         handshake taken at the third
+                         handshake taken at the third; a swath of 2 block rows
+                         waiting behind one of 1 block row, with the reset
+                         taking effect at each edge from 10 to 6 before the
+                         edge at which the waiting swath's readies rise when
+                         no reset comes, in both ``clk_axi`` phases, where the
+                         waiting swath must take all 2,048 beats with its own
+                         settings or not start
 reset_both        11     both resets together at their minimum length at random R2
                          points of a swath, 0 to 23 cycles after each COMMIT
                          request, and before a final swath; every register
@@ -184,14 +195,19 @@ storm             29     every window of a band fires while ``cand_ready`` is   
                          swath in each lane alone, STATUS read back to back
 axi               31     reset values, every settings register with all and     register
                          partial strobes, unaligned and unmapped addresses,     map, 6.1,
-                         writes to ID and STATUS, GEOMETRY out of range, COMMIT 6.2, 7.2
-                         under strobes and written as 0, one register written
+                         writes to ID and STATUS, GEOMETRY out of range, COMMIT 6.2, 7.1,
+                         under strobes and written as 0, one register written   7.2
                          and read in one cycle, address before data and data
                          before address, settings and CONTROL read 0, 1 and 2
                          cycles after a write, settings refused while COMMIT
                          reads 1, a second COMMIT while COMMIT reads 1, the
                          absent thresholds, SOL_ERROR and SOS_ERROR each
-                         alone, then cleared
+                         alone, then cleared; STATUS read at every second edge
+                         from 0 to 20 after the COMMIT handshake of swaths
+                         whose load changes GRID_VALID and the marker bits,
+                         in both phases of the core reset's release, where
+                         every read must return the whole word before or
+                         after the load
 tall              37     BLOCK_SHIFT 4 and BLOCK_ROWS 33, so grid rows 0 to 32  R5
                          are written and read and every bit of the row address
                          takes both values, a line ramp that gives every grid
@@ -208,11 +224,19 @@ avoids the case or accepts each allowed outcome, as listed below.
 =================================================== ==========================================
 Case                                                Testbench
 =================================================== ==========================================
-COMMIT written in the first cycles after a core     either outcome, and when no swath starts
-reset ends                                          CONTROL must read 0
 register reset while a COMMIT crosses to the core   either the swath starts with the staged
-                                                    settings, or it never starts and COMMIT
-                                                    reads 0
+or the sequencer takes a waiting swath              settings and takes all its beats, or it
+                                                    never starts and COMMIT reads 0
+CONTROL read after a COMMIT written with no swath   1 at the edge at which the COMMIT takes
+running, before its readies rise                    effect, then either value, because the
+                                                    load that clears COMMIT shows at no port
+CONTROL and STATUS read at edges 1 to 3 of the      not checked, because the testbench drops
+fall of ``rst_core_n``                              a pending COMMIT at the fall and a COMMIT
+                                                    written from edge -3 is ignored
+SOL_ERROR and SOS_ERROR after their beat            a bit may not show before its beat plus
+                                                    the STATUS latency, and the bits are
+                                                    compared in full once the swath is done,
+                                                    because their latency is not given
 grid validity after a register reset alone          not relied on, because those swaths
                                                     set GRID_RESTART
 partial-strobe GEOMETRY write                       unwritten bytes hold legal values, so the
@@ -220,8 +244,6 @@ partial-strobe GEOMETRY write                       unwritten bytes hold legal v
 THRESHOLDn for ``n >= FILTERS`` written while       ``OKAY`` or ``SLVERR``, because the register
 COMMIT reads 1                                      also lies in the settings range of section
                                                     6.1, and nothing changes either way
-end of a reset after its port rises                 outputs are checked while the port is low,
-                                                    because the release edge is not given
 settings write before a COMMIT has taken effect     avoided, because the slave takes one write
                                                     at a time
 =================================================== ==========================================

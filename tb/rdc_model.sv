@@ -130,6 +130,7 @@ package rdc_model;
     bit          abandoned         = 0;
     bit          started           = 0;
     realtime     start_time        = -1;
+    realtime     ready_time        = -1;
     longint      first_image_cycle = 0;
     longint      last_image_cycle  = 0;
     int          image_beats       = 0;
@@ -167,6 +168,14 @@ package rdc_model;
       other.sol_wrong   = sol_wrong;
       other.sos_wrong   = sos_wrong;
       return other;
+    endfunction
+
+    // expected results of another swath with the same inputs, valid where
+    // both seed from G0 and so do not depend on the grid before them
+    function void take_results(rdc_swath other);
+      seeded       = other.seeded;
+      records      = other.records;
+      record_count = other.record_count;
     endfunction
 
     function int at(int line, int column);

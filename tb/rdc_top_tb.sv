@@ -28,18 +28,29 @@ module rdc_top_tb;
   localparam int ABORTED = -1;
   localparam int EITHER  = -2;
 
-  // a write takes effect this many clk_axi edges after its later handshake,
-  // and a reset at this edge after its port falls
-  localparam int WRITE_LATENCY = 2;
-  localparam int RESET_EDGE    = 3;
+  // Edges are numbered from the last one before a reset port changes. A write
+  // takes effect WRITE_LATENCY clk_axi edges after its later handshake, and a
+  // reset at edge RESET_EDGE of the fall. Edge RESET_EDGE of the rise is the
+  // first normal edge, and a COMMIT with its handshake at edge
+  // COMMIT_AFTER_RESET of the rise or later starts its swath.
+  localparam int WRITE_LATENCY      = 2;
+  localparam int RESET_EDGE         = 3;
+  localparam int COMMIT_AFTER_RESET = 2;
 
-  // A status word may trail the core by this many clk_core cycles, and the
-  // dynamic register checks pause for RESET_SETTLE cycles around each reset
-  // edge, where the specification leaves the crossing latency open.
-  localparam int STATUS_LAG   = 12;
-  localparam int RESET_SETTLE = 24;
+  // CONTROL and STATUS read 0 from edge RESET_SETTLE of the fall of
+  // rst_core_n to edge RESET_EDGE of its rise. A STATUS read shows the core
+  // as it stood STATUS_LAG clk_core cycles before its address handshake, one
+  // cycle more when edge RESET_EDGE of the last core reset's rise was not a
+  // clk_axi edge.
+  localparam int RESET_SETTLE = 4;
+  localparam int STATUS_LAG   = 2;
   localparam int ERROR_LIMIT  = 20;
   localparam int POLL_LIMIT   = 30000;
+
+  // idle cycles after a reset, and the edge after the fall at which a reset
+  // trial requests its COMMIT
+  localparam int RESET_GAP           = 24;
+  localparam int COMMIT_REQUEST_EDGE = 20;
 
   localparam int FULL_SCALE           = 1023;
 
@@ -63,9 +74,8 @@ module rdc_top_tb;
   localparam int READ_CONTROL  = 2;
   localparam int READ_STATUS   = 3;
 
-  localparam int COMMIT_IDLE      = 0;
-  localparam int COMMIT_PENDING   = 1;
-  localparam int COMMIT_UNCERTAIN = 2;
+  localparam int COMMIT_IDLE    = 0;
+  localparam int COMMIT_PENDING = 1;
 
   // ==========================================================================
   // Ports and design
@@ -185,6 +195,7 @@ module rdc_top_tb;
   int           reference_beat            = 0;
   bit           source_hold               = 0;
   int           source_gap_percent        = 0;
+  int           source_pause              = 0;
 
   int           sink_mode                 = 0;
   int           sink_ready_percent        = 0;
@@ -344,31 +355,59 @@ module rdc_top_tb;
   // Reset windows seen from the register side
   // ==========================================================================
 
-  function automatic bit core_reset_certain(realtime t);
-    realtime start = last_core_fall + (RESET_EDGE + STATUS_LAG) * period_ns;
-    if (last_core_fall < 0)
-      return 0;
-    if (last_core_rise > last_core_fall)
-      return t >= start && t <= last_core_rise;
-    return t >= start;
+  // edge number of the clk_core edge at t, counted from the edge after which a port changed
+  function automatic int edges_since(realtime t, realtime change);
+    return int'($floor((t - change) / period_ns)) + 1;
   endfunction
 
+  // core_cycle of the clk_core edge at t, and the time of the edge of a core_cycle
+  function automatic longint edge_cycle(realtime t);
+    return longint'(t / period_ns + 0.5);
+  endfunction
+
+  function automatic realtime cycle_time(longint cycle);
+    return (real'(cycle) - 0.5) * period_ns;
+  endfunction
+
+  // A COMMIT whose later write handshake falls from the fall of rst_core_n to
+  // edge COMMIT_AFTER_RESET - 1 of its rise is ignored. One written from edge
+  // -3 of the fall is dropped at the fall with every pending COMMIT.
+  function automatic bit commit_ignored(realtime t);
+    if (last_core_fall < 0)
+      return 0;
+    if (last_core_rise < last_core_fall)
+      return 1;
+    return edges_since(t, last_core_rise) < COMMIT_AFTER_RESET;
+  endfunction
+
+  function automatic bit core_reset_certain(realtime t);
+    if (last_core_fall < 0 || edges_since(t, last_core_fall) < RESET_SETTLE)
+      return 0;
+    if (last_core_rise > last_core_fall)
+      return edges_since(t, last_core_rise) <= RESET_EDGE;
+    return 1;
+  endfunction
+
+  // from the fall until CONTROL and STATUS read 0, where the testbench has
+  // already dropped its COMMIT
   function automatic bit reset_unsettled(realtime t);
-    if (last_core_fall >= 0 && t >= last_core_fall && t < last_core_fall + (RESET_EDGE + STATUS_LAG) * period_ns)
-      return 1;
-    if (last_core_fall >= 0 && last_core_rise > last_core_fall &&
-        t >= last_core_rise && t < last_core_rise + RESET_SETTLE * period_ns)
-      return 1;
-    if (last_axi_fall >= 0 && t >= last_axi_fall && (last_axi_rise < last_axi_fall ||
-        t < last_axi_rise + RESET_SETTLE * period_ns))
-      return 1;
-    return 0;
+    int edge_number = edges_since(t, last_core_fall);
+    if (last_core_fall < 0 || (last_core_rise > last_core_fall && t > last_core_rise))
+      return 0;
+    return edge_number >= 1 && edge_number < RESET_SETTLE;
+  endfunction
+
+  function automatic int status_lag();
+    longint release_edge = longint'($floor(last_core_rise / period_ns - 0.5));
+    return STATUS_LAG + int'((release_edge + RESET_EDGE) % 2);
   endfunction
 
   // ==========================================================================
   // Expected CONTROL.COMMIT: 0, 1, or -1 where either is allowed
   // ==========================================================================
 
+  // COMMIT reads 1 while the swath before its own still runs and 0 from the
+  // edge at which the readies of its own swath rise
   function automatic int control_expectation(realtime t, int state, int target);
     rdc_swath previous;
     if (core_reset_certain(t))
@@ -377,12 +416,8 @@ module rdc_top_tb;
       return -1;
     if (state == COMMIT_IDLE)
       return 0;
-    if (state == COMMIT_UNCERTAIN)
-      return -1;
-    if (target < feed.size()) begin
-      if (feed[target].started && feed[target].start_time < t - STATUS_LAG * period_ns)
-        return 0;
-    end
+    if (target < feed.size() && feed[target].ready_time >= 0 && feed[target].ready_time < t + period_ns / 2)
+      return 0;
     if (target > status_base && target - 1 < feed.size()) begin
       previous = feed[target - 1];
       if (!previous.abandoned && previous.started && !(previous.complete && previous.complete_time < t))
@@ -402,7 +437,7 @@ module rdc_top_tb;
     int      count = 0;
     rdc_swath current;
     rdc_swath last;
-    realtime fresh = request_time - STATUS_LAG * period_ns;
+    realtime fresh = request_time - status_lag() * period_ns;
     bit      all_complete = 1;
 
     if (data[15:4] != 0)
@@ -417,15 +452,15 @@ module rdc_top_tb;
 
     for (int s = status_base; s < feed.size(); s++) begin
       rdc_swath sw = feed[s];
-      if (sw.abandoned || !sw.started)
+      if (sw.abandoned || sw.ready_time < 0)
         continue;
-      if (sw.complete && sw.complete_time < response_time)
+      if (sw.complete && sw.complete_time < fresh - period_ns / 2)
         upper++;
-      if (last != null && sw.start_time < fresh)
+      if (last != null && sw.ready_time < fresh + period_ns / 2)
         lower++;
-      if (sw.start_time < fresh)
+      if (sw.ready_time < fresh + period_ns / 2)
         current = sw;
-      if (!(sw.complete && sw.complete_time < fresh))
+      if (!(sw.complete && sw.complete_time < fresh - period_ns / 2))
         all_complete = 0;
       last = sw;
       count++;
@@ -450,21 +485,20 @@ module rdc_top_tb;
     end
   endfunction
 
+  // RUNNING and GRID_VALID show a swath from its readies to its last record.
+  // The latency of a marker bit is not given, so here a bit may not come
+  // before its beat, and the bits are compared in full once the swath is done.
   function automatic void check_running(logic [31:0] data, rdc_swath current, realtime response_time, realtime fresh);
-    if (current.complete && current.complete_time < response_time)
+    if (current.complete && current.complete_time < fresh - period_ns / 2)
       return;
     if (!data[0])
       fail($sformatf("STATUS.RUNNING 0 while swath %0d runs", current.ordinal));
     if (data[3] != !current.seeded)
       fail($sformatf("STATUS.GRID_VALID %0d while swath %0d runs, expected %0d", data[3], current.ordinal, !current.seeded));
-    if (data[1] && !(current.sol_error && current.sol_time < response_time))
+    if (data[1] && !(current.sol_error && current.sol_time < fresh + period_ns / 2))
       fail($sformatf("STATUS.SOL_ERROR set in swath %0d, which had no marker error", current.ordinal));
-    if (data[2] && !(current.sos_error && current.sos_time < response_time))
+    if (data[2] && !(current.sos_error && current.sos_time < fresh + period_ns / 2))
       fail($sformatf("STATUS.SOS_ERROR set in swath %0d, which had no marker error", current.ordinal));
-    if (!data[1] && current.sol_error && current.sol_time < fresh)
-      fail($sformatf("STATUS.SOL_ERROR clear after a ref_sol error in swath %0d", current.ordinal));
-    if (!data[2] && current.sos_error && current.sos_time < fresh)
-      fail($sformatf("STATUS.SOS_ERROR clear after a ref_sos error in swath %0d", current.ordinal));
   endfunction
 
   function automatic void check_quiet(logic [31:0] data, rdc_swath last);
@@ -528,8 +562,12 @@ module rdc_top_tb;
   logic [31:0]    r_data_held               = '0;
   logic [1:0]     r_resp_held               = '0;
   int             axi_edges_low             = 0;
+  int             axi_edges_high            = 0;
   int             axi_third_edge_handshakes = 0;
   longint         commit_effect             = -100;
+  realtime        write_handshake_time      = -1;
+  realtime        read_handshake_time       = -1;
+  realtime        commit_handshake_time     = -1;
   int             register_read_ages [WRITE_LATENCY + 1] = '{default: 0};
   int             control_read_ages  [WRITE_LATENCY + 1] = '{default: 0};
 
@@ -540,7 +578,7 @@ module rdc_top_tb;
 
   function automatic void commit_request();
     int now;
-    if (!rst_core_n)
+    if (commit_ignored($realtime))
       return;
     if (commit_state != COMMIT_IDLE) begin
       now = control_expectation($realtime, commit_state, commit_target);
@@ -551,10 +589,7 @@ module rdc_top_tb;
         return;
       end
     end
-    if (last_core_rise > last_core_fall && $realtime < last_core_rise + RESET_SETTLE * period_ns)
-      commit_state = COMMIT_UNCERTAIN;
-    else
-      commit_state = COMMIT_PENDING;
+    commit_state  = COMMIT_PENDING;
     commit_target = committed_count;
     committed_count++;
     commit_time   = $realtime;
@@ -591,6 +626,7 @@ module rdc_top_tb;
     if (address == ADDRESS_CONTROL) begin
       if (strobe[0] && data[0]) begin
         longint previous_effect = commit_effect;
+        commit_handshake_time = $realtime;
         commit_request();
         last_write_changed = commit_effect != previous_effect;
       end
@@ -698,8 +734,6 @@ module rdc_top_tb;
         end
         if (!data[0] && commit_state == COMMIT_PENDING && e.state == COMMIT_PENDING && e.target == commit_target)
           commit_state = COMMIT_IDLE;
-        if (data[0] && commit_state == COMMIT_UNCERTAIN && e.state == COMMIT_UNCERTAIN)
-          commit_state = COMMIT_PENDING;
       end
       READ_STATUS:
         check_status(data, e.request_time, $realtime, e.state);
@@ -723,16 +757,23 @@ module rdc_top_tb;
   task automatic axi_monitor();
     read_expect_t e;
     axi_cycle++;
-    if (rst_axi_n)
+    if (rst_axi_n) begin
       axi_edges_low = 0;
-    else
+      axi_edges_high++;
+    end
+    else begin
       axi_edges_low++;
+      axi_edges_high = 0;
+    end
 
-    // from the edge after the third, every ready and valid output is 0
-    if (!rst_axi_n && axi_edges_low > RESET_EDGE) begin
+    // from the edge after the third of the fall to the last edge in reset,
+    // every ready and valid output is 0
+    if ((!rst_axi_n && axi_edges_low > RESET_EDGE) || (rst_axi_n && axi_edges_high < RESET_EDGE)) begin
       if (axi_awready || axi_wready || axi_arready || axi_bvalid || axi_rvalid)
-        fail($sformatf("AXI output 1 while the register reset holds (awready %0d wready %0d arready %0d bvalid %0d rvalid %0d at edge %0d since the fall at %0.3f ns)",
-                       axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid, axi_edges_low, last_axi_fall));
+        fail($sformatf("AXI output 1 while the register reset holds (awready %0d wready %0d arready %0d bvalid %0d rvalid %0d at edge %0d of the %s at %0.3f ns)",
+                       axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid,
+                       rst_axi_n ? axi_edges_high : axi_edges_low, rst_axi_n ? "rise" : "fall",
+                       rst_axi_n ? last_axi_rise : last_axi_fall));
       clear_axi_state();
       return;
     end
@@ -785,6 +826,7 @@ module rdc_top_tb;
 
     // requests; a read taken with a write in one cycle sees the old value
     if (axi_arvalid && axi_arready) begin
+      read_handshake_time = $realtime;
       read_expected.push_back(read_expectation(axi_araddr));
       if (trace_axi)
         $display("%0.3f ns: read 0x%03h", $realtime, axi_araddr);
@@ -805,6 +847,7 @@ module rdc_top_tb;
       write_strobe    = axi_wstrb;
     end
     if (write_address_seen && write_data_seen) begin
+      write_handshake_time = $realtime;
       write_expected.push_back(apply_write(write_address, write_data, write_strobe));
       if (last_write_changed) begin
         last_write_address = write_address;
@@ -1120,6 +1163,15 @@ module rdc_top_tb;
              $realtime, sw.ordinal, sw.name, sw.lines, sw.seeded ? "seeded from G0" : "grid read", sw.record_count);
   endfunction
 
+  function automatic void observe_ready();
+    if (!core_started)
+      return;
+    if (img_ready && image_index < feed.size() && feed[image_index].ready_time < 0)
+      feed[image_index].ready_time = $realtime;
+    if (ref_ready && reference_index < feed.size() && feed[reference_index].ready_time < 0)
+      feed[reference_index].ready_time = $realtime;
+  endfunction
+
   function automatic void observe_image();
     rdc_swath sw;
     if (!core_started)
@@ -1307,6 +1359,12 @@ module rdc_top_tb;
       return;
     end
     skip_abandoned();
+    if (source_pause > 0 && !(img_valid && !img_ready) && !(ref_valid && !ref_ready)) begin
+      source_pause--;
+      img_valid <= 0;
+      ref_valid <= 0;
+      return;
+    end
     if (!(img_valid && !img_ready)) begin
       if (image_index < feed.size() && !source_random.chance(source_gap_percent)) begin
         img_valid <= 1;
@@ -1336,6 +1394,7 @@ module rdc_top_tb;
   always @(posedge clk_core) begin
     core_cycle++;
     observe_reset();
+    observe_ready();
     observe_image();
     observe_reference();
     observe_candidate();
@@ -1589,6 +1648,60 @@ module rdc_top_tb;
     join
   endtask
 
+  function automatic void plant_markers(rdc_swath sw, int kind);
+    if (kind[0]) begin
+      sw.sol_wrong[5 * BEATS]      = 1;
+      sw.sol_wrong[7 * BEATS + 13] = 1;
+    end
+    if (kind[1]) begin
+      sw.sos_wrong[9 * BEATS]      = 1;
+      sw.sos_wrong[11 * BEATS + 40] = 1;
+    end
+  endfunction
+
+  function automatic int missing_offset(bit offsets [int]);
+    for (int offset = 0; offset <= 20; offset += 2)
+      if (!offsets.exists(offset))
+        return offset;
+    return -1;
+  endfunction
+
+  // COMMIT of the next swath with STATUS read back to back from delay
+  // clk_axi cycles after the request until 20 edges past the COMMIT's
+  // handshake. Every read returns the word before the load or the whole new
+  // word, because every field of STATUS changes at one edge.
+  task automatic status_across_load(rdc_swath previous, rdc_swath next, int delay, ref bit offsets [int],
+                                    output int first);
+    int          done     = next.ordinal - status_base;
+    logic [31:0] old_word = {16'(done), 12'b0, !previous.seeded, previous.sos_error, previous.sol_error, 1'b0};
+    logic [31:0] new_word = {16'(done), 12'b0, !next.seeded, 3'b001};
+    realtime     start    = $realtime;
+    realtime     times [$];
+    logic [31:0] values [$];
+    fork
+      write_register(ADDRESS_CONTROL, 1);
+      begin
+        logic [31:0] value;
+        int          response;
+        int          wait_cycles = delay;
+        do begin
+          axi_read(ADDRESS_STATUS, value, response, wait_cycles);
+          times.push_back(read_handshake_time);
+          values.push_back(value);
+          wait_cycles = 0;
+        end while (commit_handshake_time < start || read_handshake_time < commit_handshake_time + 19 * period_ns);
+      end
+    join
+    first = int'((times[0] - commit_handshake_time) / period_ns);
+    foreach (times[i]) begin
+      int offset = int'((times[i] - commit_handshake_time) / period_ns);
+      offsets[offset] = 1;
+      if (values[i] != old_word && values[i] != new_word)
+        fail($sformatf("STATUS 0x%08h read %0d edges after the COMMIT of swath %0d, expected 0x%08h before its load or 0x%08h after it",
+                       values[i], offset, next.ordinal, old_word, new_word));
+    end
+  endtask
+
   int background_writes = 0;
 
   task automatic commit_in_background();
@@ -1604,6 +1717,47 @@ module rdc_top_tb;
   task automatic wait_background();
     while (background_writes != 0)
       @(posedge clk_axi);
+  endtask
+
+  // Every COMMIT reset trial opens with the same writes, so that the cycles in
+  // which the slave takes reads and writes stand the same way at its COMMIT.
+  task automatic commit_trial_writes(settings_t s);
+    write_register(ADDRESS_CONTROL, 0);
+    write_settings(s);
+    wait_axi_idle();
+    @(posedge clk_axi);
+  endtask
+
+  // Edge of the COMMIT handshake after the opening writes of a trial, and the
+  // delay that places a CONTROL read at the edge at which the COMMIT takes
+  // effect, found with writes of 0, which have no effect. The extra write half
+  // way moves the slave's write cycles against its read cycles.
+  task automatic measure_commit_timing(settings_t s, output int edges, output int read_delay);
+    realtime start;
+    read_delay = -1;
+    for (int attempt = 0; attempt < 8 && read_delay < 0; attempt++) begin
+      if (attempt == 4)
+        write_register(ADDRESS_CONTROL, 0);
+      commit_trial_writes(s);
+      start = $realtime;
+      wait_core(COMMIT_REQUEST_EDGE);
+      #(period_ns / 4);
+      fork
+        write_register(ADDRESS_CONTROL, 0);
+        begin
+          logic [31:0] value;
+          int          response;
+          axi_read(ADDRESS_CONTROL, value, response, attempt % 4);
+        end
+      join
+      edges = int'((write_handshake_time - start) / period_ns);
+      if (int'((read_handshake_time - write_handshake_time) / period_ns) == 2 * WRITE_LATENCY)
+        read_delay = attempt % 4;
+    end
+    if (read_delay < 0) begin
+      fail("testbench: no CONTROL read reaches the edge at which a COMMIT takes effect");
+      read_delay = 0;
+    end
   endtask
 
   task automatic wait_core(int cycles);
@@ -1728,7 +1882,7 @@ module rdc_top_tb;
     rst_axi_n      = 1;
     last_core_rise = $realtime;
     last_axi_rise  = $realtime;
-    wait_core(RESET_SETTLE);
+    wait_core(RESET_GAP);
   endtask
 
   task automatic finish_checks();
@@ -1852,13 +2006,18 @@ module rdc_top_tb;
 
   task automatic test_reset_core();
     realtime      request_time;
-    defect_t     none [$];
-    stimulus_t   st = base_stimulus(REFERENCE_PATTERN, IMAGE_RESIDUAL);
-    settings_t   s;
-    rdc_swath    sw;
-    rdc_swath    next;
-    logic [31:0] data;
-    int          response;
+    defect_t      none [$];
+    stimulus_t    st = base_stimulus(REFERENCE_PATTERN, IMAGE_RESIDUAL);
+    settings_t    s;
+    rdc_swath     sw;
+    rdc_swath     next;
+    rdc_reference after_template;
+    logic [31:0]  data;
+    int           response;
+    int           latency;
+    int           read_delay;
+    int           handshake;
+    bit           commit_edges [int];
     st.noise         = 1;
     st.defects       = 6;
     traffic_idle_max = 6;
@@ -1915,7 +2074,7 @@ module rdc_top_tb;
     join
     abandon_after_core_reset();
     source_hold = 0;
-    wait_core(RESET_SETTLE + 40);
+    wait_core(RESET_GAP + 40);
     read_register(ADDRESS_CONTROL, data);
     read_register(ADDRESS_STATUS, data);
 
@@ -1935,42 +2094,166 @@ module rdc_top_tb;
       abandon_after_core_reset();
       source_hold = 0;
       wait_background();
-      wait_core(RESET_SETTLE);
+      wait_core(RESET_GAP);
     end
     traffic_on = 1;
 
-    // COMMIT in the first register cycle after the reset ends
-    sw = build_swath("restart", reset_test_settings(20), st, none);
-    write_settings(sw.settings);
-    append_swath(sw);
-    @(posedge clk_core);
-    fork
-      pulse_core_reset(16);
-    join
-    abandon_after_core_reset();
-    sw = rebuild_swath(sw);
-    append_swath(sw);
-    source_hold = 0;
-    write_register(ADDRESS_CONTROL, 1);
-    wait_core(80);
-    if (sw.started)
-      commit_state = COMMIT_IDLE;
-    else begin
-      read_register(ADDRESS_CONTROL, data);
-      if (data[0])
-        fail("COMMIT written just after the core reset still pending with no swath running");
-      commit_state    = COMMIT_IDLE;
-      committed_count = sw.ordinal;
-      write_register(ADDRESS_CONTROL, 1);
+    // COMMIT handshake swept edge by edge across the release of a core reset,
+    // with CONTROL read at the edge at which the COMMIT takes effect. The
+    // write is requested a fixed time after the fall and the release moves,
+    // so the sweep does not depend on the cycles in which the slave takes a
+    // write. Every trial offers one seeded swath, built once.
+    traffic_on = 0;
+    next           = build_swath("commit at release", reset_test_settings(22), st, none);
+    after_template = model.copy();
+    s              = next.settings;
+    measure_commit_timing(s, latency, read_delay);
+    if (latency - 6 < 16)
+      fail($sformatf("testbench: a COMMIT handshake %0d edges after the fall leaves the reset below its minimum", latency));
+    for (int offset = -3; offset <= 6; offset++) begin
+      string outcome;
+      commit_trial_writes(s);
+      fork
+        begin
+          pulse_core_reset(latency - offset);
+          abandon_after_core_reset();
+          sw = next.duplicate($sformatf("commit at release %0d", offset));
+          sw.take_results(next);
+          model.restore(after_template);
+          append_swath(sw);
+          source_hold = 0;
+        end
+        begin
+          wait_core(COMMIT_REQUEST_EDGE);
+          #(period_ns / 4);
+          commit_with_read(read_delay);
+        end
+      join
+      handshake = edges_since(commit_handshake_time, last_core_rise);
+      commit_edges[handshake] = 1;
+      if (int'((read_handshake_time - commit_handshake_time) / period_ns) != 2 * WRITE_LATENCY)
+        fail($sformatf("testbench: CONTROL read %0d edges after the COMMIT handshake",
+                       int'((read_handshake_time - commit_handshake_time) / period_ns)));
+      if (committed_count > sw.ordinal) begin
+        wait_loaded();
+        for (int i = 0; i < 200 && !sw.started; i++)
+          @(posedge clk_core);
+        if (sw.started) begin
+          outcome = "swath started";
+          wait_done();
+        end
+        else begin
+          outcome = "no swath";
+          fail($sformatf("COMMIT with its handshake at edge %0d of the rise of rst_core_n was answered OKAY and started no swath",
+                         handshake));
+        end
+      end
+      else begin
+        outcome = "COMMIT ignored";
+        wait_core(2 * WRITE_LATENCY + 8);
+        read_register(ADDRESS_CONTROL, data);
+        read_register(ADDRESS_STATUS, data);
+      end
+      $display("%0.1f ns: core reset of %0d cycles, COMMIT handshake at edge %0d of the rise: %s", $realtime,
+               latency - offset, handshake, outcome);
     end
-    wait_loaded();
-    wait_done();
+    for (int edge_index = -3; edge_index <= 6; edge_index++)
+      if (!commit_edges.exists(edge_index))
+        fail($sformatf("testbench: no COMMIT handshake at edge %0d of the rise of rst_core_n", edge_index));
+    traffic_on = 1;
 
     // a full swath after all of it
     sw = build_swath("final", reset_test_settings(21), st, none);
     run_swath(sw);
     if (core_third_edge_transfers == 0)
       fail("testbench: no beat was taken at the third edge of a core reset");
+  endtask
+
+  // One swath runs and the next waits with its COMMIT written, and rst_axi_n
+  // takes effect at the clk_axi edge offset edges from the edge at which the
+  // readies of the waiting swath rise. It must not start, or start with its
+  // own settings. The first trial finds that edge with a reset after it. A
+  // gap cycle in the running swath's beats moves the edge to the other
+  // clk_axi phase where needed. Both swaths seed from G0, so each trial takes
+  // the results and the grid left of the two swaths built before it.
+  task automatic reset_at_load(rdc_swath running_template, rdc_reference after_running,
+                               rdc_swath waiting_template, rdc_reference after_waiting, int offset,
+                               ref int load_delay, ref bit offsets [int]);
+    rdc_swath     first  = running_template.duplicate(running_template.name);
+    rdc_swath     second = waiting_template.duplicate(waiting_template.name);
+    longint       last_beat;
+    longint       load_edge;
+    longint       effect;
+    logic [31:0]  data;
+    int           idle = 0;
+    string        outcome;
+
+    first.take_results(running_template);
+    model.restore(after_running);
+    queue_swath(first);
+    wait_loaded();
+    second.take_results(waiting_template);
+    model.restore(after_waiting);
+    queue_swath(second);
+    wait_beats(first, BEATS);
+    last_beat = first.first_image_cycle + first.beats() - 1;
+    if (load_delay >= 0 && (last_beat + load_delay + offset) % 2 == 0) begin
+      #(period_ns / 4);
+      source_pause = 1;
+    end
+    while (first.image_beats < first.beats())
+      @(posedge clk_core);
+    last_beat = first.last_image_cycle;
+
+    if (load_delay < 0) begin
+      for (int i = 0; i < POLL_LIMIT && second.ready_time < 0; i++)
+        @(posedge clk_core);
+      if (second.ready_time < 0) begin
+        fail($sformatf("swath %0d never loaded", second.ordinal));
+        finish_run();
+      end
+      load_delay = int'(edge_cycle(second.ready_time) - last_beat);
+      effect     = edge_cycle($realtime) + 2 * RESET_EDGE;
+    end
+    else
+      effect = last_beat + load_delay + offset;
+    if (effect % 2 == 0)
+      effect++;
+    load_edge = last_beat + load_delay;
+    offsets[int'(effect - load_edge)] = 1;
+    #(cycle_time(effect - 2 * RESET_EDGE) - $realtime);
+    pulse_axi_reset(8);
+    wait_core(60);
+
+    if (second.started) begin
+      outcome = $sformatf("swath %0d started with its readies at edge %0d", second.ordinal,
+                          edge_cycle(second.ready_time) - load_edge);
+      while (second.image_beats < second.beats() && idle < 200) begin
+        int beats = second.image_beats;
+        @(posedge clk_core);
+        idle = (second.image_beats == beats) ? idle + 1 : 0;
+      end
+      if (second.image_beats < second.beats()) begin
+        fail($sformatf("swath %0d took %0d of its %0d beats and stopped", second.ordinal, second.image_beats,
+                       second.beats()));
+        finish_run();
+      end
+      wait_done();
+    end
+    else begin
+      outcome = $sformatf("swath %0d not started", second.ordinal);
+      cancel_unstarted(after_running);
+      read_register(ADDRESS_CONTROL, data);
+      read_register(ADDRESS_STATUS, data);
+      second.take_results(waiting_template);
+      model.restore(after_waiting);
+      write_settings(second.settings);
+      write_register(ADDRESS_CONTROL, 1);
+      wait_loaded();
+      wait_done();
+    end
+    $display("%0.1f ns: register reset at edge %0d of the load of a waiting swath: %s", $realtime,
+             effect - load_edge, outcome);
   endtask
 
   task automatic test_reset_axi();
@@ -1983,6 +2266,10 @@ module rdc_top_tb;
     rdc_reference saved;
     logic [31:0]  data;
     int           response;
+    rdc_reference after_running;
+    rdc_reference after_waiting;
+    int           load_delay = -1;
+    bit           load_offsets [int];
     st.noise         = 1;
     st.defects       = 6;
     axi_backpressure = 50;
@@ -2042,7 +2329,7 @@ module rdc_top_tb;
       wait_core(offset);
       pulse_axi_reset(8);
       wait_background();
-      wait_core(RESET_SETTLE + 16);
+      wait_core(RESET_GAP + 16);
       report_commit_outcome("register", offset, request_time, sw);
       next = null;
       if (sw.started)
@@ -2054,9 +2341,9 @@ module rdc_top_tb;
         read_register(ADDRESS_STATUS, data);
         if (data[0])
           fail($sformatf("a swath is running %0d clk_core cycles after a register reset cleared its COMMIT",
-                         RESET_SETTLE + 16));
+                         RESET_GAP + 16));
       end
-      wait_core(RESET_SETTLE);
+      wait_core(RESET_GAP);
     end
 
     // a write and a read first offered at the first, second and third edge of the reset
@@ -2091,15 +2378,35 @@ module rdc_top_tb;
     if (axi_third_edge_handshakes == 0)
       fail("testbench: no AXI handshake was taken at the third edge of a register reset");
 
-    // normal operation afterwards
-    traffic_on = 1;
-    axi_backpressure = 30;
+    // the swath whose COMMIT a reset cleared, committed again
+    axi_backpressure = 0;
     if (next != null) begin
       reevaluate(next);
       write_settings(next.settings);
       write_register(ADDRESS_CONTROL, 1);
       wait_loaded();
+      wait_done();
     end
+
+    // register reset from 10 to 6 edges before the readies of a waiting
+    // swath rise, in both clk_axi phases, after a trial that finds that edge
+    s             = reset_test_settings(30);
+    sw            = build_swath("running", s, st, none);
+    after_running = model.copy();
+    s             = reset_test_settings(31);
+    s.block_rows  = 2;
+    next          = build_swath("waiting", s, st, none);
+    after_waiting = model.copy();
+    reset_at_load(sw, after_running, next, after_waiting, 0, load_delay, load_offsets);
+    for (int offset = -10; offset <= -6; offset++)
+      reset_at_load(sw, after_running, next, after_waiting, offset, load_delay, load_offsets);
+    for (int offset = -10; offset <= -6; offset++)
+      if (!load_offsets.exists(offset))
+        fail($sformatf("testbench: no register reset at edge %0d of the load of a waiting swath", offset));
+
+    // normal operation afterwards
+    traffic_on = 1;
+    axi_backpressure = 30;
     sw = build_swath("final", reset_test_settings(20), st, none);
     run_swath(sw);
   endtask
@@ -2129,7 +2436,7 @@ module rdc_top_tb;
       pulse_both_resets(16, 8);
       abandon_after_core_reset();
       source_hold = 0;
-      wait_core(RESET_SETTLE);
+      wait_core(RESET_GAP);
       traffic_on = 0;
       wait_axi_idle();
       for (int i = 0; i < settings_count(); i++)
@@ -2155,7 +2462,7 @@ module rdc_top_tb;
       abandon_after_core_reset();
       source_hold = 0;
       wait_background();
-      wait_core(RESET_SETTLE);
+      wait_core(RESET_GAP);
     end
     traffic_on = 1;
 
@@ -2541,6 +2848,7 @@ module rdc_top_tb;
     logic [11:0] unmapped [$] = '{12'h00C, 12'h028, 12'h02C, 12'h040, 12'h100, 12'hFFC};
     logic [31:0] bad_geometry [$] = '{32'h0000_0103, 32'h0000_010B, 32'h0000_010F, 32'h0000_0004,
                                       32'h0000_4104, 32'h0000_7F06};
+    int          lead;
     axi_backpressure = 30;
 
     // reset values, then every settings register written and read back
@@ -2667,6 +2975,43 @@ module rdc_top_tb;
       wait_done();
       wait_core(40);
       read_register(ADDRESS_STATUS, data);
+    end
+
+    // STATUS read at each edge of a swath's load, with the last core reset
+    // released between two clk_axi edges (power-up), then on one. Reads back
+    // to back are 8 edges apart, so each load starts them at the first edge
+    // not yet read, from the lead that the last load showed.
+    lead = 2;
+    for (int phase = 0; phase < 2; phase++) begin
+      bit offsets [int];
+      if (phase == 1) begin
+        wait_axi_idle();
+        @(posedge clk_axi);
+        pulse_core_reset(16);
+        abandon_after_core_reset();
+        source_hold = 0;
+        s.grid_restart = 1;
+        sw = build_swath("markers before a load", s, st, none);
+        plant_markers(sw, 3);
+        run_swath(sw);
+      end
+      for (int load = 0; load < 6 && missing_offset(offsets) >= 0; load++) begin
+        int delay = ((missing_offset(offsets) - lead + 64) % 8) / 2;
+        int first;
+        s.grid_restart = !sw.seeded;
+        next = build_swath($sformatf("load %0d in phase %0d", load, phase), s, st, none);
+        plant_markers(next, load % 4);
+        write_settings(next.settings);
+        append_swath(next);
+        status_across_load(sw, next, delay, offsets, first);
+        lead = (first - 2 * delay + 64) % 8;
+        wait_loaded();
+        wait_done();
+        sw = next;
+      end
+      if (missing_offset(offsets) >= 0)
+        fail($sformatf("testbench: STATUS never read %0d edges after a COMMIT handshake in phase %0d",
+                       missing_offset(offsets), phase));
     end
 
     // the read-after-write cases must all have been reached
