@@ -12,10 +12,10 @@ BUILD    ?= build
 DESIGNS  ?= designs
 THREADS  ?= 4
 
-# The top's detailed route runs alone late in the flow, so it takes more
-# threads: at 8 it took 5 h 22 min (run 12). Results repeat exactly at a
-# fixed thread count.
-TOP_ROUTE_THREADS ?= 12
+# The top's detailed route runs alone late in the flow, so it takes all but
+# one of the 15 cores: at 8 it took 5 h 22 min (run 12), at 12 79.9 min
+# (run 36). Results repeat exactly at a fixed thread count.
+TOP_ROUTE_THREADS ?= 14
 LANE_ROUTE_THREADS ?= 8
 CORNERS  ?= ss ff
 SYNTH_VT ?= L
