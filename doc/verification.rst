@@ -155,7 +155,11 @@ reset_core        5      core reset of 16 cycles in mid-swath, then beats,      
                          edge from -3 to 6 of the rise of ``rst_core_n`` and
                          CONTROL read where it takes effect, which is ignored
                          up to edge 1 and from edge 2 starts its swath with
-                         no second COMMIT; a beat taken at the third edge
+                         no second COMMIT; a STATUS read with its address
+                         handshake at each edge from 2 to 9 of the rise, odd
+                         edges with edge 3 on a ``clk_axi`` edge and even ones
+                         with it between two, which must read 0 because no
+                         COMMIT follows; a beat taken at the third edge
 reset_axi         7      register reset of 8 cycles in mid-swath with responses R2
                          held back and a COMMIT pending, which must be lost;
                          the first access after it; a reset 0 to 23 cycles
@@ -678,17 +682,20 @@ the same. The top's draw moved between the two runs, because
 ============ ================= ================= ================= =================
 Level        All, before       All, after        Control, before   Control, after
 ============ ================= ================= ================= =================
-rdc_top      26 of 30 (86.7%)  26 of 30 (86.7%)  19 of 20 (95%)    19 of 20 (95%)
+rdc_top      26 of 30 (86.7%)  27 of 30 (90%)    19 of 20 (95%)    19 of 20 (95%)
 rdc_lane     28 of 30 (93.3%)  29 of 30 (96.7%)  19 of 20 (95%)    19 of 20 (95%)
 ============ ================= ================= ================= =================
 
 A saturated difference is now run (``test=geometry``), which catches the
-inverted sign of the saturated value. The lane's second draw (``--seed 2``)
-was run for review. It found the line number of lines 512 and above, and the
-row weight of a block row of 512 lines, unchecked, and the tall grid run and
-the BLOCK_SHIFT 9 swath were added for them. That draw now gives 26 of 30
-(86.7%) and 13 of 20 (65%), below the control bar of 70%. It is not the
-sign-off draw, and its survivors are listed below with the others.
+inverted sign of the saturated value. STATUS is read at each edge from 2 to 9
+of the rise of ``rst_core_n`` (``test=reset_core``), which catches a published
+SOL_ERROR bit with a reset value of 1. That mutant reads 0x0000_0002 at edge 4
+when edge 3 of the rise falls between two ``clk_axi`` edges. The lane's second
+draw (``--seed 2``) was run for review. It found the line number of lines 512
+and above, and the row weight of a block row of 512 lines, unchecked, and the
+tall grid run and the BLOCK_SHIFT 9 swath were added for them. That draw now
+gives 26 of 30 (86.7%) and 13 of 20 (65%), below the control bar of 70%. It is
+not the sign-off draw, and its survivors are listed below with the others.
 
 7.1 Survivors
 -------------
@@ -699,24 +706,24 @@ could be caught at the ports, by a test too long for the time budget.
 ============================================= =================================================
 Survivor                                      Reason
 ============================================= =================================================
-``rdc_boundary``: reset value of the          STATUS reads 0 while the register side sees the
-published SOL_ERROR bit inverted              core or lane reset. The published word is
-                                              rewritten two cycles after the core reset ends,
-                                              and the lane reset ends three cycles later.
 ``lane_divider``: quotient bit 10 set when    Equivalent. The quotient shifts through all 16
 a division starts                             bits before the ratio is used.
 ``rdc_merge``: bit 2 of the lane last         Changes only the order in which lanes are
 granted cleared                               served. The interface leaves the order between
                                               lanes free, and every record still leaves, one
                                               a cycle.
-``rdc_sequencer``: drain wait ends after 8    Every lane reports busy from its first beat
-cycles instead of 16                          until its last record has left, which holds the
-                                              drain longer than either wait.
+``rdc_sequencer``: drain wait ends after 8    A lane's busy is 1 while a beat, a grid update
+cycles instead of 16                          or a record is inside it (interface
+                                              specification, section 9). A beat leaves the
+                                              pipeline only by steps (design specification,
+                                              section 4.1), so busy holds from the lane's
+                                              first beat until its last record has left,
+                                              which holds the drain longer than either wait.
 ``rdc_merge_stage``: busy of the first        Lanes step together, so the other lanes' busy
 stage of lane 1's link stuck at 0             covers lane 1 until its records stream out
                                               without a gap and keep ``cand_valid`` at 1.
-                                              The per-lane ends of swath in ``test=storm``
-                                              were added for it and pass.
+                                              The ends of swath with records in one lane
+                                              alone (``test=storm``) do not catch it.
 ``lane_background``: gain halo published at   Equivalent. The next-line gains are final after
 beat 44 instead of 40 (earlier top draw)      beat 38, and the neighbour takes them at its
                                               beat 48, at least 4 cycles later, past the

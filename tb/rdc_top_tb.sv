@@ -47,10 +47,11 @@ module rdc_top_tb;
   localparam int ERROR_LIMIT  = 20;
   localparam int POLL_LIMIT   = 30000;
 
-  // idle cycles after a reset, and the edge after the fall at which a reset
-  // trial requests its COMMIT
+  // idle cycles after a reset, and the edges after the fall at which a reset
+  // trial requests its COMMIT or its STATUS read
   localparam int RESET_GAP           = 24;
   localparam int COMMIT_REQUEST_EDGE = 20;
+  localparam int STATUS_REQUEST_EDGE = 24;
 
   localparam int FULL_SCALE           = 1023;
 
@@ -2018,6 +2019,8 @@ module rdc_top_tb;
     int           read_delay;
     int           handshake;
     bit           commit_edges [int];
+    bit           status_edges [int];
+    realtime      start;
     st.noise         = 1;
     st.defects       = 6;
     traffic_idle_max = 6;
@@ -2160,6 +2163,48 @@ module rdc_top_tb;
     for (int edge_index = -3; edge_index <= 6; edge_index++)
       if (!commit_edges.exists(edge_index))
         fail($sformatf("testbench: no COMMIT handshake at edge %0d of the rise of rst_core_n", edge_index));
+
+    // STATUS read with its address handshake at each edge from 2 to 9 of the
+    // rise of rst_core_n, requested a fixed time after the fall while the
+    // release moves. Odd edges come with edge 3 on a clk_axi edge and even
+    // edges with it between two. No COMMIT follows, so every read returns 0.
+    wait_axi_idle();
+    @(posedge clk_axi);
+    start = $realtime;
+    wait_core(STATUS_REQUEST_EDGE);
+    #(period_ns / 4);
+    read_register(ADDRESS_STATUS, data);
+    latency = int'((read_handshake_time - start) / period_ns);
+    if (latency - 9 < 16)
+      fail($sformatf("testbench: a STATUS handshake %0d edges after the fall leaves the reset below its minimum", latency));
+    for (int edge_index = 2; edge_index <= 9; edge_index++) begin
+      string phase;
+      wait_axi_idle();
+      @(posedge clk_axi);
+      fork
+        begin
+          pulse_core_reset(latency - edge_index);
+          abandon_after_core_reset();
+          source_hold = 0;
+        end
+        begin
+          wait_core(STATUS_REQUEST_EDGE);
+          #(period_ns / 4);
+          read_register(ADDRESS_STATUS, data);
+        end
+      join
+      handshake = edges_since(read_handshake_time, last_core_rise);
+      status_edges[handshake] = 1;
+      if (data != 0)
+        fail($sformatf("STATUS 0x%08h read at edge %0d of the rise of rst_core_n with no COMMIT since, expected 0",
+                       data, handshake));
+      phase = (handshake % 2 == 1) ? "on a clk_axi edge" : "between clk_axi edges";
+      $display("%0.1f ns: core reset of %0d cycles, STATUS read at edge %0d of the rise, edge 3 %s: 0x%08h",
+               $realtime, latency - edge_index, handshake, phase, data);
+    end
+    for (int edge_index = 2; edge_index <= 9; edge_index++)
+      if (!status_edges.exists(edge_index))
+        fail($sformatf("testbench: no STATUS read at edge %0d of the rise of rst_core_n", edge_index));
     traffic_on = 1;
 
     // a full swath after all of it
