@@ -317,7 +317,9 @@ if {$step eq "edit"} {
       lappend held $inst
     }
   }
+  set blockages [eco_tree_blockages [expr {2 * [[lindex [$block getRows] 0] getSpacing]}]]
   detailed_placement
+  eco_drop_blockages $blockages
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }
@@ -566,7 +568,9 @@ if {$round == 1 && $slew_count > 0} {
       lappend held $inst
     }
   }
+  set blockages [eco_tree_blockages [expr {2 * [[lindex [$block getRows] 0] getSpacing]}]]
   detailed_placement
+  eco_drop_blockages $blockages
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }

@@ -208,6 +208,81 @@ proc eco_nets_over_cells {inst_names layers margin} {
   return $found
 }
 
+# Nets of the clock trees: from each clock port through buffers, inverters
+# and clock gates
+proc eco_tree_nets {} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] eq "CLOCK" || [regexp {^clk} [$bterm getName]]} {
+      if {[$bterm getNet] ne "NULL"} {
+        lappend nets [$bterm getNet]
+      }
+    }
+  }
+  set seen [dict create]
+  while {[llength $nets]} {
+    set net  [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[regexp {^(BUF|INV|CKINV|HB|ICG)} $master] && [[$iterm getMTerm] getName] in {A CLK}} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return [dict values $seen]
+}
+
+# The tree is frozen in B0, so its wires must stay as routed. Placement
+# blockages over the tree nets' M1 and M2 shapes, widened sideways by
+# margin (dbu), keep the legalizer from putting a new or resized cell under
+# them: in run 37b the route of the nets over ECO cells routed 73 clock wire
+# shapes again, and the lane's GDS broke corner spacing beside them.
+proc eco_tree_blockages {margin} {
+  set block [ord::get_db_block]
+  set blockages {}
+  foreach net [eco_tree_nets] {
+    if {[$net getWire] eq "NULL"} {
+      continue
+    }
+    set itr  [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set ps   [odb::dbWirePathShape]
+    $itr begin [$net getWire]
+    while {[$itr getNextPath $path]} {
+      while {[$itr getNextShape $ps]} {
+        set layer [odb::dbWirePathShape_layer_get $ps]
+        if {$layer eq "NULL" || [$layer getName] ni {M1 M2}} {
+          continue
+        }
+        set shape [odb::dbWirePathShape_shape_get $ps]
+        lappend blockages [odb::dbBlockage_create $block [expr {[$shape xMin] - $margin}] [$shape yMin] \
+                             [expr {[$shape xMax] + $margin}] [$shape yMax]]
+      }
+    }
+  }
+  puts "ECO: [llength $blockages] placement blockages over the clock tree's M1 and M2 wires"
+  return $blockages
+}
+
+proc eco_drop_blockages {blockages} {
+  foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
 # $stage names the DRC report; $cells are the ECO's placed cells (added,
 # resized or moved).
 # Holds a routed net: its wire is detached and its shapes become special
@@ -325,7 +400,21 @@ proc route_eco_touched {stage cells} {
       incr unrouted
     }
   }
-  set over [eco_nets_over_cells $cells {M1 M2} 0]
+  # Tree nets keep their wires and are held like every other net
+  set tree [dict create]
+  foreach net [eco_tree_nets] {
+    dict set tree [$net getName] 1
+  }
+  set over {}
+  set tree_over 0
+  foreach net [eco_nets_over_cells $cells {M1 M2} 0] {
+    if {[dict exists $tree [$net getName]]} {
+      incr tree_over
+    } else {
+      lappend over $net
+    }
+  }
+  puts "ECO: $tree_over clock tree nets over ECO cells keep their wires"
   foreach net $over {
     if {[$net getWire] ne "NULL"} {
       if {![llength [$net getGuides]]} {
