@@ -197,8 +197,12 @@ the two pins therefore counts directly against the crossing paths (section
 4.2 Insertion delay
 -------------------
 
-The mean register arrival, measured from each clock pin on run 22, is listed
-below. The sign-off figures are the middle of early and late arrival at each
+The figures of this section and of section 4.3 were measured on run 22.
+Both levels' clock trees have been built again since, and no hand-off of
+the delivered layout has been written, so they are not yet the figures by
+which the chip must clock the block. That hand-off's ``reports/clocks.txt``
+gives them at SS, TT and FF. The mean register arrival, measured from each
+clock pin on run 22, is listed below. The sign-off figures are the middle of early and late arrival at each
 register, with the ``BUFx4_ASAP7_75t_L`` driver that the SDC puts on every
 input, the clock pins included. The hand-off figures come from the views'
 sessions (section 2), without that driver, and give early and late means

@@ -76,6 +76,8 @@ Run  Level   Stage        WNS (ps)   TNS (ps)   Hold   Overflow   DRC   Area (um
 37a  top     sign-off     +3.5       0          +0.1   0          0     8,799      run37_clean_signoff.rst
 37b  lane    B0 sign-off  +3.5       0          +0.9   0          fail  8,958      run37_clean_signoff.rst
 37b  top     B0 final     +3.1       0          -5.3   0          n/a   n/a        run37_clean_signoff.rst
+38a  lane    sign-off     +3.5       0          +1.6   0          n/a   8,896      run38_mended_rtl.rst
+38b  top     global route -103.9     -2,608     -31.8  0          n/a   8,739      run38_mended_rtl.rst
 ==== ======= ============ ========== ========== ====== ========== ===== ========== ==================================
 
 Area is the standard-cell area of the level without its macros (run 01
@@ -107,3 +109,9 @@ into an empty build folder, read at sign-off. Run 37b is the B0 ECO on the
 databases of runs 34 and 36, read with B0's figures (10 ps hold
 uncertainty): the lane at sign-off, whose DRC failed, and the top on its
 final session's own extraction.
+
+Run 38a is the lane built again from an empty build folder on another
+host, equal to run 37a's lane in every final-stage figure, read at sign-off.
+Run 38b is the top of the mended RTL (commit ``c82c27a``) on run 38a's lane,
+read at its global-route stage, whose slack comes from its stage figures;
+its detailed route had not ended when the row was written.

@@ -18,64 +18,81 @@ the channels between lanes and the east region (`make top-routed-image`).
 
 ## Status
 
-A0's figures come from run 37a: one `make signoff` from a clean clone of
-commit `3f28eb9` into an empty build folder, which built both levels to
-GDS, ran both sign-off runs and the own checks (`runs/run37_clean_signoff.rst`).
-B0's figures come from run 37b, the B0 stage on the databases of runs 34 and
-36 (the same A0 lane netlist as run 37a), with part of its sessions run by
-hand. The history of earlier runs is in `runs/`, with a row each in
-`runs/runs.rst`.
+The RTL delivered is that of commit `c82c27a`, which mended three defects
+where COMMIT and STATUS cross between `clk_axi` and `clk_core`
+(`runs/run38_mended_rtl.rst`, section 1). The mend lies in the top's
+register crossings only, so the lane's RTL is the frozen one of commit
+`fb185c1`. Run 38 builds both levels again from an empty build folder:
+run 38a is the lane (equal to run 37a's in every final-stage figure), run
+38b the top of the mended RTL, which had reached its detailed route when
+these figures were written, and run 38c the B0 lane with the clock tree's
+wires kept out of the ECO placement.
+
+The top's figures below still come from run 37a, a clean `make signoff` of
+commit `3f28eb9`, whose RTL is the one before the mend. They describe that
+layout, not the delivered RTL: the mended top is not signed off. B0's top
+figures come from run 37b, on run 36's top. The history of earlier runs is
+in `runs/`, with a row each in `runs/runs.rst`.
 
 | Level and revision | Database | Sign-off |
 |--------------------|----------|----------|
-| `rdc_lane` A0 | run 37a | `SIGNOFF PASS`, 28 passed (the lock check is N/A without the lock folder) |
-| `rdc_top` A0 | run 37a, on run 37a's lane | `SIGNOFF PASS`, 29 passed (the lock check is N/A without the lock folder) |
-| `rdc_lane` B0 | run 37b, on run 34's lane | `SIGNOFF FAIL`: layout (drc, routing rules, GDS shapes); timing, transition and frozen items pass |
+| `rdc_lane` A0 | run 38a (RTL of `fb185c1`) | first run `SIGNOFF FAIL`: 27 passed, drc and lvs could not run (the GDS stage had not been built); a second run was under way; run 37a's equal lane gave `SIGNOFF PASS` |
+| `rdc_top` A0 | run 38b (RTL of `c82c27a`), on run 38a's lane | not run: the layout had reached the detailed route |
+| `rdc_top` A0, before the mend | run 37a (RTL of `3f28eb9`) | `SIGNOFF PASS`, 29 passed; superseded by the mend |
+| `rdc_lane` B0 | run 38c, on run 38a's lane | not run: the B0 route was under way |
 | `rdc_top` B0 | run 37b, on run 36's top | not run; its flow figures miss hold at FF and 4 transition pins |
 
 Closed:
 
 * the specification, interface, constraints, verification and integration
-  notes (`doc/`), the frozen RTL of both levels (commit `fb185c1`), the
-  testbench, coverage and mutants in CI;
-* A0 of both levels from one clean `make signoff` (run 37a): the lane
-  (setup +3.5 ps at SS, hold +1.6 ps at FF) and the top (setup +3.5 ps,
-  hold +0.1 ps at FF, every data transition under 150 ps and every clock
-  pin under 60 ps) pass sign-off and the record check, with the lane's
-  scan shift (13 passed) and targets (6 passed), the top's
-  `make check-regsim` (5 passed), the four-state reset check, the top's scan shift through
-  all 56 chains with netlist lanes (114 passed), its targets (7 passed) and
-  flat timing across the hierarchy (10 passed: setup +2.1 ps at SS, hold
-  +0.1 ps at FF in both modes);
-* B0's timing on the lane: the routed B0 lane reads setup +3.5 ps at SS,
-  hold +0.9 ps at FF with B0's 10 ps, no data pin over 100 ps and 737 cells
-  disturbed (1.22%), and its sign-off slack, electrical and frozen checks
-  pass (run 37b).
+  notes (`doc/`), the lane's frozen RTL (commit `fb185c1`), the top's RTL
+  with the crossing mend (commit `c82c27a`), the testbench, coverage and
+  mutants in CI; the top's bench passes 16 of 16 on the mended RTL and
+  fails 13 of 16 on the RTL before it (commit `bf33338`), and its mutant
+  score is 27 of 30 and 19 of 20 (commit `8d75ca4`);
+* the lane A0 as laid out in run 37a and again in run 38a (setup +3.5 ps at
+  SS, hold +1.6 ps at FF, 60,266 cells): run 37a's `SIGNOFF PASS` and
+  run 38a's first sign-off run, whose every check but drc and lvs passed;
+* the hand-off's SDC files stand alone, with a source check that fails on
+  any file the hand-off lacks (`make handoff-cases`, 11 passed); no
+  hand-off of a final layout has been written with it.
 
 Open (each in `signoff/pending` with its figure and cause, and in
 `doc/design_review.rst`):
 
+* the top A0 of the mended RTL (run 38b): its route, final stages,
+  sign-off, own checks and hand-off; run 37a's top passed sign-off on the
+  RTL before the mend;
 * the top's hold buffers, 6.07% of its cell area (7,329 cells, 534.3 um2)
-  against the A0 target of 6.0%, as in run 36 (run 37a);
-* the wall time of A0 in `make signoff`, 6 h 23 min (build/signoff/wall_time.txt
-  of run 37a) against the 6 hours asked, with the B0 sessions of run 37b
-  beside it on the same machine (the top's detailed route took 102.1 min
-  against 79.9 in run 36);
-* B0's layout: the route of the touched nets, with every other net held as
-  special wires, leaves corner-spacing and via-enclosure violations that the
-  router does not report, and routes again the clock nets whose M1 or M2
-  wires cross ECO cells; the B0 lane fails sign-off on them (run 37b);
+  against the A0 target of 6.0% (run 37a);
+* the wall time of A0 in `make signoff`, 6 h 23 min in run 37a against the
+  6 hours asked; this build's host ran the lane's route in 158.5 min
+  against 81.8 (run 38a);
+* B0's layout: in run 37b the route of the touched nets routed again the
+  clock nets whose M1 or M2 wires crossed ECO cells, and the B0 lane failed
+  sign-off on corner spacing, via enclosure and 10 shapes missing from the
+  GDS; run 38c keeps ECO cells from under the tree's wires (0 clock nets
+  over ECO cells) and had not been judged yet;
 * the B0 top: hold at FF on two port inputs whose registers the frozen A0
   tree clocks about 60 ps after the port budgets' reference (-5.3 and
-  -1.2 ps), and 4 data pins at up to 101.7 ps; its sign-off run was not made;
-* B0 in one clean `make signoff` (its steps in run 37a were stopped), the B0
-  hand-off (`make handoff-b0`) and release 1.0.
+  -1.2 ps), and 4 data pins at up to 101.7 ps (run 37b, on the RTL before
+  the mend); its sign-off run was not made;
+* the integration notes' clocking (sections 4.2 and 4.3), which still give
+  run 22's figures, since no hand-off of the new layout exists;
+* B0 in one clean `make signoff`, the B0 hand-off (`make handoff-b0`) and
+  release 1.0.
+
+The targets are listed below. The top's rows of run 37a are of the RTL
+before the mend; the bench and coverage rows of commit `8d75ca4` are of the
+mended RTL (`signoff run --only design,bench,coverage,mutants` on a clean
+worktree of commit `ec8a3cc` with the bench file of `8d75ca4`).
 
 | Target                              | Specification            | Measured                          | Run    |
 |-------------------------------------|--------------------------|-----------------------------------|--------|
 | Clock, `clk_core`                   | 1.06 GHz at SS           | 0.941 ns in every SDC             | constraints |
-| Throughput                          | 32 pixels/cycle          | 32.000 pixels/cycle, 34.006 Gpixel/s | sign-off bench, 37a |
-| Coverage (lines, branches)          | 90%                      | 100% and 100% (lane bench), 99.8% and 99.5% (top bench) | 37a |
+| Throughput                          | 32 pixels/cycle          | 32.000 pixels/cycle, 34.006 Gpixel/s | sign-off bench, 37a; 32.000 at `8d75ca4` |
+| Coverage (lines, branches)          | 90%                      | 100% and 100% (lane bench, 37a), 99.8% and 99.5% (top bench) | `8d75ca4` |
+| Top mutants, all / control          | n/a                      | 27 of 30 (90%) / 19 of 20 (95%)   | `8d75ca4` |
 | Lane setup at SS / hold at FF       | 0 ps                     | +3.5 ps / +1.6 ps                 | 37a    |
 | Lane port-register skew at SS       | 47.05 ps                 | 35.6 ps                           | 37a    |
 | Lane clock transition               | 60 ps                    | 46.5 ps                           | 37a    |
