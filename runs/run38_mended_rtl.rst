@@ -134,8 +134,27 @@ net, widened by two sites on each side (``flow/b0/eco.tcl``,
 Run 37b's session had 1,335 nets over the same 720 cells, clock nets among
 them. The first round of the touched route ended at 1 violation after 16
 iterations, and its held net was released for a second round.
-The second round was running when this record was written, so the B0
-lane has no routed or signed-off figure from this run yet.
+The first round's one violation was a short on M2 between a touched net
+and a held one::
+
+    violation type: Short
+        srcs: net:u_background/_00355_ net:u_background/net7133
+        bbox = (72.1530, 97.0740) - (72.2750, 97.0920) on Layer M2
+
+The second round, in the same session, stopped in its first iteration on
+a router error, and the stage failed::
+
+    [ERROR DRT-0053] updateGCWorker cannot find frNet in DRWorker.
+    Error: eco.tcl, 471 ECO route: detailed route stopped: DRT-0053
+    6_final of rdc_lane_b0: FAILED
+
+Run 37b's first round had ended at 0 violations, so a second round had not
+run since the DRT-1231 rounds of run 36. Why the router lost the net
+between rounds was not traced; a second round in a session of its own,
+from a database written after the first, is the next thing to try. The B0
+lane therefore has no routed or signed-off figure from this run, and the
+blockages are judged only at placement (0 clock tree nets over ECO
+cells).
 
 6. Not run, and open
 ====================

@@ -39,7 +39,7 @@ in `runs/`, with a row each in `runs/runs.rst`.
 | `rdc_lane` A0 | run 38a (RTL of `fb185c1`) | first run `SIGNOFF FAIL`: 27 passed, drc and lvs could not run (the GDS stage had not been built); a second run was under way; run 37a's equal lane gave `SIGNOFF PASS` |
 | `rdc_top` A0 | run 38b (RTL of `c82c27a`), on run 38a's lane | not run: the layout had reached the detailed route |
 | `rdc_top` A0, before the mend | run 37a (RTL of `3f28eb9`) | `SIGNOFF PASS`, 29 passed; superseded by the mend |
-| `rdc_lane` B0 | run 38c, on run 38a's lane | not run: the B0 route was under way |
+| `rdc_lane` B0 | run 38c, on run 38a's lane | not run: the touched route's second round stopped on a router error (DRT-0053) |
 | `rdc_top` B0 | run 37b, on run 36's top | not run; its flow figures miss hold at FF and 4 transition pins |
 
 Closed:
@@ -72,7 +72,8 @@ Open (each in `signoff/pending` with its figure and cause, and in
   clock nets whose M1 or M2 wires crossed ECO cells, and the B0 lane failed
   sign-off on corner spacing, via enclosure and 10 shapes missing from the
   GDS; run 38c keeps ECO cells from under the tree's wires (0 clock nets
-  over ECO cells) and had not been judged yet;
+  over ECO cells), but its route's second round stopped on a router error
+  (DRT-0053), so it was not judged;
 * the B0 top: hold at FF on two port inputs whose registers the frozen A0
   tree clocks about 60 ps after the port budgets' reference (-5.3 and
   -1.2 ps), and 4 data pins at up to 101.7 ps (run 37b, on the RTL before
