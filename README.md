@@ -133,13 +133,16 @@ used in place.
     make ci
 
 This runs `signoff run --only lock,design,bench,coverage,mutants` at both
-levels, the floorplan check cases, the lane flow through global and legal
+levels, the floorplan check cases, the hand-off's SDC check cases
+(`make handoff-cases`), the lane flow through global and legal
 placement, the floorplan and scan check on the placed lane, `signoff run
 --early` on the placed lane and on the synthesized top (after the placed
 lane's views are written), and prints `ci: N passed, N failed`. It takes
 about 25 minutes, most of it in the mutant runs and the lane placement; the
 last run in a fresh clone, at commit `3c34891`, ended `ci: 10 passed, 0
-failed` after 22 minutes at low priority beside a sign-off run.
+failed` after 22 minutes at low priority beside a sign-off run. The
+hand-off cases step was added later and has run alone (11 passed); `make
+ci` as a whole has not run since.
 `.ci/run` installs what it needs and calls it.
 
 ## Build
