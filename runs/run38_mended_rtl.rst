@@ -79,8 +79,16 @@ does not build it::
     SIGNOFF FAIL rdc_lane (not signed off): 27 passed; failed: drc, lvs; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Every other check passed, the record check among them (15 of 15). After
-``make lane-gds`` a second run started at 13:55 beside the top's route.
-It had not ended when this record was written.
+``make lane-gds`` a second run started at 13:55 beside the top's route and
+took 2 h 0 min::
+
+    SIGNOFF PASS rdc_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  record       15 of 15 items passed
+
+Its figures equal run 37a's: setup +3.5 ps at SS, hold +1.6 ps at FF,
+port-register skew 35.6 ps, clock transition 46.5 ps, IR drop 1.08%,
+46.09 mW, DRC and LVS clean, mutants 29 of 30. The lane's own checks were
+not run again on this build.
 
 3. Top (run 38b)
 ================

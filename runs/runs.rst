@@ -76,7 +76,7 @@ Run  Level   Stage        WNS (ps)   TNS (ps)   Hold   Overflow   DRC   Area (um
 37a  top     sign-off     +3.5       0          +0.1   0          0     8,799      run37_clean_signoff.rst
 37b  lane    B0 sign-off  +3.5       0          +0.9   0          fail  8,958      run37_clean_signoff.rst
 37b  top     B0 final     +3.1       0          -5.3   0          n/a   n/a        run37_clean_signoff.rst
-38a  lane    sign-off     +3.5       0          +1.6   0          n/a   8,896      run38_mended_rtl.rst
+38a  lane    sign-off     +3.5       0          +1.6   0          0     8,896      run38_mended_rtl.rst
 38b  top     global route -103.9     -2,608     -31.8  0          n/a   8,739      run38_mended_rtl.rst
 ==== ======= ============ ========== ========== ====== ========== ===== ========== ==================================
 

@@ -36,7 +36,7 @@ in `runs/`, with a row each in `runs/runs.rst`.
 
 | Level and revision | Database | Sign-off |
 |--------------------|----------|----------|
-| `rdc_lane` A0 | run 38a (RTL of `fb185c1`) | first run `SIGNOFF FAIL`: 27 passed, drc and lvs could not run (the GDS stage had not been built); a second run was under way; run 37a's equal lane gave `SIGNOFF PASS` |
+| `rdc_lane` A0 | run 38a (RTL of `fb185c1`) | `SIGNOFF PASS`, 29 passed (second run; the first ran before the lane's GDS stage was built, and its drc and lvs could not run) |
 | `rdc_top` A0 | run 38b (RTL of `c82c27a`), on run 38a's lane | not run: the layout had reached the detailed route |
 | `rdc_top` A0, before the mend | run 37a (RTL of `3f28eb9`) | `SIGNOFF PASS`, 29 passed; superseded by the mend |
 | `rdc_lane` B0 | run 38c, on run 38a's lane | not run: the touched route's second round stopped on a router error (DRT-0053) |
@@ -50,9 +50,11 @@ Closed:
   mutants in CI; the top's bench passes 16 of 16 on the mended RTL and
   fails 13 of 16 on the RTL before it (commit `bf33338`), and its mutant
   score is 27 of 30 and 19 of 20 (commit `8d75ca4`);
-* the lane A0 as laid out in run 37a and again in run 38a (setup +3.5 ps at
-  SS, hold +1.6 ps at FF, 60,266 cells): run 37a's `SIGNOFF PASS` and
-  run 38a's first sign-off run, whose every check but drc and lvs passed;
+* the lane A0, built again in run 38a equal to run 37a's (setup +3.5 ps at
+  SS, hold +1.6 ps at FF, 60,266 cells, IR drop 1.08%, DRC and LVS clean):
+  `SIGNOFF PASS`, 29 passed, with the record check equal to run 37a's
+  figures; the lane's own checks (scan shift, targets) were not run again
+  on it;
 * the hand-off's SDC files stand alone, with a source check that fails on
   any file the hand-off lacks (`make handoff-cases`, 11 passed); no
   hand-off of a final layout has been written with it.
@@ -94,12 +96,12 @@ worktree of commit `ec8a3cc` with the bench file of `8d75ca4`).
 | Throughput                          | 32 pixels/cycle          | 32.000 pixels/cycle, 34.006 Gpixel/s | sign-off bench, 37a; 32.000 at `8d75ca4` |
 | Coverage (lines, branches)          | 90%                      | 100% and 100% (lane bench, 37a), 99.8% and 99.5% (top bench) | `8d75ca4` |
 | Top mutants, all / control          | n/a                      | 27 of 30 (90%) / 19 of 20 (95%)   | `8d75ca4` |
-| Lane setup at SS / hold at FF       | 0 ps                     | +3.5 ps / +1.6 ps                 | 37a    |
-| Lane port-register skew at SS       | 47.05 ps                 | 35.6 ps                           | 37a    |
-| Lane clock transition               | 60 ps                    | 46.5 ps                           | 37a    |
-| Lane IR drop                        | 1.5%                     | 1.08%                             | 37a    |
-| Lane DRC, LVS, router violations    | clean                    | clean                             | 37a    |
-| Lane cells / power                  | n/a                      | 60,266 cells, 8,895.8 um2, 46.09 mW | 37a  |
+| Lane setup at SS / hold at FF       | 0 ps                     | +3.5 ps / +1.6 ps                 | 37a, 38a |
+| Lane port-register skew at SS       | 47.05 ps                 | 35.6 ps                           | 37a, 38a |
+| Lane clock transition               | 60 ps                    | 46.5 ps                           | 37a, 38a |
+| Lane IR drop                        | 1.5%                     | 1.08%                             | 37a, 38a |
+| Lane DRC, LVS, router violations    | clean                    | clean                             | 37a, 38a |
+| Lane cells / power                  | n/a                      | 60,266 cells, 8,895.8 um2, 46.09 mW | 37a, 38a |
 | Top setup at SS / hold at FF        | 0 ps                     | +3.5 ps / +0.1 ps                 | 37a    |
 | Top data transition                 | 150 ps                   | 138.7 ps (SS)                     | 37a    |
 | Top clock transition                | 60 ps                    | 43.1 ps                           | 37a    |
