@@ -87,8 +87,11 @@ took 2 h 0 min::
 
 Its figures equal run 37a's: setup +3.5 ps at SS, hold +1.6 ps at FF,
 port-register skew 35.6 ps, clock transition 46.5 ps, IR drop 1.08%,
-46.09 mW, DRC and LVS clean, mutants 29 of 30. The lane's own checks were
-not run again on this build.
+46.09 mW, DRC and LVS clean, mutants 29 of 30. The lane's own checks on
+this build and that run's parasitics::
+
+    check_scan lane: 13 passed, 0 failed
+    check_targets lane: 6 passed, 0 failed
 
 3. Top (run 38b)
 ================

@@ -53,8 +53,8 @@ Closed:
 * the lane A0, built again in run 38a equal to run 37a's (setup +3.5 ps at
   SS, hold +1.6 ps at FF, 60,266 cells, IR drop 1.08%, DRC and LVS clean):
   `SIGNOFF PASS`, 29 passed, with the record check equal to run 37a's
-  figures; the lane's own checks (scan shift, targets) were not run again
-  on it;
+  figures, and its own checks (`make check-scan-lane`: 13 passed,
+  `make check-targets-lane`: 6 passed);
 * the hand-off's SDC files stand alone, with a source check that fails on
   any file the hand-off lacks (`make handoff-cases`, 11 passed); no
   hand-off of a final layout has been written with it.
