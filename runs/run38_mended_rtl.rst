@@ -120,6 +120,23 @@ enable of the sequencer's lane clock gates (``g_lane[1].u_lane_gate``),
 launching flop's. The routed figures of run 36 closed it, and the mend does
 not touch that path.
 
+CI in a fresh clone of commit ``ed0dc5f`` (``make ci`` with an empty
+``HOME``, at the lowest priority beside the top's route) had passed these
+steps when this record was last written; the placed lane's views, the top's
+synthesis and its early sign-off run were still to come::
+
+    PASS lane_rtl
+    PASS top_rtl
+    PASS floorplan_cases
+    PASS handoff_cases
+    PASS lane_global
+    PASS lane_place
+    PASS lane_floorplan
+    PASS lane_early
+
+The top's detailed route was in its third iteration (1,259 violations) at
+16:36, so its stamp was not written in this session.
+
 4. Hand-off
 ===========
 
