@@ -142,9 +142,10 @@ placement, the floorplan and scan check on the placed lane, `signoff run
 lane's views are written), and prints `ci: N passed, N failed`. It takes
 about 25 minutes, most of it in the mutant runs and the lane placement; the
 last run in a fresh clone, at commit `3c34891`, ended `ci: 10 passed, 0
-failed` after 22 minutes at low priority beside a sign-off run. The
-hand-off cases step was added later and has run alone (11 passed); `make
-ci` as a whole has not run since.
+failed` after 22 minutes at low priority beside a sign-off run. In a
+fresh clone of commit `ed0dc5f`, with the hand-off cases step, it ended
+`ci: 11 passed, 0 failed` after 78 minutes at the lowest priority beside
+the top's detailed route (run 38).
 `.ci/run` installs what it needs and calls it.
 
 ## Build
