@@ -160,6 +160,10 @@ if {$step eq "edit"} {
   set_parasitics
   set_routing
   set_dont_use $dont_use_cells
+  # A0's markers of the router's checker, which the check session leaves
+  # (route_touched.tcl)
+  eco_check_tiles $build_dir/reports/6_final.check_drc_a0
+  puts "ECO: A0 gives [llength [eco_check_markers $build_dir/reports/6_final.check_drc_a0]] markers of the router's checker"
   extract_corner_parasitics b0_start
   set block [ord::get_db_block]
 
@@ -409,7 +413,22 @@ if {$step eq "route"} {
   # Round 2 routes the mend of the final session (below) on 6_2_mend
   set round [expr {[info exists ::env(B0_ROUND)] ? $::env(B0_ROUND) : 1}]
   set suffix [expr {$round > 1 ? "_mend" : ""}]
-  load_stage [expr {$round > 1 ? "6_2_mend" : "6_1_edits"}]
+  # A session with B0_CONTINUE carries on the touched route from the
+  # database and round number that the last session wrote (route_touched.tcl)
+  set next_file $build_dir/reports/6_final.route_next
+  set carried {1 0 0}
+  if {[info exists ::env(B0_CONTINUE)] && $::env(B0_CONTINUE)} {
+    set file [open $next_file]
+    set carried [string trim [read $file]]
+    close $file
+    if {[llength $carried] != 3 || ![string is integer -strict [lindex $carried 0]]} {
+      error "B0: $next_file does not give a round, a net count and minutes: $carried"
+    }
+    load_stage 6_1_round
+  } else {
+    file delete -force $next_file $build_dir/reports/6_final.checks
+    load_stage [expr {$round > 1 ? "6_2_mend" : "6_1_edits"}]
+  }
   set block [ord::get_db_block]
 
   # The detailed route takes every signal net from its guides, which the edit
@@ -444,7 +463,10 @@ if {$step eq "route"} {
       }
     }
     close $file
-    lassign [route_eco_touched 6_final $eco_cells] route_mode violations route_minutes
+    lassign [route_eco_touched 6_final $eco_cells {*}$carried] route_mode violations route_minutes
+    if {$route_mode eq "next"} {
+      exit
+    }
   } else {
     lassign [route_eco_detail 6_final] route_mode violations route_minutes
   }
@@ -467,6 +489,36 @@ if {$step eq "route"} {
   write_db  $build_dir/6_final.odb
   write_def $build_dir/6_final.def
   write_verilog -remove_cells $physical_cells $build_dir/6_final.v
+  exit
+}
+
+if {$step eq "check"} {
+  # --------------------------------------------------------------------------
+  # The router's checker on the routed database (route_touched.tcl)
+  # --------------------------------------------------------------------------
+
+  set round  [expr {[info exists ::env(B0_ROUND)] ? $::env(B0_ROUND) : 1}]
+  set suffix [expr {$round > 1 ? "_mend" : ""}]
+  load_stage 6_1_routed$suffix
+  set checks_file $build_dir/reports/6_final.checks
+  set checks [expr {[file exists $checks_file] ? [string trim [exec cat $checks_file]] : 0}]
+  incr checks
+  set file [open $checks_file w]
+  puts $file $checks
+  close $file
+  set file [open $build_dir/reports/6_final.route_done]
+  lassign [string trim [read $file]] done_round rerouted minutes
+  close $file
+  set may_send [expr {$checks < $eco_check_rounds && $done_round < $eco_route_rounds}]
+  lassign [eco_route_check 6_final $checks $may_send] markers ours sent
+  figure check_markers${suffix}_$checks $markers
+  figure check_markers_routed${suffix}_$checks $ours
+  if {$sent > 0} {
+    write_db $build_dir/6_1_round.odb
+    set file [open $build_dir/reports/6_final.route_next w]
+    puts $file [list [expr {$done_round + 1}] $rerouted $minutes]
+    close $file
+  }
   exit
 }
 

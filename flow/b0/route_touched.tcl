@@ -36,7 +36,7 @@
 # ECO stage stays in flow/common/eco_route.tcl.
 
 if {![info exists eco_route_rounds]} {
-  set eco_route_rounds 4
+  set eco_route_rounds 6
 }
 # The router cannot move a held wire, so a violation against one stays:
 # on the B0 lane's edits it read 14 violations after its third iteration
@@ -49,6 +49,16 @@ if {![info exists eco_route_iterations]} {
 # Held nets this close to a violation between routed nets are released
 if {![info exists eco_route_release_um]} {
   set eco_route_release_um 1.5
+}
+# A round that releases nets ends its session: the nets named in its
+# report, held or routed, lose their wires (with guides from them), every
+# held net gets its wire back, and the database is written as
+# 6_1_round.odb with the next round's number in reports/STAGE.route_next.
+# The next session (B0_CONTINUE) routes those nets with all others held.
+# A second round in the session of the first stopped in its first iteration
+# on DRT-0053 (updateGCWorker cannot find frNet in DRWorker, run 38c).
+if {![info exists eco_route_split]} {
+  set eco_route_split 1
 }
 
 # Nets that the router's report names, from its srcs lines ("net:NAME" or
@@ -388,11 +398,15 @@ proc eco_release_net {net wire} {
   $wire attach $net
 }
 
-proc route_eco_touched {stage cells} {
+# $first_round, $rerouted_before and $minutes_before carry a route on from
+# the session that wrote 6_1_round.odb; there the nets over ECO cells have
+# been routed already.
+proc route_eco_touched {stage cells {first_round 1} {rerouted_before 0} {minutes_before 0}} {
   set block [ord::get_db_block]
   set drc_file $::build_dir/reports/$stage.drc
-  file delete -force $drc_file
-  set started [clock seconds]
+  set next_file $::build_dir/reports/$stage.route_next
+  file delete -force $drc_file $next_file
+  set started [expr {[clock seconds] - round($minutes_before * 60)}]
 
   set unrouted 0
   foreach net [$block getNets] {
@@ -407,7 +421,8 @@ proc route_eco_touched {stage cells} {
   }
   set over {}
   set tree_over 0
-  foreach net [eco_nets_over_cells $cells {M1 M2} 0] {
+  set over_cells [expr {$first_round == 1 ? [eco_nets_over_cells $cells {M1 M2} 0] : {}}]
+  foreach net $over_cells {
     if {[dict exists $tree [$net getName]]} {
       incr tree_over
     } else {
@@ -425,7 +440,15 @@ proc route_eco_touched {stage cells} {
   }
   puts [format "ECO: %d touched nets without wires, %d more nets over %d ECO cells lose theirs" \
           $unrouted [llength $over] [llength $cells]]
-  set rerouted [expr {$unrouted + [llength $over]}]
+  set rerouted [expr {$first_round == 1 ? $unrouted + [llength $over] : $rerouted_before}]
+  # The names of the nets that this session routes, for the check session
+  set file [open $::build_dir/reports/$stage.routed_nets [expr {$first_round == 1 ? "w" : "a"}]]
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+      puts $file [$net getName]
+    }
+  }
+  close $file
 
   set access_points 0
   foreach access_point [$block getAccessPoints] {
@@ -443,7 +466,7 @@ proc route_eco_touched {stage cells} {
   }
   puts [format "ECO: %d nets held with their wires" [dict size $held]]
 
-  for {set round 1} {$round <= $::eco_route_rounds} {incr round} {
+  for {set round $first_round} {$round <= $::eco_route_rounds} {incr round} {
     if {![catch {detailed_route -output_drc $drc_file -droute_end_iter $::eco_route_iterations -verbose 1} message]} {
       set violations [eco_route_count_violations $drc_file]
       set released 0
@@ -474,7 +497,30 @@ proc route_eco_touched {stage cells} {
       }
       if {$released > 0} {
         puts "ECO: round $round left $violations violations; $released held nets named in them are routed again"
-        continue
+        if {!$::eco_route_split} {
+          continue
+        }
+        # The routed nets that the report names are routed again too
+        set routed_again 0
+        foreach name [eco_route_report_nets $drc_file] {
+          set net [$block findNet $name]
+          if {$net ne "NULL" && ![dict exists $held $name] && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            eco_guides_from_wire $net
+            odb::dbWire_destroy [$net getWire]
+            incr routed_again
+          }
+        }
+        dict for {name item} $held {
+          eco_release_net {*}$item
+        }
+        write_db $::build_dir/6_1_round.odb
+        set minutes [expr {([clock seconds] - $started) / 60.0}]
+        set file [open $next_file w]
+        puts $file [list [expr {$round + 1}] $rerouted $minutes]
+        close $file
+        puts [format "ECO: round %d ends its session; %d routed nets named in its report lose their wires too; round %d routes them in a session of its own" \
+                $round $routed_again [expr {$round + 1}]]
+        return [list next $violations $minutes]
       }
       dict for {name item} $held {
         eco_release_net {*}$item
@@ -492,6 +538,9 @@ proc route_eco_touched {stage cells} {
       set minutes [expr {([clock seconds] - $started) / 60.0}]
       puts [format "ECO: detailed route of %d nets in %d rounds, %.1f min, %d violations" \
               $rerouted $round $minutes $violations]
+      set file [open $::build_dir/reports/$stage.route_done w]
+      puts $file [list $round $rerouted $minutes]
+      close $file
       return [list touched $violations $minutes]
     }
     if {![regexp {DRT-1231\].*Pin (\S+) does not have access point} $message -> pin_name]} {
@@ -518,4 +567,149 @@ proc route_eco_touched {stage cells} {
     eco_release_net {*}$item
   }
   error "ECO route: stopped on DRT-1231 in the last of $::eco_route_rounds rounds"
+}
+
+# ----------------------------------------------------------------------------
+# Check of the routed database
+# ----------------------------------------------------------------------------
+
+# The router's checker on the routed database, in a session where no net is
+# held: the route of run 37b reported 0 violations with the held nets as
+# special wires, and the same database read 4,132 corner spacing markers
+# on M2 to M5 beside nets that it had routed.
+#
+# The checker runs in square tiles of eco_check_tile_um: over the whole
+# lane at once it took over 28 GB, a strip of 15 um by the lane's height
+# 5.4 GB, tiles of 30 um 6.3 GB and 14.5 min at 4 threads. It also gives
+# markers on a clean layout (550 in those tiles on the A0 lane, which passes
+# sign-off), so the edit session checks A0 by the same tiles first, and a
+# marker of the same type, layer and box there is left.
+if {![info exists eco_check_tile_um]} {
+  set eco_check_tile_um 50
+}
+if {![info exists eco_check_rounds]} {
+  set eco_check_rounds 3
+}
+
+# Runs the checker tile by tile into one report
+proc eco_check_tiles {report} {
+  set block [ord::get_db_block]
+  set die  [$block getDieArea]
+  set step [expr {round($::eco_check_tile_um * [$block getDbUnitsPerMicron])}]
+  set part $report.tile
+  set before [lmap category [$block getMarkerCategories] {$category getName}]
+  set out [open $report w]
+  for {set x [$die xMin]} {$x < [$die xMax]} {incr x $step} {
+    for {set y [$die yMin]} {$y < [$die yMax]} {incr y $step} {
+      file delete -force $part
+      drt::check_drc -box [list $x $y [expr {min($x + $step, [$die xMax])}] [expr {min($y + $step, [$die yMax])}]] \
+        -output_file $part
+      if {![file exists $part]} {
+        close $out
+        error "ECO check: the router's checker wrote no report for the tile at $x $y"
+      }
+      set file [open $part]
+      puts -nonewline $out [read $file]
+      close $file
+    }
+  }
+  close $out
+  file delete -force $part
+  # The checker leaves its markers in the database, under a category of its
+  # own; a written database takes none of them
+  foreach category [$block getMarkerCategories] {
+    if {[$category getName] ni $before} {
+      odb::dbMarkerCategory_destroy $category
+    }
+  }
+}
+
+# Markers of a report: a list of {key sources}, key being type, layer and box
+proc eco_check_markers {report} {
+  set block [ord::get_db_block]
+  set file [open $report]
+  set lines [split [read $file] "\n"]
+  close $file
+  set markers {}
+  set type ""
+  set sources {}
+  foreach line $lines {
+    if {[regexp {^\s*violation type:\s*(.*)$} $line -> type]} {
+      set sources {}
+    } elseif {[regexp {^\s*srcs:\s*(.*)$} $line -> text]} {
+      foreach source [regexp -all -inline {\S+} $text] {
+        if {[regexp {^iterm:(.*)/([^/]+)$} $source -> inst_name term]} {
+          set inst [$block findInst $inst_name]
+          if {$inst ne "NULL" && [$inst findITerm $term] ne "NULL" && [[$inst findITerm $term] getNet] ne "NULL"} {
+            lappend sources [[[$inst findITerm $term] getNet] getName]
+          }
+        } elseif {[regexp {^(?:net:)?([^:]+)$} $source -> name]} {
+          lappend sources $name
+        }
+      }
+    } elseif {[regexp {^\s*bbox = (.*)$} $line -> box]} {
+      lappend markers [list [list [string trim $type] [string trim $box]] $sources]
+    }
+  }
+  return $markers
+}
+
+# Each marker that is not one of A0's and names a net of
+# reports/STAGE.routed_nets sends the signal nets that it names back to the
+# router, in the next round of route_eco_touched (6_1_round.odb and
+# reports/STAGE.route_next), where the caller allows (may_send). Returns the
+# markers, those naming a routed net and not A0's, and the nets sent back.
+proc eco_route_check {stage checks may_send} {
+  set block [ord::get_db_block]
+  set report $::build_dir/reports/$stage.check_drc_$checks
+  eco_check_tiles $report
+  set a0 [dict create]
+  foreach marker [eco_check_markers $::build_dir/reports/$stage.check_drc_a0] {
+    dict set a0 [lindex $marker 0] 1
+  }
+  set routed [dict create]
+  set file [open $::build_dir/reports/$stage.routed_nets]
+  foreach name [split [read $file] "\n"] {
+    if {$name ne ""} {
+      dict set routed $name 1
+    }
+  }
+  close $file
+
+  set markers [eco_check_markers $report]
+  set ours 0
+  set names [dict create]
+  foreach marker $markers {
+    lassign $marker key sources
+    if {[dict exists $a0 $key]} {
+      continue
+    }
+    set hit 0
+    foreach name $sources {
+      if {[dict exists $routed $name]} {
+        set hit 1
+      }
+    }
+    if {$hit} {
+      incr ours
+      foreach name $sources {
+        dict set names $name 1
+      }
+    }
+  }
+  set sent 0
+  if {$ours > 0 && $may_send} {
+    foreach name [dict keys $names] {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+        continue
+      }
+      eco_guides_from_wire $net
+      odb::dbWire_destroy [$net getWire]
+      incr sent
+    }
+  }
+  puts [format "ECO: check %d: %d markers, %d of them new and naming a routed net; %d nets go back to the router" \
+          $checks [llength $markers] $ours $sent]
+  return [list [llength $markers] $ours $sent]
 }
