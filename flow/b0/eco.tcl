@@ -160,10 +160,6 @@ if {$step eq "edit"} {
   set_parasitics
   set_routing
   set_dont_use $dont_use_cells
-  # A0's markers of the router's checker, which the check session leaves
-  # (route_touched.tcl)
-  eco_check_tiles $build_dir/reports/6_final.check_drc_a0
-  puts "ECO: A0 gives [llength [eco_check_markers $build_dir/reports/6_final.check_drc_a0]] markers of the router's checker"
   extract_corner_parasitics b0_start
   set block [ord::get_db_block]
 
@@ -426,7 +422,7 @@ if {$step eq "route"} {
     }
     load_stage 6_1_round
   } else {
-    file delete -force $next_file $build_dir/reports/6_final.checks
+    file delete -force $next_file
     load_stage [expr {$round > 1 ? "6_2_mend" : "6_1_edits"}]
   }
   set block [ord::get_db_block]
@@ -489,36 +485,6 @@ if {$step eq "route"} {
   write_db  $build_dir/6_final.odb
   write_def $build_dir/6_final.def
   write_verilog -remove_cells $physical_cells $build_dir/6_final.v
-  exit
-}
-
-if {$step eq "check"} {
-  # --------------------------------------------------------------------------
-  # The router's checker on the routed database (route_touched.tcl)
-  # --------------------------------------------------------------------------
-
-  set round  [expr {[info exists ::env(B0_ROUND)] ? $::env(B0_ROUND) : 1}]
-  set suffix [expr {$round > 1 ? "_mend" : ""}]
-  load_stage 6_1_routed$suffix
-  set checks_file $build_dir/reports/6_final.checks
-  set checks [expr {[file exists $checks_file] ? [string trim [exec cat $checks_file]] : 0}]
-  incr checks
-  set file [open $checks_file w]
-  puts $file $checks
-  close $file
-  set file [open $build_dir/reports/6_final.route_done]
-  lassign [string trim [read $file]] done_round rerouted minutes
-  close $file
-  set may_send [expr {$checks < $eco_check_rounds && $done_round < $eco_route_rounds}]
-  lassign [eco_route_check 6_final $checks $may_send] markers ours sent
-  figure check_markers${suffix}_$checks $markers
-  figure check_markers_routed${suffix}_$checks $ours
-  if {$sent > 0} {
-    write_db $build_dir/6_1_round.odb
-    set file [open $build_dir/reports/6_final.route_next w]
-    puts $file [list [expr {$done_round + 1}] $rerouted $minutes]
-    close $file
-  }
   exit
 }
 

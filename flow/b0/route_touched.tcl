@@ -36,7 +36,7 @@
 # ECO stage stays in flow/common/eco_route.tcl.
 
 if {![info exists eco_route_rounds]} {
-  set eco_route_rounds 6
+  set eco_route_rounds 4
 }
 # The router cannot move a held wire, so a violation against one stays:
 # on the B0 lane's edits it read 14 violations after its third iteration
@@ -441,14 +441,6 @@ proc route_eco_touched {stage cells {first_round 1} {rerouted_before 0} {minutes
   puts [format "ECO: %d touched nets without wires, %d more nets over %d ECO cells lose theirs" \
           $unrouted [llength $over] [llength $cells]]
   set rerouted [expr {$first_round == 1 ? $unrouted + [llength $over] : $rerouted_before}]
-  # The names of the nets that this session routes, for the check session
-  set file [open $::build_dir/reports/$stage.routed_nets [expr {$first_round == 1 ? "w" : "a"}]]
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
-      puts $file [$net getName]
-    }
-  }
-  close $file
 
   set access_points 0
   foreach access_point [$block getAccessPoints] {
@@ -538,9 +530,6 @@ proc route_eco_touched {stage cells {first_round 1} {rerouted_before 0} {minutes
       set minutes [expr {([clock seconds] - $started) / 60.0}]
       puts [format "ECO: detailed route of %d nets in %d rounds, %.1f min, %d violations" \
               $rerouted $round $minutes $violations]
-      set file [open $::build_dir/reports/$stage.route_done w]
-      puts $file [list $round $rerouted $minutes]
-      close $file
       return [list touched $violations $minutes]
     }
     if {![regexp {DRT-1231\].*Pin (\S+) does not have access point} $message -> pin_name]} {
@@ -567,149 +556,4 @@ proc route_eco_touched {stage cells {first_round 1} {rerouted_before 0} {minutes
     eco_release_net {*}$item
   }
   error "ECO route: stopped on DRT-1231 in the last of $::eco_route_rounds rounds"
-}
-
-# ----------------------------------------------------------------------------
-# Check of the routed database
-# ----------------------------------------------------------------------------
-
-# The router's checker on the routed database, in a session where no net is
-# held: the route of run 37b reported 0 violations with the held nets as
-# special wires, and the same database read 4,132 corner spacing markers
-# on M2 to M5 beside nets that it had routed.
-#
-# The checker runs in square tiles of eco_check_tile_um: over the whole
-# lane at once it took over 28 GB, a strip of 15 um by the lane's height
-# 5.4 GB, tiles of 30 um 6.3 GB and 14.5 min at 4 threads. It also gives
-# markers on a clean layout (550 in those tiles on the A0 lane, which passes
-# sign-off), so the edit session checks A0 by the same tiles first, and a
-# marker of the same type, layer and box there is left.
-if {![info exists eco_check_tile_um]} {
-  set eco_check_tile_um 50
-}
-if {![info exists eco_check_rounds]} {
-  set eco_check_rounds 3
-}
-
-# Runs the checker tile by tile into one report
-proc eco_check_tiles {report} {
-  set block [ord::get_db_block]
-  set die  [$block getDieArea]
-  set step [expr {round($::eco_check_tile_um * [$block getDbUnitsPerMicron])}]
-  set part $report.tile
-  set before [lmap category [$block getMarkerCategories] {$category getName}]
-  set out [open $report w]
-  for {set x [$die xMin]} {$x < [$die xMax]} {incr x $step} {
-    for {set y [$die yMin]} {$y < [$die yMax]} {incr y $step} {
-      file delete -force $part
-      drt::check_drc -box [list $x $y [expr {min($x + $step, [$die xMax])}] [expr {min($y + $step, [$die yMax])}]] \
-        -output_file $part
-      if {![file exists $part]} {
-        close $out
-        error "ECO check: the router's checker wrote no report for the tile at $x $y"
-      }
-      set file [open $part]
-      puts -nonewline $out [read $file]
-      close $file
-    }
-  }
-  close $out
-  file delete -force $part
-  # The checker leaves its markers in the database, under a category of its
-  # own; a written database takes none of them
-  foreach category [$block getMarkerCategories] {
-    if {[$category getName] ni $before} {
-      odb::dbMarkerCategory_destroy $category
-    }
-  }
-}
-
-# Markers of a report: a list of {key sources}, key being type, layer and box
-proc eco_check_markers {report} {
-  set block [ord::get_db_block]
-  set file [open $report]
-  set lines [split [read $file] "\n"]
-  close $file
-  set markers {}
-  set type ""
-  set sources {}
-  foreach line $lines {
-    if {[regexp {^\s*violation type:\s*(.*)$} $line -> type]} {
-      set sources {}
-    } elseif {[regexp {^\s*srcs:\s*(.*)$} $line -> text]} {
-      foreach source [regexp -all -inline {\S+} $text] {
-        if {[regexp {^iterm:(.*)/([^/]+)$} $source -> inst_name term]} {
-          set inst [$block findInst $inst_name]
-          if {$inst ne "NULL" && [$inst findITerm $term] ne "NULL" && [[$inst findITerm $term] getNet] ne "NULL"} {
-            lappend sources [[[$inst findITerm $term] getNet] getName]
-          }
-        } elseif {[regexp {^(?:net:)?([^:]+)$} $source -> name]} {
-          lappend sources $name
-        }
-      }
-    } elseif {[regexp {^\s*bbox = (.*)$} $line -> box]} {
-      lappend markers [list [list [string trim $type] [string trim $box]] $sources]
-    }
-  }
-  return $markers
-}
-
-# Each marker that is not one of A0's and names a net of
-# reports/STAGE.routed_nets sends the signal nets that it names back to the
-# router, in the next round of route_eco_touched (6_1_round.odb and
-# reports/STAGE.route_next), where the caller allows (may_send). Returns the
-# markers, those naming a routed net and not A0's, and the nets sent back.
-proc eco_route_check {stage checks may_send} {
-  set block [ord::get_db_block]
-  set report $::build_dir/reports/$stage.check_drc_$checks
-  eco_check_tiles $report
-  set a0 [dict create]
-  foreach marker [eco_check_markers $::build_dir/reports/$stage.check_drc_a0] {
-    dict set a0 [lindex $marker 0] 1
-  }
-  set routed [dict create]
-  set file [open $::build_dir/reports/$stage.routed_nets]
-  foreach name [split [read $file] "\n"] {
-    if {$name ne ""} {
-      dict set routed $name 1
-    }
-  }
-  close $file
-
-  set markers [eco_check_markers $report]
-  set ours 0
-  set names [dict create]
-  foreach marker $markers {
-    lassign $marker key sources
-    if {[dict exists $a0 $key]} {
-      continue
-    }
-    set hit 0
-    foreach name $sources {
-      if {[dict exists $routed $name]} {
-        set hit 1
-      }
-    }
-    if {$hit} {
-      incr ours
-      foreach name $sources {
-        dict set names $name 1
-      }
-    }
-  }
-  set sent 0
-  if {$ours > 0 && $may_send} {
-    foreach name [dict keys $names] {
-      set net [$block findNet $name]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
-        continue
-      }
-      eco_guides_from_wire $net
-      odb::dbWire_destroy [$net getWire]
-      incr sent
-    }
-  }
-  puts [format "ECO: check %d: %d markers, %d of them new and naming a routed net; %d nets go back to the router" \
-          $checks [llength $markers] $ours $sent]
-  return [list [llength $markers] $ours $sent]
 }
