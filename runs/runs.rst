@@ -78,6 +78,8 @@ Run  Level   Stage        WNS (ps)   TNS (ps)   Hold   Overflow   DRC   Area (um
 37b  top     B0 final     +3.1       0          -5.3   0          n/a   n/a        run37_clean_signoff.rst
 38a  lane    sign-off     +3.5       0          +1.6   0          0     8,896      run38_mended_rtl.rst
 38b  top     global route -103.9     -2,608     -31.8  0          n/a   8,739      run38_mended_rtl.rst
+39   top     final stage  +6.5       0          +0.5   0          0     8,746      run39_top_route_b0_sessions.rst
+39a  lane    B0 sign-off  +4.3       0          -0.1   0          fail  8,957      run39_top_route_b0_sessions.rst
 ==== ======= ============ ========== ========== ====== ========== ===== ========== ==================================
 
 Area is the standard-cell area of the level without its macros (run 01
@@ -115,3 +117,9 @@ host, equal to run 37a's lane in every final-stage figure, read at sign-off.
 Run 38b is the top of the mended RTL (commit ``c82c27a``) on run 38a's lane,
 read at its global-route stage, whose slack comes from its stage figures;
 its detailed route had not ended when the row was written.
+
+Run 39 is run 38b's top carried through its detailed route, routed ECO and
+final stages in the same build folder, read at its final stage, whose
+slack comes from the stage's own extraction; its DRC column is the
+router's count. Run 39a is the B0 lane on run 38a's lane with the route's
+rounds in sessions of their own, read at sign-off with B0's figures.

@@ -22,11 +22,13 @@ The RTL delivered is that of commit `c82c27a`, which mended three defects
 where COMMIT and STATUS cross between `clk_axi` and `clk_core`
 (`runs/run38_mended_rtl.rst`, section 1). The mend lies in the top's
 register crossings only, so the lane's RTL is the frozen one of commit
-`fb185c1`. Run 38 builds both levels again from an empty build folder:
-run 38a is the lane (equal to run 37a's in every final-stage figure), run
-38b the top of the mended RTL, which had reached its detailed route when
-these figures were written, and run 38c the B0 lane with the clock tree's
-wires kept out of the ECO placement.
+`fb185c1`. Run 38 built both levels again from an empty build folder:
+run 38a is the lane (equal to run 37a's in every final-stage figure) and
+run 38b the top of the mended RTL. Run 39 carried run 38b's top through its
+detailed route (0 violations) and its routed ECO stage, which moved one port
+register and buffered two clock nets and so routed the top again
+(`runs/run39_top_route_b0_sessions.rst`), and ran the B0 lane with its
+route rounds in sessions of their own (run 39a).
 
 The top's figures below still come from run 37a, a clean `make signoff` of
 commit `3f28eb9`, whose RTL is the one before the mend. They describe that
@@ -37,9 +39,9 @@ in `runs/`, with a row each in `runs/runs.rst`.
 | Level and revision | Database | Sign-off |
 |--------------------|----------|----------|
 | `rdc_lane` A0 | run 38a (RTL of `fb185c1`) | `SIGNOFF PASS`, 29 passed (second run; the first ran before the lane's GDS stage was built, and its drc and lvs could not run) |
-| `rdc_top` A0 | run 38b (RTL of `c82c27a`), on run 38a's lane | not run: the layout had reached the detailed route |
+| `rdc_top` A0 | run 38b (RTL of `c82c27a`), on run 38a's lane, routed to GDS in run 39 (setup +6.5 ps at SS, hold +0.5 ps at FF on the final stage's extraction) | not signed off: a run of the layout groups without drc was under way when these figures were written |
 | `rdc_top` A0, before the mend | run 37a (RTL of `3f28eb9`) | `SIGNOFF PASS`, 29 passed; superseded by the mend |
-| `rdc_lane` B0 | run 38c, on run 38a's lane | not run: the touched route's second round stopped on a router error (DRT-0053) |
+| `rdc_lane` B0 | run 39a, on run 38a's lane | `SIGNOFF FAIL`, 26 passed; failed: slack (hold at FF -0.146 ps on one scan hop, listed in `signoff/pending` after the run); open: routing, drc, lvs |
 | `rdc_top` B0 | run 37b, on run 36's top | not run; its flow figures miss hold at FF and 4 transition pins |
 
 Closed:
@@ -57,25 +59,31 @@ Closed:
   `make check-targets-lane`: 6 passed);
 * the hand-off's SDC files stand alone, with a source check that fails on
   any file the hand-off lacks (`make handoff-cases`, 11 passed); no
-  hand-off of a final layout has been written with it.
+  hand-off of a final layout has been written with it, and only its lane
+  sessions (netlists, parasitics and budget references at SS, TT and FF)
+  have run on run 38a's lane, by hand;
+* the B0 route's rounds each in a session of their own: run 39a's second
+  round routed clean (0 router violations, 2,385 nets), where run 38c's
+  stopped on DRT-0053 in the session of the first.
 
 Open (each in `signoff/pending` with its figure and cause, and in
 `doc/design_review.rst`):
 
-* the top A0 of the mended RTL (run 38b): its route, final stages,
-  sign-off, own checks and hand-off; run 37a's top passed sign-off on the
-  RTL before the mend;
+* the top A0 of the mended RTL (runs 38b and 39), routed to GDS: its
+  sign-off run, the scan shift, targets and flat timing checks, and its
+  hand-off (`make check-regsim` passed 5 of 5 on its netlist); run 37a's
+  top passed sign-off on the RTL before the mend;
 * the top's hold buffers, 6.07% of its cell area (7,329 cells, 534.3 um2)
   against the A0 target of 6.0% (run 37a);
 * the wall time of A0 in `make signoff`, 6 h 23 min in run 37a against the
   6 hours asked; this build's host ran the lane's route in 158.5 min
   against 81.8 (run 38a);
-* B0's layout: in run 37b the route of the touched nets routed again the
-  clock nets whose M1 or M2 wires crossed ECO cells, and the B0 lane failed
-  sign-off on corner spacing, via enclosure and 10 shapes missing from the
-  GDS; run 38c keeps ECO cells from under the tree's wires (0 clock nets
-  over ECO cells), but its route's second round stopped on a router error
-  (DRT-0053), so it was not judged;
+* B0's layout: the route of the touched nets, with every other net held
+  as special wires, reports 0 violations, but sign-off's checker reads
+  corner spacing markers on M2 to M5 (463 to 3,009 a layer) and Min Area
+  markers (12,978 on M2) all over the B0 lane, and 10 M2 wire ends of
+  routed nets are missing from its GDS (run 39a, as in run 37b); the B0
+  lane also misses hold at FF by 0.146 ps on one scan hop;
 * the B0 top: hold at FF on two port inputs whose registers the frozen A0
   tree clocks about 60 ps after the port budgets' reference (-5.3 and
   -1.2 ps), and 4 data pins at up to 101.7 ps (run 37b, on the RTL before
@@ -113,11 +121,11 @@ worktree of commit `ec8a3cc` with the bench file of `8d75ca4`).
 | B0 load on A0 (10 ps hold, 100 ps)  | at most 4% of cells      | lane 648 cells (1.08%), top 1,219 cells (2.21%), estimated; 2 top hold endpoints without setup room | 37a |
 | `make signoff` wall time, A0        | 6 h                      | 6 h 23 min (missed)               | 37a    |
 | Die area, lane / top                | 17,754.2 / 197,919 um2   | 17,754 / 197,919 um2              | 37a    |
-| B0 lane setup at SS / hold at FF    | 0 ps, with 10 ps hold uncertainty | +3.5 ps / +0.9 ps        | 37b    |
-| B0 lane data transition             | 100 ps                   | no pin over                       | 37b    |
-| B0 lane cells disturbed             | at most 4%               | 737 (1.22%)                       | 37b    |
-| B0 lane hold buffers                | under 8%                 | 5.52%                             | 37b    |
-| B0 lane layout                      | clean                    | fails: M2/M3 corner spacing, V1 enclosure, 10 shapes missing from the GDS | 37b |
+| B0 lane setup at SS / hold at FF    | 0 ps, with 10 ps hold uncertainty | +4.3 ps / -0.146 ps (1 scan hop, missed) | 39a |
+| B0 lane data transition             | 100 ps                   | no pin over                       | 39a    |
+| B0 lane cells disturbed             | at most 4%               | 703 added, 32 resized, 10 moved (1.24% of A0's 60,266) | 39a |
+| B0 lane hold buffers                | under 8%                 | 5.52% (not read in run 39a)       | 37b    |
+| B0 lane layout                      | clean                    | fails: corner spacing on M2 to M5, Min Area, V1 enclosure, 10 wire ends missing from the GDS | 39a |
 | B0 top setup at SS / hold at FF     | 0 ps, with 10 ps hold uncertainty | +3.1 ps / -5.3 ps (2 endpoints) | 37b |
 | B0 top data transition              | 100 ps                   | 101.7 ps (4 pins)                 | 37b    |
 | B0 top cells disturbed / hold buffers | 4% / 8%                | 905 (1.64%) / 6.22%               | 37b    |
