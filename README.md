@@ -12,7 +12,7 @@ the SS corner.
 
 ![Routed top](runs/top_routed.png)
 
-The routed top of run 37a: each lane drawn as its outline and contents, with
+The routed top of run 39 (the mended RTL of `c82c27a`): each lane drawn as its outline and contents, with
 the top's own M3 to M6 wires in the strips north and south of the lane row,
 the channels between lanes and the east region (`make top-routed-image`).
 
