@@ -175,3 +175,30 @@ wire of a net that the ECO routed (``u_detect/_01483_``,
 DEF writes such a net's path as ending on a 3 dbu segment with an end
 extension of 0 (``( 60990 * ) ( 60993 * 0 )``), where the database's shape
 runs to 60999, so the GDS, streamed from the DEF, ends 6 dbu short.
+
+4. Top sign-off, layout groups (under way)
+==========================================
+
+``signoff run signoff/rdc_top.toml -j 12 --out build/signoff/rdc_top_layout
+--only`` with every group but drc, bench, coverage, mutants and record,
+since a whole run with drc would not have ended inside the session. Groups
+that had ended when this section was written::
+
+    PASS  lock, size, design, equiv, structure, gatesim, placement, lvs (7 of 7)
+    N/A   frozen, rebuilt, antenna
+    FAIL  rtl          5 of 6 items passed
+            fail registers: 1381 of 11814 registers' next states differ from the RTL:
+              nmin, axi_rdata[0], axi_rdata[1], axi_rdata[2], axi_rdata[3] and 1376 more
+            note: 189 registers of the RTL have no partner: u_sequencer.state[1],
+              u_sequencer.state[0], u_sequencer.wait_count[3], ... and 184 more
+            note: 182 registers of the final netlist have no partner: axi_bresp[1],
+              axi_rresp[1], nmin[0], nmin[1], nmin[2] and 177 more
+
+Its list of points reads 1 register that differs (``nmin``), 1,380 that it
+could not match, 94 undecided (in ``u_merge``) and 371 names found on one
+side only. Run 35's top passed this group (7 of 7 items), and run 37a's
+top passed sign-off; the RTL of ``c82c27a`` changed only
+``rdc_boundary.sv`` and ``rdc_sequencer.sv``. On the same final netlist the
+equivalence group passed (6 of 6) and ``make check-regsim`` passed 5 of 5.
+Why the register correspondence fails on this netlist was not traced; the
+mended top is not signed off.
