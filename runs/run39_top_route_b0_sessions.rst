@@ -202,3 +202,13 @@ top passed sign-off; the RTL of ``c82c27a`` changed only
 equivalence group passed (6 of 6) and ``make check-regsim`` passed 5 of 5.
 Why the register correspondence fails on this netlist was not traced; the
 mended top is not signed off.
+
+Two readings after the run, neither a cause. Yosys extracts and recodes the
+sequencer's state machine (``Extracting FSM `\state' from module
+`\rdc_sequencer...``) with the RTL of ``c82c27a`` and, in a synthesis of the
+same script, with the RTL of ``5360eb3`` before the mend, so the recoding is
+not new. The final netlist's registers carry Yosys's generated names
+(``u_regs/_0909_``, whose output reaches ``nmin[0]`` through an inverter,
+since the scan flop has only QN); sign-off's description of the check
+says that proofs are clearer where flip-flops keep their names, which this
+flow's synthesis does not do. Neither was tried on a new netlist.
