@@ -176,13 +176,14 @@ DEF writes such a net's path as ending on a 3 dbu segment with an end
 extension of 0 (``( 60990 * ) ( 60993 * 0 )``), where the database's shape
 runs to 60999, so the GDS, streamed from the DEF, ends 6 dbu short.
 
-4. Top sign-off, layout groups (under way)
-==========================================
+4. Top sign-off, layout groups
+==============================
 
 ``signoff run signoff/rdc_top.toml -j 12 --out build/signoff/rdc_top_layout
 --only`` with every group but drc, bench, coverage, mutants and record,
-since a whole run with drc would not have ended inside the session. Groups
-that had ended when this section was written::
+since a whole run with drc would not have ended inside the session. It
+took 87 minutes beside nothing else of the top. Groups that had ended when
+the first lines below were written::
 
     PASS  lock, size, design, equiv, structure, gatesim, placement, lvs (7 of 7)
     N/A   frozen, rebuilt, antenna
@@ -212,3 +213,23 @@ not new. The final netlist's registers carry Yosys's generated names
 since the scan flop has only QN); sign-off's description of the check
 says that proofs are clearer where flip-flops keep their names, which this
 flow's synthesis does not do. Neither was tried on a new netlist.
+
+The run then ended::
+
+    PASS  crossings, grid, power, parasitics, electrical, slack (30 of 30), corners, macros,
+          constrained, exceptions, sdc, ir, routing (6 of 6), levels
+    FAIL  clocks       14 of 16 items passed
+            fail slew/func/TT: 62.634 ps (at most 60), u_halo/_2997_/CLK; 11 of 11784 pins over
+            fail slew/shift/TT: the same pins
+    ERROR goals        1 of 3 items passed (bench_pixels_per_cycle and throughput_gpixel_s: the bench
+                       was left out of this run)
+    SIGNOFF FAIL rdc_top (not signed off): 22 passed; failed: rtl, clocks, goals;
+      not applicable: frozen, antenna, rebuilt, faults; not run: bench, coverage, mutants, drc, record
+    figures: setup_slack_ns=0.006488 hold_slack_ns=0.000674 power_mw=392.55 ir_drop_pct=1.401
+             cell_area_um2=8746.2 placed_cells=54417 clock_skew_ns=0.1947
+
+Setup (+6.5 ps at SS) and hold (+0.7 ps at FF) meet the A0 targets at
+sign-off, routing's rules and LVS are clean, and IR drop is 1.40%. The
+clock transition misses 60 ps at TT on 11 register clock pins of
+``u_halo`` (62.6 ps at worst); run 37a's top read 43.1 ps. Which tree net
+drives them, and why TT reads over SS there, was not read in this run.

@@ -39,7 +39,7 @@ in `runs/`, with a row each in `runs/runs.rst`.
 | Level and revision | Database | Sign-off |
 |--------------------|----------|----------|
 | `rdc_lane` A0 | run 38a (RTL of `fb185c1`) | `SIGNOFF PASS`, 29 passed (second run; the first ran before the lane's GDS stage was built, and its drc and lvs could not run) |
-| `rdc_top` A0 | run 38b (RTL of `c82c27a`), on run 38a's lane, routed to GDS in run 39 (setup +6.5 ps at SS, hold +0.5 ps at FF on the final stage's extraction) | not signed off: in a run of the layout groups without drc (under way when these figures were written), the rtl group fails its register correspondence (1,381 of 11,814 registers, cause not traced) where equiv and lvs pass |
+| `rdc_top` A0 | run 38b (RTL of `c82c27a`), on run 38a's lane, routed to GDS in run 39 (setup +6.5 ps at SS, hold +0.5 ps at FF on the final stage's extraction) | `SIGNOFF FAIL` in a run of the layout groups without drc, bench, coverage and mutants: 22 passed (slack +6.5 ps at SS and +0.7 ps at FF, routing, lvs, IR drop 1.40%); failed: rtl (register correspondence, 1,381 of 11,814 registers, cause not traced; equiv passes), clocks (transition 62.6 ps at TT on 11 pins of `u_halo`, over 60 ps), goals (no bench in the run) |
 | `rdc_top` A0, before the mend | run 37a (RTL of `3f28eb9`) | `SIGNOFF PASS`, 29 passed; superseded by the mend |
 | `rdc_lane` B0 | run 39a, on run 38a's lane | `SIGNOFF FAIL`, 26 passed; failed: slack (hold at FF -0.146 ps on one scan hop, listed in `signoff/pending` after the run); open: routing, drc, lvs |
 | `rdc_top` B0 | run 37b, on run 36's top | not run; its flow figures miss hold at FF and 4 transition pins |
@@ -72,10 +72,11 @@ Open (each in `signoff/pending` with its figure and cause, and in
 * the top A0 of the mended RTL (runs 38b and 39), routed to GDS: sign-off's
   rtl group fails its register correspondence on the final netlist
   (1,381 of 11,814 registers, `runs/run39_top_route_b0_sessions.rst`,
-  section 4) while its equiv group and `make check-regsim` (5 of 5) pass;
-  drc, the whole sign-off run, the scan shift, targets and flat timing
-  checks and the hand-off have not run; run 37a's top passed sign-off on
-  the RTL before the mend;
+  section 4) while its equiv group and `make check-regsim` (5 of 5) pass,
+  and its clock transition at TT reads 62.6 ps on 11 pins of `u_halo`
+  against 60 ps; drc, the whole sign-off run, the scan shift, targets and
+  flat timing checks and the hand-off have not run; run 37a's top passed
+  sign-off on the RTL before the mend;
 * the top's hold buffers, 6.07% of its cell area (7,329 cells, 534.3 um2)
   against the A0 target of 6.0% (run 37a);
 * the wall time of A0 in `make signoff`, 6 h 23 min in run 37a against the
