@@ -31,11 +31,13 @@ TOP_B0_LEFS = $(KIT_LEFS) $(KIT_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(LANE_
 # new buffers, it writes reports/6_final.mend, and the route and final
 # sessions run a second round on them.
 # A route session that leaves reports/6_final.route_next is carried on by
-# another (B0_CONTINUE), until one ends the route.
-b0_route = nice -n 10 env $(1) B0_STEP=route $(3) $(OPENROAD) -no_init -no_splash -threads $(B0_ROUTE_THREADS) -exit \
+# another (B0_CONTINUE), until one ends the route. The flow's sessions take
+# their thread count from THREADS, so the route's sessions get
+# B0_ROUTE_THREADS there.
+b0_route = nice -n 10 env $(1) THREADS=$(B0_ROUTE_THREADS) B0_STEP=route $(3) $(OPENROAD) -no_init -no_splash -threads $(B0_ROUTE_THREADS) -exit \
     flow/b0/eco.tcl && \
   while [ -f $(2)/reports/6_final.route_next ]; do \
-    nice -n 10 env $(1) B0_STEP=route B0_CONTINUE=1 $(3) $(OPENROAD) -no_init -no_splash -threads $(B0_ROUTE_THREADS) \
+    nice -n 10 env $(1) THREADS=$(B0_ROUTE_THREADS) B0_STEP=route B0_CONTINUE=1 $(3) $(OPENROAD) -no_init -no_splash -threads $(B0_ROUTE_THREADS) \
       -exit flow/b0/eco.tcl || exit 1; \
   done
 b0_sessions = nice -n 10 env $(1) B0_STEP=edit $(openroad) flow/b0/eco.tcl && \
