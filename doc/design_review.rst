@@ -172,25 +172,38 @@ or run that covers it. Bench runs are named as in the verification plan
 2. Open sign-off items
 ======================
 
-The items below stand in ``signoff/pending`` with the same figures. Both
-levels of A0 were built and signed off by one ``make signoff`` from a clean
-clone of commit ``3f28eb9`` into an empty build folder (run 37a,
-``runs/run37_clean_signoff.rst``).
+The items below stand in ``signoff/pending`` with the same figures. The
+delivered A0 is run 38a's lane, built from an empty build folder and
+signed off, and run 39's top of the mended RTL (commit ``c82c27a``) on
+that lane, judged by its whole sign-off run and its own checks in run 40
+(``runs/run40_top_a0_signoff.rst``).
 
+* The top's register correspondence at sign-off (rtl group) fails on run
+  39's final netlist, which equiv proves equal to the synthesized one; the
+  group passes the database of the same build's tree stage and fails the
+  one after its repair stage, both proved equal to the synthesized
+  netlist. It is listed as a fault of the command, with the project's
+  differential simulation (``make check-regsim``, 5 of 5) in its place.
+* The top's clock transition at TT is 62.6 ps on 11 register clock pins at
+  the far end of one leaf in ``u_halo`` (limit 60 ps); the mend is a second
+  leaf buffer, in a routed ECO of the top.
+* With the lanes flattened in (``make check-flat``), hold at FF misses by
+  1.2 ps on one path from lane 6 into ``u_flow``.
 * The top's hold buffers exceed the A0 target of 6.0% of cell area that
-  section 13 of the specification sets for B0's room (run 36: 6.07%); the
-  repair stage's raised hold uncertainty at the lanes' clock pins added
-  about 1,200 of them.
+  section 13 of the specification sets for B0's room (runs 36 and 40:
+  6.07%); the repair stage's raised hold uncertainty at the lanes' clock
+  pins added about 1,200 of them.
 * ``make signoff`` judged A0 in 6 h 23 min in run 37a, over the 6 hours
   asked, with B0's sessions running beside it on the same machine.
-* B0 (R6). The lane's B0 meets B0's timing on the routed extraction (setup
-  +3.5 ps at SS, hold +0.9 ps at FF with 10 ps, no data pin over 100 ps,
-  737 cells disturbed, run 37b), but its sign-off run fails on layout: the
-  route of the touched nets, with every other net held as special wires,
-  leaves corner-spacing and via-enclosure violations that the router did
-  not report, and 10 database shapes missing from the GDS; the nets it
-  routes again include clock nets whose M1 or M2 wires crossed ECO cells.
-  The B0 top misses hold at FF on two port inputs whose registers the
-  frozen A0 tree clocks about 60 ps after the port budgets' reference
-  (-5.3 and -1.2 ps), and 4 data pins at up to 101.7 ps; its sign-off run
-  was not made. No B0 figure comes from a clean ``make signoff``.
+* B0 (R6). The lane's B0 meets B0's setup and transition on the routed
+  extraction (setup +4.3 ps at SS, no data pin over 100 ps, 735 cells
+  disturbed, run 39a) and misses hold at FF by 0.146 ps on one scan hop;
+  its sign-off run fails on layout: the route of the touched nets, with
+  every other net held as special wires, leaves corner-spacing, Min Area
+  and via-enclosure violations that the router did not report, and 10
+  database wire ends missing from the GDS. The B0 top has not been built on
+  the delivered A0 top; on the top before the mend (run 37b) it missed
+  hold at FF on two port inputs whose registers the frozen A0 tree clocks
+  about 60 ps after the port budgets' reference (-5.3 and -1.2 ps), and 4
+  data pins at up to 101.7 ps. No B0 figure comes from a clean ``make
+  signoff``.

@@ -26,17 +26,25 @@ below.
 ========= ========== ============== ===================================================
 Level     Revision   Database       Sign-off
 ========= ========== ============== ===================================================
-rdc_lane  A0         run 37a        SIGNOFF PASS
-rdc_top   A0         run 37a        SIGNOFF PASS
-rdc_lane  B0         run 37b        SIGNOFF FAIL on layout (section 11); timing,
-                                    transition and the frozen items pass
-rdc_top   B0         run 37b        not run; the flow's figures miss hold at FF on two
+rdc_lane  A0         run 38a        SIGNOFF PASS
+rdc_top   A0         run 39         SIGNOFF FAIL in run 40, 28 passed; failed: rtl
+                                    (register correspondence, a fault of the command)
+                                    and clocks (transition 62.6 ps at TT on 11 pins,
+                                    limit 60 ps), both open items (section 11)
+rdc_lane  B0         run 39a        SIGNOFF FAIL on layout (section 11); timing and
+                                    transition pass but for one hold endpoint at FF
+                                    (-0.146 ps)
+rdc_top   B0         run 37b        not run on the delivered A0; the flow's figures on
+                                    the top before the RTL mend miss hold at FF on two
                                     port inputs and 4 transition pins (section 11)
 ========= ========== ============== ===================================================
 
-Run 37a is one ``make signoff`` from a clean checkout into an empty build
-folder. Run 37b is the B0 ECO on the A0 databases of runs 34 and 36, whose
-lane netlist equals run 37a's. 
+Run 38a is the lane built from an empty build folder, and run 39 the top
+of the delivered RTL (commit ``c82c27a``) on run 38a's lane, routed to GDS
+in the same build folder; run 40 is that top's sign-off run and the A0
+hand-off. Run 39a is the B0 ECO on run 38a's lane. Run 37b's B0 top was
+built on the top of the RTL before the mend and is not the B0 of the
+delivered A0.
 
 2. Views
 ========
@@ -197,64 +205,75 @@ the two pins therefore counts directly against the crossing paths (section
 4.2 Insertion delay
 -------------------
 
-The figures of this section and of section 4.3 were measured on run 22.
-Both levels' clock trees have been built again since, and no hand-off of
-the delivered layout has been written, so they are not yet the figures by
-which the chip must clock the block. That hand-off's ``reports/clocks.txt``
-gives them at SS, TT and FF. The mean register arrival, measured from each
-clock pin on run 22, is listed below. The sign-off figures are the middle of early and late arrival at each
-register, with the ``BUFx4_ASAP7_75t_L`` driver that the SDC puts on every
-input, the clock pins included. The hand-off figures come from the views'
-sessions (section 2), without that driver, and give early and late means
-apart. The driver accounts for most of the difference (15.2 ps at SS on the
+The figures of this section and of section 4.3 are those of the A0
+hand-off's ``reports/clocks.txt`` (``make handoff-a0``, run 40, on the
+databases of run 39's top and run 38a's lane). The B0 hand-off has not been
+written; B0 keeps A0's trees (section 9). The mean register arrival,
+measured from each clock pin, is listed below. Early and late come from the
+views' sessions (section 2), without input drivers. The sign-off mean is
+the middle of early and late at each register, with the
+``BUFx4_ASAP7_75t_L`` driver that the SDC puts on every input, the clock
+pins included, as the sign-off run gives it; the driver accounts for most
+of the difference (13.7 to 16.6 ps at SS to the first loads of the
 ``clk_core`` pin). A lane register's arrival is its lane's clock pin plus
-the lane's own insertion, which the lane's sign-off (run 14) gives as 316.0,
-235.0 and 189.0 ps at SS, TT and FF, with the same driver.
+the lane's own insertion, which the lane's sign-off run gives in the last
+rows, with the same driver.
 
-============================== ========== ======== ======== ===================
-Point                          Corner     Early    Late     Sign-off mean
-============================== ========== ======== ======== ===================
-clk_core, 11,476 top registers SS         553.6    637.7    613.3
-clk_core                       TT         426.5    489.5    469.7
-clk_core                       FF         355.3    406.8    389.3
-clk_axi, 316 registers         SS         538.1    614.4    587.7
-clk_axi                        TT         408.0    464.3    443.6
-clk_axi                        FF         335.2    380.6    363.1
-clk_core, 8 lane clock pins    SS         274.5    315.3
-clk_core                       TT         206.8    236.6
-clk_core                       FF         168.2    191.7
-============================== ========== ======== ======== ===================
+============================== ========== ======== ======== ======== ===========
+Point                          Corner     Early    Late     Middle   Sign-off
+                                                                     mean
+============================== ========== ======== ======== ======== ===========
+clk_core, 11,476 top registers SS         533.1    616.5    574.8    594.6
+clk_core                       TT         410.8    473.5    442.1    454.8
+clk_core                       FF         342.6    393.9    368.2    377.1
+clk_axi, 316 registers         SS         523.7    596.6    560.2    575.5
+clk_axi                        TT         401.8    456.7    429.2    439.3
+clk_axi                        FF         333.7    378.5    356.1    363.0
+clk_core, 8 lane clock pins    SS         297.5    339.8    318.6
+clk_core                       TT         233.2    265.9    249.5
+clk_core                       FF         197.7    225.1    211.4
+lane registers, from the       SS                                    303.1
+lane's clock pin               TT                                    225.8
+                               FF                                    182.3
+============================== ========== ======== ======== ======== ===========
 
 All figures are in ps. The top's tree is balanced so that its registers
 meet the latest lane's registers, and the port budgets count from the mean
-register arrival of each clock (section 6). The chip clocks its registers at
-the block's interface at that mean arrival, which is the pin's arrival plus
-about 596 ps at SS, 458 ps at TT and 381 ps at FF for ``clk_core`` (middle
-of the hand-off figures). The port registers lie within 42.6 ps of the mean
-at SS (run 22, sign-off limit 47.05 ps). Clock transition is at most 60 ps
-at every corner (45.7 ps on register clock pins at TT, run 22).
+register arrival of each clock (section 6), which the sign-off SDC takes
+from the register nearest that mean; the hand-off's SDC files name that
+register at each corner. The chip clocks its registers at the block's
+interface at that mean arrival, which is the pin's arrival plus 594.6 ps at
+SS, 454.8 ps at TT and 377.1 ps at FF for ``clk_core``, and 575.5, 439.3
+and 363.0 ps for ``clk_axi``. The port registers lie within 39.2 ps of the
+mean of ``clk_core`` at SS (sign-off limit 47.05 ps) and within 10.9 ps of
+that of ``clk_axi`` (limit 94.1 ps). Clock transition at TT is at most
+46.5 ps in the lane; at the top it reaches 62.6 ps on 11 register clock
+pins of one leaf in ``u_halo``, over the 60 ps limit (section 11).
 
 4.3 Skew between the clock pins
 -------------------------------
 
 The worst slack of the paths between the two clocks bounds how far apart
-the two pins may be clocked. It is listed below from the hand-off sessions
-of run 22, with the A0 hold uncertainty of 5 ps included.
+the two pins may be clocked. It is listed below from the A0 hand-off's
+views sessions, with the A0 hold uncertainty of 5 ps included.
 
 =========================== ======== ======== ========
 Paths                       SS       TT       FF
 =========================== ======== ======== ========
-Setup, clk_core to clk_axi  654.5    717.7    751.7
-Setup, clk_axi to clk_core  583.2    696.9    757.0
-Hold, clk_core to clk_axi   6.6      12.4     14.4
-Hold, clk_axi to clk_core   81.0     35.3     6.4
+Setup, clk_core to clk_axi  592.3    683.3    733.1
+Setup, clk_axi to clk_core  439.0    579.2    659.1
+Hold, clk_core to clk_axi   66.1     42.0     25.8
+Hold, clk_axi to clk_core   46.5     21.5     6.3
 =========================== ======== ======== ========
 
 All figures are in ps. ``clk_axi`` may therefore reach its pin at most
-6.6 ps after ``clk_core`` reaches its own (SS), and at most 6.4 ps before
-(FF). At B0's 10 ps hold uncertainty these bounds fall to 1.6 and 1.4 ps, so
-the chip delivers both clocks from one point with matched routes to the two
-pins. The figures rest on the lanes' views and are estimates.
+25.8 ps after ``clk_core`` reaches its own (FF), and at most 6.3 ps before
+it (FF). B0's hold uncertainty is 5 ps more; on A0's trees, which B0
+keeps, that lowers both bounds by 5 ps, to 20.8 and 1.3 ps, so the chip
+delivers both clocks from one point with matched routes to the two pins.
+The B0 hand-off, which would give these slacks on B0's own databases, has
+not been written. The figures
+rest on the lanes' views and are estimates.
 
 5. Resets
 =========
@@ -371,14 +390,15 @@ of the 0.70 V supply of the analysis.
 ============================ ======== ============== ============== ======
 Part                         Share    VDD            VSS            Run
 ============================ ======== ============== ============== ======
-Lane                         1.5%     1.08%          0.97%          14
-Top                          1.5%     1.404%         1.412%         22
-                                      (9.83 mV)      (9.88 mV)
-Both levels                  3%       2.49%                         22, 14
+Lane                         1.5%     1.08%          0.97%          38a
+Top                          1.5%     1.380%         1.401%         40
+                                      (9.66 mV)      (9.80 mV)
+Both levels                  3%       2.48%                         40, 38a
 ============================ ======== ============== ============== ======
 
-The worst drop of the top lies at lane 6. The currents come from the TT
-workload (398.93 mW for the block, 46.88 mW a lane) with 2.0 mW for each
+The worst drop of the top lies at lane 6 (VDD, at its pins) and in the
+north strip above it (VSS). The currents come from the TT workload
+(392.55 mW for the block, 46.09 mW a lane) with 2.0 mW for each
 256x64 SRAM and 1.0 mW for each 64x64 SRAM, so every IR figure is an
 estimate.
 
@@ -402,7 +422,7 @@ Lane chains    south        clk_core   1,833     inverted
 ``SDFH`` has only an inverted output, so a chain inverts at every flop, and
 ``scan_out`` is the inverse of the bit shifted in when the chain's length is
 odd. Chains 0, 1, 3 and 4 hold 1,911 flops and chains 2 and 5 hold 1,912
-(run 22), 99,768 flops in all with the lanes. Chain ``i`` of lane ``k`` is
+(run 40), 99,768 flops in all with the lanes. Chain ``i`` of lane ``k`` is
 on ``scan_in[8+6k+i]`` and ``scan_out[8+6k+i]``, below its lane (section 3).
 Each level's chain record (``scan_chains.txt``) gives every chain's flops in
 shift order.
@@ -439,19 +459,21 @@ B0 is a scripted stage on each level's routed A0 database
 extraction, with each touched net estimated again; a detailed route of the
 touched nets alone; threshold swaps on the routed extraction for the setup
 that the new wires cost; and a second round for transition misses that only
-the routed extraction shows. On run 37b it met B0's timing on the lane
-(setup +3.5 ps at SS, hold +0.9 ps at FF, no data pin over 100 ps, 737
-cells or 1.22% disturbed, hold buffers 5.52% of cell area), but its layout
-fails sign-off, and the top misses hold on two port inputs (section 11).
-``build/handoff/B0`` was not written.
+the routed extraction shows. On run 39a, on run 38a's lane, it met B0's
+setup and transition on the lane (setup +4.3 ps at SS, no data pin over
+100 ps, 735 cells or 1.22% disturbed) and missed hold at FF by 0.146 ps on
+one scan hop, and its layout fails sign-off (section 11). The B0 top has
+not been built on the delivered A0 top, and ``build/handoff/B0`` was not
+written.
 
 10. Timing summary
 ==================
 
-The summary below is that of ``scripts/handoff_summary.tcl``, which
-``make handoff-a0`` runs, read on the sign-off runs of run 37a (lane and
-top). The top's figures rest on the lanes' views and the lane's on the
-SRAMs' typical-only views, so all of them are estimates.
+The summary below is that of the A0 hand-off's ``reports/summary.txt``
+(``scripts/handoff_summary.tcl``, run 40), read on run 38a's lane sign-off
+run and run 40's top sign-off run. The top's figures rest on the lanes'
+views and the lane's on the SRAMs' typical-only views, so all of them are
+estimates.
 
 ====== ====== ====== ============ ============ ============
 Level  Mode   Corner Setup WNS    Hold WNS     Hold TNS
@@ -460,16 +482,17 @@ lane   func   SS     +3.5 ps      +14.4 ps     0
 lane   func   TT     +214.4 ps    +7.0 ps      0
 lane   func   FF     +314.3 ps    +1.6 ps      0
 lane   shift  FF     +2623.3 ps   +1.6 ps      0
-top    func   SS     +3.5 ps      +2.5 ps      0
-top    func   TT     +90.4 ps     +2.4 ps      0
-top    func   FF     +134.2 ps    +0.1 ps      0
-top    shift  SS     +609.4 ps    +2.5 ps      0
-top    shift  FF     +1493.0 ps   +0.1 ps      0
+top    func   SS     +6.5 ps      +4.6 ps      0
+top    func   TT     +95.2 ps     +2.8 ps      0
+top    func   FF     +138.0 ps    +0.7 ps      0
+top    shift  SS     +452.2 ps    +4.6 ps      0
+top    shift  FF     +1366.4 ps   +0.7 ps      0
 ====== ====== ====== ============ ============ ============
 
 Setup TNS is 0 everywhere. The static drop is 1.08% (VDD) and 0.97% (VSS)
-in the lane and 1.38% and 1.39% at the top. The hand-off views themselves
-(``make handoff-a0``) were not written from run 37a.
+in the lane and 1.38% and 1.40% at the top. The summary gives the top's
+sign-off verdict as FAIL: its two failed groups are items 1 and 2 of
+section 11.
 
 11. Open items
 ==============
@@ -480,26 +503,38 @@ gave its figure.
 ==== ==================================== =================================================== =======
 No.  Item                                 Figure                                              Run
 ==== ==================================== =================================================== =======
-1    Top hold buffers, A0                 6.07% of cell area against the A0 target of 6.0%    37a
+1    Top register correspondence, A0      sign-off's rtl group fails 1,381 of 11,814          40
+                                          registers on a netlist that equiv proves equal to
+                                          the synthesized one, and passes the same build's
+                                          clock-tree database; the project's differential
+                                          simulation of RTL and netlist passes (5 of 5)
+2    Top clock transition, A0             62.6 ps at TT on 11 register clock pins of one      40
+                                          leaf in ``u_halo`` (limit 60 ps; 69.4 ps at SS
+                                          and 61.6 ps at FF on the same leaf)
+3    Flat hold at FF, A0                  -1.2 ps from lane 6's ``u_packer`` to               40
+                                          ``u_flow/_55_/D`` with the lanes flattened; the
+                                          top's sign-off on the lanes' views meets hold
+4    Top hold buffers, A0                 6.07% of cell area against the A0 target of 6.0%    40
                                           that leaves B0 room under 8%
-2    B0 lane layout                       M2.S.6 (127), M3.S.6 (670), V1.M2.EN.2 (12,326)     37b
-                                          and V1.S.3 (6) in 39 sampled windows; the router's
-                                          corner spacing on M2 to M5 (4,132); 10 M2 shapes
-                                          of the database missing from the GDS
-3    B0 top hold at FF, both modes        -5.3 ps from ``ref_valid`` to                       37b
-                                          ``u_ingress/u_ref_port/_407_/D`` and -1.2 ps from
-                                          ``cand_ready`` to ``u_merge/_1548_/D``, whose
-                                          registers the frozen A0 tree clocks 57 and 61 ps
-                                          after the port budgets' reference
-4    B0 top data transition               4 pins of one net in ``u_merge/g_link[3].u_link``   37b
-                                          at up to 101.7 ps against 100 ps
-5    B0 sign-off and hand-off             the B0 top's sign-off run, ``make handoff-b0`` and  n/a
+5    B0 lane layout                       M2.S.6 (127), M3.S.6 (682), V1.M2.EN.2 (12,393)     39a
+                                          and V1.S.3 (4) in the deck's sampled windows; the
+                                          router's corner spacing on M2 to M5 and Min Area
+                                          markers; 10 M2 wire ends of the database missing
+                                          from the GDS
+6    B0 lane hold at FF                   -0.146 ps on one scan hop                           39a
+7    B0 top                               not built on the delivered A0; on the top before    37b
+                                          the mend it missed hold at FF on two port inputs
+                                          (-5.3 and -1.2 ps) and 4 transition pins (up to
+                                          101.7 ps against 100 ps)
+8    B0 sign-off and hand-off             the B0 top's sign-off run, ``make handoff-b0`` and  n/a
                                           B0 in one clean ``make signoff`` were not made
-6    Check values of the top's views      the top's hand-off views carry setup and hold       n/a
+9    Check values of the top's views      the top's hand-off views carry setup and hold       n/a
                                           values without the 5% OCV derate; the lane's are
                                           raised by the derates' cost
 ==== ==================================== =================================================== =======
 
-Item 1 is the project's own target; items 2 to 4 are B0's sign-off and flow
-figures; item 6 concerns the views alone. The B0 figures rest on the lanes'
-views and the SRAMs' typical-only views, as A0's do.
+Items 1 and 2 are sign-off's, item 1 a fault of the command with the
+project's own check in its place; items 3 and 4 are the project's own
+checks and targets; items 5 to 8 are B0's; item 9 concerns the views
+alone. The B0 figures rest on the lanes' views and the SRAMs'
+typical-only views, as A0's do.

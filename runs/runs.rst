@@ -80,6 +80,7 @@ Run  Level   Stage        WNS (ps)   TNS (ps)   Hold   Overflow   DRC   Area (um
 38b  top     global route -103.9     -2,608     -31.8  0          n/a   8,739      run38_mended_rtl.rst
 39   top     final stage  +6.5       0          +0.5   0          0     8,746      run39_top_route_b0_sessions.rst
 39a  lane    B0 sign-off  +4.3       0          -0.1   0          fail  8,957      run39_top_route_b0_sessions.rst
+40   top     sign-off     +6.5       0          +0.7   0          0     8,746      run40_top_a0_signoff.rst
 ==== ======= ============ ========== ========== ====== ========== ===== ========== ==================================
 
 Area is the standard-cell area of the level without its macros (run 01
@@ -123,3 +124,7 @@ final stages in the same build folder, read at its final stage, whose
 slack comes from the stage's own extraction; its DRC column is the
 router's count. Run 39a is the B0 lane on run 38a's lane with the route's
 rounds in sessions of their own, read at sign-off with B0's figures.
+
+Run 40 is run 39's top judged by its whole sign-off run (failed: rtl, a
+fault of the command, and clocks, a 62.6 ps clock transition at TT), with
+its own checks and the A0 hand-off.

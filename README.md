@@ -22,27 +22,29 @@ The RTL delivered is that of commit `c82c27a`, which mended three defects
 where COMMIT and STATUS cross between `clk_axi` and `clk_core`
 (`runs/run38_mended_rtl.rst`, section 1). The mend lies in the top's
 register crossings only, so the lane's RTL is the frozen one of commit
-`fb185c1`. Run 38 built both levels again from an empty build folder:
-run 38a is the lane (equal to run 37a's in every final-stage figure) and
-run 38b the top of the mended RTL. Run 39 carried run 38b's top through its
-detailed route (0 violations) and its routed ECO stage, which moved one port
-register and buffered two clock nets and so routed the top again
-(`runs/run39_top_route_b0_sessions.rst`), and ran the B0 lane with its
-route rounds in sessions of their own (run 39a).
+`fb185c1`. Both levels were laid out again by the flow from an empty build
+folder, not by an ECO of the earlier layout: run 38a is the lane (equal to
+run 37a's in every final-stage figure), and run 39 the top of the mended
+RTL on run 38a's lane, routed to GDS (`runs/run39_top_route_b0_sessions.rst`).
+The mend needed no ECO of the earlier layout, so the tree holds no ECO
+script or metal patch that only the earlier layout used.
 
-The top's figures below still come from run 37a, a clean `make signoff` of
-commit `3f28eb9`, whose RTL is the one before the mend. They describe that
-layout, not the delivered RTL: the mended top is not signed off. B0's top
-figures come from run 37b, on run 36's top. The history of earlier runs is
-in `runs/`, with a row each in `runs/runs.rst`.
+Run 40 (`runs/run40_top_a0_signoff.rst`) is the whole sign-off run of run
+39's top, its own checks and the A0 hand-off (`make handoff-a0`), whose
+clock figures the integration notes give (`doc/integration.rst`, sections
+4.2 and 4.3). The figures of the A0 rows below come from runs 38a and 40,
+on databases built by the flow of commit `ec8a3cc`; the commits after it
+change only B0's sessions, the hand-off and the records. The B0 lane's figures come from run 39a,
+and the B0 top's from run 37b, on the top before the mend. The history of
+earlier runs is in `runs/`, with a row each in `runs/runs.rst`.
 
 | Level and revision | Database | Sign-off |
 |--------------------|----------|----------|
-| `rdc_lane` A0 | run 38a (RTL of `fb185c1`) | `SIGNOFF PASS`, 29 passed (second run; the first ran before the lane's GDS stage was built, and its drc and lvs could not run) |
-| `rdc_top` A0 | run 38b (RTL of `c82c27a`), on run 38a's lane, routed to GDS in run 39 (setup +6.5 ps at SS, hold +0.5 ps at FF on the final stage's extraction) | `SIGNOFF FAIL` in a run of the layout groups without drc, bench, coverage and mutants: 22 passed (slack +6.5 ps at SS and +0.7 ps at FF, routing, lvs, IR drop 1.40%); failed: rtl (register correspondence, 1,381 of 11,814 registers, cause not traced; equiv passes), clocks (transition 62.6 ps at TT on 11 pins of `u_halo`, over 60 ps), goals (no bench in the run) |
+| `rdc_lane` A0 | run 38a (RTL of `fb185c1`) | `SIGNOFF PASS`, 29 passed |
+| `rdc_top` A0 | run 39 (RTL of `c82c27a`), on run 38a's lane | `SIGNOFF FAIL` in run 40, 28 passed; failed: rtl (register correspondence, a fault of the command, listed with `tool:`; equiv passes and `make check-regsim` stands in, 5 of 5), clocks (transition 62.6 ps at TT on 11 pins of one `u_halo` leaf, over 60 ps); both are listed in `signoff/pending` |
 | `rdc_top` A0, before the mend | run 37a (RTL of `3f28eb9`) | `SIGNOFF PASS`, 29 passed; superseded by the mend |
-| `rdc_lane` B0 | run 39a, on run 38a's lane | `SIGNOFF FAIL`, 26 passed; failed: slack (hold at FF -0.146 ps on one scan hop, listed in `signoff/pending` after the run); open: routing, drc, lvs |
-| `rdc_top` B0 | run 37b, on run 36's top | not run; its flow figures miss hold at FF and 4 transition pins |
+| `rdc_lane` B0 | run 39a, on run 38a's lane | `SIGNOFF FAIL`, 26 passed; failed: slack (hold at FF -0.146 ps on one scan hop, listed after the run); open: routing, drc, lvs |
+| `rdc_top` B0 | run 37b, on run 36's top (RTL before the mend) | not run on the delivered A0; its flow figures miss hold at FF and 4 transition pins |
 
 Closed:
 
@@ -51,17 +53,21 @@ Closed:
   with the crossing mend (commit `c82c27a`), the testbench, coverage and
   mutants in CI; the top's bench passes 16 of 16 on the mended RTL and
   fails 13 of 16 on the RTL before it (commit `bf33338`), and its mutant
-  score is 27 of 30 and 19 of 20 (commit `8d75ca4`);
+  score is 27 of 30 and 19 of 20 (commit `8d75ca4`, and run 40);
 * the lane A0, built again in run 38a equal to run 37a's (setup +3.5 ps at
   SS, hold +1.6 ps at FF, 60,266 cells, IR drop 1.08%, DRC and LVS clean):
-  `SIGNOFF PASS`, 29 passed, with the record check equal to run 37a's
-  figures, and its own checks (`make check-scan-lane`: 13 passed,
-  `make check-targets-lane`: 6 passed);
-* the hand-off's SDC files stand alone, with a source check that fails on
-  any file the hand-off lacks (`make handoff-cases`, 11 passed); no
-  hand-off of a final layout has been written with it, and only its lane
-  sessions (netlists, parasitics and budget references at SS, TT and FF)
-  have run on run 38a's lane, by hand;
+  `SIGNOFF PASS`, 29 passed, and its own checks (`make check-scan-lane`:
+  13 passed, `make check-targets-lane`: 6 passed);
+* the top A0's layout, timing and power at sign-off (run 40): setup
+  +6.5 ps at SS, hold +0.7 ps at FF, data transition 139.0 ps, DRC (258
+  rules) and LVS clean, router and routing rules clean, IR drop 1.40%,
+  392.55 mW; its scan shift (`make check-scan-top`: 114 passed) and the
+  other own checks but those listed below;
+* the A0 hand-off (`make handoff-a0`, run 40): databases, GDS, netlists,
+  parasitics, the top's LEF and Liberty at SS, TT and FF, SDC files that a
+  timer reads with nothing from the sign-off installation (checked in the
+  target, and by `make handoff-cases` on faulty files), clock figures and
+  timing summary;
 * the B0 route's rounds each in a session of their own: run 39a's second
   round routed clean (0 router violations, 2,385 nets), where run 38c's
   stopped on DRT-0053 in the session of the first.
@@ -69,16 +75,23 @@ Closed:
 Open (each in `signoff/pending` with its figure and cause, and in
 `doc/design_review.rst`):
 
-* the top A0 of the mended RTL (runs 38b and 39), routed to GDS: sign-off's
-  rtl group fails its register correspondence on the final netlist
-  (1,381 of 11,814 registers, `runs/run39_top_route_b0_sessions.rst`,
-  section 4) while its equiv group and `make check-regsim` (5 of 5) pass,
-  and its clock transition at TT reads 62.6 ps on 11 pins of `u_halo`
-  against 60 ps; drc, the whole sign-off run, the scan shift, targets and
-  flat timing checks and the hand-off have not run; run 37a's top passed
-  sign-off on the RTL before the mend;
-* the top's hold buffers, 6.07% of its cell area (7,329 cells, 534.3 um2)
-  against the A0 target of 6.0% (run 37a);
+* the top A0's register correspondence: sign-off's rtl group fails 1,381
+  of 11,814 registers on run 39's final netlist, which equiv proves equal
+  to the synthesized one; on the same build the group passes the database
+  of the tree stage and fails the one after the repair stage, both proved
+  equal to the synthesized netlist by equiv (run 40, section 2). It is
+  listed as a fault of the command; `make check-regsim`, the differential
+  simulation of RTL and netlist with stub lanes, stands in;
+* the top A0's clock transition: 62.6 ps at TT on 11 register clock pins at
+  the far end of one leaf net in `u_halo` (limit 60 ps), which a faster
+  threshold of its driver does not mend (60.7 ps); it needs a second leaf
+  buffer and so a routed ECO of the top (run 40, section 3);
+* the top A0's flat timing: with the lanes' netlists flattened in, hold at
+  FF misses by 1.2 ps on one path from lane 6 into `u_flow`
+  (`make check-flat`, 8 passed, 2 failed), where the top's sign-off on the
+  lanes' views meets hold;
+* the top's hold buffers, 6.07% of its cell area (7,283 cells, 530.9 um2)
+  against the A0 target of 6.0% (runs 36 and 40);
 * the wall time of A0 in `make signoff`, 6 h 23 min in run 37a against the
   6 hours asked; this build's host ran the lane's route in 158.5 min
   against 81.8 (run 38a);
@@ -88,47 +101,45 @@ Open (each in `signoff/pending` with its figure and cause, and in
   markers (12,978 on M2) all over the B0 lane, and 10 M2 wire ends of
   routed nets are missing from its GDS (run 39a, as in run 37b); the B0
   lane also misses hold at FF by 0.146 ps on one scan hop;
-* the B0 top: hold at FF on two port inputs whose registers the frozen A0
-  tree clocks about 60 ps after the port budgets' reference (-5.3 and
-  -1.2 ps), and 4 data pins at up to 101.7 ps (run 37b, on the RTL before
-  the mend); its sign-off run was not made;
-* the integration notes' clocking (sections 4.2 and 4.3), which still give
-  run 22's figures, since no hand-off of the new layout exists;
-* B0 in one clean `make signoff`, the B0 hand-off (`make handoff-b0`) and
-  release 1.0.
+* the B0 top on the delivered A0 top, its sign-off run, B0 in one clean
+  `make signoff`, the B0 hand-off (`make handoff-b0`) and release 1.0; on
+  the top before the mend, B0 missed hold at FF on two port inputs whose
+  registers the frozen A0 tree clocks about 60 ps after the port budgets'
+  reference (-5.3 and -1.2 ps) and 4 data pins at up to 101.7 ps (run 37b).
 
-The targets are listed below. The top's rows of run 37a are of the RTL
-before the mend; the bench and coverage rows of commit `8d75ca4` are of the
-mended RTL (`signoff run --only design,bench,coverage,mutants` on a clean
-worktree of commit `ec8a3cc` with the bench file of `8d75ca4`).
+The targets are listed below. The top's rows of run 40 are of the mended
+RTL; the rows of run 37a that remain (the B0 load estimate and the wall
+time of `make signoff`) are of the RTL before the mend.
 
 | Target                              | Specification            | Measured                          | Run    |
 |-------------------------------------|--------------------------|-----------------------------------|--------|
 | Clock, `clk_core`                   | 1.06 GHz at SS           | 0.941 ns in every SDC             | constraints |
-| Throughput                          | 32 pixels/cycle          | 32.000 pixels/cycle, 34.006 Gpixel/s | sign-off bench, 37a; 32.000 at `8d75ca4` |
-| Coverage (lines, branches)          | 90%                      | 100% and 100% (lane bench, 37a), 99.8% and 99.5% (top bench) | `8d75ca4` |
-| Top mutants, all / control          | n/a                      | 27 of 30 (90%) / 19 of 20 (95%)   | `8d75ca4` |
+| Throughput                          | 32 pixels/cycle          | 32.000 pixels/cycle, 34.006 Gpixel/s | sign-off bench, 40 |
+| Coverage (lines, branches)          | 90%                      | 100% and 100% (lane bench), 99.8% and 99.5% (top bench) | 37a, 40 |
+| Top mutants, all / control          | n/a                      | 27 of 30 (90%) / 19 of 20 (95%)   | `8d75ca4`, 40 |
 | Lane setup at SS / hold at FF       | 0 ps                     | +3.5 ps / +1.6 ps                 | 37a, 38a |
 | Lane port-register skew at SS       | 47.05 ps                 | 35.6 ps                           | 37a, 38a |
 | Lane clock transition               | 60 ps                    | 46.5 ps                           | 37a, 38a |
 | Lane IR drop                        | 1.5%                     | 1.08%                             | 37a, 38a |
 | Lane DRC, LVS, router violations    | clean                    | clean                             | 37a, 38a |
 | Lane cells / power                  | n/a                      | 60,266 cells, 8,895.8 um2, 46.09 mW | 37a, 38a |
-| Top setup at SS / hold at FF        | 0 ps                     | +3.5 ps / +0.1 ps                 | 37a    |
-| Top data transition                 | 150 ps                   | 138.7 ps (SS)                     | 37a    |
-| Top clock transition                | 60 ps                    | 43.1 ps                           | 37a    |
-| Top IR drop                         | 1.5%                     | 1.388%                            | 37a    |
-| Top DRC, LVS, routing rules         | clean                    | clean                             | 37a    |
-| Top cells / power                   | n/a                      | 55,045 cells, 8,799.3 um2, 392.75 mW | 37a |
-| Top hold buffers                    | 6.0% in A0, under 8% in B0 | 6.07% of cell area (missed in A0) | 37a    |
-| Flat timing, both modes, SS and FF  | 0 ps                     | setup +2.1 ps, hold +0.1 ps (10 passed) | 37a    |
+| Top setup at SS / hold at FF        | 0 ps                     | +6.5 ps / +0.7 ps                 | 40     |
+| Top port-register skew at SS        | 47.05 ps                 | 39.2 ps                           | 40     |
+| Top data transition                 | 150 ps                   | 139.0 ps (SS)                     | 40     |
+| Top clock transition                | 60 ps                    | 62.6 ps at TT on 11 pins of one leaf (missed) | 40 |
+| Top IR drop                         | 1.5%                     | 1.401%                            | 40     |
+| Top DRC, LVS, routing rules         | clean                    | clean                             | 40     |
+| Top netlist against RTL             | proved                   | sign-off's register correspondence fails (a fault of the command); `make check-regsim` 5 of 5 | 40 |
+| Top cells / power                   | n/a                      | 54,417 cells, 8,746.2 um2, 392.55 mW | 40  |
+| Top hold buffers                    | 6.0% in A0, under 8% in B0 | 6.07% of cell area (missed in A0) | 40     |
+| Flat timing, both modes, SS and FF  | 0 ps                     | setup +5.1 ps, hold -1.2 ps at FF on one path (8 passed, 2 failed) | 40 |
 | B0 load on A0 (10 ps hold, 100 ps)  | at most 4% of cells      | lane 648 cells (1.08%), top 1,219 cells (2.21%), estimated; 2 top hold endpoints without setup room | 37a |
 | `make signoff` wall time, A0        | 6 h                      | 6 h 23 min (missed)               | 37a    |
-| Die area, lane / top                | 17,754.2 / 197,919 um2   | 17,754 / 197,919 um2              | 37a    |
+| Die area, lane / top                | 17,754.2 / 197,919 um2   | 17,754 / 197,919 um2              | 38a, 40 |
 | B0 lane setup at SS / hold at FF    | 0 ps, with 10 ps hold uncertainty | +4.3 ps / -0.146 ps (1 scan hop, missed) | 39a |
 | B0 lane data transition             | 100 ps                   | no pin over                       | 39a    |
 | B0 lane cells disturbed             | at most 4%               | 703 added, 32 resized, 10 moved (1.24% of A0's 60,266) | 39a |
-| B0 lane hold buffers                | under 8%                 | 5.52% (not read in run 39a)       | 37b    |
+| B0 lane hold buffers                | under 8%                 | 5.52% of cell area                | 39a    |
 | B0 lane layout                      | clean                    | fails: corner spacing on M2 to M5, Min Area, V1 enclosure, 10 wire ends missing from the GDS | 39a |
 | B0 top setup at SS / hold at FF     | 0 ps, with 10 ps hold uncertainty | +3.1 ps / -5.3 ps (2 endpoints) | 37b |
 | B0 top data transition              | 100 ps                   | 101.7 ps (4 pins)                 | 37b    |
