@@ -626,8 +626,28 @@ On run 18 the flat check had run with the RVT cells as black boxes, which the li
 allows, so its figures there mean nothing; the script now fails on any
 cell type without a view.
 
-Not run yet: the hold buffer limit on a B0 database, and the linked scan
-simulation of the routed top with all eight lane netlists.
+On the top of the mended RTL (run 39's databases, run 40,
+``runs/run40_top_a0_signoff.rst``, section 4), with run 40's sign-off
+output as ``TOP_SIGNOFF`` and run 38a's as ``LANE_SIGNOFF``, the results
+are listed below.
+
+========================== ==================================================
+Check                      Result on run 39's top
+========================== ==================================================
+check_scan top, netlists   114 passed, 0 failed: the eight lanes as netlists,
+                           56 chains simulated
+check_regsim               5 passed, 0 failed
+check_targets top          4 passed, 3 failed: SLVT 6.7%, channel 8.03 um,
+                           IR 1.40% and 2.48% pass; clock transition fails
+                           at every corner on one leaf in ``u_halo`` (69.4,
+                           62.6 and 61.6 ps at SS, TT and FF); hold buffers
+                           6.07% (the 8% limit is B0's)
+check_flat                 8 passed, 2 failed: hold at FF -1.2 ps in both
+                           modes, from lane 6's ``u_packer/_10812_`` to
+                           ``u_flow/_55_/D``; setup at SS +5.1 ps
+========================== ==================================================
+
+Not run yet: the hold buffer limit on a B0 database.
 
 6. Runs from a random power-up state
 ====================================

@@ -10,6 +10,8 @@
 # whose far loads are fewer than two, gets its buffer half-way between the
 # driver and the far loads, so that each half of the wire is short; a fast
 # driver with a group of far loads gets it at their centre as before.
+# A clock net whose far register clock pins pass the clock target behind a
+# slow buffer gets a clone of that buffer for them (below).
 #
 # Port registers: run 20's sign-off read the merge links' output registers
 # and an image port register 67 to 73 ps after the registers' mean clock
@@ -192,14 +194,21 @@ foreach net_name [dict keys $data_nets] {
   }
 }
 
-# Clock nets
+# Clock nets. A net whose far loads pass the target gets a buffer at their
+# centre, fed from the net. Where the driver's own edge is slow as well, a
+# buffer behind it would add its delay to a slow edge; a buffer driver then
+# gets a clone of itself at the far loads' centre, fed from its own input,
+# which takes the far loads with half of the wire. Run 40's sign-off read
+# 62.6 ps at TT on the far end of clknet_leaf_7_clk_core_regs (67 sinks over
+# 25 um, its BUFx16f at 31.6 ps, 69.4 ps at SS), which a faster threshold of
+# the driver left at 60.7 ps.
 foreach net_name $clock_nets {
   set net [get_nets -quiet $net_name]
   if {![llength $net]} {
     continue
   }
   set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-  if {[llength $driver] != 1 || [eco_slew $driver] > $clock_slew_target / 2} {
+  if {[llength $driver] != 1} {
     continue
   }
   set far {}
@@ -208,8 +217,26 @@ foreach net_name $clock_nets {
       lappend far [get_full_name $pin]
     }
   }
-  if {[llength $far]} {
+  if {![llength $far]} {
+    continue
+  }
+  if {[eco_slew $driver] <= $clock_slew_target / 2} {
     lappend edits [list clock $net_name $far]
+    continue
+  }
+  # A clone takes a group of register clock pins; a lane's feed, which
+  # the tree stage matched to the lane's insertion, and a single far load
+  # are left to the tree.
+  set driver_cell [get_cells -of_objects $driver]
+  set macro_loads [llength [lsearch -all -inline -not [lmap pin $far {
+    get_property [get_cells -of_objects [get_pins $pin]] is_macro}] 0]]
+  if {[llength $far] >= 2 && !$macro_loads
+      && [regexp {^BUF} [get_property $driver_cell ref_name]]
+      && [llength [get_pins -quiet [get_full_name $driver_cell]/A]]
+      && [llength [get_nets -quiet -of_objects [get_pins [get_full_name $driver_cell]/A]]]} {
+    lappend edits [list clone $net_name $far]
+  } else {
+    puts [format "ECO: clock net %s left alone: %d far loads behind a slow driver" $net_name [llength $far]]
   }
 }
 
@@ -343,6 +370,13 @@ foreach edit $edits {
           [tcl::mathfunc::max {*}[lmap pin $far {eco_slew [get_pins $pin]}]]]
 }
 
+# ECO_DECIDE_ONLY=1 ends the session here, with the decisions printed and
+# nothing edited or saved (a reading of a routed database)
+if {[info exists ::env(ECO_DECIDE_ONLY)] && $::env(ECO_DECIDE_ONLY)} {
+  puts "ECO: decisions only, nothing edited"
+  exit
+}
+
 if {![llength $edits] && ![dict size $port_moves] && ![llength $port_early]} {
   # The routed database goes on as it was saved: the extraction above has
   # dropped the router's patch wires from the one in memory.
@@ -364,6 +398,31 @@ foreach edit $edits {
   lassign $edit kind net_name far
   set cells [lsort -unique [lmap pin $far {get_full_name [get_cells -of_objects [get_pins $pin]]}]]
   lassign [eco_centre $cells] x y
+  if {$kind eq "clone"} {
+    # A copy of the driver at the far loads' centre, on the driver's input
+    set driver_cell [get_cells -of_objects [get_pins -of_objects [get_nets $net_name] -filter "direction == output"]]
+    set master [get_property $driver_cell ref_name]
+    set input  [sta::sta_to_db_net [get_nets -of_objects [get_pins [get_full_name $driver_cell]/A]]]
+    set name eco_[incr count]
+    set dbu [$block getDbUnitsPerMicron]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buffer]
+    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    set out [odb::dbNet_create $block ${name}_net]
+    $out setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $out
+    foreach pin $far {
+      set iterm [sta::sta_to_db_pin [get_pins $pin]]
+      $iterm disconnect
+      $iterm connect $out
+    }
+    lappend new_insts ${name}_buffer
+    lappend touched $input [sta::sta_to_db_net [get_nets $net_name]] $out
+    puts [format "ECO: %s_buffer (%s) at %.1f %.1f, a clone of %s, takes %d loads of %s" \
+            $name $master $x $y [get_full_name $driver_cell] [llength $far] $net_name]
+    continue
+  }
   if {$kind in {clock split}} {
     set driver [get_pins -of_objects [get_nets $net_name] -filter "direction == output"]
     lassign [eco_pin_location $driver] dx dy
