@@ -158,12 +158,25 @@ The hold miss is one endpoint, the same in both modes::
     u_flow/_52_ (OR5), u_flow/_53_ (AOI21), u_flow/_55_/D at 464.5 ps
     u_flow/_55_/CLK 454.4 ps, uncertainty 5.0 ps, hold time 6.2 ps: slack -1.2 ps
 
-The top's sign-off times the lanes by their Liberty views and meets hold
-at FF on every path (worst +0.7 ps); with the lane's own tree and
-extraction in place of its view, this path misses by 1.2 ps. Its slack in
-the sign-off run was not read. Run 37a's top passed the same check (hold +0.1 ps). The miss
-is listed (``top_flat_hold``); its mend is a hold buffer ahead of
-``u_flow/_55_/D``, in a routed ECO of the top.
+The top's sign-off times the lanes by their Liberty views. A timing
+session of its own on the sign-off run's FF extraction and SDC read the
+same endpoint there::
+
+    g_lane[6].u_lane/clk_core at 196.5 ps, g_lane[6].u_lane/hold at 457.0 ps (the view's arc: 260.5 ps)
+    u_flow/_55_/D at 474.1 ps, required 465.6 ps: slack +8.4 ps
+
+Flattened, the data reaches ``u_flow/_52_/A`` at 447.9 ps, against
+457.0 ps at the lane's pin through the view. The flat report gives the
+clock at the lane's register (354.0 ps), not at the lane's pin; with the
+pin at the same 196.5 ps, the lane's own path from its clock pin to its
+output takes about 251.4 ps, so the view's shortest arc is about 9 ps
+slower than the lane's path, and hold that the view meets by 8.4 ps
+misses by 1.2 ps. Run 22's flat check had read the
+same kind of gap on another lane output (``doc/verification.rst``,
+section 5). Run 37a's top passed the same check (hold +0.1 ps). The miss is
+listed (``top_flat_hold``); its mend is a hold margin on the paths from the
+lanes' outputs, or lane views whose shortest arcs are the lane's, with a
+routed ECO of the top.
 
 5. The A0 hand-off
 ==================
