@@ -9,8 +9,10 @@ source [file dirname [info script]]/../common/eco_route.tcl
 source [file dirname [info script]]/route_touched.tcl
 source [file dirname [info script]]/$design_name.tcl
 
-# The edits (B0_STEP edit), the detailed route (route) and the extraction
-# with its figures (final) run in sessions of their own. The lane's detailed
+# The edits (B0_STEP edit), the detailed route with the routed extraction
+# (route) and the swaps with the figures (final) run in sessions of their
+# own. No session saves a database that it has extracted: the extraction
+# drops the router's patch wires from the database in memory. The lane's detailed
 # route of every net reached 19 GB at 6 threads inside the edit session,
 # whose timer and parasitics it had to keep (run 26).
 set step   $::env(B0_STEP)
@@ -160,7 +162,13 @@ if {$step eq "edit"} {
   set_parasitics
   set_routing
   set_dont_use $dont_use_cells
-  extract_corner_parasitics b0_start
+  # A0's own extraction of its final database, read rather than made here:
+  # an extraction drops the router's patch wires from the database in
+  # memory, which the edits would then save for the route to keep.
+  foreach corner $corners {
+    file copy -force [file dirname $a0_db]/6_final_$corner.spef $build_dir/b0_start_$corner.spef
+  }
+  read_corner_parasitics b0_start
   set block [ord::get_db_block]
 
   # Every net that an edit touches is estimated again from placement. With
@@ -485,18 +493,29 @@ if {$step eq "route"} {
   write_db  $build_dir/6_final.odb
   write_def $build_dir/6_final.def
   write_verilog -remove_cells $physical_cells $build_dir/6_final.v
+
+  # Extracted here, once the database and the DEF are written: the
+  # extraction drops the router's patch wires from the database in memory,
+  # and the final session's swaps, which move no wire, are saved over the
+  # written database from a fresh read of it. Run 40a's whole route of the
+  # lane, extracted in the final session and saved from there, read at
+  # sign-off 13,112 Min Area markers on M2, corner spacing markers on M2 to
+  # M6, 12,453 V1 enclosure markers and 12 wire ends missing from the GDS;
+  # the same route filled and written with no extraction read DRC and LVS
+  # clean and one corner spacing marker.
+  extract_corner_parasitics 6_final 0
   exit
 }
 
 # ----------------------------------------------------------------------------
-# Extraction
+# Parasitics of the route session's extraction
 # ----------------------------------------------------------------------------
 
 load_stage 6_final
 set block [ord::get_db_block]
 # B0 keeps A0's scan chains; the own scan check reads them beside B0's netlist
 file copy -force [file dirname $a0_db]/scan_chains.txt $build_dir/scan_chains.txt
-extract_corner_parasitics 6_final
+read_corner_parasitics 6_final
 file copy -force $build_dir/6_final_[lindex $corners 0].spef $build_dir/6_final.spef
 
 # ----------------------------------------------------------------------------
