@@ -198,10 +198,14 @@ that lane, judged by its whole sign-off run and its own checks in run 40
 * B0 (R6). The lane's B0 meets B0's setup and transition on the routed
   extraction (setup +4.3 ps at SS, no data pin over 100 ps, 735 cells
   disturbed, run 39a) and misses hold at FF by 0.146 ps on one scan hop;
-  its sign-off run fails on layout: the route of the touched nets, with
-  every other net held as special wires, leaves corner-spacing, Min Area
-  and via-enclosure violations that the router did not report, and 10
-  database wire ends missing from the GDS. The B0 top has not been built on
+  its sign-off run fails on layout: corner-spacing, Min Area and
+  via-enclosure violations that the router did not report, and database
+  wire ends missing from the GDS, after the route of the touched nets (run
+  39a) and after a route of every net (run 40a). The B0 final session's
+  extraction drops the router's patch wires before the database is saved;
+  the same route written with no extraction reads DRC and LVS clean and one
+  corner spacing marker (run 40a). The sessions that keep the patches
+  (commit ``a4251cd``) have not run as a whole. The B0 top has not been built on
   the delivered A0 top; on the top before the mend (run 37b) it missed
   hold at FF on two port inputs whose registers the frozen A0 tree clocks
   about 60 ps after the port budgets' reference (-5.3 and -1.2 ps), and 4

@@ -516,11 +516,14 @@ No.  Item                                 Figure                                
                                           top's sign-off on the lanes' views meets hold
 4    Top hold buffers, A0                 6.07% of cell area against the A0 target of 6.0%    40
                                           that leaves B0 room under 8%
-5    B0 lane layout                       M2.S.6 (127), M3.S.6 (682), V1.M2.EN.2 (12,393)     39a
-                                          and V1.S.3 (4) in the deck's sampled windows; the
+5    B0 lane layout                       M2.S.6 (127), M3.S.6 (682), V1.M2.EN.2 (12,393)     39a,
+                                          and V1.S.3 (4) in the deck's sampled windows; the   40a
                                           router's corner spacing on M2 to M5 and Min Area
                                           markers; 10 M2 wire ends of the database missing
-                                          from the GDS
+                                          from the GDS; the final session's extraction drops
+                                          the router's patch wires before the database is
+                                          saved, and with them kept the route reads DRC and
+                                          LVS clean (run 40a)
 6    B0 lane hold at FF                   -0.146 ps on one scan hop                           39a
 7    B0 top                               not built on the delivered A0; on the top before    37b
                                           the mend it missed hold at FF on two port inputs

@@ -222,3 +222,80 @@ SDC gives on the database. The clock figures (``reports/clocks.txt``)::
 They are the figures of the integration notes, sections 4.2 and 4.3, and
 the timing summary (``reports/summary.txt``) is that of section 10.
 
+6. Run 40a: the B0 lane routed whole
+====================================
+
+Run 39a's B0 lane routed only the nets that its edits touched, with every
+other net held as special wires, and sign-off's checker and deck then read
+corner spacing, Min Area and via enclosure markers all over the lane, and
+10 wire ends missing from the GDS. Run 40a routes every signal net again
+on its guides after the same edits (``B0_ROUTE_MODE=whole``), as A0's
+routed ECO stage does, to see whether the markers come from the holding.
+
+The edit session (``make lane-b0 B0_ROUTE_MODE=whole``) gave run 39a's
+edits again: 701 cells added and 19 resized (720 disturbed), 1,134 nets
+touched. Its first route session ran at 4 threads, although 8 were asked:
+the flow's setup takes the thread count from ``THREADS``, which the B0
+environment sets to 4 (commit ``77f2694`` passes ``B0_ROUTE_THREADS``
+there). The kernel's out-of-memory killer ended it at 02:32 after 36
+minutes, at 17.4 GB, with the top's sign-off run, the hand-off's trial and
+the four flat timing sessions beside it. The route and final sessions were
+then run by hand from the edit session's database, the route at 10
+threads::
+
+    ECO: detailed route of 60042 nets, 112.9 min, 0 violations
+    violations after each iteration: 14,562, 1,908, 1,198, 32, 13, 13, 0
+
+The final session's threshold swaps bought back the setup that the new
+wires cost, and its extraction found transitions over B0's 100 ps that it
+mended with buffers for a second round::
+
+    B0 swaps: before, setup ss -12.6 ps, hold -1.1 ps
+    B0 swaps: after, setup ss 3.3 ps, hold -1.1 ps, 17 cells swapped
+    cells_disturbed_final 737, slew_pins_routed 23 (worst 107.4 ps at u_register/_09219_/A)
+    cells_mended 5, nets_mended 10
+
+The second round routed the 10 mended nets with every other net held, and
+its final session read::
+
+    ECO: detailed route of 27 nets in 1 rounds, 13.0 min, 0 violations
+    setup worst at SS +3.3 ps, hold worst at FF -1.1 ps (1 endpoint), no data pin over 100 ps
+    cells_disturbed_final_mend 742 (1.23% of 60,266), hold buffers 5.52% of cell area
+
+7. The B0 lane's layout markers: lost patch wires
+=================================================
+
+The database of the first round's final session (the whole route with its
+swaps, before the mend) was copied out of the build, streamed, and given
+to ``signoff run signoff/rdc_lane_b0.toml -D build=... --only
+routing,drc,lvs,slack,electrical,frozen``. The whole route had changed
+nothing of run 39a's markers::
+
+    fail gds/wires: 12 wires, vias or pins of the database are missing from the GDS
+    fail rule/M2.S.6: 106, rule/M3.S.6: 762, rule/V1.M2.EN.2: 12453, rule/V1.S.3: 5, rule/M2.S.2: 1
+    fail rules/Corner_Spacing/M2 to M6: 393, 3185, 801, 42, 1
+    fail rules/Min_Area/M2: 13112, M3: 897 (and 2 more rules)
+    note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+    OPEN slack: hold at FF -1.06 ps on the scan hop u_detect/_12630_/QN to u_packer/_10594_/SI
+    FAIL electrical: 21 pins over 100 ps at SS (before the mend)
+    PASS frozen: 6 of 6
+
+The note names the cause. The B0 final session loaded the routed database,
+extracted it and saved the database and the DEF after its swaps; in A0 the
+fill stage saves before it extracts, and the final stage reads that
+extraction. The route's own database before fill (``6_1_routed.odb``,
+written by the route session before any extraction) was then filled and
+written in a session of its own with no extraction, streamed, and given to
+``--only routing,drc,lvs``::
+
+    PASS drc (the deck in its windows), PASS lvs (0 wires missing from the GDS)
+    OPEN routing: rules/Corner_Spacing/M4: 1 (scan_en_tree_1_712 and u_background/_02866_ at 52.425 124.212 um)
+
+That run's drc and lvs groups failed only because nothing failed any more
+under their pending rows. The route that kept its patches is clean but
+for one corner spacing marker. Commit ``a4251cd`` makes every B0 session
+keep them: the route session extracts once it has written the final
+database, the final session reads that extraction, and the edit session
+reads A0's own final extraction, so that the wires that the touched route
+holds keep their patches too. Those sessions have not run since; the B0
+rows of ``signoff/pending`` stay until they do.

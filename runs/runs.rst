@@ -81,6 +81,7 @@ Run  Level   Stage        WNS (ps)   TNS (ps)   Hold   Overflow   DRC   Area (um
 39   top     final stage  +6.5       0          +0.5   0          0     8,746      run39_top_route_b0_sessions.rst
 39a  lane    B0 sign-off  +4.3       0          -0.1   0          fail  8,957      run39_top_route_b0_sessions.rst
 40   top     sign-off     +6.5       0          +0.7   0          0     8,746      run40_top_a0_signoff.rst
+40a  lane    B0 final     +3.3       0          -1.1   0          fail  n/a        run40_top_a0_signoff.rst
 ==== ======= ============ ========== ========== ====== ========== ===== ========== ==================================
 
 Area is the standard-cell area of the level without its macros (run 01
@@ -127,4 +128,7 @@ rounds in sessions of their own, read at sign-off with B0's figures.
 
 Run 40 is run 39's top judged by its whole sign-off run (failed: rtl, a
 fault of the command, and clocks, a 62.6 ps clock transition at TT), with
-its own checks and the A0 hand-off.
+its own checks and the A0 hand-off. Run 40a is the B0 lane with every
+signal net routed again, read on its final session's own extraction with
+B0's figures; its DRC column is that of the sign-off groups run on its
+first round's database.

@@ -33,9 +33,14 @@ Run 40 (`runs/run40_top_a0_signoff.rst`) is the whole sign-off run of run
 39's top, its own checks and the A0 hand-off (`make handoff-a0`), whose
 clock figures the integration notes give (`doc/integration.rst`, sections
 4.2 and 4.3). The figures of the A0 rows below come from runs 38a and 40,
-on databases built by the flow of commit `ec8a3cc`; the commits after it
-change only B0's sessions, the hand-off and the records. The B0 lane's figures come from run 39a,
-and the B0 top's from run 37b, on the top before the mend. The history of
+on databases built by the flow of commit `ec8a3cc`. The commits after it
+change B0's sessions, the hand-off and the records, and, from commit
+`2140e2e` on, the top's routed ECO stage, which gives the leaf of the
+clock transition miss a clone of its buffer; on run 39's routed database
+that stage's decisions have been read, but its edits and route have not
+run, so no figure here comes from it. The B0 lane's figures come from run 39a,
+with run 40a's reading of its layout, and the B0 top's from run 37b, on
+the top before the mend. The history of
 earlier runs is in `runs/`, with a row each in `runs/runs.rst`.
 
 | Level and revision | Database | Sign-off |
@@ -43,7 +48,7 @@ earlier runs is in `runs/`, with a row each in `runs/runs.rst`.
 | `rdc_lane` A0 | run 38a (RTL of `fb185c1`) | `SIGNOFF PASS`, 29 passed |
 | `rdc_top` A0 | run 39 (RTL of `c82c27a`), on run 38a's lane | `SIGNOFF FAIL` in run 40, 28 passed; failed: rtl (register correspondence, a fault of the command, listed with `tool:`; equiv passes and `make check-regsim` stands in, 5 of 5), clocks (transition 62.6 ps at TT on 11 pins of one `u_halo` leaf, over 60 ps); both are listed in `signoff/pending` |
 | `rdc_top` A0, before the mend | run 37a (RTL of `3f28eb9`) | `SIGNOFF PASS`, 29 passed; superseded by the mend |
-| `rdc_lane` B0 | run 39a, on run 38a's lane | `SIGNOFF FAIL`, 26 passed; failed: slack (hold at FF -0.146 ps on one scan hop, listed after the run); open: routing, drc, lvs |
+| `rdc_lane` B0 | run 39a, on run 38a's lane | `SIGNOFF FAIL`, 26 passed; failed: slack (hold at FF -0.146 ps on one scan hop, listed after the run); open: routing, drc, lvs (lost patch wires, run 40a) |
 | `rdc_top` B0 | run 37b, on run 36's top (RTL before the mend) | not run on the delivered A0; its flow figures miss hold at FF and 4 transition pins |
 
 Closed:
@@ -88,19 +93,24 @@ Open (each in `signoff/pending` with its figure and cause, and in
   buffer and so a routed ECO of the top (run 40, section 3);
 * the top A0's flat timing: with the lanes' netlists flattened in, hold at
   FF misses by 1.2 ps on one path from lane 6 into `u_flow`
-  (`make check-flat`, 8 passed, 2 failed), where the top's sign-off on the
-  lanes' views meets hold;
+  (`make check-flat`, 8 passed, 2 failed), which the top's sign-off reads
+  at +8.4 ps through the lane's view, whose shortest arc from `clk_core` to
+  that output is about 9 ps slower than the lane's own path;
 * the top's hold buffers, 6.07% of its cell area (7,283 cells, 530.9 um2)
   against the A0 target of 6.0% (runs 36 and 40);
 * the wall time of A0 in `make signoff`, 6 h 23 min in run 37a against the
   6 hours asked; this build's host ran the lane's route in 158.5 min
   against 81.8 (run 38a);
-* B0's layout: the route of the touched nets, with every other net held
-  as special wires, reports 0 violations, but sign-off's checker reads
-  corner spacing markers on M2 to M5 (463 to 3,009 a layer) and Min Area
-  markers (12,978 on M2) all over the B0 lane, and 10 M2 wire ends of
-  routed nets are missing from its GDS (run 39a, as in run 37b); the B0
-  lane also misses hold at FF by 0.146 ps on one scan hop;
+* B0's layout: on the B0 lane, sign-off's checker and deck read corner
+  spacing, Min Area and V1 enclosure markers all over the lane, and M2
+  wire ends missing from its GDS, after the route of the touched nets
+  (run 39a) and after a route of every net (run 40a). The cause is the B0
+  final session's extraction, which drops the router's patch wires before
+  the database is saved: the same route written with no extraction reads
+  DRC and LVS clean and one corner spacing marker (run 40, section 7).
+  Commit `a4251cd` keeps the patches in every B0 session; it has not run
+  as a whole. The B0 lane also misses hold at FF by 0.146 ps (run 39a) to
+  1.06 ps (run 40a) on one scan hop;
 * the B0 top on the delivered A0 top, its sign-off run, B0 in one clean
   `make signoff`, the B0 hand-off (`make handoff-b0`) and release 1.0; on
   the top before the mend, B0 missed hold at FF on two port inputs whose
@@ -140,7 +150,7 @@ time of `make signoff`) are of the RTL before the mend.
 | B0 lane data transition             | 100 ps                   | no pin over                       | 39a    |
 | B0 lane cells disturbed             | at most 4%               | 703 added, 32 resized, 10 moved (1.24% of A0's 60,266) | 39a |
 | B0 lane hold buffers                | under 8%                 | 5.52% of cell area                | 39a    |
-| B0 lane layout                      | clean                    | fails: corner spacing on M2 to M5, Min Area, V1 enclosure, 10 wire ends missing from the GDS | 39a |
+| B0 lane layout                      | clean                    | fails: corner spacing on M2 to M5, Min Area, V1 enclosure, 10 wire ends missing from the GDS (patch wires lost; with them, DRC and LVS clean and 1 corner spacing marker, run 40a by hand) | 39a, 40a |
 | B0 top setup at SS / hold at FF     | 0 ps, with 10 ps hold uncertainty | +3.1 ps / -5.3 ps (2 endpoints) | 37b |
 | B0 top data transition              | 100 ps                   | 101.7 ps (4 pins)                 | 37b    |
 | B0 top cells disturbed / hold buffers | 4% / 8%                | 905 (1.64%) / 6.22%               | 37b    |
