@@ -48,7 +48,17 @@ levels (the lane's run says PASS), goals and record. Its figures::
 The two pending rows of sections 2 and 3 were written while the run was
 going, after it had read ``signoff/pending``. ``signoff run --only rtl
 --out build/signoff/rdc_top_rtl`` on the same databases then gave the rtl
-group as open on its row (``SIGNOFF PARTIAL ... open: rtl``).
+group as open on its row (``SIGNOFF PARTIAL ... open: rtl``). A second
+whole run on the same databases with both rows in place (run 40b,
+``-j 4 --out build/signoff/rdc_top_40b``, beside the B0 lane's route) read
+both groups as open::
+
+    OPEN  rtl          5 of 6 items passed, 2008 s
+    OPEN  clocks       14 of 16 items passed, 7379 s
+
+and passed every other group that it had judged when this record was
+written: all but drc, whose windows were still running (264 of 400 done),
+and the four that follow it (levels, goals, faults, record).
 
 
 2. The rtl check on the top's stages
