@@ -27,10 +27,10 @@ below.
 Level     Revision   Database       Sign-off
 ========= ========== ============== ===================================================
 rdc_lane  A0         run 38a        SIGNOFF PASS
-rdc_top   A0         run 39         SIGNOFF FAIL in run 40, 28 passed; failed: rtl
+rdc_top   A0         run 39         SIGNOFF OPEN in run 40b, 28 passed; open: rtl
                                     (register correspondence, a fault of the command)
                                     and clocks (transition 62.6 ps at TT on 11 pins,
-                                    limit 60 ps), both open items (section 11)
+                                    limit 60 ps), items 1 and 2 of section 11
 rdc_lane  B0         run 39a        SIGNOFF FAIL on layout (section 11); timing and
                                     transition pass but for one hold endpoint at FF
                                     (-0.146 ps)

@@ -56,9 +56,10 @@ both groups as open::
     OPEN  rtl          5 of 6 items passed, 2008 s
     OPEN  clocks       14 of 16 items passed, 7379 s
 
-and passed every other group that it had judged when this record was
-written: all but drc, whose windows were still running (264 of 400 done),
-and the four that follow it (levels, goals, faults, record).
+and passed every other group, drc included (3 h 22 min at 4 jobs)::
+
+    SIGNOFF OPEN rdc_top (not signed off): 28 passed; open: rtl, clocks;
+        not applicable: frozen, antenna, rebuilt, faults
 
 
 2. The rtl check on the top's stages

@@ -46,7 +46,7 @@ earlier runs is in `runs/`, with a row each in `runs/runs.rst`.
 | Level and revision | Database | Sign-off |
 |--------------------|----------|----------|
 | `rdc_lane` A0 | run 38a (RTL of `fb185c1`) | `SIGNOFF PASS`, 29 passed |
-| `rdc_top` A0 | run 39 (RTL of `c82c27a`), on run 38a's lane | `SIGNOFF FAIL` in run 40, 28 passed; failed: rtl (register correspondence, a fault of the command, listed with `tool:`; equiv passes and `make check-regsim` stands in, 5 of 5), clocks (transition 62.6 ps at TT on 11 pins of one `u_halo` leaf, over 60 ps); both are listed in `signoff/pending`, and a second run with the rows in place (40b) read both as open; its drc had not ended when these figures were written |
+| `rdc_top` A0 | run 39 (RTL of `c82c27a`), on run 38a's lane | `SIGNOFF FAIL` in run 40, 28 passed; failed: rtl (register correspondence, a fault of the command, listed with `tool:`; equiv passes and `make check-regsim` stands in, 5 of 5), clocks (transition 62.6 ps at TT on 11 pins of one `u_halo` leaf, over 60 ps); both are listed in `signoff/pending`, and a second whole run with the rows in place (40b) ends `SIGNOFF OPEN`, 28 passed; open: rtl, clocks |
 | `rdc_top` A0, before the mend | run 37a (RTL of `3f28eb9`) | `SIGNOFF PASS`, 29 passed; superseded by the mend |
 | `rdc_lane` B0 | run 39a, on run 38a's lane | `SIGNOFF FAIL`, 26 passed; failed: slack (hold at FF -0.146 ps on one scan hop, listed after the run); open: routing, drc, lvs (lost patch wires, run 40a) |
 | `rdc_top` B0 | run 37b, on run 36's top (RTL before the mend) | not run on the delivered A0; its flow figures miss hold at FF and 4 transition pins |
