@@ -279,8 +279,12 @@ if {$level eq "lane"} {
 # Clock transition
 # ----------------------------------------------------------------------------
 
-# Every load of a clock net, from the clock ports through buffers,
-# inverters and clock gates
+# Every pin of a clock net, from the clock ports through buffers, inverters
+# and clock gates: each load, and each output pin that drives such a net,
+# since the SDC's clock-path limit holds at every pin of the path. A
+# register file's clock pins read their slew on its library's 20% to 80%
+# thresholds, three quarters of what its SRAM clock buffer's output reads on
+# the cells' 10% to 90%, so the pins alone hide a miss at that output.
 proc clock_loads {} {
     set loads {}
     set nets {}
@@ -299,6 +303,10 @@ proc clock_loads {} {
         }
         dict set seen [$net getName] 1
         foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+                continue
+            }
             if {![$iterm isInputSignal]} {
                 continue
             }

@@ -110,6 +110,25 @@ else
     note fail "lane_same: the database was not written, see $out/lane_same.build.log"
 fi
 
+# Clock transition is read on the tree stage's database, with its placement
+# estimate: the SRAM clock buffers made weak must fail it at one of their
+# own output pins, which is where the SDC's clock-path limit is missed
+# first (a macro's clock pin reads its slew on its library's thresholds).
+if [ -f $build/rdc_lane/4_cts.odb ]; then
+    if stage=4_cts fault lane_sram_clock lane_sram_clock.tcl; then
+        check lane_sram_clock lane $out/lane_sram_clock 4_cts A0 $cases/lane_ir.json none
+        if grep -Eq '^FAIL clock/transition/ss: worst [0-9.]+ ps at clkbuf_sram_[0-9]+/Y' $out/lane_sram_clock.log; then
+            note pass "lane_sram_clock: $(grep '^FAIL clock/transition/ss:' $out/lane_sram_clock.log)"
+        else
+            note fail "lane_sram_clock: $(grep 'clock/transition/ss' $out/lane_sram_clock.log | head -1)"
+        fi
+    else
+        note fail "lane_sram_clock: the fault was not applied, see $out/lane_sram_clock.build.log"
+    fi
+else
+    note fail "lane_sram_clock: no tree stage database at $build/rdc_lane/4_cts.odb"
+fi
+
 check lane_ir_high lane $build $stage A0 $cases/lane_ir_high.json none
 expect lane_ir_high ir/lane
 

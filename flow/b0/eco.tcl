@@ -67,8 +67,12 @@ proc b0_hold_endpoints {target} {
 
 # Nets over the transition limit that repair_design leaves, or that the
 # routed extraction shows, get a buffer of their own (named PREFIX_N). The
-# buffer's nets are returned.
-proc b0_slew_buffers {prefix} {
+# buffer's nets are returned. With halfway 1, a buffer for loads that are
+# slow behind a fast driver goes half-way between the driver and their
+# centre, so that the wire ahead of it is cut as well: at their centre, the
+# wire alone kept the new buffer's own input at 100.02 ps over B0's 100 ps
+# (run 41b, net7733, one load).
+proc b0_slew_buffers {prefix {halfway 0}} {
   set block [ord::get_db_block]
   set added {}
   # repair_design leaves nets whose driver it may not size: scan flops and tie
@@ -134,6 +138,10 @@ proc b0_slew_buffers {prefix} {
         set y [expr {$y + [lindex $load 1 1]}]
       }
       set where [list [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]]
+      if {$halfway} {
+        lassign [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation] dx dy
+        set where [list [expr {([lindex $where 0] + $dx) / 2.0}] [expr {([lindex $where 1] + $dy) / 2.0}]]
+      }
     }
     set location [lmap value $where {expr {double($value) / $dbu}}]
     set name ${prefix}_[incr count]
@@ -578,9 +586,9 @@ if {$disturbed > [b0_disturbance_limit]} {
 # the B0 lane of run 37, nets over the ECO cells whose M1 and M2 wires were
 # routed again came out more resistive (a 48-load net of u_packer read 116
 # ps at its far loads, 90 on A0, for the same capacitance). In the first
-# final session each such net gets a buffer at its slow loads
-# (b0_slew_buffers), the new cells are placed with every other cell locked,
-# their nets lose their wires and are routed again in a second round of the
+# final session each such net gets a buffer half-way between its driver
+# and its slow loads (b0_slew_buffers), the new cells are placed with every
+# other cell locked, their nets lose their wires and are routed again in a second round of the
 # route and final sessions (B0_ROUND=2), which make runs when
 # reports/6_final.mend exists.
 set slew_count [sta::max_slew_violation_count]
@@ -594,7 +602,7 @@ if {$round == 1 && $slew_count > 0} {
   foreach inst [$block getInsts] {
     dict set before [$inst getName] 1
   }
-  b0_slew_buffers slew_b0m
+  b0_slew_buffers slew_b0m 1
   set mended {}
   set held {}
   foreach inst [$block getInsts] {

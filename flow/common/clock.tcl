@@ -660,8 +660,9 @@ proc cluster_split {cluster} {
 
 # Every input pin on a clock net, from the clock ports through buffers,
 # inverters and clock gates: register and SRAM clock pins and the tree's own
-# buffer and gate inputs
-proc clock_network_pins {} {
+# buffer and gate inputs; with drivers 1, the output pins that drive those
+# nets as well
+proc clock_network_pins {{drivers 0}} {
   set block [ord::get_db_block]
   set nets {}
   foreach clock [all_clocks] {
@@ -682,6 +683,10 @@ proc clock_network_pins {} {
     }
     dict set seen [$net getName] 1
     foreach iterm [$net getITerms] {
+      if {$drivers && [$iterm isOutputSignal]} {
+        lappend pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        continue
+      }
       if {![$iterm isInputSignal]} {
         continue
       }
@@ -705,6 +710,16 @@ proc clock_network_pins {} {
 #   clock_slew_parasitics the estimate read, -placement or -global_routing;
 #                         on -global_routing the edits are routed
 #                         incrementally
+#   clock_slew_drivers    1 judges, with every clock network pin, the output
+#                         pins that drive clock nets too, 0 loads alone. The
+#                         SDC's clock-path limit holds at every pin of the
+#                         path, and a slew read at a macro's clock pin is
+#                         scaled to the thresholds of the macro's library: at
+#                         the lane's register files (two 25 fF clock pins on
+#                         one SRAM clock buffer) the buffer's output read
+#                         over 60 ps at SS while their pins read under 54.
+#                         A driver over the target is stepped up; one that
+#                         has no larger size is reported and left.
 proc repair_clock_slew {} {
   if {![info exists ::clock_split_span]} {
     set ::clock_split_span 30.0
@@ -720,6 +735,9 @@ proc repair_clock_slew {} {
   if {![info exists ::clock_slew_parasitics]} {
     set ::clock_slew_parasitics -placement
   }
+  if {![info exists ::clock_slew_drivers]} {
+    set ::clock_slew_drivers 0
+  }
   set routed [expr {$::clock_slew_parasitics eq "-global_routing"}]
   set sizes {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
   if {![info exists ::clock_slew_rounds]} {
@@ -732,7 +750,7 @@ proc repair_clock_slew {} {
     sta::find_timing_cmd 1
     set late {}
     if {$::clock_slew_all_pins} {
-      set judged [clock_network_pins]
+      set judged [clock_network_pins $::clock_slew_drivers]
     } else {
       set judged {}
       foreach clock [all_clocks] {
@@ -772,6 +790,27 @@ proc repair_clock_slew {} {
       }
       set inst  [sta::sta_to_db_inst [get_cells -of_objects $driver]]
       set index [lsearch -exact $sizes [[$inst getMaster] getName]]
+      # A driver's own output pin over the target is mended by a larger
+      # driver alone: only loads are split off.
+      set driver_name [get_full_name $driver]
+      set driver_over [expr {[lsearch -exact [lmap pin $pins {get_full_name $pin}] $driver_name] >= 0}]
+      set loads {}
+      foreach pin $pins {
+        if {[get_full_name $pin] ne $driver_name} {
+          lappend loads $pin
+        }
+      }
+      set pins $loads
+      if {$driver_over && $index >= 0 && $index < [llength $sizes] - 1} {
+        lappend resizes [list [$inst getName] [lindex $sizes [expr {$index + 1}]]]
+        continue
+      }
+      if {$driver_over} {
+        puts [format "Clock slew: %s over %.1f ps at its own output, no larger size: left" $driver_name $::clock_slew_target]
+      }
+      if {![llength $pins]} {
+        continue
+      }
       # A split buffer that is still slow is stepped up, not split again.
       set slow_driver [expr {[get_property $driver slew_max_rise] > $::clock_slew_target / 2}]
       set split_driver [string match slew_* [$inst getName]]

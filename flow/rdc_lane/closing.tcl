@@ -21,6 +21,9 @@ set clock_split_buffer   BUFx8_ASAP7_75t_L
 # The whole clock network is judged, and judged again on the global
 # route's parasitics, which follow the layers that each clock wire takes
 set clock_slew_all_pins  1
+# and the output pins that drive clock nets, the SRAM clock buffers among
+# them, since the SDC's clock-path limit holds at every pin of the path
+set clock_slew_drivers   1
 set grt_routed_clock_slew 1
 set clock_split_reach    40.0
 set split_late_limit     20.0
