@@ -247,8 +247,10 @@ SS, 454.8 ps at TT and 377.1 ps at FF for ``clk_core``, and 575.5, 439.3
 and 363.0 ps for ``clk_axi``. The port registers lie within 39.2 ps of the
 mean of ``clk_core`` at SS (sign-off limit 47.05 ps) and within 10.9 ps of
 that of ``clk_axi`` (limit 94.1 ps). Clock transition at TT is at most
-46.5 ps in the lane; at the top it reaches 62.6 ps on 11 register clock
-pins of one leaf in ``u_halo``, over the 60 ps limit (section 11).
+46.5 ps on the lane's register clock pins (the outputs of three SRAM
+clock buffers of this hand-off's lane read up to 64.73 ps at SS, section
+11); at the top it reaches 62.6 ps on 11 register clock pins of one leaf
+in ``u_halo``, over the 60 ps limit (section 11).
 
 4.3 Skew between the clock pins
 -------------------------------
@@ -516,15 +518,13 @@ No.  Item                                 Figure                                
                                           top's sign-off on the lanes' views meets hold
 4    Top hold buffers, A0                 6.07% of cell area against the A0 target of 6.0%    40
                                           that leaves B0 room under 8%
-5    B0 lane layout                       M2.S.6 (127), M3.S.6 (682), V1.M2.EN.2 (12,393)     39a,
-                                          and V1.S.3 (4) in the deck's sampled windows; the   40a
-                                          router's corner spacing on M2 to M5 and Min Area
-                                          markers; 10 M2 wire ends of the database missing
-                                          from the GDS; the final session's extraction drops
-                                          the router's patch wires before the database is
-                                          saved, and with them kept the route reads DRC and
-                                          LVS clean (run 40a)
-6    B0 lane hold at FF                   -0.146 ps on one scan hop                           39a
+5    B0 lane layout                       M2.S.6 (40), M3.S.6 (115) and M4.S.2 (4) in the     41c
+                                          deck's sampled windows and 632 markers of the
+                                          router's checker (corner spacing, end of line,
+                                          metal spacing) on a route left at 0 violations;
+                                          no GDS wire end is missing and LVS passes
+6    B0 lane hold at FF                   met: +0.4 ps with B0's 10 ps (the miss of runs      41c
+                                          39a and 40a on one scan hop is gone)
 7    B0 top                               not built on the delivered A0; on the top before    37b
                                           the mend it missed hold at FF on two port inputs
                                           (-5.3 and -1.2 ps) and 4 transition pins (up to
@@ -534,10 +534,17 @@ No.  Item                                 Figure                                
 9    Check values of the top's views      the top's hand-off views carry setup and hold       n/a
                                           values without the 5% OCV derate; the lane's are
                                           raised by the derates' cost
+10   SRAM clock buffers of the lane, A0   the outputs of the clock buffers of three register  38a,
+                                          files in the lane of this hand-off read up to       41a
+                                          64.73 ps at SS (``clkbuf_sram_3/Y``) against the
+                                          SDC's 60 ps clock-path limit; the lane built again
+                                          by the flow of run 41a reads 52.6 ps there, and no
+                                          top or hand-off has been built on it
 ==== ==================================== =================================================== =======
 
 Items 1 and 2 are sign-off's, item 1 a fault of the command with the
 project's own check in its place; items 3 and 4 are the project's own
 checks and targets; items 5 to 8 are B0's; item 9 concerns the views
-alone. The B0 figures rest on the lanes' views and the SRAMs'
+alone; item 10 is a limit of the SDC that sign-off does not judge at those
+pins. The B0 figures rest on the lanes' views and the SRAMs'
 typical-only views, as A0's do.

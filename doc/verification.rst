@@ -389,8 +389,9 @@ Item                  Measure                               Limit
 utilization (lane)    cells, taps and macros over the core, 52% within 2 points,
                       repair buffers apart                  as the floorplan check
 channels (top)        widest gap between neighbouring lanes 10 um
-clock/transition      slew at every load of the clock       60 ps at SS, TT and FF
-                      network, clocks propagated
+clock/transition      slew at every pin of the clock        60 ps at SS, TT and FF
+                      network, loads and the output pins
+                      that drive it, clocks propagated
 vt/slvt               SLVT cells over all standard cells    35%
 hold/area             buffers named ``hold*`` over the      under 8% in B0
                       standard cell area                    (A0 reports it)
@@ -403,7 +404,16 @@ cells                 standard cells against the estimate   reported only
 
 On ``6_final`` the clock transition uses the signoff parasitics of the level
 (``OUT/parasitics``); on other stages it uses parasitics estimated from
-placement and says so. ``REVISION=B0`` judges the hold buffer share.
+placement and says so. ``REVISION=B0`` judges the hold buffer share. The
+driving output pins are read because a register file's clock pins read
+their slew on its library's 20% to 80% thresholds, three quarters of what
+its SRAM clock buffer's output reads on the cells' 10% to 90%: the loads
+alone passed a lane whose three register file buffers read 64.6 to 64.7 ps
+at SS (``runs/run41_lane_sram_clock.rst``). The case ``lane_sram_clock``
+makes those buffers ``BUFx2_ASAP7_75t_L`` on the tree stage's database and
+must fail ``clock/transition/ss`` at one of their outputs. The check reads
+the functional SDC only; the shift SDC's clock network has the same cells
+and wires, and its figures in the shift mode were not read here.
 
 5.4 Flat timing
 ---------------
@@ -647,7 +657,31 @@ check_flat                 8 passed, 2 failed: hold at FF -1.2 ps in both
                            ``u_flow/_55_/D``; setup at SS +5.1 ps
 ========================== ==================================================
 
-Not run yet: the hold buffer limit on a B0 database.
+Run 40's targets check read the loads of the clock network alone; the top
+has not been judged by the check that reads the driving pins as well.
+
+On the lane built again by the mended flow (run 41a,
+``runs/run41_lane_sram_clock.rst``), with its own sign-off output as
+``LANE_SIGNOFF``, the results are listed below.
+
+========================== ==================================================
+Check                      Result on run 41a's lane
+========================== ==================================================
+check_targets lane         6 passed, 0 failed: clock transition 52.6 ps at SS
+                           (``clkbuf_sram_4/Y``), 46.8 ps at TT and 46.6 ps
+                           at FF over 13,967 clock pins; SLVT 3.6%,
+                           utilization 53.1%, IR 1.08%; hold buffers 5.50%
+check_scan lane            13 passed, 0 failed: 6 of 6 chains shift
+targets cases              9 passed, 3 failed: ``lane_sram_clock`` fails
+                           ``clock/transition/ss`` at ``clkbuf_sram_3/Y``
+                           (313.9 ps); the three top cases fail for want of
+                           the top's placed database in that build folder
+========================== ==================================================
+
+On run 41c's B0 lane (``REVISION=B0``, its own sign-off output):
+``check_targets lane`` 8 passed, 0 failed, hold buffers 5.56% (under 8%),
+728 cells disturbed (1.21%), clock transition at most 52.6 ps at SS.
+Not run yet: the hold buffer limit on a B0 top.
 
 6. Runs from a random power-up state
 ====================================

@@ -82,6 +82,9 @@ Run  Level   Stage        WNS (ps)   TNS (ps)   Hold   Overflow   DRC   Area (um
 39a  lane    B0 sign-off  +4.3       0          -0.1   0          fail  8,957      run39_top_route_b0_sessions.rst
 40   top     sign-off     +6.5       0          +0.7   0          0     8,746      run40_top_a0_signoff.rst
 40a  lane    B0 final     +3.3       0          -1.1   0          fail  n/a        run40_top_a0_signoff.rst
+41a  lane    sign-off     +3.1       0          +1.5   0          0     8,894      run41_lane_sram_clock.rst
+41b  lane    B0 sign-off  +3.8       0          +0.4   0          fail  8,956      run41_lane_sram_clock.rst
+41c  lane    B0 sign-off  +3.8       0          +0.4   0          open  8,956      run41_lane_sram_clock.rst
 ==== ======= ============ ========== ========== ====== ========== ===== ========== ==================================
 
 Area is the standard-cell area of the level without its macros (run 01
@@ -132,3 +135,9 @@ its own checks and the A0 hand-off. Run 40a is the B0 lane with every
 signal net routed again, read on its final session's own extraction with
 B0's figures; its DRC column is that of the sign-off groups run on its
 first round's database.
+
+Run 41a is the lane built again from an empty build folder by the flow whose
+clock slew repair reads the output pins that drive clock nets, read at
+sign-off. Runs 41b and 41c are the B0 lane on run 41a's lane by
+``make lane-b0-gds``, read at sign-off with B0's figures: 41b with the
+mend buffer at its slow load, 41c with it half-way from the driver.

@@ -29,26 +29,38 @@ GDS (`runs/run39_top_route_b0_sessions.rst`). No ECO of the earlier layout
 was made, so the tree holds no ECO script or metal patch that only the
 earlier layout used.
 
+Run 41 (`runs/run41_lane_sram_clock.rst`) is the lane built again from an
+empty build folder by the flow of commit `5992a2e`, whose clock slew repair and
+own targets check now read the output pins that drive clock nets: on run
+38a's lane the clock buffers of the three register files read 64.6 to
+64.7 ps at SS over the SDC's 60 ps clock-path limit, which sign-off's
+groups do not judge at those pins. Run 41a (the lane) is signed off; run
+41b and run 41c are the B0 lane on it. The top was not built again on run
+41a's lane, so the top's figures and the A0 hand-off below still hold run
+38a's lane.
+
 Run 40 (`runs/run40_top_a0_signoff.rst`) is the whole sign-off run of run
 39's top, its own checks and the A0 hand-off (`make handoff-a0`), whose
 clock figures the integration notes give (`doc/integration.rst`, sections
-4.2 and 4.3). The figures of the A0 rows below come from runs 38a and 40,
-on databases built by the flow of commit `ec8a3cc`. The commits after it
-change B0's sessions, the hand-off and the records, and, from commit
-`2140e2e` on, the top's routed ECO stage, which gives the leaf of the
-clock transition miss a clone of its buffer; on run 39's routed database
-that stage's decisions have been read, but its edits and route have not
-run, so no figure here comes from it. The B0 lane's figures come from run 39a,
-with run 40a's reading of its layout, and the B0 top's from run 37b, on
-the top before the mend. The history of
+4.2 and 4.3). The lane's A0 figures below come from run 41a; the top's A0
+figures from run 40, on databases built by the flow of commit `ec8a3cc`
+with run 38a's lane. The commits after `ec8a3cc` change B0's sessions, the
+hand-off, the records, the lane's clock slew repair (commit `5992a2e`) and,
+from commit `2140e2e` on, the top's routed ECO stage, which gives the leaf
+of the top's clock transition miss a clone of its buffer; on run 39's
+routed database that stage's decisions have been read, but its edits and
+route have not run, so no figure here comes from it. The B0 lane's
+figures come from run 41c, on run 41a's lane, and the B0 top's from run
+37b, on the top before the mend. The history of
 earlier runs is in `runs/`, with a row each in `runs/runs.rst`.
 
 | Level and revision | Database | Sign-off |
 |--------------------|----------|----------|
-| `rdc_lane` A0 | run 38a (RTL of `fb185c1`) | `SIGNOFF PASS`, 29 passed |
+| `rdc_lane` A0 | run 41a (RTL of `fb185c1`, flow of commit `5992a2e`) | `SIGNOFF PASS`, 29 passed |
+| `rdc_lane` A0, before the SRAM clock mend | run 38a, the lane in the top of run 39 and in the A0 hand-off | `SIGNOFF PASS`, 29 passed; misses the SDC's clock-path limit at three SRAM clock buffers (known issue below) |
 | `rdc_top` A0 | run 39 (RTL of `c82c27a`), on run 38a's lane | `SIGNOFF FAIL` in run 40, 28 passed; failed: rtl (register correspondence, a fault of the command, listed with `tool:`; equiv passes and `make check-regsim` stands in, 5 of 5), clocks (transition 62.6 ps at TT on 11 pins of one `u_halo` leaf, over 60 ps); both are listed in `signoff/pending`, and a second whole run with the rows in place (40b) ends `SIGNOFF OPEN`, 28 passed; open: rtl, clocks |
 | `rdc_top` A0, before the mend | run 37a (RTL of `3f28eb9`) | `SIGNOFF PASS`, 29 passed; superseded by the mend |
-| `rdc_lane` B0 | run 39a, on run 38a's lane | `SIGNOFF FAIL`, 26 passed; failed: slack (hold at FF -0.146 ps on one scan hop, listed after the run); open: routing, drc, lvs (lost patch wires, run 40a) |
+| `rdc_lane` B0 | run 41c, on run 41a's lane | `SIGNOFF OPEN`, 28 passed; open: routing, drc (corner spacing markers after the route of the touched nets, listed in `signoff/pending`) |
 | `rdc_top` B0 | run 37b, on run 36's top (RTL before the mend) | not run on the delivered A0; its flow figures miss hold at FF and 4 transition pins |
 
 Closed:
@@ -59,10 +71,11 @@ Closed:
   mutants in CI; the top's bench passes 16 of 16 on the mended RTL and
   fails 13 of 16 on the RTL before it (commit `bf33338`), and its mutant
   score is 27 of 30 and 19 of 20 (commit `8d75ca4`, and run 40);
-* the lane A0, built again in run 38a equal to run 37a's (setup +3.5 ps at
-  SS, hold +1.6 ps at FF, 60,266 cells, IR drop 1.08%, DRC and LVS clean):
-  `SIGNOFF PASS`, 29 passed, and its own checks (`make check-scan-lane`:
-  13 passed, `make check-targets-lane`: 6 passed);
+* the lane A0 of run 41a (setup +3.1 ps at SS, hold +1.5 ps at FF,
+  60,238 cells, DRC and LVS clean, every clock pin at most 52.6 ps at SS,
+  the SRAM clock buffers' outputs among them): `SIGNOFF PASS`, 29 passed,
+  and its own checks (`make check-scan-lane`: 13 passed,
+  `make check-targets-lane`: 6 passed);
 * the top A0's layout, timing and power at sign-off (run 40): setup
   +6.5 ps at SS, hold +0.7 ps at FF, data transition 139.0 ps, DRC (258
   rules) and LVS clean, router and routing rules clean, IR drop 1.40%,
@@ -76,6 +89,18 @@ Closed:
 * the B0 route's rounds each in a session of their own: run 39a's second
   round routed clean (0 router violations, 2,385 nets), where run 38c's
   stopped on DRT-0053 in the session of the first.
+
+Known issue, outside the pending list, since the sign-off command does not
+judge it: `rdc_lane:electrical:slew/func/SS` and
+`rdc_lane:electrical:slew/shift/SS` on run 38a's lane, which the top of
+runs 39 and 40 and the A0 hand-off hold: on a build of commit `59b2e43`
+from a clean checkout, three SRAM clock buffers' outputs read up to
+64.73 ps at SS (`clkbuf_sram_3/Y`; `clkbuf_sram_4/Y` 64.59 ps)
+against the SDC's 60 ps clock-path limit. Run 41a's lane meets it (52.6 ps
+at `clkbuf_sram_4/Y`, the worst clock pin at SS), but no top or hand-off
+has been built on that lane. The B0 lane of run 41c reads 0 pins over its limits in sign-off's
+electrical group, and its own targets check reads every clock pin at
+most 52.6 ps at SS (`clkbuf_sram_4/Y`).
 
 Open (each in `signoff/pending` with its figure and cause, and in
 `doc/design_review.rst`):
@@ -101,16 +126,12 @@ Open (each in `signoff/pending` with its figure and cause, and in
 * the wall time of A0 in `make signoff`, 6 h 23 min in run 37a against the
   6 hours asked; this build's host ran the lane's route in 158.5 min
   against 81.8 (run 38a);
-* B0's layout: on the B0 lane, sign-off's checker and deck read corner
-  spacing, Min Area and V1 enclosure markers all over the lane, and M2
-  wire ends missing from its GDS, after the route of the touched nets
-  (run 39a) and after a route of every net (run 40a). The cause is the B0
-  final session's extraction, which drops the router's patch wires before
-  the database is saved: the same route written with no extraction reads
-  DRC and LVS clean and one corner spacing marker (run 40, section 7).
-  Commit `a4251cd` keeps the patches in every B0 session; it has not run
-  as a whole. The B0 lane also misses hold at FF by 0.146 ps (run 39a) to
-  1.06 ps (run 40a) on one scan hop;
+* B0's layout: with the patch wires kept (commit `a4251cd`), the B0 lane
+  of run 41c has every GDS wire end and meets hold, but sign-off's deck
+  still reads corner-to-corner spacing markers (M2.S.6 40, M3.S.6 115,
+  M4.S.2 4) and the router's checker 632 markers (corner spacing, end of
+  line, 3 metal spacing) on a route the router left at 0 violations; their
+  cause has not been read (runs 41b and 41c);
 * the B0 top on the delivered A0 top, its sign-off run, B0 in one clean
   `make signoff`, the B0 hand-off (`make handoff-b0`) and release 1.0; on
   the top before the mend, B0 missed hold at FF on two port inputs whose
@@ -127,12 +148,12 @@ time of `make signoff`) are of the RTL before the mend.
 | Throughput                          | 32 pixels/cycle          | 32.000 pixels/cycle, 34.006 Gpixel/s | sign-off bench, 40 |
 | Coverage (lines, branches)          | 90%                      | 100% and 100% (lane bench), 99.8% and 99.5% (top bench) | 37a, 40 |
 | Top mutants, all / control          | n/a                      | 27 of 30 (90%) / 19 of 20 (95%)   | `8d75ca4`, 40 |
-| Lane setup at SS / hold at FF       | 0 ps                     | +3.5 ps / +1.6 ps                 | 37a, 38a |
-| Lane port-register skew at SS       | 47.05 ps                 | 35.6 ps                           | 37a, 38a |
-| Lane clock transition               | 60 ps                    | 46.5 ps                           | 37a, 38a |
-| Lane IR drop                        | 1.5%                     | 1.08%                             | 37a, 38a |
-| Lane DRC, LVS, router violations    | clean                    | clean                             | 37a, 38a |
-| Lane cells / power                  | n/a                      | 60,266 cells, 8,895.8 um2, 46.09 mW | 37a, 38a |
+| Lane setup at SS / hold at FF       | 0 ps                     | +3.1 ps / +1.5 ps                 | 41a    |
+| Lane port-register skew at SS       | 47.05 ps                 | 36.2 ps                           | 41a    |
+| Lane clock transition               | 60 ps                    | 52.6 ps at SS over every clock pin (`clkbuf_sram_4/Y`); 46.8 ps on register clock pins (TT) | 41a |
+| Lane IR drop                        | 1.5%                     | 1.08%                             | 41a    |
+| Lane DRC, LVS, router violations    | clean                    | clean                             | 41a    |
+| Lane cells / power                  | n/a                      | 60,238 cells, 8,894.1 um2, 46.02 mW | 41a  |
 | Top setup at SS / hold at FF        | 0 ps                     | +6.5 ps / +0.7 ps                 | 40     |
 | Top port-register skew at SS        | 47.05 ps                 | 39.2 ps                           | 40     |
 | Top data transition                 | 150 ps                   | 139.0 ps (SS)                     | 40     |
@@ -145,12 +166,12 @@ time of `make signoff`) are of the RTL before the mend.
 | Flat timing, both modes, SS and FF  | 0 ps                     | setup +5.1 ps, hold -1.2 ps at FF on one path (8 passed, 2 failed) | 40 |
 | B0 load on A0 (10 ps hold, 100 ps)  | at most 4% of cells      | lane 648 cells (1.08%), top 1,219 cells (2.21%), estimated; 2 top hold endpoints without setup room | 37a |
 | `make signoff` wall time, A0        | 6 h                      | 6 h 23 min (missed)               | 37a    |
-| Die area, lane / top                | 17,754.2 / 197,919 um2   | 17,754 / 197,919 um2              | 38a, 40 |
-| B0 lane setup at SS / hold at FF    | 0 ps, with 10 ps hold uncertainty | +4.3 ps / -0.146 ps (1 scan hop, missed) | 39a |
-| B0 lane data transition             | 100 ps                   | no pin over                       | 39a    |
-| B0 lane cells disturbed             | at most 4%               | 703 added, 32 resized, 10 moved (1.24% of A0's 60,266) | 39a |
-| B0 lane hold buffers                | under 8%                 | 5.52% of cell area                | 39a    |
-| B0 lane layout                      | clean                    | fails: corner spacing on M2 to M5, Min Area, V1 enclosure, 10 wire ends missing from the GDS (patch wires lost; with them, DRC and LVS clean and 1 corner spacing marker, run 40a by hand) | 39a, 40a |
+| Die area, lane / top                | 17,754.2 / 197,919 um2   | 17,754 / 197,919 um2              | 41a, 40 |
+| B0 lane setup at SS / hold at FF    | 0 ps, with 10 ps hold uncertainty | +3.8 ps / +0.4 ps               | 41c    |
+| B0 lane data transition             | 100 ps                   | no pin over (worst 99.18 ps at SS) | 41c   |
+| B0 lane cells disturbed             | at most 4%               | 728: 702 added, 26 resized (1.21% of A0's 60,238) | 41c |
+| B0 lane hold buffers                | under 8%                 | 5.56% of cell area (`make check-targets-lane REVISION=B0`: passes) | 41c    |
+| B0 lane layout                      | clean                    | open: deck M2.S.6 40, M3.S.6 115, M4.S.2 4; router checker 632 markers; no GDS wire end missing, LVS clean | 41c |
 | B0 top setup at SS / hold at FF     | 0 ps, with 10 ps hold uncertainty | +3.1 ps / -5.3 ps (2 endpoints) | 37b |
 | B0 top data transition              | 100 ps                   | 101.7 ps (4 pins)                 | 37b    |
 | B0 top cells disturbed / hold buffers | 4% / 8%                | 905 (1.64%) / 6.22%               | 37b    |
