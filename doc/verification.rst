@@ -407,13 +407,22 @@ On ``6_final`` the clock transition uses the signoff parasitics of the level
 placement and says so. ``REVISION=B0`` judges the hold buffer share. The
 driving output pins are read because a register file's clock pins read
 their slew on its library's 20% to 80% thresholds, three quarters of what
-its SRAM clock buffer's output reads on the cells' 10% to 90%: the loads
-alone passed a lane whose three register file buffers read 64.6 to 64.7 ps
-at SS (``runs/run41_lane_sram_clock.rst``). The case ``lane_sram_clock``
-makes those buffers ``BUFx2_ASAP7_75t_L`` on the tree stage's database and
-must fail ``clock/transition/ss`` at one of their outputs. The check reads
-the functional SDC only; the shift SDC's clock network has the same cells
-and wires, and its figures in the shift mode were not read here.
+its SRAM clock buffer's output reads on the cells' 10% to 90%, so the loads
+alone can pass while the buffer's output is over the limit: on run 38a's
+lane, the lane of the A0 hand-off, the three register file buffers read
+64.6 to 64.7 ps at SS (``runs/run41_lane_sram_clock.rst``).
+
+``make check-targets-lane`` and ``check-targets-top`` run the script twice:
+under the functional SDC every item (log ``targets_LEVEL.log``), and under
+the shift SDC the clock transition alone, as ``clock/transition/shift/SS``,
+``TT`` and ``FF`` (``targets_LEVEL_shift.log``); the other items do not
+depend on the mode. A run that ends without its summary line fails the
+target, and a clock pin that the timer does not find fails its corner's
+item. The case ``lane_sram_clock`` makes the SRAM clock buffers
+``BUFx2_ASAP7_75t_L`` on the tree stage's database and must fail
+``clock/transition/ss`` and ``clock/transition/shift/ss`` at one of their
+outputs; ``lane_bad_mode`` must fail on a mode that is neither. No case
+gives the check a clock pin that the timer does not find.
 
 5.4 Flat timing
 ---------------
@@ -671,16 +680,22 @@ check_targets lane         6 passed, 0 failed: clock transition 52.6 ps at SS
                            (``clkbuf_sram_4/Y``), 46.8 ps at TT and 46.6 ps
                            at FF over 13,967 clock pins; SLVT 3.6%,
                            utilization 53.1%, IR 1.08%; hold buffers 5.50%
+check_targets lane, shift  3 passed, 0 failed: the same 52.6, 46.8 and
+                           46.6 ps at the same pins under the shift SDC
 check_scan lane            13 passed, 0 failed: 6 of 6 chains shift
-targets cases              9 passed, 3 failed: ``lane_sram_clock`` fails
-                           ``clock/transition/ss`` at ``clkbuf_sram_3/Y``
-                           (313.9 ps); the three top cases fail for want of
-                           the top's placed database in that build folder
+targets cases              11 passed, 3 failed: ``lane_sram_clock`` fails
+                           ``clock/transition/ss`` and
+                           ``clock/transition/shift/ss`` at
+                           ``clkbuf_sram_3/Y`` (313.9 ps), ``lane_bad_mode``
+                           fails ``run``; the three top cases fail for want
+                           of the top's placed database in that build folder
 ========================== ==================================================
 
 On run 41c's B0 lane (``REVISION=B0``, its own sign-off output):
 ``check_targets lane`` 8 passed, 0 failed, hold buffers 5.56% (under 8%),
-728 cells disturbed (1.21%), clock transition at most 52.6 ps at SS.
+728 cells disturbed (1.21%), clock transition at most 52.6 ps at SS; under
+the shift SDC 3 passed, 0 failed, with the same 52.6 ps at SS
+(``clkbuf_sram_4/Y``), 47.5 ps at TT and 47.3 ps at FF.
 Not run yet: the hold buffer limit on a B0 top.
 
 6. Runs from a random power-up state

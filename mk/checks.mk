@@ -47,19 +47,27 @@ targets_env = TARGETS_BUILD=$(BUILD) TARGETS_STAGE=$(STAGE) TARGETS_REVISION=$(R
   TARGETS_IR_LANE=$(LANE_SIGNOFF)/report.json TARGETS_IR_TOP=$(TOP_SIGNOFF)/report.json \
   TARGETS_SPEF=$(TARGETS_SPEF) THREADS=$(THREADS)
 
+# $(call targets,LEVEL): every target in func mode (log targets_LEVEL.log),
+# and clock transition again under the shift mode's SDC
+# (targets_LEVEL_shift.log); each run must end in its summary line
+define targets
+@mkdir -p $(CHECKS_DIR)
+@status=0; for mode in func shift; do \
+  log=$(CHECKS_DIR)/targets_$(1)$$( [ $$mode = func ] || echo _$$mode ).log; \
+  $(targets_env) TARGETS_MODE=$$mode TARGETS_LEVEL=$(1) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit \
+    scripts/check_targets.tcl > $$log 2>&1 || status=1; \
+  grep -E '^(PASS|FAIL|INFO|note|check_targets)' $$log; \
+  grep -Eq '^check_targets $(1): [0-9]+ passed, [0-9]+ failed$$' $$log || { echo "FAIL $$mode: no summary line in $$log"; status=1; }; \
+done; exit $$status
+endef
+
 check-targets-lane: TARGETS_SPEF ?= $(if $(filter 6_final,$(STAGE)),$(LANE_SIGNOFF)/parasitics)
 check-targets-lane:
-	@mkdir -p $(CHECKS_DIR)
-	$(targets_env) TARGETS_LEVEL=lane $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit \
-	  scripts/check_targets.tcl > $(CHECKS_DIR)/targets_lane.log 2>&1; \
-	  status=$$?; grep -E '^(PASS|FAIL|INFO|note|check_targets)' $(CHECKS_DIR)/targets_lane.log; exit $$status
+	$(call targets,lane)
 
 check-targets-top: TARGETS_SPEF ?= $(if $(filter 6_final,$(STAGE)),$(TOP_SIGNOFF)/parasitics)
 check-targets-top:
-	@mkdir -p $(CHECKS_DIR)
-	$(targets_env) TARGETS_LEVEL=top $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit \
-	  scripts/check_targets.tcl > $(CHECKS_DIR)/targets_top.log 2>&1; \
-	  status=$$?; grep -E '^(PASS|FAIL|INFO|note|check_targets)' $(CHECKS_DIR)/targets_top.log; exit $$status
+	$(call targets,top)
 
 # ----------------------------------------------------------------------------
 # Flat timing

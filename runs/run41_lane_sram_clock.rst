@@ -207,3 +207,30 @@ README and the integration notes remain those of run 40, on run 38a's lane,
 whose three register files' clock buffers are the ``BUFx12`` of section 1.
 The top's SRAM-free clock network was not changed by this run; its own
 clock transition miss (run 40, section 3) stays open.
+
+6. Clock transition under the shift SDC
+=======================================
+
+``make check-targets-lane`` runs the targets script a second time under
+each level's shift SDC (``TARGETS_MODE=shift``, clock transition alone).
+On run 41a's lane (``STAGE=6_final``) and run 41c's B0 lane, on their
+sign-off parasitics, the shift mode reads the same pins and figures as the
+functional mode::
+
+    note: rdc_lane 6_final, revision A0, shift mode
+    PASS clock/transition/shift/ss: worst 52.6 ps at clkbuf_sram_4/Y, 0 of 13967 clock pins over 60 ps (extracted parasitics)
+    PASS clock/transition/shift/tt: worst 46.8 ps at u_register/_17865_/CLK, 0 of 13967 clock pins over 60 ps (extracted parasitics)
+    PASS clock/transition/shift/ff: worst 46.6 ps at u_register/_17865_/CLK, 0 of 13967 clock pins over 60 ps (extracted parasitics)
+    check_targets lane: 3 passed, 0 failed
+
+    note: rdc_lane 6_final, revision B0, shift mode
+    PASS clock/transition/shift/ss: worst 52.6 ps at clkbuf_sram_4/Y, 0 of 13967 clock pins over 60 ps (extracted parasitics)
+    PASS clock/transition/shift/tt: worst 47.5 ps at u_register/_17865_/CLK, 0 of 13967 clock pins over 60 ps (extracted parasitics)
+    PASS clock/transition/shift/ff: worst 47.3 ps at u_register/_17865_/CLK, 0 of 13967 clock pins over 60 ps (extracted parasitics)
+    check_targets lane: 3 passed, 0 failed
+
+The functional runs repeat section 3's and section 4's figures (6 and 8
+passed, 0 failed). ``make check-targets-cases``: 11 passed, 3 failed;
+``lane_sram_clock_shift`` fails ``clock/transition/shift/ss`` at
+``clkbuf_sram_3/Y`` (313.9 ps), ``lane_bad_mode`` fails ``run``, and the
+three top cases fail for want of a top database in the build folder.

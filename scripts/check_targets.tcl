@@ -65,6 +65,8 @@ set build    [setting TARGETS_BUILD build]
 set stage    [setting TARGETS_STAGE 3_place]
 set revision [setting TARGETS_REVISION A0]
 set spef_dir [setting TARGETS_SPEF]
+# The mode's SDC: func judges every target, shift the clock transition alone
+set mode     [setting TARGETS_MODE func]
 set ir_lane  [setting TARGETS_IR_LANE build/signoff/rdc_lane/report.json]
 set ir_top   [setting TARGETS_IR_TOP build/signoff/rdc_top/report.json]
 set root     [file dirname [file dirname [file normalize [info script]]]]
@@ -75,6 +77,10 @@ if {$level ni {lane top}} {
 }
 if {$revision ni {A0 B0}} {
     result 0 run "TARGETS_REVISION must be A0 or B0, not '$revision'"
+    finish
+}
+if {$mode ni {func shift}} {
+    result 0 run "TARGETS_MODE must be func or shift, not '$mode'"
     finish
 }
 # B0 has build folders of its own and is judged against A0's database.
@@ -92,7 +98,7 @@ foreach path [list $db_path $a0_path] {
 # The flow's own setup gives the views of ss, tt and ff
 set ::env(DESIGN_NAME) $design
 set ::env(BUILD_DIR)   $build/$design$suffix
-set ::env(FLOW_SDC)    $root/constraints/${design}${suffix}_func.sdc
+set ::env(FLOW_SDC)    $root/constraints/${design}${suffix}_${mode}.sdc
 set ::env(CORNERS)     "ss tt ff"
 set ::env(LANE_DIR)    $build/rdc_lane$suffix
 # The top reads the lane's hand-off views, those written from its final stage.
@@ -118,7 +124,7 @@ if {[catch {
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
-puts "note: $design $stage, revision $revision"
+puts "note: $design $stage, revision $revision, $mode mode"
 
 proc area_of {master} {
     return [expr {double([$master getWidth]) * [$master getHeight] / $::dbu / $::dbu}]
@@ -134,6 +140,131 @@ proc box_of {inst} {
 proc is_counted {master} {
     expr {![$master isBlock] && ![$master isFiller] && [$master getType] ne "CORE_WELLTAP"
           && ![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]}
+}
+
+# ----------------------------------------------------------------------------
+# Clock transition
+# ----------------------------------------------------------------------------
+
+# Every pin of a clock net, from the clock ports through buffers, inverters
+# and clock gates: each load, and each output pin that drives such a net,
+# since the SDC's clock-path limit holds at every pin of the path. A
+# register file's clock pins read their slew on its library's 20% to 80%
+# thresholds, three quarters of what its SRAM clock buffer's output reads on
+# the cells' 10% to 90%, so the pins alone hide a miss at that output.
+proc clock_loads {} {
+    set loads {}
+    set nets {}
+    foreach name {clk_core clk_axi} {
+        set bterm [$::block findBTerm $name]
+        if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+            lappend nets [$bterm getNet]
+        }
+    }
+    set seen [dict create]
+    while {[llength $nets]} {
+        set net  [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {[dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+                continue
+            }
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst   [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            lappend loads "[$inst getName]/[[$iterm getMTerm] getName]"
+            if {[regexp {^(BUF|INV|CKINV|HB|ICG)} $master] && [[$iterm getMTerm] getName] in {A CLK}} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend nets [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    return $loads
+}
+
+set_propagated_clock [all_clocks]
+if {$spef_dir ne ""} {
+    foreach corner {ss tt ff} {
+        set spef ""
+        foreach name [list [string toupper $corner] $corner] {
+            if {[file isfile $spef_dir/$name.spef]} {
+                set spef $spef_dir/$name.spef
+            }
+        }
+        if {![file isfile $spef]} {
+            result 0 clock/parasitics "no file $spef_dir/[string toupper $corner].spef"
+            finish
+        }
+        read_spef -corner $corner $spef
+    }
+    set source "extracted parasitics"
+} else {
+    estimate_parasitics -placement
+    set source "parasitics estimated from placement"
+}
+
+# Items of the shift mode are named clock/transition/shift/CORNER
+set clock_item [expr {$mode eq "func" ? "clock/transition" : "clock/transition/shift"}]
+set loads [clock_loads]
+if {![llength $loads]} {
+    result 0 $clock_item "no clock load found from clk_core"
+    finish
+}
+foreach corner {ss tt ff} {
+    set scenes [list [sta::find_scene $corner]]
+    set worst 0.0
+    set where ""
+    set over  0
+    set unfound {}
+    foreach name $loads {
+        set pin [get_pins -quiet $name]
+        if {![llength $pin]} {
+            lappend unfound $name
+            continue
+        }
+        set pin_worst 0.0
+        foreach vertex [$pin vertices] {
+            foreach edge {rise fall} {
+                set slew [$vertex slew_scenes_string $edge $scenes max 0 2]
+                if {![string is double -strict $slew]} {
+                    result 0 $clock_item/$corner "unreadable slew '$slew' at $name"
+                    finish
+                }
+                set pin_worst [expr {max($pin_worst, $slew)}]
+            }
+        }
+        if {$pin_worst > [target clock_slew_ps]} {
+            incr over
+        }
+        if {$pin_worst > $worst} {
+            set worst $pin_worst
+            set where $name
+        }
+    }
+    # A pin that the timer does not find is not judged, so the item fails.
+    if {[llength $unfound]} {
+        result 0 $clock_item/$corner [format "%d of %d clock pins not found by the timer, such as %s" \
+            [llength $unfound] [llength $loads] [lindex $unfound 0]]
+        continue
+    }
+    result [expr {$worst <= [target clock_slew_ps]}] $clock_item/$corner \
+        [format "worst %.1f ps at %s, %d of %d clock pins over %.0f ps (%s)" \
+            $worst $where $over [llength $loads] [target clock_slew_ps] $source]
+}
+
+if {$mode eq "shift"} {
+    puts "note: shift mode: clock transition alone; the other targets do not depend on the mode and are judged in func mode"
+    finish
 }
 
 # ----------------------------------------------------------------------------
@@ -273,116 +404,6 @@ if {$level eq "lane"} {
     }
     result [expr {[llength $lanes] == 8 && $widest <= [target channel_um]}] channels \
         [format "%d lanes, widest channel %.2f um (at most %.1f)" [llength $lanes] $widest [target channel_um]]
-}
-
-# ----------------------------------------------------------------------------
-# Clock transition
-# ----------------------------------------------------------------------------
-
-# Every pin of a clock net, from the clock ports through buffers, inverters
-# and clock gates: each load, and each output pin that drives such a net,
-# since the SDC's clock-path limit holds at every pin of the path. A
-# register file's clock pins read their slew on its library's 20% to 80%
-# thresholds, three quarters of what its SRAM clock buffer's output reads on
-# the cells' 10% to 90%, so the pins alone hide a miss at that output.
-proc clock_loads {} {
-    set loads {}
-    set nets {}
-    foreach name {clk_core clk_axi} {
-        set bterm [$::block findBTerm $name]
-        if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
-            lappend nets [$bterm getNet]
-        }
-    }
-    set seen [dict create]
-    while {[llength $nets]} {
-        set net  [lindex $nets 0]
-        set nets [lrange $nets 1 end]
-        if {[dict exists $seen [$net getName]]} {
-            continue
-        }
-        dict set seen [$net getName] 1
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-                continue
-            }
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            set inst   [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            lappend loads "[$inst getName]/[[$iterm getMTerm] getName]"
-            if {[regexp {^(BUF|INV|CKINV|HB|ICG)} $master] && [[$iterm getMTerm] getName] in {A CLK}} {
-                foreach output [$inst getITerms] {
-                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                        lappend nets [$output getNet]
-                    }
-                }
-            }
-        }
-    }
-    return $loads
-}
-
-set_propagated_clock [all_clocks]
-if {$spef_dir ne ""} {
-    foreach corner {ss tt ff} {
-        set spef ""
-        foreach name [list [string toupper $corner] $corner] {
-            if {[file isfile $spef_dir/$name.spef]} {
-                set spef $spef_dir/$name.spef
-            }
-        }
-        if {![file isfile $spef]} {
-            result 0 clock/parasitics "no file $spef_dir/[string toupper $corner].spef"
-            finish
-        }
-        read_spef -corner $corner $spef
-    }
-    set source "extracted parasitics"
-} else {
-    estimate_parasitics -placement
-    set source "parasitics estimated from placement"
-}
-
-set loads [clock_loads]
-if {![llength $loads]} {
-    result 0 clock/transition "no clock load found from clk_core"
-    finish
-}
-foreach corner {ss tt ff} {
-    set scenes [list [sta::find_scene $corner]]
-    set worst 0.0
-    set where ""
-    set over  0
-    foreach name $loads {
-        set pin [get_pins -quiet $name]
-        if {![llength $pin]} {
-            continue
-        }
-        set pin_worst 0.0
-        foreach vertex [$pin vertices] {
-            foreach edge {rise fall} {
-                set slew [$vertex slew_scenes_string $edge $scenes max 0 2]
-                if {![string is double -strict $slew]} {
-                    result 0 clock/transition/$corner "unreadable slew '$slew' at $name"
-                    finish
-                }
-                set pin_worst [expr {max($pin_worst, $slew)}]
-            }
-        }
-        if {$pin_worst > [target clock_slew_ps]} {
-            incr over
-        }
-        if {$pin_worst > $worst} {
-            set worst $pin_worst
-            set where $name
-        }
-    }
-    result [expr {$worst <= [target clock_slew_ps]}] clock/transition/$corner \
-        [format "worst %.1f ps at %s, %d of %d clock pins over %.0f ps (%s)" \
-            $worst $where $over [llength $loads] [target clock_slew_ps] $source]
 }
 
 # ----------------------------------------------------------------------------

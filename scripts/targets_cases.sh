@@ -26,10 +26,10 @@ note() {
 }
 
 # $1 case, $2 level, $3 build folder, $4 stage, $5 revision, $6 lane report,
-# $7 top report
+# $7 top report, $8 mode (func unless given)
 check() {
     TARGETS_LEVEL=$2 TARGETS_BUILD=$3 TARGETS_STAGE=$4 TARGETS_REVISION=$5 \
-    TARGETS_IR_LANE=$6 TARGETS_IR_TOP=$7 \
+    TARGETS_IR_LANE=$6 TARGETS_IR_TOP=$7 TARGETS_MODE=${8:-func} \
         openroad -no_init -no_splash -threads 4 -exit scripts/check_targets.tcl > $out/$1.log 2>&1
 }
 
@@ -113,7 +113,8 @@ fi
 # Clock transition is read on the tree stage's database, with its placement
 # estimate: the SRAM clock buffers made weak must fail it at one of their
 # own output pins, which is where the SDC's clock-path limit is missed
-# first (a macro's clock pin reads its slew on its library's thresholds).
+# first (a macro's clock pin reads its slew on its library's thresholds),
+# under the SDC of each mode.
 if [ -f $build/rdc_lane/4_cts.odb ]; then
     if stage=4_cts fault lane_sram_clock lane_sram_clock.tcl; then
         check lane_sram_clock lane $out/lane_sram_clock 4_cts A0 $cases/lane_ir.json none
@@ -121,6 +122,12 @@ if [ -f $build/rdc_lane/4_cts.odb ]; then
             note pass "lane_sram_clock: $(grep '^FAIL clock/transition/ss:' $out/lane_sram_clock.log)"
         else
             note fail "lane_sram_clock: $(grep 'clock/transition/ss' $out/lane_sram_clock.log | head -1)"
+        fi
+        check lane_sram_clock_shift lane $out/lane_sram_clock 4_cts A0 $cases/lane_ir.json none shift
+        if grep -Eq '^FAIL clock/transition/shift/ss: worst [0-9.]+ ps at clkbuf_sram_[0-9]+/Y' $out/lane_sram_clock_shift.log; then
+            note pass "lane_sram_clock_shift: $(grep '^FAIL clock/transition/shift/ss:' $out/lane_sram_clock_shift.log)"
+        else
+            note fail "lane_sram_clock_shift: $(grep 'clock/transition/shift/ss' $out/lane_sram_clock_shift.log | head -1)"
         fi
     else
         note fail "lane_sram_clock: the fault was not applied, see $out/lane_sram_clock.build.log"
@@ -144,6 +151,9 @@ expect lane_no_report ir/lane
 
 check lane_no_stage lane $build 6_missing A0 $cases/lane_ir.json none
 expect lane_no_stage run
+
+check lane_bad_mode lane $build $stage A0 $cases/lane_ir.json none test
+expect lane_bad_mode run
 
 echo "targets cases: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -69,9 +69,8 @@ proc b0_hold_endpoints {target} {
 # routed extraction shows, get a buffer of their own (named PREFIX_N). The
 # buffer's nets are returned. With halfway 1, a buffer for loads that are
 # slow behind a fast driver goes half-way between the driver and their
-# centre, so that the wire ahead of it is cut as well: at their centre, the
-# wire alone kept the new buffer's own input at 100.02 ps over B0's 100 ps
-# (run 41b, net7733, one load).
+# centre, so that the wire ahead of it is cut as well: placed at their
+# centre, the buffer's own input sits at the slow end of that wire.
 proc b0_slew_buffers {prefix {halfway 0}} {
   set block [ord::get_db_block]
   set added {}
@@ -582,15 +581,14 @@ if {$disturbed > [b0_disturbance_limit]} {
 # Mend
 # ----------------------------------------------------------------------------
 
-# Transition misses that the routed extraction shows and no swap mends: on
-# the B0 lane of run 37, nets over the ECO cells whose M1 and M2 wires were
-# routed again came out more resistive (a 48-load net of u_packer read 116
-# ps at its far loads, 90 on A0, for the same capacitance). In the first
+# Transition misses that the routed extraction shows and no swap mends:
+# nets over the ECO cells whose M1 and M2 wires are routed again can come
+# out more resistive than on A0 for the same capacitance. In the first
 # final session each such net gets a buffer half-way between its driver
-# and its slow loads (b0_slew_buffers), the new cells are placed with every
-# other cell locked, their nets lose their wires and are routed again in a second round of the
-# route and final sessions (B0_ROUND=2), which make runs when
-# reports/6_final.mend exists.
+# and its slow loads (b0_slew_buffers), the new cells are placed with
+# every other cell locked, their nets lose their wires and are routed
+# again in a second round of the route and final sessions (B0_ROUND=2),
+# which make runs when reports/6_final.mend exists.
 set slew_count [sta::max_slew_violation_count]
 figure slew_pins_routed$suffix $slew_count
 if {$round == 1 && $slew_count > 0} {

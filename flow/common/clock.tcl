@@ -714,12 +714,12 @@ proc clock_network_pins {{drivers 0}} {
 #                         pins that drive clock nets too, 0 loads alone. The
 #                         SDC's clock-path limit holds at every pin of the
 #                         path, and a slew read at a macro's clock pin is
-#                         scaled to the thresholds of the macro's library: at
-#                         the lane's register files (two 25 fF clock pins on
-#                         one SRAM clock buffer) the buffer's output read
-#                         over 60 ps at SS while their pins read under 54.
-#                         A driver over the target is stepped up; one that
-#                         has no larger size is reported and left.
+#                         scaled to the thresholds of the macro's library
+#                         (the lane's register files read 20% to 80%, about
+#                         three quarters of their buffer's 10% to 90%), so
+#                         loads alone can pass while the buffer's output is
+#                         over. A driver over the target is stepped up; one
+#                         that has no larger size is reported and left.
 proc repair_clock_slew {} {
   if {![info exists ::clock_split_span]} {
     set ::clock_split_span 30.0

@@ -97,10 +97,11 @@ runs 39 and 40 and the A0 hand-off hold: on a build of commit `59b2e43`
 from a clean checkout, three SRAM clock buffers' outputs read up to
 64.73 ps at SS (`clkbuf_sram_3/Y`; `clkbuf_sram_4/Y` 64.59 ps)
 against the SDC's 60 ps clock-path limit. Run 41a's lane meets it (52.6 ps
-at `clkbuf_sram_4/Y`, the worst clock pin at SS), but no top or hand-off
-has been built on that lane. The B0 lane of run 41c reads 0 pins over its limits in sign-off's
+at `clkbuf_sram_4/Y`, the worst clock pin at SS, under the functional and
+the shift SDC alike), but no top or hand-off has been built on that lane.
+The B0 lane of run 41c reads 0 pins over its limits in sign-off's
 electrical group, and its own targets check reads every clock pin at
-most 52.6 ps at SS (`clkbuf_sram_4/Y`).
+most 52.6 ps at SS (`clkbuf_sram_4/Y`) in both modes.
 
 Open (each in `signoff/pending` with its figure and cause, and in
 `doc/design_review.rst`):
@@ -150,7 +151,7 @@ time of `make signoff`) are of the RTL before the mend.
 | Top mutants, all / control          | n/a                      | 27 of 30 (90%) / 19 of 20 (95%)   | `8d75ca4`, 40 |
 | Lane setup at SS / hold at FF       | 0 ps                     | +3.1 ps / +1.5 ps                 | 41a    |
 | Lane port-register skew at SS       | 47.05 ps                 | 36.2 ps                           | 41a    |
-| Lane clock transition               | 60 ps                    | 52.6 ps at SS over every clock pin (`clkbuf_sram_4/Y`); 46.8 ps on register clock pins (TT) | 41a |
+| Lane clock transition               | 60 ps                    | 52.6 ps at SS over every clock pin (`clkbuf_sram_4/Y`), in the functional and the shift mode; 46.8 ps on register clock pins (TT) | 41a |
 | Lane IR drop                        | 1.5%                     | 1.08%                             | 41a    |
 | Lane DRC, LVS, router violations    | clean                    | clean                             | 41a    |
 | Lane cells / power                  | n/a                      | 60,238 cells, 8,894.1 um2, 46.02 mW | 41a  |
