@@ -173,39 +173,37 @@ or run that covers it. Bench runs are named as in the verification plan
 ======================
 
 The items below stand in ``signoff/pending`` with the same figures. The
-delivered A0 is run 38a's lane, built from an empty build folder and
-signed off, and run 39's top of the mended RTL (commit ``c82c27a``) on
-that lane, judged by its whole sign-off run and its own checks in run 40
-(``runs/run40_top_a0_signoff.rst``).
+delivered A0 is run 41a's lane, built from an empty build folder and
+signed off, and run 42's top of the mended RTL (commit ``c82c27a``) on
+that lane, judged by its whole sign-off run and its own checks
+(``runs/run42_top_on_mended_lane.rst``).
 
 * The top's register correspondence at sign-off (rtl group) fails on run
-  39's final netlist, which equiv proves equal to the synthesized one; the
-  group passes the database of the same build's tree stage and fails the
+  42's final netlist, which equiv proves equal to the synthesized one; on
+  run 39's build the group passed the tree stage's database and failed the
   one after its repair stage, both proved equal to the synthesized
-  netlist. It is listed as a fault of the command, with the project's
-  differential simulation (``make check-regsim``, 5 of 5) in its place.
-* The top's clock transition at TT is 62.6 ps on 11 register clock pins at
-  the far end of one leaf in ``u_halo`` (limit 60 ps); the mend is a second
-  leaf buffer, in a routed ECO of the top.
-* With the lanes flattened in (``make check-flat``), hold at FF misses by
-  1.2 ps on one path from lane 6 into ``u_flow``.
+  netlist (run 40). It is listed as a fault of the command, with the
+  project's differential simulation (``make check-regsim``, 5 of 5) in its
+  place.
+* Outside the pending list, since sign-off does not judge those pins: one
+  clock net of the top, ``skew_1417_net23748``, reads up to 68.3 ps at SS
+  at three pins (its driver, ``clkbuf_leaf_46_clk_core_regs/A`` and the
+  routed ECO's clone ``eco_4_buffer/A``) against the SDC's 60 ps
+  clock-path limit; the mend is a larger driver or a clone fed from a
+  point of its own, in a routed ECO of the top.
 * The top's hold buffers exceed the A0 target of 6.0% of cell area that
-  section 13 of the specification sets for B0's room (runs 36 and 40:
+  section 13 of the specification sets for B0's room (runs 36, 40 and 42:
   6.07%); the repair stage's raised hold uncertainty at the lanes' clock
   pins added about 1,200 of them.
 * ``make signoff`` judged A0 in 6 h 23 min in run 37a, over the 6 hours
   asked, with B0's sessions running beside it on the same machine.
-* B0 (R6). The lane's B0 meets B0's setup and transition on the routed
-  extraction (setup +4.3 ps at SS, no data pin over 100 ps, 735 cells
-  disturbed, run 39a) and misses hold at FF by 0.146 ps on one scan hop;
-  its sign-off run fails on layout: corner-spacing, Min Area and
-  via-enclosure violations that the router did not report, and database
-  wire ends missing from the GDS, after the route of the touched nets (run
-  39a) and after a route of every net (run 40a). The B0 final session's
-  extraction drops the router's patch wires before the database is saved;
-  the same route written with no extraction reads DRC and LVS clean and one
-  corner spacing marker (run 40a). The sessions that keep the patches
-  (commit ``a4251cd``) have not run as a whole. The B0 top has not been built on
+* B0 (R6). The lane's B0 on run 41a's lane (run 41c) meets B0's setup,
+  hold and transition (setup +3.8 ps at SS, hold +0.4 ps at FF, no data
+  pin over 100 ps, 728 cells disturbed) and keeps every GDS wire end; its
+  sign-off run stays open on layout: corner-spacing markers in the deck's
+  windows (M2.S.6 40, M3.S.6 115, M4.S.2 4) and 632 markers of the
+  router's checker on a route the router left at 0 violations, whose cause
+  has not been read. The B0 top has not been built on
   the delivered A0 top; on the top before the mend (run 37b) it missed
   hold at FF on two port inputs whose registers the frozen A0 tree clocks
   about 60 ps after the port budgets' reference (-5.3 and -1.2 ps), and 4

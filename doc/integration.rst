@@ -26,23 +26,23 @@ below.
 ========= ========== ============== ===================================================
 Level     Revision   Database       Sign-off
 ========= ========== ============== ===================================================
-rdc_lane  A0         run 38a        SIGNOFF PASS
-rdc_top   A0         run 39         SIGNOFF OPEN in run 40b, 28 passed; open: rtl
-                                    (register correspondence, a fault of the command)
-                                    and clocks (transition 62.6 ps at TT on 11 pins,
-                                    limit 60 ps), items 1 and 2 of section 11
-rdc_lane  B0         run 39a        SIGNOFF FAIL on layout (section 11); timing and
-                                    transition pass but for one hold endpoint at FF
-                                    (-0.146 ps)
+rdc_lane  A0         run 41a        SIGNOFF PASS
+rdc_top   A0         run 42         SIGNOFF FAIL in run 42, 28 passed; failed: clocks,
+                                    on its pending row alone (nothing fails under it,
+                                    so the row is removed); open: rtl (register
+                                    correspondence, a fault of the command), item 1 of
+                                    section 11
+rdc_lane  B0         run 41c        SIGNOFF OPEN on layout (section 11); timing and
+                                    transition pass
 rdc_top   B0         run 37b        not run on the delivered A0; the flow's figures on
                                     the top before the RTL mend miss hold at FF on two
                                     port inputs and 4 transition pins (section 11)
 ========= ========== ============== ===================================================
 
-Run 38a is the lane built from an empty build folder, and run 39 the top
-of the delivered RTL (commit ``c82c27a``) on run 38a's lane, routed to GDS
-in the same build folder; run 40 is that top's sign-off run and the A0
-hand-off. Run 39a is the B0 ECO on run 38a's lane. Run 37b's B0 top was
+Run 41a is the lane built from an empty build folder, and run 42 the top
+of the delivered RTL (commit ``c82c27a``) on run 41a's lane, routed to GDS
+in the same build folder, its sign-off run and the A0 hand-off. Run 41c is
+the B0 ECO on run 41a's lane. Run 37b's B0 top was
 built on the top of the RTL before the mend and is not the B0 of the
 delivered A0.
 
@@ -206,8 +206,8 @@ the two pins therefore counts directly against the crossing paths (section
 -------------------
 
 The figures of this section and of section 4.3 are those of the A0
-hand-off's ``reports/clocks.txt`` (``make handoff-a0``, run 40, on the
-databases of run 39's top and run 38a's lane). The B0 hand-off has not been
+hand-off's ``reports/clocks.txt`` (``make handoff-a0``, run 42, on the
+databases of run 42's top and run 41a's lane). The B0 hand-off has not been
 written; B0 keeps A0's trees (section 9). The mean register arrival,
 measured from each clock pin, is listed below. Early and late come from the
 views' sessions (section 2), without input drivers. The sign-off mean is
@@ -223,18 +223,18 @@ rows, with the same driver.
 Point                          Corner     Early    Late     Middle   Sign-off
                                                                      mean
 ============================== ========== ======== ======== ======== ===========
-clk_core, 11,476 top registers SS         533.1    616.5    574.8    594.6
-clk_core                       TT         410.8    473.5    442.1    454.8
-clk_core                       FF         342.6    393.9    368.2    377.1
-clk_axi, 316 registers         SS         523.7    596.6    560.2    575.5
-clk_axi                        TT         401.8    456.7    429.2    439.3
-clk_axi                        FF         333.7    378.5    356.1    363.0
-clk_core, 8 lane clock pins    SS         297.5    339.8    318.6
-clk_core                       TT         233.2    265.9    249.5
-clk_core                       FF         197.7    225.1    211.4
-lane registers, from the       SS                                    303.1
-lane's clock pin               TT                                    225.8
-                               FF                                    182.3
+clk_core, 11,476 top registers SS         533.4    616.9    575.1    594.9
+clk_core                       TT         410.9    473.5    442.2    454.9
+clk_core                       FF         342.5    393.8    368.1    377.0
+clk_axi, 316 registers         SS         522.9    595.7    559.3    574.7
+clk_axi                        TT         401.0    455.8    428.4    438.5
+clk_axi                        FF         332.9    377.7    355.3    362.2
+clk_core, 8 lane clock pins    SS         296.5    338.8    317.6
+clk_core                       TT         232.4    264.9    248.6
+clk_core                       FF         196.9    224.1    210.5
+lane registers, from the       SS                                    302.3
+lane's clock pin               TT                                    225.3
+                               FF                                    181.9
 ============================== ========== ======== ======== ======== ===========
 
 All figures are in ps. The top's tree is balanced so that its registers
@@ -242,15 +242,15 @@ meet the latest lane's registers, and the port budgets count from the mean
 register arrival of each clock (section 6), which the sign-off SDC takes
 from the register nearest that mean; the hand-off's SDC files name that
 register at each corner. The chip clocks its registers at the block's
-interface at that mean arrival, which is the pin's arrival plus 594.6 ps at
-SS, 454.8 ps at TT and 377.1 ps at FF for ``clk_core``, and 575.5, 439.3
-and 363.0 ps for ``clk_axi``. The port registers lie within 39.2 ps of the
-mean of ``clk_core`` at SS (sign-off limit 47.05 ps) and within 10.9 ps of
+interface at that mean arrival, which is the pin's arrival plus 594.9 ps at
+SS, 454.9 ps at TT and 377.0 ps at FF for ``clk_core``, and 574.7, 438.5
+and 362.2 ps for ``clk_axi``. The port registers lie within 39.0 ps of the
+mean of ``clk_core`` at SS (sign-off limit 47.05 ps) and within 10.5 ps of
 that of ``clk_axi`` (limit 94.1 ps). Clock transition at TT is at most
-46.5 ps on the lane's register clock pins (the outputs of three SRAM
-clock buffers of this hand-off's lane read up to 64.73 ps at SS, section
-11); at the top it reaches 62.6 ps on 11 register clock pins of one leaf
-in ``u_halo``, over the 60 ps limit (section 11).
+46.8 ps on the lane's register clock pins and 43.6 ps on the top's; every
+pin of the lane's clock network reads at most 52.6 ps at SS, and at the
+top three pins of one net read up to 68.3 ps at SS, over the SDC's 60 ps
+clock-path limit (section 11).
 
 4.3 Skew between the clock pins
 -------------------------------
@@ -262,16 +262,16 @@ views sessions, with the A0 hold uncertainty of 5 ps included.
 =========================== ======== ======== ========
 Paths                       SS       TT       FF
 =========================== ======== ======== ========
-Setup, clk_core to clk_axi  592.3    683.3    733.1
-Setup, clk_axi to clk_core  439.0    579.2    659.1
-Hold, clk_core to clk_axi   66.1     42.0     25.8
-Hold, clk_axi to clk_core   46.5     21.5     6.3
+Setup, clk_core to clk_axi  583.5    679.0    729.7
+Setup, clk_axi to clk_core  437.9    580.2    660.6
+Hold, clk_core to clk_axi   70.8     46.7     29.5
+Hold, clk_axi to clk_core   47.6     21.3     6.5
 =========================== ======== ======== ========
 
 All figures are in ps. ``clk_axi`` may therefore reach its pin at most
-25.8 ps after ``clk_core`` reaches its own (FF), and at most 6.3 ps before
+29.5 ps after ``clk_core`` reaches its own (FF), and at most 6.5 ps before
 it (FF). B0's hold uncertainty is 5 ps more; on A0's trees, which B0
-keeps, that lowers both bounds by 5 ps, to 20.8 and 1.3 ps, so the chip
+keeps, that lowers both bounds by 5 ps, to 24.5 and 1.5 ps, so the chip
 delivers both clocks from one point with matched routes to the two pins.
 The B0 hand-off, which would give these slacks on B0's own databases, has
 not been written. The figures
@@ -392,10 +392,10 @@ of the 0.70 V supply of the analysis.
 ============================ ======== ============== ============== ======
 Part                         Share    VDD            VSS            Run
 ============================ ======== ============== ============== ======
-Lane                         1.5%     1.08%          0.97%          38a
-Top                          1.5%     1.380%         1.401%         40
-                                      (9.66 mV)      (9.80 mV)
-Both levels                  3%       2.48%                         40, 38a
+Lane                         1.5%     1.08%          0.97%          41a
+Top                          1.5%     1.378%         1.386%         42
+                                      (9.65 mV)      (9.70 mV)
+Both levels                  3%       2.47%                         42, 41a
 ============================ ======== ============== ============== ======
 
 The worst drop of the top lies at lane 6 (VDD, at its pins) and in the
@@ -472,29 +472,29 @@ written.
 ==================
 
 The summary below is that of the A0 hand-off's ``reports/summary.txt``
-(``scripts/handoff_summary.tcl``, run 40), read on run 38a's lane sign-off
-run and run 40's top sign-off run. The top's figures rest on the lanes'
+(``scripts/handoff_summary.tcl``, run 42), read on run 41a's lane sign-off
+run and run 42's top sign-off run. The top's figures rest on the lanes'
 views and the lane's on the SRAMs' typical-only views, so all of them are
 estimates.
 
 ====== ====== ====== ============ ============ ============
 Level  Mode   Corner Setup WNS    Hold WNS     Hold TNS
 ====== ====== ====== ============ ============ ============
-lane   func   SS     +3.5 ps      +14.4 ps     0
-lane   func   TT     +214.4 ps    +7.0 ps      0
-lane   func   FF     +314.3 ps    +1.6 ps      0
-lane   shift  FF     +2623.3 ps   +1.6 ps      0
-top    func   SS     +6.5 ps      +4.6 ps      0
-top    func   TT     +95.2 ps     +2.8 ps      0
-top    func   FF     +138.0 ps    +0.7 ps      0
-top    shift  SS     +452.2 ps    +4.6 ps      0
-top    shift  FF     +1366.4 ps   +0.7 ps      0
+lane   func   SS     +3.1 ps      +12.1 ps     0
+lane   func   TT     +192.7 ps    +6.9 ps      0
+lane   func   FF     +290.1 ps    +1.5 ps      0
+lane   shift  FF     +2599.1 ps   +1.5 ps      0
+top    func   SS     +4.6 ps      +1.8 ps      0
+top    func   TT     +90.8 ps     +2.6 ps      0
+top    func   FF     +135.7 ps    +0.8 ps      0
+top    shift  SS     +464.6 ps    +1.8 ps      0
+top    shift  FF     +1380.0 ps   +0.8 ps      0
 ====== ====== ====== ============ ============ ============
 
 Setup TNS is 0 everywhere. The static drop is 1.08% (VDD) and 0.97% (VSS)
-in the lane and 1.38% and 1.40% at the top. The summary gives the top's
-sign-off verdict as FAIL: its two failed groups are items 1 and 2 of
-section 11.
+in the lane and 1.38% and 1.39% at the top. The summary gives the top's
+sign-off verdict as FAIL: its failed group, clocks, fails on its pending
+row alone, which is removed, and rtl is item 1 of section 11.
 
 11. Open items
 ==============
@@ -505,18 +505,19 @@ gave its figure.
 ==== ==================================== =================================================== =======
 No.  Item                                 Figure                                              Run
 ==== ==================================== =================================================== =======
-1    Top register correspondence, A0      sign-off's rtl group fails 1,381 of 11,814          40
+1    Top register correspondence, A0      sign-off's rtl group fails 1,382 of 11,805          42
                                           registers on a netlist that equiv proves equal to
-                                          the synthesized one, and passes the same build's
-                                          clock-tree database; the project's differential
+                                          the synthesized one; the project's differential
                                           simulation of RTL and netlist passes (5 of 5)
-2    Top clock transition, A0             62.6 ps at TT on 11 register clock pins of one      40
-                                          leaf in ``u_halo`` (limit 60 ps; 69.4 ps at SS
-                                          and 61.6 ps at FF on the same leaf)
-3    Flat hold at FF, A0                  -1.2 ps from lane 6's ``u_packer`` to               40
-                                          ``u_flow/_55_/D`` with the lanes flattened; the
-                                          top's sign-off on the lanes' views meets hold
-4    Top hold buffers, A0                 6.07% of cell area against the A0 target of 6.0%    40
+2    Top clock-path transition at SS, A0  68.3 ps at SS on three pins of one net,             42
+                                          ``skew_1417_net23748`` (its driver
+                                          ``skew_1417_buffer23761`` and its loads
+                                          ``clkbuf_leaf_46_clk_core_regs/A`` and the routed
+                                          ECO's clone ``eco_4_buffer/A``), against the SDC's
+                                          60 ps clock-path limit; the register clock pins
+                                          read at most 43.6 ps at TT
+3    Flat hold at FF, A0                  met: +0.5 ps with the lanes flattened (10 of 10)    42
+4    Top hold buffers, A0                 6.07% of cell area against the A0 target of 6.0%    42
                                           that leaves B0 room under 8%
 5    B0 lane layout                       M2.S.6 (40), M3.S.6 (115) and M4.S.2 (4) in the     41c
                                           deck's sampled windows and 632 markers of the
@@ -534,17 +535,12 @@ No.  Item                                 Figure                                
 9    Check values of the top's views      the top's hand-off views carry setup and hold       n/a
                                           values without the 5% OCV derate; the lane's are
                                           raised by the derates' cost
-10   SRAM clock buffers of the lane, A0   the outputs of the clock buffers of three register  38a,
-                                          files in the lane of this hand-off read up to       41a
-                                          64.73 ps at SS (``clkbuf_sram_3/Y``) against the
-                                          SDC's 60 ps clock-path limit; the lane built again
-                                          by the flow of run 41a reads 52.6 ps there, and no
-                                          top or hand-off has been built on it
+10   SRAM clock buffers of the lane, A0   met: at most 52.6 ps at SS at every pin of the      41a,
+                                          lane's clock network, the lane of this hand-off     42
 ==== ==================================== =================================================== =======
 
-Items 1 and 2 are sign-off's, item 1 a fault of the command with the
-project's own check in its place; items 3 and 4 are the project's own
-checks and targets; items 5 to 8 are B0's; item 9 concerns the views
-alone; item 10 is a limit of the SDC that sign-off does not judge at those
-pins. The B0 figures rest on the lanes' views and the SRAMs'
+Item 1 is sign-off's, a fault of the command with the project's own
+check in its place; item 2 is a limit of the SDC that sign-off does not
+judge at those pins; items 3 and 4 are the project's own checks and
+targets; items 5 to 8 are B0's; item 9 concerns the views alone. The B0 figures rest on the lanes' views and the SRAMs'
 typical-only views, as A0's do.

@@ -418,7 +418,9 @@ the shift SDC the clock transition alone, as ``clock/transition/shift/SS``,
 ``TT`` and ``FF`` (``targets_LEVEL_shift.log``); the other items do not
 depend on the mode. A run that ends without its summary line fails the
 target, and a clock pin that the timer does not find fails its corner's
-item. The case ``lane_sram_clock`` makes the SRAM clock buffers
+item. At the top the script reads the kit's RVT views as well, since the
+top's final ECO swaps cells to them; a cell type with signal pins that no
+view times fails the run (no case gives it such a cell). The case ``lane_sram_clock`` makes the SRAM clock buffers
 ``BUFx2_ASAP7_75t_L`` on the tree stage's database and must fail
 ``clock/transition/ss`` and ``clock/transition/shift/ss`` at one of their
 outputs; ``lane_bad_mode`` must fail on a mode that is neither. No case
@@ -697,6 +699,28 @@ On run 41c's B0 lane (``REVISION=B0``, its own sign-off output):
 the shift SDC 3 passed, 0 failed, with the same 52.6 ps at SS
 (``clkbuf_sram_4/Y``), 47.5 ps at TT and 47.3 ps at FF.
 Not run yet: the hold buffer limit on a B0 top.
+
+On run 42's top (``runs/run42_top_on_mended_lane.rst``), on run 41a's
+lane, with run 42's sign-off output as ``TOP_SIGNOFF`` and run 41a's as
+``LANE_SIGNOFF``, the results are listed below.
+
+========================== ==================================================
+Check                      Result on run 42's top
+========================== ==================================================
+check_targets top          6 passed, 1 failed: clock transition 68.3 ps at SS
+                           at ``eco_4_buffer/A``, 3 of 19,483 clock pins over
+                           60 ps; 49.9 ps at TT and 48.1 ps at FF pass; SLVT
+                           7.0%, channel 8.03 um, IR 1.39% and 2.47% pass;
+                           hold buffers 6.07% (the 8% limit is B0's)
+check_targets top, shift   2 passed, 1 failed: the same figures
+check_scan top, netlists   114 passed, 0 failed: 56 chains simulated
+check_regsim               5 passed, 0 failed
+check_flat                 10 passed, 0 failed: setup at SS +2.6 ps, hold at
+                           SS +1.8 ps and at FF +0.5 ps in both modes
+targets cases              14 passed, 0 failed, on that build folder (the
+                           top's cases read run 42's placed top, with the
+                           RVT views and the untimed-cell guard)
+========================== ==================================================
 
 6. Runs from a random power-up state
 ====================================

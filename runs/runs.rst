@@ -85,6 +85,8 @@ Run  Level   Stage        WNS (ps)   TNS (ps)   Hold   Overflow   DRC   Area (um
 41a  lane    sign-off     +3.1       0          +1.5   0          0     8,894      run41_lane_sram_clock.rst
 41b  lane    B0 sign-off  +3.8       0          +0.4   0          fail  8,956      run41_lane_sram_clock.rst
 41c  lane    B0 sign-off  +3.8       0          +0.4   0          open  8,956      run41_lane_sram_clock.rst
+42   top     global route -103.9     -2,624     -31.8  0          n/a   8,739      run42_top_on_mended_lane.rst
+42   top     sign-off     +4.6       0          +0.8   0          0     8,746      run42_top_on_mended_lane.rst
 ==== ======= ============ ========== ========== ====== ========== ===== ========== ==================================
 
 Area is the standard-cell area of the level without its macros (run 01

@@ -114,6 +114,19 @@ if {$level eq "top"} {
 }
 if {[catch {
     source $root/flow/$design/setup.tcl
+    # The top's final ECO swaps cells to the kit's RVT twins
+    # (flow/rdc_top/eco.tcl), so their views are read as well.
+    if {$level eq "top"} {
+        read_lef $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef
+        foreach corner $corners {
+            set kit_corner [string toupper $corner]
+            read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_RVT_${kit_corner}_nldm_211120.lib.gz
+            read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_RVT_${kit_corner}_nldm_220122.lib.gz
+            read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_RVT_${kit_corner}_nldm_211120.lib.gz
+            read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_RVT_${kit_corner}_nldm_211120.lib.gz
+            read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_RVT_${kit_corner}_nldm_220123.lib
+        }
+    }
     read_db $db_path
     read_sdc $flow_sdc
     set_parasitics
@@ -124,6 +137,32 @@ if {[catch {
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
+set seen_masters [dict create]
+
+# A cell with signal pins that no Liberty view times would read as no delay
+# and no slew, so the run fails on it.
+set untimed {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[dict exists $seen_masters $name]} {
+        continue
+    }
+    dict set seen_masters $name 1
+    set signal 0
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] eq "SIGNAL"} {
+            set signal 1
+        }
+    }
+    if {$signal && ![llength [get_lib_cells -quiet */$name]]} {
+        lappend untimed $name
+    }
+}
+if {[llength $untimed]} {
+    result 0 run "[llength $untimed] cell types have no timing view, such as [lindex $untimed 0]"
+    finish
+}
 puts "note: $design $stage, revision $revision, $mode mode"
 
 proc area_of {master} {

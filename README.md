@@ -12,7 +12,7 @@ the SS corner.
 
 ![Routed top](runs/top_routed.png)
 
-The routed top of run 39 (the mended RTL of `c82c27a`): each lane drawn as its outline and contents, with
+The routed top of run 42 (the mended RTL of `c82c27a` on run 41a's lane): each lane drawn as its outline and contents, with
 the top's own M3 to M6 wires in the strips north and south of the lane row,
 the channels between lanes and the east region (`make top-routed-image`).
 
@@ -22,43 +22,27 @@ The RTL delivered is that of commit `c82c27a`, which mended three defects
 where COMMIT and STATUS cross between `clk_axi` and `clk_core`
 (`runs/run38_mended_rtl.rst`, section 1). The mend lies in the top's
 register crossings only, so the lane's RTL is the frozen one of commit
-`fb185c1`. Both levels were laid out again by the flow from an empty build
-folder: run 38a is the lane (equal to run 37a's in every final-stage
-figure), and run 39 the top of the mended RTL on run 38a's lane, routed to
-GDS (`runs/run39_top_route_b0_sessions.rst`). No ECO of the earlier layout
-was made, so the tree holds no ECO script or metal patch that only the
-earlier layout used.
+`fb185c1`.
 
-Run 41 (`runs/run41_lane_sram_clock.rst`) is the lane built again from an
-empty build folder by the flow of commit `5992a2e`, whose clock slew repair and
-own targets check now read the output pins that drive clock nets: on run
-38a's lane the clock buffers of the three register files read 64.6 to
-64.7 ps at SS over the SDC's 60 ps clock-path limit, which sign-off's
-groups do not judge at those pins. Run 41a (the lane) is signed off; run
-41b and run 41c are the B0 lane on it. The top was not built again on run
-41a's lane, so the top's figures and the A0 hand-off below still hold run
-38a's lane.
-
-Run 40 (`runs/run40_top_a0_signoff.rst`) is the whole sign-off run of run
-39's top, its own checks and the A0 hand-off (`make handoff-a0`), whose
-clock figures the integration notes give (`doc/integration.rst`, sections
-4.2 and 4.3). The lane's A0 figures below come from run 41a; the top's A0
-figures from run 40, on databases built by the flow of commit `ec8a3cc`
-with run 38a's lane. The commits after `ec8a3cc` change B0's sessions, the
-hand-off, the records, the lane's clock slew repair (commit `5992a2e`) and,
-from commit `2140e2e` on, the top's routed ECO stage, which gives the leaf
-of the top's clock transition miss a clone of its buffer; on run 39's
-routed database that stage's decisions have been read, but its edits and
-route have not run, so no figure here comes from it. The B0 lane's
-figures come from run 41c, on run 41a's lane, and the B0 top's from run
-37b, on the top before the mend. The history of
-earlier runs is in `runs/`, with a row each in `runs/runs.rst`.
+Run 41 (`runs/run41_lane_sram_clock.rst`) is the lane built from an empty
+build folder by the flow of commit `5992a2e`, whose clock slew repair and
+own targets check read the output pins that drive clock nets, so that the
+three register files' SRAM clock buffers meet the SDC's 60 ps clock-path
+limit at SS. Run 41a (the lane) is signed off; run 41c is the B0 lane on
+it. Run 42 (`runs/run42_top_on_mended_lane.rst`) is the top built from an
+empty top folder on run 41a's lane by the flow of commit `d070c9a`, with
+the routed ECO stage's clock clones, its whole sign-off run, its own
+checks and the A0 hand-off (`make handoff-a0`), whose clock figures the
+integration notes give (`doc/integration.rst`, sections 4.2 and 4.3). The
+A0 figures below come from runs 41a and 42; the B0 lane's from run 41c,
+and the B0 top's from run 37b, on the top before the RTL mend. The history
+of earlier runs is in `runs/`, with a row each in `runs/runs.rst`.
 
 | Level and revision | Database | Sign-off |
 |--------------------|----------|----------|
 | `rdc_lane` A0 | run 41a (RTL of `fb185c1`, flow of commit `5992a2e`) | `SIGNOFF PASS`, 29 passed |
-| `rdc_lane` A0, before the SRAM clock mend | run 38a, the lane in the top of run 39 and in the A0 hand-off | `SIGNOFF PASS`, 29 passed; misses the SDC's clock-path limit at three SRAM clock buffers (known issue below) |
-| `rdc_top` A0 | run 39 (RTL of `c82c27a`), on run 38a's lane | `SIGNOFF FAIL` in run 40, 28 passed; failed: rtl (register correspondence, a fault of the command, listed with `tool:`; equiv passes and `make check-regsim` stands in, 5 of 5), clocks (transition 62.6 ps at TT on 11 pins of one `u_halo` leaf, over 60 ps); both are listed in `signoff/pending`, and a second whole run with the rows in place (40b) ends `SIGNOFF OPEN`, 28 passed; open: rtl, clocks |
+| `rdc_top` A0 | run 42 (RTL of `c82c27a`), on run 41a's lane | `SIGNOFF FAIL`, 28 passed; failed: clocks, on its pending row alone (`pending/slew/*`: nothing fails under the row for run 40's clock transition miss, so the row is removed; register clock pins read at most 43.6 ps at TT); open: rtl (register correspondence, a fault of the command, listed with `tool:`; equiv passes and `make check-regsim` stands in, 5 of 5). A run with the row removed has not ended |
+| `rdc_top` A0, on run 38a's lane | run 39, judged in run 40 | `SIGNOFF OPEN` in run 40b, 28 passed; open: rtl, clocks (62.6 ps at TT); superseded by run 42 |
 | `rdc_top` A0, before the mend | run 37a (RTL of `3f28eb9`) | `SIGNOFF PASS`, 29 passed; superseded by the mend |
 | `rdc_lane` B0 | run 41c, on run 41a's lane | `SIGNOFF OPEN`, 28 passed; open: routing, drc (corner spacing markers after the route of the touched nets, listed in `signoff/pending`) |
 | `rdc_top` B0 | run 37b, on run 36's top (RTL before the mend) | not run on the delivered A0; its flow figures miss hold at FF and 4 transition pins |
@@ -70,18 +54,20 @@ Closed:
   with the crossing mend (commit `c82c27a`), the testbench, coverage and
   mutants in CI; the top's bench passes 16 of 16 on the mended RTL and
   fails 13 of 16 on the RTL before it (commit `bf33338`), and its mutant
-  score is 27 of 30 and 19 of 20 (commit `8d75ca4`, and run 40);
+  score is 27 of 30 and 19 of 20 (commit `8d75ca4`, and runs 40 and 42);
 * the lane A0 of run 41a (setup +3.1 ps at SS, hold +1.5 ps at FF,
   60,238 cells, DRC and LVS clean, every clock pin at most 52.6 ps at SS,
   the SRAM clock buffers' outputs among them): `SIGNOFF PASS`, 29 passed,
   and its own checks (`make check-scan-lane`: 13 passed,
   `make check-targets-lane`: 6 passed);
-* the top A0's layout, timing and power at sign-off (run 40): setup
-  +6.5 ps at SS, hold +0.7 ps at FF, data transition 139.0 ps, DRC (258
-  rules) and LVS clean, router and routing rules clean, IR drop 1.40%,
-  392.55 mW; its scan shift (`make check-scan-top`: 114 passed) and the
-  other own checks but those listed below;
-* the A0 hand-off (`make handoff-a0`, run 40): databases, GDS, netlists,
+* the top A0's layout, timing and power at sign-off (run 42): setup
+  +4.6 ps at SS, hold +0.8 ps at FF, register clock pins at most 43.6 ps
+  at TT, port skew 39.0 ps at SS, data transition 141.3 ps, DRC, LVS,
+  router and routing rules clean, IR drop 1.39%, 392.06 mW; flat timing
+  with the lanes' netlists (`make check-flat`: 10 passed, hold +0.5 ps at
+  FF), scan shift (`make check-scan-top`: 114 passed), `make
+  check-regsim` (5 passed) and the other own checks but those listed below;
+* the A0 hand-off (`make handoff-a0`, run 42, on run 41a's lane): databases, GDS, netlists,
   parasitics, the top's LEF and Liberty at SS, TT and FF, SDC files that a
   timer reads with nothing from the sign-off installation (checked in the
   target, and by `make handoff-cases` on faulty files), clock figures and
@@ -91,39 +77,31 @@ Closed:
   stopped on DRT-0053 in the session of the first.
 
 Known issue, outside the pending list, since the sign-off command does not
-judge it: `rdc_lane:electrical:slew/func/SS` and
-`rdc_lane:electrical:slew/shift/SS` on run 38a's lane, which the top of
-runs 39 and 40 and the A0 hand-off hold: on a build of commit `59b2e43`
-from a clean checkout, three SRAM clock buffers' outputs read up to
-64.73 ps at SS (`clkbuf_sram_3/Y`; `clkbuf_sram_4/Y` 64.59 ps)
-against the SDC's 60 ps clock-path limit. Run 41a's lane meets it (52.6 ps
-at `clkbuf_sram_4/Y`, the worst clock pin at SS, under the functional and
-the shift SDC alike), but no top or hand-off has been built on that lane.
-The B0 lane of run 41c reads 0 pins over its limits in sign-off's
-electrical group, and its own targets check reads every clock pin at
-most 52.6 ps at SS (`clkbuf_sram_4/Y`) in both modes.
+judge it: `rdc_top:electrical:slew/func/SS` and
+`rdc_top:electrical:slew/shift/SS` on run 42's top, that of the A0
+hand-off: three pins of one clock net, `skew_1417_net23748`, read up to
+68.3 ps at SS against the SDC's 60 ps clock-path limit (`eco_4_buffer/A`
+68.3 ps, `clkbuf_leaf_46_clk_core_regs/A` 67.8 ps, and the output of their
+driver `skew_1417_buffer23761` 67.8 ps), read by `make check-targets-top`
+(func and shift: `clock/transition/ss` fails, TT and FF pass). The routed
+ECO stage hung its clone of `clkbuf_leaf_46_clk_core_regs` on the same
+input net as the buffer it clones, and that net's driver is not judged
+there; the mend is a larger driver or a clone fed from a point of its own,
+and a routed ECO of the top. The lane of run 41a and its B0 (run 41c) meet
+the clock-path limit at every clock pin (at most 52.6 ps at SS, both
+modes).
 
 Open (each in `signoff/pending` with its figure and cause, and in
 `doc/design_review.rst`):
 
-* the top A0's register correspondence: sign-off's rtl group fails 1,381
-  of 11,814 registers on run 39's final netlist, which equiv proves equal
-  to the synthesized one; on the same build the group passes the database
-  of the tree stage and fails the one after the repair stage, both proved
-  equal to the synthesized netlist by equiv (run 40, section 2). It is
-  listed as a fault of the command; `make check-regsim`, the differential
-  simulation of RTL and netlist with stub lanes, stands in;
-* the top A0's clock transition: 62.6 ps at TT on 11 register clock pins at
-  the far end of one leaf net in `u_halo` (limit 60 ps), which a faster
-  threshold of its driver does not mend (60.7 ps); it needs a second leaf
-  buffer and so a routed ECO of the top (run 40, section 3);
-* the top A0's flat timing: with the lanes' netlists flattened in, hold at
-  FF misses by 1.2 ps on one path from lane 6 into `u_flow`
-  (`make check-flat`, 8 passed, 2 failed), which the top's sign-off reads
-  at +8.4 ps through the lane's view, whose shortest arc from `clk_core` to
-  that output is about 9 ps slower than the lane's own path;
-* the top's hold buffers, 6.07% of its cell area (7,283 cells, 530.9 um2)
-  against the A0 target of 6.0% (runs 36 and 40);
+* the top A0's register correspondence: sign-off's rtl group fails 1,382
+  of 11,805 registers on run 42's final netlist, which equiv proves equal
+  to the synthesized one (run 40, section 2, gives the same on run 39's
+  build, where the group passed the tree stage's database). It is listed
+  as a fault of the command; `make check-regsim`, the differential
+  simulation of RTL and netlist with stub lanes, stands in (5 of 5);
+* the top's hold buffers, 6.07% of its cell area (7,279 cells, 530.6 um2)
+  against the A0 target of 6.0% (runs 36, 40 and 42);
 * the wall time of A0 in `make signoff`, 6 h 23 min in run 37a against the
   6 hours asked; this build's host ran the lane's route in 158.5 min
   against 81.8 (run 38a);
@@ -139,35 +117,35 @@ Open (each in `signoff/pending` with its figure and cause, and in
   registers the frozen A0 tree clocks about 60 ps after the port budgets'
   reference (-5.3 and -1.2 ps) and 4 data pins at up to 101.7 ps (run 37b).
 
-The targets are listed below. The top's rows of run 40 are of the mended
-RTL; the rows of run 37a that remain (the B0 load estimate and the wall
+The targets are listed below. The top's rows of run 42 are of the mended
+RTL on run 41a's lane; the rows of run 37a that remain (the B0 load estimate and the wall
 time of `make signoff`) are of the RTL before the mend.
 
 | Target                              | Specification            | Measured                          | Run    |
 |-------------------------------------|--------------------------|-----------------------------------|--------|
 | Clock, `clk_core`                   | 1.06 GHz at SS           | 0.941 ns in every SDC             | constraints |
-| Throughput                          | 32 pixels/cycle          | 32.000 pixels/cycle, 34.006 Gpixel/s | sign-off bench, 40 |
-| Coverage (lines, branches)          | 90%                      | 100% and 100% (lane bench), 99.8% and 99.5% (top bench) | 37a, 40 |
-| Top mutants, all / control          | n/a                      | 27 of 30 (90%) / 19 of 20 (95%)   | `8d75ca4`, 40 |
+| Throughput                          | 32 pixels/cycle          | 32.000 pixels/cycle, 34.006 Gpixel/s | sign-off bench, 42 |
+| Coverage (lines, branches)          | 90%                      | 100% and 100% (lane bench), 99.8% and 99.5% (top bench) | 37a, 42 |
+| Top mutants, all / control          | n/a                      | 27 of 30 (90%) / 19 of 20 (95%)   | `8d75ca4`, 42 |
 | Lane setup at SS / hold at FF       | 0 ps                     | +3.1 ps / +1.5 ps                 | 41a    |
 | Lane port-register skew at SS       | 47.05 ps                 | 36.2 ps                           | 41a    |
 | Lane clock transition               | 60 ps                    | 52.6 ps at SS over every clock pin (`clkbuf_sram_4/Y`), in the functional and the shift mode; 46.8 ps on register clock pins (TT) | 41a |
 | Lane IR drop                        | 1.5%                     | 1.08%                             | 41a    |
 | Lane DRC, LVS, router violations    | clean                    | clean                             | 41a    |
 | Lane cells / power                  | n/a                      | 60,238 cells, 8,894.1 um2, 46.02 mW | 41a  |
-| Top setup at SS / hold at FF        | 0 ps                     | +6.5 ps / +0.7 ps                 | 40     |
-| Top port-register skew at SS        | 47.05 ps                 | 39.2 ps                           | 40     |
-| Top data transition                 | 150 ps                   | 139.0 ps (SS)                     | 40     |
-| Top clock transition                | 60 ps                    | 62.6 ps at TT on 11 pins of one leaf (missed) | 40 |
-| Top IR drop                         | 1.5%                     | 1.401%                            | 40     |
-| Top DRC, LVS, routing rules         | clean                    | clean                             | 40     |
-| Top netlist against RTL             | proved                   | sign-off's register correspondence fails (a fault of the command); `make check-regsim` 5 of 5 | 40 |
-| Top cells / power                   | n/a                      | 54,417 cells, 8,746.2 um2, 392.55 mW | 40  |
-| Top hold buffers                    | 6.0% in A0, under 8% in B0 | 6.07% of cell area (missed in A0) | 40     |
-| Flat timing, both modes, SS and FF  | 0 ps                     | setup +5.1 ps, hold -1.2 ps at FF on one path (8 passed, 2 failed) | 40 |
+| Top setup at SS / hold at FF        | 0 ps                     | +4.6 ps / +0.8 ps                 | 42     |
+| Top port-register skew at SS        | 47.05 ps                 | 39.0 ps                           | 42     |
+| Top data transition                 | 150 ps                   | 141.3 ps (SS)                     | 42     |
+| Top clock transition                | 60 ps                    | 43.6 ps at TT on register clock pins; 68.3 ps at SS on 3 pins of one net, `skew_1417_net23748` (missed, known issue) | 42 |
+| Top IR drop                         | 1.5%                     | 1.386%                            | 42     |
+| Top DRC, LVS, routing rules         | clean                    | clean                             | 42     |
+| Top netlist against RTL             | proved                   | sign-off's register correspondence fails (a fault of the command); `make check-regsim` 5 of 5 | 42 |
+| Top cells / power                   | n/a                      | 54,416 cells, 8,746.2 um2, 392.06 mW | 42  |
+| Top hold buffers                    | 6.0% in A0, under 8% in B0 | 6.07% of cell area (missed in A0) | 42     |
+| Flat timing, both modes, SS and FF  | 0 ps                     | setup +2.6 ps at SS, hold +0.5 ps at FF (10 passed) | 42 |
 | B0 load on A0 (10 ps hold, 100 ps)  | at most 4% of cells      | lane 648 cells (1.08%), top 1,219 cells (2.21%), estimated; 2 top hold endpoints without setup room | 37a |
 | `make signoff` wall time, A0        | 6 h                      | 6 h 23 min (missed)               | 37a    |
-| Die area, lane / top                | 17,754.2 / 197,919 um2   | 17,754 / 197,919 um2              | 41a, 40 |
+| Die area, lane / top                | 17,754.2 / 197,919 um2   | 17,754 / 197,919 um2              | 41a, 42 |
 | B0 lane setup at SS / hold at FF    | 0 ps, with 10 ps hold uncertainty | +3.8 ps / +0.4 ps               | 41c    |
 | B0 lane data transition             | 100 ps                   | no pin over (worst 99.18 ps at SS) | 41c   |
 | B0 lane cells disturbed             | at most 4%               | 728: 702 added, 26 resized (1.21% of A0's 60,238) | 41c |
