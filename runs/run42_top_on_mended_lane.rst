@@ -119,3 +119,17 @@ timing figures are those of ``doc/integration.rst``, sections 4.2, 4.3 and
 that reads the RVT views at the top: 14 passed, 0 failed (the three top
 cases, which lacked a top database in run 41's folder, pass on run 42's
 placed top).
+
+4. Clocks with the pending row removed
+======================================
+
+``signoff run signoff/rdc_top.toml --only clocks --out
+build/signoff/rdc_top_clocks -j 12``, with ``rdc_top:clocks:slew/*``
+removed from ``signoff/pending``::
+
+    PASS  clocks       16 of 16 items passed, 1515 s
+    SIGNOFF PARTIAL rdc_top (not signed off): 1 passed; not run: every other group
+
+A whole sign-off run with the row removed has not been made, so the top's
+verdict stands as run 42's whole run gave it, with clocks now passing in a
+run of its own and rtl open under its ``tool:`` row.

@@ -41,7 +41,7 @@ of earlier runs is in `runs/`, with a row each in `runs/runs.rst`.
 | Level and revision | Database | Sign-off |
 |--------------------|----------|----------|
 | `rdc_lane` A0 | run 41a (RTL of `fb185c1`, flow of commit `5992a2e`) | `SIGNOFF PASS`, 29 passed |
-| `rdc_top` A0 | run 42 (RTL of `c82c27a`), on run 41a's lane | `SIGNOFF FAIL`, 28 passed; failed: clocks, on its pending row alone (`pending/slew/*`: nothing fails under the row for run 40's clock transition miss, so the row is removed; register clock pins read at most 43.6 ps at TT); open: rtl (register correspondence, a fault of the command, listed with `tool:`; equiv passes and `make check-regsim` stands in, 5 of 5). A run with the row removed has not ended |
+| `rdc_top` A0 | run 42 (RTL of `c82c27a`), on run 41a's lane | `SIGNOFF FAIL`, 28 passed; failed: clocks, on its pending row alone (`pending/slew/*`: nothing fails under the row for run 40's clock transition miss, so the row is removed; register clock pins read at most 43.6 ps at TT); open: rtl (register correspondence, a fault of the command, listed with `tool:`; equiv passes and `make check-regsim` stands in, 5 of 5). With the row removed, the clocks group passes 16 of 16 in a run of its own (`signoff run --only clocks`); a whole run with the row removed has not been made |
 | `rdc_top` A0, on run 38a's lane | run 39, judged in run 40 | `SIGNOFF OPEN` in run 40b, 28 passed; open: rtl, clocks (62.6 ps at TT); superseded by run 42 |
 | `rdc_top` A0, before the mend | run 37a (RTL of `3f28eb9`) | `SIGNOFF PASS`, 29 passed; superseded by the mend |
 | `rdc_lane` B0 | run 41c, on run 41a's lane | `SIGNOFF OPEN`, 28 passed; open: routing, drc (corner spacing markers after the route of the touched nets, listed in `signoff/pending`) |
